@@ -1,0 +1,360 @@
+Arkose-MLSD specification
+=========================
+
+Arkose-MLSD is the soft-output sequence detector of one duobinary PAM4 lane share in an 800G optical
+DSP. One instance takes eight equalized 8-bit samples a cycle at 1.0 GHz, runs a windowed max-log
+BCJR over a four-state trellis in eight engines, and returns two Gray-bit LLRs for every symbol, in
+input order. Fourteen instances serve a 200G lane at 106.25 GBd, and the four-lane chip has 56.
+
+The block is built in ASAP7 from SystemVerilog. It has three levels: ``mlsd_distributor`` and
+``mlsd_engine_partition`` are hardened partitions, the engine partition is placed four times, and
+``mlsd_top`` holds the reorder buffer, the APB3 slave, the sensor interface and the clock and reset
+control. What is seen at the ports and registers is in the interface specification
+(``doc/interface.rst``). The floorplan, power grid and port budgets are derived in
+``doc/floorplan.rst``.
+
+Sizing parameter
+----------------
+
+``ENGINES_PER_PARTITION`` (EP) sets the engines per partition. The block has ``4*EP`` engines and a
+beat of ``4*EP`` samples, so the throughput is ``4*EP`` symbols a cycle. The requirement of 8 symbols
+a cycle fixes EP at 2, which every figure below assumes.
+
+EP = 1 elaborates and gives half the throughput. EP = 3 stops elaboration with the message
+``ENGINES_PER_PARTITION=3: 12-sample beats do not divide 64-symbol windows and need 192 bits of
+single-port ring access a cycle against 128``. A beat of 12 samples does not divide a window of 64
+symbols, and the two 256x64 ring SRAMs give 128 bits of single-port access a cycle where 192 would be
+needed.
+
+Channel and trellis
+-------------------
+
+The transmitter precodes each data symbol d(k) in 0..3 into
+
+    b(k) = (d(k) - b(k-1)) mod 4
+
+and the equalized channel target is
+
+    y(k) = L(b(k)) + alpha * L(b(k-1))
+
+where L(b) is the level of the precoded symbol b. The trellis state is b(k-1). Every state has four
+incoming branches, one from each state, and the branch from p = b(k-1) to c = b(k) carries the data
+symbol d = (p + c) mod 4, so the precoder is undone inside the trellis. The data symbol maps to two
+bits by Gray code:
+
+===== ===== =====
+d     MSB   LSB
+===== ===== =====
+0     0     0
+1     0     1
+2     1     1
+3     1     0
+===== ===== =====
+
+Numbers
+-------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity).
+
+Samples
+    8 bits signed, -128 to 127.
+
+Levels
+    ``L(b) = N(b) + offset(b)`` with nominal levels N = (-60, -20, 20, 60) and offsets of 6 bits signed
+    (-32 to 31). L fits 8 bits signed.
+
+Alpha presets
+    Index 0 to 3 selects 1/2, 5/8, 3/4 or 1, computed by shift and add:
+    ``scaled(v, 0) = v>>>1``, ``scaled(v, 1) = (v>>>1) + (v>>>3)``,
+    ``scaled(v, 2) = (v>>>1) + (v>>>2)``, ``scaled(v, 3) = v``.
+
+Expected levels
+    ``E(p, c) = L(c) + scaled(L(p), a)`` for the 16 branches, 9 bits signed.
+
+Branch metric
+    ``BM(p, c, y) = min(63, |y - E(p, c)| >> 1)``, 6 bits unsigned.
+
+State metrics
+    Costs (smaller is more likely), 9 bits, kept modulo 512. One step spreads the metrics of the four
+    states by at most 63, the branch metric range, because every state is reached from every state.
+    The candidates of a compare therefore differ by at most 126, and the sign of their 9-bit
+    difference orders them exactly.
+
+LLR
+    ``LLR = cost(bit = 1) - cost(bit = 0)``, saturated to -31..31 and carried in 6 bits. A positive
+    LLR favours 0.
+
+Window processing
+-----------------
+
+The engine processes one window of 64 samples ``y(0..63)`` with the window's target (alpha index a
+and four offsets) and, when the window has a successor in its burst, the successor's first 16 samples
+``t(0..15)`` as warm-up samples. The reference model computes exactly the following.
+
+Forward recursion
+    ``A(0, s) = 0`` for every state, then for k = 0 to 63:
+    ``A(k+1, c) = min over p of (A(k, p) + BM(p, c, y(k)))``.
+    Every window starts from equal metrics, because the preceding window's final metrics belong to
+    another engine and exist only about 55 cycles later.
+
+Stored forward word
+    For each k the engine stores ``A(k, *)`` with the sample ``y(k)`` at address k of the window's
+    64x28 SRAM. The word holds y(k) in bits 27:20, the index of the smallest metric in bits 19:18
+    (the lowest index on a tie), and the three other states' distances from it in ascending state
+    order in bits 17:12, 11:6 and 5:0. The distances are exact, because the spread is at most 63.
+    The minimum and the subtraction sit in the write pipeline, outside the recursion loop.
+
+Warm-up recursion
+    With a successor: ``W(16, s) = 0``, then for j = 15 down to 0:
+    ``W(j, p) = min over c of (BM(p, c, t(j)) + W(j+1, c))``, and ``B(64, s) = W(0, s)``.
+    Without one (the last window of a burst, or a window whose successor is dropped):
+    ``B(64, s) = 0``. The warm-up uses the window's own target.
+
+Backward recursion and max-log
+    For k = 63 down to 0, with ``T(p, c) = A(k, p) + BM(p, c, y(k)) + B(k+1, c)``:
+    ``B(k, p) = min over c of (BM(p, c, y(k)) + B(k+1, c))``,
+    ``M(d) = min of T(p, c) over the four branches with (p + c) mod 4 = d``,
+    ``LLR_MSB(k) = min(M(2), M(3)) - min(M(0), M(1))`` and
+    ``LLR_LSB(k) = min(M(1), M(2)) - min(M(0), M(3))``, each saturated to -31..31.
+    T spreads by at most 189 over a step, so the sums are compared and subtracted modulo 1024
+    without error.
+
+The first symbol of every window carries a weaker LLR than the others, because the forward
+recursion starts from equal metrics. The reference model does the same. The design review table
+keeps this as an open case with its measured effect.
+
+Framing
+-------
+
+The distributor takes the sample port into its input register in every cycle. A beat is valid when
+``sample_valid`` was high. A window is exactly eight valid beats in consecutive cycles from a beat with
+``sample_window_start``. A burst is a run of windows with ``sample_valid`` high in every cycle.
+
+- A window start while a window is open, before its eighth beat, ends the open window as partial.
+- A cycle without a valid beat while a window is open ends it as partial.
+- A valid beat without ``sample_window_start`` while no window is open is ignored.
+- Partial windows are dropped and counted (``windows_partial``). They are never written to an
+  engine and take no engine turn.
+- Window n is contiguous with window n-1 when its first beat follows n-1's eighth beat in the next
+  cycle. Only then can n-1 receive n's first samples as warm-up.
+
+Ring and slot table
+-------------------
+
+Beats are written in pairs as one 128-bit row across the two single-port 256x64 SRAMs (even beat of
+the pair in bank 0, odd beat in bank 1). A window is four rows and always starts at a row boundary. The
+ring holds 64 windows (256 rows), and a window's ring slot advances at every window start, partial or
+not.
+
+A 16-cycle frame counter runs on the ungated clock from reset. Rows are written only in even cycles of
+the frame. A row is written in the first even cycle after the cycle in which its odd beat is in the
+input register. In odd cycle ``2e+1`` of the frame, engine e reads one row. No cycle ever asks a bank
+for two accesses.
+
+The scheduler gives complete windows to engines in turn: the q-th complete window since reset goes to
+engine q mod 8, whether or not it is then issued. Let A be the cycle in which a window's fourth row is
+written. The window's slot is the first cycle after A in which its engine reads. In that slot:
+
+- If the engine is free (``config_engine_run`` for it is high) the window is issued: its rows are read
+  in the slot and in the same slot of the next three frames.
+- Otherwise the window is dropped and counted (``windows_dropped``).
+
+A window is issued only when all eight beats are in the ring, so a window found partial later cannot
+have started. The slot of window n comes 2 or 18 cycles after the slot of window n-1 when they are
+contiguous, so every successor is decided within 18 cycles of its predecessor's slot.
+
+Warm-up rows and the last flag
+    When window n is issued, is contiguous with window n-1 and n-1 was issued, n's first row is also
+    the warm-up row of n-1's engine. Otherwise n-1 is the last window of its burst. The third row of
+    every window carries the last flag, which by then is always decided.
+
+Engine turns
+    An engine gets a new window at most once every 64 cycles, since eight windows of eight beats lie
+    between two of its windows. An engine that is free at its slot therefore always accepts.
+
+Feed bus
+--------
+
+The feed bus is broadcast to all four engine partitions from registers at the distributor's east edge
+and is captured by registers at each partition's edge. A row read in cycle S is on the bus as two beats,
+in cycles S+2 and S+3.
+
+================ ===== =====================================================================
+signal           width meaning in a beat with ``feed_valid``
+================ ===== =====================================================================
+``feed_valid``   1     a beat is on the bus
+``feed_engine``  3     engine that reads the row (``2*partition_index + local engine``)
+``feed_first``   1     first row of the engine's window (both beats)
+``feed_tail``    1     the row is also the warm-up row of engine ``feed_engine - 1`` mod 8
+``feed_side``    13    first row: target bits 12:0 in beat 0 and 25:13 in beat 1;
+                       third row, beat 0: bit 0 is the last flag; zero otherwise
+``feed_data``    64    beat 0: samples 16r to 16r+7 of row r; beat 1: samples 16r+8 to 16r+15;
+                       sample i of a beat in bits 8i+7:8i
+================ ===== =====================================================================
+
+The target is 26 bits: the alpha index in bits 25:24 and offset(b) in bits 6b+5:6b.
+
+Target adaptation (LMS)
+-----------------------
+
+The LMS unit runs on the distributor's gated clock. It takes the first beat of every window (a valid
+beat with ``sample_window_start``) and slices its eight samples, one a cycle, with decision feedback.
+A first beat that arrives fewer than 8 cycles after the last beat taken is not taken.
+Let ``acc(b)`` be four 12-bit signed accumulators (reset 0) with ``offset(b) = acc(b) >>> 6``, and
+``aest`` a 9-bit unsigned alpha estimate in units of 1/256 (reset 192).
+
+- The expected levels for slicing come from the target in force when the beat was taken.
+- Sample 0: (p, c) is the pair with the smallest ``|y - E(p, c)|``, the lowest ``4p + c`` on a tie.
+  Sample i of 1 to 7: p is the decision of sample i-1, and c the smallest ``|y - E(p, c)|``, the
+  lowest c on a tie.
+- For each sample, ``e = y - E(p, c)``. ``acc(c)`` gains ``4 * sign(e)`` and ``aest`` gains
+  ``sign(e) * s(p)``, where s(p) is -1 for p = 0 and 1 and +1 for p = 2 and 3, and sign(0) = 0.
+- The eight updates are summed and committed together, 12 cycles after the beat is in the input
+  register, with ``acc`` clamped to -2048..2047 and ``aest`` to 0..511.
+- While ``config_lms_enable`` is low, ``acc(b) = config_offset(b) << 6`` and ``aest`` is the preset's
+  value (128, 160, 192, 256) of ``config_alpha_preset``, in every cycle, and taken beats are
+  discarded.
+
+The alpha index is ``config_alpha_preset`` when ``config_alpha_fixed`` is high. Otherwise it is the
+preset nearest ``aest``: 0 below 144, 1 below 176, 2 below 224, else 3.
+
+A window takes the target as it stands in the cycle in which its first beat is in the input register.
+A commit made at the end of cycle c is seen by windows whose first beat arrives in cycle c+1 or later.
+In a continuous burst, window n's target therefore holds the updates of windows up to n-2. The
+target is carried with the window through the ring to its engine.
+
+Engine
+------
+
+Each engine is a fixed-latency pipeline. It captures its rows from the feed bus into a two-row
+buffer, and the warm-up row into a warm-up buffer. It holds two windows at once, one in its forward and
+one in its backward recursion, in a ping-pong pair of 64x28 SRAMs.
+
+- Branch metric units compute the 16 branch metrics of a sample one stage ahead of each recursion.
+  The forward and backward recursions take their expected levels from separate registers, loaded from
+  the window's own target when that recursion starts the window. The target stays with the window's
+  SRAM until the backward recursion has formed the branch metrics of symbol 0.
+- The forward recursion takes one step a cycle over the window and writes the stored word of each
+  step.
+- The warm-up recursion runs over the warm-up row as soon as it is captured and ends before the
+  forward recursion of the same window ends.
+- The backward recursion starts when the forward recursion has written the last word. It reads the
+  window's SRAM from address 63 down to 0, one word a cycle, in the cycle after the matching write at
+  the earliest, and it ends reading before the SRAM's next window writes its address 0. A
+  single-port SRAM never sees a read and a write in one cycle.
+- The max-log unit adds the three terms for the 16 branches, takes the minimum per data symbol and
+  forms both LLRs. It is pipelined outside the recursion loop.
+
+Recursion loop
+    The three recursions are the 24 single-cycle loops of the block. Each next-state metric is the
+    minimum of four candidates ``M(p) + BM(p, c)``. All six pairwise comparisons are formed in
+    parallel from three-input sums (a carry-save stage, then a parallel-prefix sign computation in
+    the RTL), and a 4:1 select follows. No normalization sits in the loop, since the metrics wrap
+    modulo 512. The loop budget at SS is derived in ``doc/floorplan.rst``.
+
+Result stream
+    Each engine returns one symbol a cycle, in reverse order within its window (symbol 63 first), from
+    registers: ``result_valid``, ``result_first`` (with symbol 63) and ``result_llr`` (MSB LLR in bits
+    11:6, LSB LLR in bits 5:0). Every engine has the same latency from feed to result, and every
+    result path has the same register stages to the reorder buffer, so windows arrive at the top in
+    issue order.
+
+Root clock gates
+    Each engine has its own root clock gate at the partition's clock input. Its enable is registered on
+    the ungated clock and is high while the engine's ``config_engine_run`` bit is high or the engine is
+    busy (from the capture of its first row to its last result), and during reset.
+
+Reorder buffer
+--------------
+
+The top writes each engine's symbols into 96-bit beats in two 128x64 two-port SRAMs (48 bits in
+each), 128 beats or 16 windows. Window w of the output takes the reorder slot ``w mod 16`` in the
+order in which ``result_first`` arrives. Symbol k of a window goes to beat k/8, lane k mod 8, so beat
+j holds symbols 8j to 8j+7 with symbol i of the beat in bits 12i+11:12i.
+
+Each engine completes a beat every eight cycles. Engines e and e+4 complete theirs in the same phase
+of eight cycles, because their slots are eight cycles apart, so each engine has a one-beat holding
+register and the write port serves one beat a cycle. The other engines' phases differ, so no beat
+waits more than one cycle.
+
+A window is read when all eight of its beats are written, beat 0 first, one beat a cycle, and drives
+``llr_data`` and ``llr_valid`` from registers at the east edge. Slots come 2 or 18 cycles apart
+with an average of 8, so the output of a burst can pause only before its first windows. In steady
+state ``llr_valid`` stays high and the block returns 8 symbols a cycle.
+
+Latency
+-------
+
+Latency runs from a sample's arrival at the port to its LLR at the port. Every sample of a window has
+the same latency as the window's first sample. The first beat enters the input register one cycle
+after arrival, the eighth seven cycles later, and the fourth row is written one or two cycles after
+that. The slot follows within 16 cycles, the first beat reaches the engine 3 cycles later, and the
+engine's latency to its last result (symbol 0) follows. The reorder write waits at most one cycle,
+the window is read once complete, and the output register adds one. The bench measures the largest
+latency and prints it as ``FIGURE latency_cycles``. The limit is 288 cycles.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ======================================================================
+clock       period    what it clocks
+=========== ========= ======================================================================
+``clk``     1.0 ns    the core: distributor, engines, reorder buffer, core side of the crossings
+``apb_clk`` 10 ns     APB slave, register file, sensor interface and the sensor's clock pin
+=========== ========= ======================================================================
+
+The two clocks are asynchronous. In scan shift (mode ``shift``) both run at 10 ns and ``scan_en`` is
+1. In mode ``func`` it is 0. Every flop is a scan flop, every clock gate's test enable is ``scan_en``,
+each chain holds one clock domain and at most 1,000 flops.
+
+Each raw reset passes through a two-flop synchronizer of its own domain. Resets are synchronous in
+the logic, because ASAP7's scan flops have no asynchronous reset. While a reset is asserted, every root
+clock gate of its domain is open, so gated flops see it. What each reset does and its minimum length
+are in the interface specification.
+
+Crossings
+    Configuration is held in the APB domain and copied into the core by a toggle handshake with a
+    two-flop synchronizer. The sender loads a transmit register and toggles its request, the data is
+    stable while the toggle travels, and the receiver copies it and returns the toggle as its
+    acknowledge. Status returns from the core to the APB side the same way. The sensor's alarm is
+    latched in the APB domain and synchronized into the core, where it forces every engine idle.
+
+Reset of one side
+    After its reset each side stays "not alive" for a dwell (64 clk cycles on the core side, 8 apb_clk
+    cycles on the APB side), and the alive flag is synchronized to the other side. While either side
+    is not alive, each receiver copies nothing and sets its acknowledge to the synchronized request,
+    and each sender abandons an outstanding transfer. Once both sides are alive and the acknowledge
+    equals the request, the APB side sends the whole configuration. A reset therefore creates no
+    handshake event, loses no configuration, and cannot leave a sender waiting for an acknowledge
+    that will never come. The APB slave holds ``apb_pready`` low from any reset until the first copy
+    after it is acknowledged.
+
+Clock-gate enables
+    The hazard rules follow the accepted answer of Quadrature decoder races and hazards: an enable is
+    launched by a flop of the ungated clock of the gate's own domain, no combinational path reaches it
+    from another domain, and the ICG latches it while the clock is low. Every gate has a gating check
+    in static timing.
+
+Sensor interface
+----------------
+
+The sensor ``tv_sensor`` is clocked by ``apb_clk``. Its outputs (``code``, ``done``, ``alarm``) are
+valid 150 ps to 600 ps after its clock pin, and its inputs (``enable``, ``select``, ``start``) need 200
+ps of setup and 60 ps of hold. In the form of Digital Electronics II, Solution Sheet 2, with T the
+10 ns period, Cs the sensor's clock pin arrival and Cf that of the interface flop:
+
+- sensor output to flop, setup: ``max(Cs) + 0.600 + max(wire) + t_setup(flop) < min(Cf) + T``
+- sensor output to flop, hold: ``max(Cf) + t_hold(flop) < min(Cs) + 0.150 + min(wire)``
+- flop to sensor input, setup: ``max(Cf) + max(t_cq) + max(wire) + 0.200 < min(Cs) + T``
+- flop to sensor input, hold: ``max(Cs) + 0.060 < min(Cf) + min(t_cq) + min(wire)``
+
+The hold windows (150 ps less the flop's hold, and the flop's clock-to-output less 60 ps) bind, so the
+sensor's clock pin and its interface flops sit on one branch of the apb_clk tree with their skew held
+well under them.
+
+Floorplan and power
+-------------------
+
+The outline, partition boxes, channels, sensor placement, pin sides, power grid and IR budget are
+derived in ``doc/floorplan.rst``.
