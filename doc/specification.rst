@@ -117,8 +117,8 @@ Backward recursion and max-log
     ``M(d) = min of T(p, c) over the four branches with (p + c) mod 4 = d``,
     ``LLR_MSB(k) = min(M(2), M(3)) - min(M(0), M(1))`` and
     ``LLR_LSB(k) = min(M(1), M(2)) - min(M(0), M(3))``, each saturated to -31..31.
-    T spreads by at most 189 over a step, so the sums are compared and subtracted modulo 1024
-    without error.
+    T spreads by at most 189 over a step, under half of 512, so the sums are compared and
+    subtracted modulo 512 without error.
 
 The first symbol of every window carries a weaker LLR than the others, because the forward
 recursion starts from equal metrics. The reference model does the same. The design review table

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in
+it, and a second time later by reading the plan and the requirements. Each row is a failing case that
+held for the plan, its severity, the fix now in the specification, and the test or run that covers it.
+Bench runs are named as ``mlsd_tb`` runs (``+test=NAME``), and each review check prints ``CHECK``
+with the row's number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two single-port banks split by beat parity, writes first: every engine's read slot meets a
+       write to the bank it needs, so half the reads are refused.
+     - breaks function and throughput
+     - Beats written in pairs as one 128-bit row across both banks in even frame cycles, one row read
+       in each odd cycle, windows on row boundaries, slot table in the specification.
+     - ``workload`` (every LLR bit-exact at full rate), ``bursts`` (restarts after odd and even
+       gaps), ring assertion that no bank sees a read and a write in one cycle.
+   * - R2
+     - Only a burst's first window started from equal forward metrics; later windows waited for
+       metrics that another engine produces 55 cycles later.
+     - breaks function or latency
+     - Every window starts its forward recursion from equal metrics.
+     - ``workload``, bit-exact on every window head.
+   * - R3
+     - Forward metrics stored relative to state 0 in 5 bits clip at -16 and flip LLR signs.
+     - breaks soft output
+     - Stored word holds the best state's index and three 6-bit distances, exact for a spread of 63.
+     - ``spread`` (clean outer levels at alpha 1), engine assertion that the stored spread never
+       exceeds 63.
+   * - R4
+     - One target per engine: the backward pass of window n would use window n+8's levels.
+     - risks function
+     - The target travels with the window; separate level registers for the forward and backward
+       recursions, each loaded from its window's target.
+     - ``preset`` (preset changed mid-burst), ``lms`` (adapting, bit-exact).
+   * - R5
+     - Engines disabled mid-burst: the last assigned window waits forever for a warm-up row, and the
+       ring is overrun with 7 of 8 engines.
+     - breaks function, idle power and latency
+     - A window whose engine is not free at its slot is dropped and counted, and the window before it
+       is processed as the last of its burst.
+     - ``enable`` (disable at each phase, 7 of 8 engines for a long burst), ``alarm``.
+   * - R6
+     - The distributor's gate closes with a half-framed window, which is spliced on reopening.
+     - breaks function
+     - Input registers, framer, scheduler and ring on the ungated clock; the output stage counts as in
+       flight until ``llr_valid`` is low.
+     - ``enable`` (disable and re-enable at each of the eight window phases).
+   * - R7
+     - After a one-sided reset the core's configuration depends on the parity of earlier writes.
+     - breaks reset behaviour
+     - Alive flags with a dwell; receivers track without copying while either side is not alive; the
+       whole configuration is sent once both are alive; ``apb_pready`` low until then.
+     - ``resets`` (each reset alone after odd and even write counts, mid-traffic, first-cycle access).
+   * - R8
+     - Three engines per partition give 12-sample beats and 192 bits of ring access a cycle.
+     - breaks the accepted range
+     - EP = 1 and 2 supported, EP = 3 stops elaboration with the reason.
+     - Elaboration at 1 and 3 (``make elaborate-check``).
+   * - R9
+     - A fixed stagger of 9 cycles makes a round 72 cycles and 7.1 symbols a cycle.
+     - minor
+     - Slot table of 16 cycles.
+     - ``workload`` prints ``FIGURE symbols_per_cycle``.
+   * - R10
+     - About 169 signals over the sensor on 187 M6 tracks.
+     - risks top routing
+     - No return tag, target on the feed's side lane, about 139 signals, at most 75% of the crossing.
+     - Global route of the top, congestion over the crossing in ``runs/``.
+   * - R11
+     - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
+     - risks IR drop
+     - Bump array with sources on the straps, M8/M9 mesh sized from the drop, separate
+       ``VDD_SENSOR`` stack.
+     - ``signoff ir`` at every level, early estimate on the placed top.
+   * - R12
+     - The loop budget left out the late derate and the loaded clock-to-output, and the stock adder
+       map is too slow.
+     - risks the recursions
+     - About 790 ps for add, compare and select, a parallel-prefix compare in the RTL, an empty adder
+       map for the engine.
+     - Placed timing of the engine partition at SS with the loop paths reported in ``runs/``.
+   * - R13
+     - Equal forward start metrics: with alpha 1/2 and noise sigma 0.25 of a level step (5 LSB),
+       symbol 0 of each window is decided wrongly 5.5% of the time against 3.8e-4 for the others,
+       and symbol 1 2.0% (``model/symbol0_study.py``, 20,000 windows).
+     - degrades error rate
+     - Open. Seeding the forward metrics from the preceding window's last samples needs another 8-bit
+       feed lane over the sensor, where the crossing is full, or a fourth recursion per engine.
+     - Measured by ``model/symbol0_study.py``; listed as open.
+   * - R14
+     - A core reset during a configuration transfer leaves the APB side waiting for an acknowledge
+       that never comes, and ``apb_pready`` stays low.
+     - hangs the APB port
+     - Senders abandon an outstanding transfer while the other side is not alive, and the whole
+       configuration is sent once both sides are alive.
+     - ``resets`` (core reset in each cycle of a configuration transfer).
+   * - R15
+     - The backward pass of window n still forms branch metrics when window n+16 loads the same
+       level set.
+     - breaks function when the target changes
+     - Separate level registers for the backward recursion, loaded from the window's target at its
+       start; the target stays with the window's SRAM until symbol 0's branch metrics are formed.
+     - ``preset``, ``lms``.
+   * - R16
+     - A window issued at a slot before its eighth beat can turn partial while its engine runs.
+     - breaks function
+     - A window is issued only in its engine's first slot after all four rows are written, and the
+       preceding window's warm-up row is marked only then.
+     - ``bursts`` (partial windows ended at each beat position return nothing).

@@ -1,0 +1,282 @@
+import os
+import sys
+
+import numpy as np
+
+import make_cases
+import mlsd_model as model
+
+
+# METRICS MODULO 512, AS IN THE RTL
+def less(a, b):
+    return model.to_signed(a - b, 9) < 0
+
+
+def smallest_of(values):
+    best = values[0]
+    for value in values[1:]:
+        if less(value, best):
+            best = value
+    return best
+
+
+# The backward pass reads the forward metrics back from the stored words. Sums of three terms
+# spread by at most 189, so 9-bit differences order them exactly.
+def modular_detect(window, warmup, target):
+    expected = model.expected_levels(target)
+
+    def branch(y, p, c):
+        return min(model.BRANCH_MAX, abs(y - int(expected[p, c])) >> 1)
+
+    metrics = [0, 0, 0, 0]
+    words = []
+    for y in window:
+        lowest = 0
+        for s in range(1, 4):
+            if less(metrics[s], metrics[lowest]):
+                lowest = s
+        distances = [(metrics[s] - metrics[lowest]) % 512 for s in range(4)]
+        assert max(distances) <= model.METRIC_SPREAD_MAX
+        others = [distances[s] for s in range(4) if s != lowest]
+        words.append((y & 0xFF) << 20 | lowest << 18 | others[0] << 12 | others[1] << 6 | others[2])
+        metrics = [smallest_of([(metrics[p] + branch(y, p, c)) % 512 for p in range(4)]) for c in range(4)]
+
+    backward = [0, 0, 0, 0]
+    if warmup is not None:
+        for y in reversed(warmup):
+            backward = [smallest_of([(branch(y, p, c) + backward[c]) % 512 for c in range(4)])
+                        for p in range(4)]
+
+    msb = [0] * len(window)
+    lsb = [0] * len(window)
+    for k in reversed(range(len(window))):
+        word = words[k]
+        y = model.to_signed(word >> 20, 8)
+        lowest = (word >> 18) & 3
+        fields = iter([(word >> 12) & 63, (word >> 6) & 63, word & 63])
+        forward = [0 if s == lowest else next(fields) for s in range(4)]
+        by_data = []
+        for d in range(4):
+            totals = [(forward[p] + branch(y, p, (d - p) % 4) + backward[(d - p) % 4]) % 512
+                      for p in range(4)]
+            by_data.append(smallest_of(totals))
+        one = smallest_of([by_data[2], by_data[3]])
+        zero = smallest_of([by_data[0], by_data[1]])
+        msb[k] = max(-31, min(31, model.to_signed(one - zero, 9)))
+        one = smallest_of([by_data[1], by_data[2]])
+        zero = smallest_of([by_data[0], by_data[3]])
+        lsb[k] = max(-31, min(31, model.to_signed(one - zero, 9)))
+        backward = [smallest_of([(branch(y, p, c) + backward[c]) % 512 for c in range(4)])
+                    for p in range(4)]
+    return msb, lsb, words
+
+
+def burst(samples, count, ctrl, level_offset=0):
+    random = np.random.RandomState(7)
+    stimulus = model.Stimulus(samples, random)
+    stimulus.windows(count)
+    return model.process(stimulus.lines, ctrl, level_offset)
+
+
+# CHECKS
+def check_precoder():
+    random = np.random.RandomState(1)
+    data = random.randint(0, 4, 5000)
+    for previous in range(4):
+        precoded = model.precode(data, previous)
+        assert (model.unprecode(precoded, previous) == data).all()
+        earlier = np.concatenate(([previous], precoded[:-1]))
+        assert ((precoded + earlier) % 4 == data).all()
+
+
+def check_levels():
+    for alpha_index in range(4):
+        for low in (-32, 31):
+            for high in (-32, 31):
+                target = model.pack_target(alpha_index, [low, high, low, high])
+                assert model.unpack_target(target) == (alpha_index, [low, high, low, high])
+                for level in model.levels([low, high, low, high]):
+                    assert -128 <= level <= 127
+                expected = model.expected_levels(target)
+                assert expected.min() >= -256 and expected.max() <= 255
+    assert [model.scaled(-60, a) for a in range(4)] == [-30, -38, -45, -60]
+    assert [model.scaled(-20, a) for a in range(4)] == [-10, -13, -15, -20]
+    assert [model.scaled(20, a) for a in range(4)] == [10, 12, 15, 20]
+    assert [model.scaled(-61, a) for a in range(4)] == [-31, -39, -47, -61]
+    assert [model.scaled(61, a) for a in range(4)] == [30, 37, 45, 61]
+
+
+def check_modular():
+    random = np.random.RandomState(2)
+    data = random.randint(0, 4, 24 * 64)
+    samples = model.channel(model.precode(data), 0.625, [3, -5, 2, 7], 9.0, random)
+    stream = burst(samples, 24, 0x000012FF, make_cases.level_offset_register([3, -5, 2, 7]))
+    cases = [(stream.results, True), (stream.last_results, False)]
+    lines, ctrl, level_offset = make_cases.spread()
+    spread = model.process(lines, ctrl, level_offset)
+    cases += [(spread.results, True), (spread.last_results, False)]
+
+    # metrics of the middle of this case wrap
+    lines, ctrl, level_offset = make_cases.bursts()
+    bursts = model.process(lines, ctrl, level_offset)
+    assert (bursts.results.largest["forward"] >= 1024).any()
+    assert (bursts.results.largest["warm-up"] >= 512).any()
+    cases += [(bursts.results, True), (bursts.last_results, False)]
+    streams = [stream, stream, spread, spread, bursts, bursts]
+    for (results, warm), source in zip(cases, streams):
+        for n, window in enumerate(source.windows):
+            warmup = window.warmup if warm else None
+            msb, lsb, words = modular_detect(window.samples, warmup, window.target)
+            assert list(results.msb[n]) == msb, n
+            assert list(results.lsb[n]) == lsb, n
+            assert list(results.words[n]) == words, n
+
+
+def check_noise_free():
+    random = np.random.RandomState(3)
+    symbol_zero_errors = 0
+    for alpha_index, alpha in enumerate(model.ALPHA_FRACTIONS):
+        data = random.randint(0, 4, 64 * 64)
+        samples = model.channel(model.precode(data), alpha, [0, 0, 0, 0], 0.0, random)
+        stream = burst(samples, 64, 0x000002FF | alpha_index << 12)
+        for results in (stream.results, stream.last_results):
+            decided = model.hard_decisions(results.msb, results.lsb)
+            sent = data.reshape(64, 64)
+            assert (decided[:, 1:] == sent[:, 1:]).all(), alpha_index
+            symbol_zero_errors += int((decided[:, 0] != sent[:, 0]).sum())
+            assert int(results.forward_spread) <= model.METRIC_SPREAD_MAX
+    for d, (msb, lsb) in enumerate(model.GRAY):
+        assert model.hard_decisions(np.array([1 - 2 * msb]), np.array([1 - 2 * lsb]))[0] == d
+    return symbol_zero_errors
+
+
+def check_spread():
+    lines, ctrl, level_offset = make_cases.spread()
+    stream = model.process(lines, ctrl, level_offset)
+    assert stream.results.forward_spread == model.METRIC_SPREAD_MAX
+    words = stream.results.words
+    largest = max(int(((words >> shift) & 63).max()) for shift in (12, 6, 0))
+    assert largest == model.METRIC_SPREAD_MAX
+
+
+def check_framer():
+    random = np.random.RandomState(4)
+    stimulus = model.Stimulus(np.arange(4096) % 100, random)
+    stimulus.windows(2)
+    stimulus.partial(3)
+    stimulus.windows(1)
+    stimulus.idle(1)
+    stimulus.partial(5)
+    stimulus.idle(2)
+    stimulus.windows(1)
+    stimulus.stray(2)
+    stimulus.windows(2)
+    stimulus.partial(7)
+    stimulus.windows(1)
+    stimulus.idle(3)
+    stream = model.process(stimulus.lines, 0x000022FF, 0)
+    starts = [window.start for window in stream.windows]
+    assert starts == [0, 8, 19, 35, 45, 53, 68], starts
+    assert stream.partial == 3
+    warm = [window.warmup is not None for window in stream.windows]
+    assert warm == [True, False, False, False, True, False, False], warm
+    assert stream.windows[0].warmup == stream.windows[1].samples[:16]
+
+    # engine 1 off: window 1 dropped and window 0 loses its warm-up
+    stream = model.process(stimulus.lines, 0x000022FD, 0)
+    assert [window.start for window in stream.windows] == [0, 19, 35, 45, 53, 68]
+    assert stream.windows[0].warmup is None
+
+
+def check_lms_timing():
+    config = model.Config(model.CTRL_RESET, 0)
+    lms = model.Lms(config)
+    high = [100] * 8
+    quiet = [0] * 8
+    targets = {}
+    for cycle in range(40):
+        start = cycle in (0, 7, 8, 12, 16)
+        targets[cycle] = lms.step(cycle, 1, start, high if start else quiet)
+        if cycle in (0, 8, 16):
+            assert lms.last_taken == cycle
+        if cycle in (7, 12):
+            assert lms.last_taken != cycle
+
+    # each taken beat gives acc(3) -32 and aest -8
+    assert model.unpack_target(targets[12]) == (2, [0, 0, 0, 0])
+    assert model.unpack_target(targets[13]) == (2, [0, 0, 0, -1])
+    assert model.unpack_target(targets[28]) == (2, [0, 0, 0, -1])
+    assert model.unpack_target(targets[29]) == (1, [0, 0, 0, -2])
+    assert lms.accumulators == [0, 0, 0, -96]
+    assert lms.alpha_estimate == 192 - 24
+
+    # disabled: forced to the registers in every cycle, taken beats discarded
+    lms = model.Lms(model.Config(0x000012FF, 0x3F000105))
+    target = lms.step(0, 1, 1, high)
+    assert model.unpack_target(target) == (1, [5, 1, 0, -1])
+    for cycle in range(1, 30):
+        lms.step(cycle, 0, 0, quiet)
+    assert lms.accumulators == [5 << 6, 1 << 6, 0, -64]
+    assert lms.alpha_estimate == 160
+
+
+def check_lms_convergence():
+    lines, ctrl, level_offset = make_cases.lms()
+    stream = model.process(lines, ctrl, level_offset)
+    alpha_index, offsets = model.unpack_target(stream.lms.target())
+    for offset, channel in zip(offsets, make_cases.LMS_OFFSETS):
+        assert abs(offset - channel) <= 1, offsets
+    assert 144 <= stream.alpha_estimate < 176
+    assert alpha_index == 1
+    targets = {window.target for window in stream.windows}
+    assert len(targets) > 10
+    return offsets, stream.alpha_estimate
+
+
+def check_formats():
+    msb = np.array([(-31 + k) % 63 - 31 for k in range(64)])
+    lsb = np.array([(5 * k) % 63 - 31 for k in range(64)])
+    beats = model.llr_beats(msb, lsb)
+    for k in range(64):
+        word = beats[k // 8] >> (12 * (k % 8))
+        assert model.to_signed(word >> 6, 6) == msb[k]
+        assert model.to_signed(word, 6) == lsb[k]
+    word = model.stimulus_word(1, 1, [-1, 2, 0, 0, 0, 0, 0, -128])
+    assert f"{word:017x}" == "380000000000002ff"
+    assert model.target_register(model.pack_target(3, [-1, 1, -32, 31])) == 0xDF20013F
+
+
+# files on disk are current, and the stimulus read back gives the same windows
+def check_case_files():
+    for name, arguments in make_cases.all_cases().items():
+        files, stream, final = make_cases.case_files(*arguments)
+        for file_name, contents in files.items():
+            with open(os.path.join(make_cases.CASES, name, file_name)) as handle:
+                assert handle.read().split() == contents, f"{name}/{file_name} is stale"
+        lines = []
+        for word in files["stimulus.hex"]:
+            value = int(word, 16)
+            samples = [model.to_signed(value >> (8 * i), 8) for i in range(8)]
+            lines.append(((value >> 65) & 1, (value >> 64) & 1, samples))
+        assert lines == arguments[0]
+        assert value >> 66 == 0
+
+
+def main():
+    check_precoder()
+    check_levels()
+    check_formats()
+    check_framer()
+    check_lms_timing()
+    check_modular()
+    symbol_zero_errors = check_noise_free()
+    check_spread()
+    offsets, alpha_estimate = check_lms_convergence()
+    check_case_files()
+    print(f"noise-free symbol 0 errors: {symbol_zero_errors} of 512 windows")
+    print(f"LMS end state: offsets {offsets}, ALPHA_EST {alpha_estimate}")
+    print("MODEL PASS")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
