@@ -1,0 +1,25 @@
+include = "signoff/mlsd_engine_partition.limits.toml"
+design = "designs/mlsd_engine_partition.json"
+
+[files]
+synth = "build/mlsd_engine_partition/synth.v"
+odb = "build/mlsd_engine_partition/final.odb"
+gds = "build/mlsd_engine_partition/final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_engine_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_engine_partition_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,51 @@
+include = "signoff/mlsd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mlsd_top/synth.v"
+odb = "build/mlsd_top/final.odb"
+gds = "build/mlsd_top/final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "tv_sensor"
+lef = "views/tv_sensor.lef"
+lib = { slow = "views/tv_sensor_ss.lib", typical = "views/tv_sensor_tt.lib", fast = "views/tv_sensor_ff.lib" }
+model = ["tb/models/tv_sensor_pkg.sv", "tb/models/tv_sensor.sv"]
+
+[[macro]]
+name = "mlsd_engine_partition"
+lef = "build/mlsd_engine_partition/views/mlsd_engine_partition.lef"
+gds = "build/mlsd_engine_partition/final.gds"
+lib = { slow = "build/mlsd_engine_partition/views/mlsd_engine_partition_ss.lib", typical = "build/mlsd_engine_partition/views/mlsd_engine_partition_tt.lib", fast = "build/mlsd_engine_partition/views/mlsd_engine_partition_ff.lib" }
+
+[[macro]]
+name = "mlsd_distributor"
+lef = "build/mlsd_distributor/views/mlsd_distributor.lef"
+gds = "build/mlsd_distributor/final.gds"
+lib = { slow = "build/mlsd_distributor/views/mlsd_distributor_ss.lib", typical = "build/mlsd_distributor/views/mlsd_distributor_tt.lib", fast = "build/mlsd_distributor/views/mlsd_distributor_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
