@@ -1,0 +1,397 @@
+// Engine sequencing: row capture, recursion steps, SRAM requests and stage tags.
+module mlsd_engine_control #(
+  parameter  int ENGINES_PER_PARTITION = 2,
+  localparam int TAIL_INDEX_BITS = (ENGINES_PER_PARTITION == 1) ? 2 : 1,
+  localparam int BUFFER_INDEX_BITS = $clog2(16 * ENGINES_PER_PARTITION)
+) (
+  input  logic            clk,
+  input  logic            reset_n,
+
+  // feed beats for this engine
+  input  logic            window_beat,
+  input  logic            tail_beat,
+  input  logic            beat_first,
+  input  logic            side_last,
+
+  // capture
+  output logic [1:0]      buffer_beat,          // {row parity, beat of the row}
+  output logic            target_low_load,
+  output logic            target_load,
+  output logic            target_sram,
+  output logic [TAIL_INDEX_BITS-1:0] tail_index,
+
+  // expected levels, two stages shared by the forward and backward recursions
+  output logic            level_select,         // first stage takes a target
+  output logic            level_select_stored,  // the target of an SRAM, not the arriving one
+  output logic            level_stored_sram,
+  output logic            forward_level_load,
+  output logic            backward_level_load,
+
+  // forward recursion
+  output logic            forward_sample_load,
+  output logic [BUFFER_INDEX_BITS-1:0] forward_sample_index,  // sample in the two-row buffer
+  output logic            forward_start,
+  output logic            forward_advance,
+  output logic            store_check,
+
+  // SRAM requests
+  output logic [1:0]      ram_enable,
+  output logic [1:0]      ram_write,
+  output logic [1:0][5:0] ram_address,
+  output logic            read_capture,
+  output logic            read_sram,
+
+  // warm-up recursion
+  output logic            warmup_sample_load,
+  output logic [3:0]      warmup_sample_index,
+  output logic            warmup_start,
+  output logic            warmup_advance,
+  output logic            warmup_result_load,
+
+  // backward recursion
+  output logic            backward_start,
+  output logic            backward_from_warmup,
+  output logic            backward_advance,
+  output logic            backward_first,
+
+  output logic            busy
+);
+
+  import mlsd_pkg::*;
+
+  localparam int BEAT_SAMPLES = 4 * ENGINES_PER_PARTITION;
+  localparam int ROW_SAMPLES = 2 * BEAT_SAMPLES;
+  localparam int ROWS = WINDOW_SYMBOLS / ROW_SAMPLES;
+  localparam int ROW_INDEX_BITS = $clog2(ROWS);
+  localparam int TAIL_BEATS = WARMUP_SYMBOLS / BEAT_SAMPLES;
+
+  // ROW CAPTURE
+  // Beats of a row come in consecutive cycles, so one bit tells them apart.
+  logic                      second_beat;
+  logic [ROW_INDEX_BITS-1:0] row;
+  logic [ROW_INDEX_BITS-1:0] current_row;
+  logic                      start_window;
+
+  assign current_row = beat_first ? '0 : row;
+  assign start_window = window_beat & beat_first & ~second_beat;
+  assign buffer_beat = {current_row[0], second_beat};
+  assign target_low_load = start_window;
+  assign target_load = window_beat & beat_first & second_beat;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_beat <= 1'b0;
+      row <= '0;
+    end else if (window_beat) begin
+      second_beat <= ~second_beat;
+      if (second_beat) begin
+        row <= current_row + 1'b1;
+      end
+    end
+  end
+
+  // ping-pong SRAM of the window
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      target_sram <= 1'b0;
+    end else if (start_window) begin
+      target_sram <= ~target_sram;
+    end
+  end
+
+  // last flag, third row
+  logic last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last <= 1'b1;
+    end else if (window_beat && !beat_first && !second_beat && row == ROW_INDEX_BITS'(2)) begin
+      last <= side_last;
+    end
+  end
+
+  // TAIL CAPTURE
+  logic tail_complete;
+
+  assign tail_complete = tail_beat && tail_index == TAIL_INDEX_BITS'(TAIL_BEATS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail_index <= '0;
+    end else if (tail_beat) begin
+      tail_index <= tail_index + 1'b1;
+    end
+  end
+
+  // FORWARD STEPS
+  // The forward pass starts with the second beat of the first row, once the
+  // whole target is in.
+  logic       forward_active;
+  logic [5:0] forward_symbol;
+  logic       forward_window_sram;  // the next window toggles target_sram before this one ends
+
+  assign forward_sample_load = forward_active;
+  assign forward_sample_index = forward_symbol[BUFFER_INDEX_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_active <= 1'b0;
+      forward_symbol <= '0;
+    end else if (target_load) begin
+      forward_active <= 1'b1;
+      forward_symbol <= '0;
+    end else if (forward_active) begin
+      forward_symbol <= forward_symbol + 1'b1;
+      if (forward_symbol == 6'd63) begin
+        forward_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (target_load) begin
+      forward_window_sram <= target_sram;
+    end
+  end
+
+  // FORWARD STAGE TAGS
+  // sample, branch metrics, differences (loop step), copy, smallest metric
+  logic [4:0]      forward_valid;
+  logic [4:0][5:0] forward_step;
+  logic [4:0]      forward_sram;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_valid <= '0;
+    end else begin
+      forward_valid <= {forward_valid[3:0], forward_active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_step <= {forward_step[3:0], forward_symbol};
+    forward_sram <= {forward_sram[3:0], forward_window_sram};
+  end
+
+  assign forward_start = forward_valid[1] && forward_step[1] == 6'd0;
+  assign forward_advance = forward_valid[2];
+  assign store_check = forward_valid[4];
+
+  // SRAM REQUESTS
+  // The read of address 63 follows its write by one cycle, and the window
+  // after next writes address 0 of the same SRAM one cycle after the last read.
+  logic       written_last;
+  logic       written_sram;
+  logic       read_active;
+  logic [5:0] read_address;
+  logic       read_active_sram;
+  logic       read_issue;
+  logic [5:0] read_issue_address;
+  logic       read_issue_sram;
+  logic [1:0] write_request;
+  logic [1:0] read_request;
+
+  assign read_issue = written_last | read_active;
+  assign read_issue_address = written_last ? 6'd63 : read_address;
+  assign read_issue_sram = written_last ? written_sram : read_active_sram;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      written_last <= 1'b0;
+      read_active <= 1'b0;
+    end else begin
+      written_last <= forward_valid[4] && forward_step[4] == 6'd63;
+      if (written_last) begin
+        read_active <= 1'b1;
+      end else if (read_active && read_address == 6'd0) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_sram <= forward_sram[4];
+    if (written_last) begin
+      read_address <= 6'd62;
+      read_active_sram <= written_sram;
+    end else if (read_active) begin
+      read_address <= read_address - 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      write_request[s] = forward_valid[4] && forward_sram[4] == 1'(s);
+      read_request[s] = read_issue && read_issue_sram == 1'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ram_enable <= '0;
+      ram_write <= '0;
+    end else begin
+      ram_enable <= write_request | read_request;
+      ram_write <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      ram_address[s] <= write_request[s] ? forward_step[4] : read_issue_address;
+    end
+  end
+
+  // BACKWARD STAGE TAGS
+  // request, read data, read word, branch metrics, differences (loop step)
+  logic [4:0]      backward_valid;
+  logic [4:0][5:0] backward_step;
+  logic [1:0]      backward_sram;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      backward_valid <= '0;
+    end else begin
+      backward_valid <= {backward_valid[3:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    backward_step <= {backward_step[3:0], read_issue_address};
+    backward_sram <= {backward_sram[0], read_issue_sram};
+  end
+
+  assign read_capture = backward_valid[1];
+  assign read_sram = backward_sram[1];
+
+  // EXPECTED LEVELS
+  // The forward levels are loaded just before the window's first branch metrics.
+  // The backward levels change at the end of the cycle in which the previous
+  // window's symbol 0 has its branch metrics formed. The first rows of an engine's
+  // windows lie a multiple of 8 cycles apart, and the two loads of one window 71,
+  // so they never want the shared stage in the same cycle.
+  // The stored target is selected while the read of address 63 is at the SRAM.
+  logic level_backward_select;
+
+  assign level_select = target_load | level_backward_select;
+  assign level_select_stored = level_backward_select;
+  assign level_stored_sram = backward_sram[0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_level_load <= 1'b0;
+      level_backward_select <= 1'b0;
+      backward_level_load <= 1'b0;
+    end else begin
+      forward_level_load <= target_load;
+      level_backward_select <= written_last;
+      backward_level_load <= level_backward_select;
+    end
+  end
+
+  // BACKWARD STEPS
+  assign backward_start = backward_valid[3] && backward_step[3] == 6'd63;
+  assign backward_from_warmup = ~last;
+  assign backward_advance = backward_valid[4];
+  assign backward_first = backward_step[4] == 6'd63;
+
+  // WARM-UP STEPS
+  logic       warmup_active;
+  logic [2:0] warmup_valid;
+  logic [2:0][3:0] warmup_step;
+  logic       warmup_done;
+
+  assign warmup_sample_load = warmup_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      warmup_active <= 1'b0;
+      warmup_sample_index <= '0;
+    end else if (tail_complete) begin
+      warmup_active <= 1'b1;
+      warmup_sample_index <= 4'd15;
+    end else if (warmup_active) begin
+      warmup_sample_index <= warmup_sample_index - 1'b1;
+      if (warmup_sample_index == 4'd0) begin
+        warmup_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      warmup_valid <= '0;
+      warmup_done <= 1'b0;
+    end else begin
+      warmup_valid <= {warmup_valid[1:0], warmup_active};
+      warmup_done <= warmup_valid[2] && warmup_step[2] == 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    warmup_step <= {warmup_step[1:0], warmup_sample_index};
+  end
+
+  assign warmup_start = warmup_valid[1] && warmup_step[1] == 4'd15;
+  assign warmup_advance = warmup_valid[2];
+  assign warmup_result_load = warmup_done;
+
+  // BUSY
+  assign busy = second_beat | (tail_index != '0) | forward_active | (|forward_valid)
+              | (|ram_enable) | written_last | read_active | (|backward_valid)
+              | warmup_active | (|warmup_valid) | warmup_done;
+
+  // CHECKS
+  // A window arrives only once the previous one has all its rows in and has
+  // taken its last forward sample.
+  always_ff @(posedge clk) begin
+    if (reset_n && start_window) begin
+      assert (row == '0);
+    end
+    if (reset_n && target_load) begin
+      assert (!forward_active || forward_symbol == 6'd63);
+      assert (!level_backward_select);
+    end
+    if (reset_n && written_last) begin
+      assert (!read_active);
+    end
+    if (reset_n && tail_complete) begin
+      assert (!warmup_active);
+    end
+  end
+
+  // no SRAM sees a read and a write in one cycle
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ((write_request & read_request) == 2'b00);
+    end
+  end
+
+  // A target stays with its SRAM until the backward levels have been taken from it.
+  logic [1:0] target_pending;
+  logic       warmup_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      target_pending <= '0;
+      warmup_ready <= 1'b0;
+    end else begin
+      if (level_backward_select) begin
+        target_pending[level_stored_sram] <= 1'b0;
+      end
+      if (target_load) begin
+        assert (!target_pending[target_sram]);
+        target_pending[target_sram] <= 1'b1;
+      end
+      if (backward_start) begin
+        assert (last || warmup_ready);
+        warmup_ready <= 1'b0;
+      end
+      if (warmup_result_load) begin
+        assert (!warmup_ready);
+        warmup_ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule

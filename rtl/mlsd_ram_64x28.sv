@@ -1,0 +1,20 @@
+// Single-port 64x28 SRAM of the kit.
+module mlsd_ram_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out   // registered in the macro; valid the cycle after a read
+);
+
+  fakeram7_64x28 u_ram (
+    .clk    (clk),
+    .ce_in  (ce_in),
+    .we_in  (we_in),
+    .addr_in(addr_in),
+    .wd_in  (wd_in),
+    .rd_out (rd_out)
+  );
+
+endmodule
