@@ -23,3 +23,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# MACROS OF THE REST OF THE BLOCK, FOR THE TOP'S BENCH
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "tv_sensor"
+model = ["tb/models/tv_sensor_pkg.sv", "tb/models/tv_sensor.sv"]

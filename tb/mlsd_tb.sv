@@ -1,0 +1,1649 @@
+// Self-checking top-level testbench of mlsd_top against the reference model's cases.
+module mlsd_tb;
+
+  // SIZES
+  localparam int CASES       = 5;
+  localparam int MAX_LINES   = 4096;
+  localparam int MAX_WINDOWS = 512;
+  localparam int MAX_SENT    = 8192;
+  localparam int MAX_OUTPUT  = 8192;
+
+  localparam int CASE_WORKLOAD = 0;
+  localparam int CASE_BURSTS   = 1;
+  localparam int CASE_SPREAD   = 2;
+  localparam int CASE_LMS      = 3;
+  localparam int CASE_PRESET   = 4;
+
+  // LIMITS AND MARGINS
+  localparam int LATENCY_LIMIT = 288;
+  localparam int SETTLE_CYCLES = 100;      // a configuration write or an alarm has landed in the core by then
+  localparam int SLOT_MARGIN   = 40;       // a window's slot comes within this many cycles of its first beat
+  localparam int STATUS_AGE    = 80;       // twice the status snapshot's stated age of about 40 cycles
+  localparam int APB_TIMEOUT   = 400;      // apb_clk cycles
+  localparam int MAX_ERRORS    = 20;
+  localparam real WATCHDOG_NS  = 600000.0;
+
+  // REGISTERS
+  localparam logic [11:0] ADDRESS_ID           = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL         = 12'h004;
+  localparam logic [11:0] ADDRESS_LEVEL_OFFSET = 12'h008;
+  localparam logic [11:0] ADDRESS_TARGET       = 12'h00C;
+  localparam logic [11:0] ADDRESS_ALPHA_EST    = 12'h010;
+  localparam logic [11:0] ADDRESS_WINDOWS      = 12'h014;
+  localparam logic [11:0] ADDRESS_DROPS        = 12'h018;
+  localparam logic [11:0] ADDRESS_STATUS       = 12'h01C;
+  localparam logic [11:0] ADDRESS_SENSOR_CTRL  = 12'h020;
+  localparam logic [11:0] ADDRESS_SENSOR_DATA  = 12'h024;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4D4C_5344;
+  localparam logic [31:0] CTRL_RESET        = 32'h0000_21FF;
+  localparam logic [31:0] CTRL_MASK         = 32'h0000_33FF;
+  localparam logic [31:0] LEVEL_MASK        = 32'h3F3F_3F3F;
+  localparam logic [31:0] TARGET_RESET      = 32'h8000_0000;
+  localparam logic [31:0] ALPHA_RESET       = 32'd192;
+  localparam logic [31:0] SENSOR_CTRL_MASK  = 32'h0000_000F;
+  localparam logic [31:0] CTRL_FIXED_3_4    = 32'h0000_22FF;  // the workload's configuration
+
+  // window fates and states
+  localparam int FATE_ISSUE  = 0;
+  localparam int FATE_DROP   = 1;
+  localparam int FATE_EITHER = 2;
+
+  localparam int STATE_PENDING  = 0;
+  localparam int STATE_RETURNED = 1;
+  localparam int STATE_SKIPPED  = 2;
+  localparam int STATE_LOST     = 3;
+
+  // reset kinds and the transfers that the reset sweep meets
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB  = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int MEET_CONFIG = 0;
+  localparam int MEET_STATUS = 1;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] sample_data = '0;
+  logic        sample_valid = 1'b0;
+  logic        sample_window_start = 1'b0;
+  logic [95:0] llr_data;
+  logic        llr_valid;
+  logic        apb_clk = 1'b0;
+  logic        apb_rst_n = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  mlsd_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .sample_data        (sample_data),
+    .sample_valid       (sample_valid),
+    .sample_window_start(sample_window_start),
+    .llr_data           (llr_data),
+    .llr_valid          (llr_valid),
+    .apb_clk            (apb_clk),
+    .apb_rst_n          (apb_rst_n),
+    .apb_paddr          (apb_paddr),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 1.0;
+  real drive_delay_ns = 0.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    drive_delay_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // apb_clk edges fall between clk edges
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ERRORS
+  int error_count = 0;
+  string test_name = "";
+
+  function automatic void fail(input string text);
+    error_count++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+    if (error_count >= MAX_ERRORS) begin
+      $display("ERROR too many errors, stopping");
+      $display("BENCH FAIL %s", test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic string choose(input bit condition, input string yes, input string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
+  function automatic void bench_fault(input string text);
+    $display("ERROR %0.1f ns: bench: %s", $realtime, text);
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS);
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  end
+
+  // RUN TIMELINE
+  // The engines that must run as the bench sees it, and the interval in which a change may still be landing.
+  logic [7:0] ctrl_engines = 8'hFF;     // CTRL.ENGINE_ENABLE as written
+  bit         alarm_latched = 1'b0;     // STATUS.ALARM as the bench expects it
+  logic [7:0] run_now = 8'hFF;
+  logic [7:0] run_settled = 8'hFF;
+  logic [7:0] run_uncertain = 8'h00;
+  bit         change_open = 1'b0;
+  bit         change_single = 1'b1;
+  longint     change_first_start = 0;
+  longint     change_settled_cycle = 0;
+  int         change_id = 0;
+  int         landed_change_id = -1;
+
+  // SENT WINDOWS
+  int     sent_count = 0;
+  int     match_pointer = 0;
+  int     epoch = 0;
+  int     sent_source [MAX_SENT];
+  int     sent_window [MAX_SENT];
+  longint sent_cycle [MAX_SENT];
+  int     sent_engine [MAX_SENT];
+  int     sent_epoch [MAX_SENT];
+  int     sent_fate [MAX_SENT];
+  int     sent_state [MAX_SENT];
+  int     sent_change [MAX_SENT];
+  bit     sent_old_run [MAX_SENT];
+  bit     sent_contiguity_known [MAX_SENT];
+  bit     sent_contiguous [MAX_SENT];
+  bit     sent_warmup_known [MAX_SENT];  // the contiguous successor is the one the model used
+  bit     sent_full [MAX_SENT];          // matched the warm-up result
+  bit     sent_last [MAX_SENT];          // matched the last-of-burst result
+  bit     sent_pair_checked [MAX_SENT];
+
+  // CASE DATA
+  logic [67:0] stimulus [CASES][MAX_LINES];
+  logic [95:0] expected [CASES][MAX_WINDOWS*8];
+  logic [95:0] expected_last [CASES][MAX_WINDOWS*8];
+  logic [95:0] alternative [MAX_WINDOWS*8];
+  logic [95:0] alternative_last [MAX_WINDOWS*8];
+  logic [31:0] meta [CASES][16];
+  int          window_line [CASES][MAX_WINDOWS];
+  bit          window_contiguous [CASES][MAX_WINDOWS];
+  int          line_count [CASES] = '{default: 0};
+  int          window_count [CASES] = '{default: 0};
+  int          partial_count [CASES] = '{default: 0};
+  bit          loaded [CASES] = '{default: 1'b0};
+
+  logic [67:0] stimulus_file [MAX_LINES];
+  logic [95:0] llr_file [MAX_WINDOWS*8];
+  logic [31:0] meta_file [16];
+
+  function automatic string case_name(input int source);
+    case (source)
+      CASE_WORKLOAD: return "workload";
+      CASE_BURSTS:   return "bursts";
+      CASE_SPREAD:   return "spread";
+      CASE_LMS:      return "lms";
+      default:       return "preset";
+    endcase
+  endfunction
+
+  task automatic load_llr(input string path, input int lines);
+    for (int i = 0; i < lines; i++) llr_file[i] = 'x;
+    $readmemh(path, llr_file, 0, lines - 1);
+    for (int i = 0; i < lines; i++) begin
+      if ($isunknown(llr_file[i])) bench_fault($sformatf("%s holds fewer than %0d lines", path, lines));
+    end
+  endtask
+
+  // Frames the case's stimulus as the specification's Framing section does.
+  task automatic load_case(input int source);
+    string folder;
+    int lines;
+    int windows;
+    int partials;
+    bit open;
+    int count;
+    int first;
+
+    if (loaded[source]) return;
+    folder = {"tests/cases/", case_name(source), "/"};
+    for (int i = 0; i < 16; i++) meta_file[i] = '0;
+    $readmemh({folder, "meta.hex"}, meta_file, 0, 8);
+    for (int i = 0; i < 16; i++) meta[source][i] = meta_file[i];
+    lines = int'(meta_file[0]);
+    if (lines <= 0 || lines > MAX_LINES) bench_fault($sformatf("%smeta.hex gives %0d stimulus lines", folder, lines));
+    if (meta_file[1] > MAX_WINDOWS) bench_fault($sformatf("%smeta.hex gives %0d windows", folder, meta_file[1]));
+    for (int i = 0; i < lines; i++) stimulus_file[i] = 'x;
+    $readmemh({folder, "stimulus.hex"}, stimulus_file, 0, lines - 1);
+    for (int i = 0; i < lines; i++) begin
+      if ($isunknown(stimulus_file[i])) bench_fault($sformatf("%sstimulus.hex holds fewer than %0d lines", folder, lines));
+      stimulus[source][i] = stimulus_file[i];
+    end
+    line_count[source] = lines;
+
+    // framing
+    windows = 0;
+    partials = 0;
+    open = 1'b0;
+    count = 0;
+    first = 0;
+    for (int i = 0; i < lines; i++) begin
+      if (stimulus_file[i][65] && stimulus_file[i][64]) begin
+        if (open) partials++;
+        open = 1'b1;
+        count = 1;
+        first = i;
+      end else if (stimulus_file[i][65]) begin
+        if (open) begin
+          count++;
+          if (count == 8) begin
+            if (windows < MAX_WINDOWS) window_line[source][windows] = first;
+            windows++;
+            open = 1'b0;
+          end
+        end
+      end else if (open) begin
+        partials++;
+        open = 1'b0;
+      end
+    end
+    if (open) partials++;
+    if (windows != int'(meta_file[1]) || partials != int'(meta_file[2])) begin
+      bench_fault($sformatf("case %s frames as %0d complete and %0d partial windows, meta.hex says %0d and %0d",
+                            case_name(source), windows, partials, meta_file[1], meta_file[2]));
+    end
+    window_count[source] = windows;
+    partial_count[source] = partials;
+    for (int w = 0; w < windows; w++) begin
+      window_contiguous[source][w] = (w + 1 < windows) && (window_line[source][w + 1] == window_line[source][w] + 8);
+    end
+
+    // expected LLR beats
+    load_llr({folder, "expected.hex"}, windows * 8);
+    for (int i = 0; i < windows * 8; i++) expected[source][i] = llr_file[i];
+    load_llr({folder, "expected_last.hex"}, windows * 8);
+    for (int i = 0; i < windows * 8; i++) expected_last[source][i] = llr_file[i];
+    if (source == CASE_PRESET) begin
+      load_llr({folder, "alt.hex"}, windows * 8);
+      for (int i = 0; i < windows * 8; i++) alternative[i] = llr_file[i];
+      load_llr({folder, "alt_last.hex"}, windows * 8);
+      for (int i = 0; i < windows * 8; i++) alternative_last[i] = llr_file[i];
+    end
+    loaded[source] = 1'b1;
+    $display("case %s: %0d lines, %0d complete windows, %0d partial", case_name(source), lines, windows, partials);
+  endtask
+
+  // SAMPLE DRIVER
+  typedef struct packed {
+    logic        valid;
+    logic        start;
+    logic [63:0] data;
+    logic        known;   // beat of a source window
+    logic [2:0]  source;
+    logic [15:0] window;
+    logic [3:0]  beat;
+  } beat_t;
+
+  beat_t  beat_queue [$];
+  longint last_valid_cycle = 0;
+  real    last_valid_time = 0.0;
+  longint queue_start_cycle = 0;
+  bit     queue_start_pending = 1'b0;
+
+  initial begin
+    beat_t beat;
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      beat = '0;
+      if (beat_queue.size() > 0) beat = beat_queue.pop_front();
+      sample_valid = beat.valid;
+      sample_window_start = beat.start;
+      sample_data = beat.data;
+      if (beat.valid) begin
+        last_valid_cycle = cycle;
+        last_valid_time = $realtime;
+      end
+      if (queue_start_pending && beat.valid) begin
+        queue_start_cycle = cycle;
+        queue_start_pending = 1'b0;
+      end
+      framer_step(beat, cycle);
+    end
+  end
+
+  function automatic beat_t line_beat(input int source, input int line);
+    beat_t beat;
+    beat = '0;
+    beat.valid = stimulus[source][line][65];
+    beat.start = stimulus[source][line][64];
+    beat.data = stimulus[source][line][63:0];
+    return beat;
+  endfunction
+
+  function automatic beat_t window_beat(input int source, input int window, input int index);
+    beat_t beat;
+    beat = line_beat(source, window_line[source][window] + index);
+    beat.known = 1'b1;
+    beat.source = 3'(source);
+    beat.window = 16'(window);
+    beat.beat = 4'(index);
+    return beat;
+  endfunction
+
+  function automatic void push_idle(input int cycles);
+    for (int i = 0; i < cycles; i++) beat_queue.push_back('0);
+  endfunction
+
+  // Windows first..last of a case as one burst.
+  function automatic void push_windows(input int source, input int first, input int last);
+    if (first < 0 || last >= window_count[source]) bench_fault($sformatf("windows %0d..%0d of %s", first, last, case_name(source)));
+    for (int w = first; w <= last; w++) begin
+      if (w < last && !window_contiguous[source][w]) bench_fault($sformatf("window %0d of %s has no contiguous successor", w, case_name(source)));
+      for (int j = 0; j < 8; j++) beat_queue.push_back(window_beat(source, w, j));
+    end
+  endfunction
+
+  // A window start and beats - 1 more beats of window data, which ends as partial.
+  function automatic void push_partial(input int beats, input int source, input int window);
+    beat_t beat;
+    for (int j = 0; j < beats; j++) begin
+      beat = line_beat(source, window_line[source][window] + j);
+      beat.start = (j == 0);
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  // Valid beats without a window start outside any window.
+  function automatic void push_stray(input int beats, input int source, input int window);
+    beat_t beat;
+    for (int j = 0; j < beats; j++) begin
+      beat = line_beat(source, window_line[source][window] + j);
+      beat.start = 1'b0;
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  // The case's stimulus, line k in the k-th cycle.
+  function automatic void push_case(input int source);
+    int window;
+    int index;
+    beat_t beat;
+    window = 0;
+    index = 0;
+    for (int line = 0; line < line_count[source]; line++) begin
+      beat = line_beat(source, line);
+      if (window < window_count[source] && line >= window_line[source][window] && line < window_line[source][window] + 8) begin
+        beat.known = 1'b1;
+        beat.source = 3'(source);
+        beat.window = 16'(window);
+        beat.beat = 4'(line - window_line[source][window]);
+        if (line == window_line[source][window] + 7) window++;
+      end
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  task automatic wait_queue_empty();
+    while (beat_queue.size() > 0) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // RUN CHANGES
+  function automatic logic [7:0] engines_running();
+    return alarm_latched ? 8'h00 : ctrl_engines;
+  endfunction
+
+  function automatic void begin_change();
+    logic [7:0] next_run;
+    next_run = engines_running();
+    if (!change_open && cycle > change_settled_cycle) begin
+      run_settled = run_now;
+      run_uncertain = '0;
+      change_first_start = cycle;
+      change_single = 1'b1;
+      change_id++;
+    end else begin
+      change_single = 1'b0;
+    end
+    run_uncertain |= run_now ^ next_run;
+    run_now = next_run;
+    change_open = 1'b1;
+
+    // windows framed already whose slot may still come after the landing
+    for (int k = match_pointer; k < sent_count; k++) begin
+      if (sent_state[k] == STATE_PENDING && sent_cycle[k] + SLOT_MARGIN >= cycle && run_uncertain[sent_engine[k]]) begin
+        sent_fate[k] = FATE_EITHER;
+        sent_change[k] = change_single ? change_id : -1;
+        sent_old_run[k] = run_settled[sent_engine[k]];
+      end
+    end
+  endfunction
+
+  function automatic void end_change();
+    change_open = 1'b0;
+    change_settled_cycle = cycle + SETTLE_CYCLES;
+  endfunction
+
+  task automatic wait_settled();
+    while (change_open || cycle <= change_settled_cycle) @(posedge clk);
+  endtask
+
+  function automatic int fate_of(input longint arrival, input int engine);
+    if (!change_open && arrival > change_settled_cycle) return run_now[engine] ? FATE_ISSUE : FATE_DROP;
+    if (!run_uncertain[engine]) return run_now[engine] ? FATE_ISSUE : FATE_DROP;
+    if (arrival + SLOT_MARGIN < change_first_start) return run_settled[engine] ? FATE_ISSUE : FATE_DROP;
+    return FATE_EITHER;
+  endfunction
+
+  // counts since the last core reset
+  longint complete_total = 0;
+  longint returned_total = 0;
+  longint skipped_total = 0;
+  longint partial_total = 0;
+
+  // FRAMER
+  bit     framer_open = 1'b0;
+  int     framer_count = 0;
+  longint framer_first_cycle = 0;
+  bit     framer_known = 1'b0;
+  int     framer_source = 0;
+  int     framer_window = 0;
+  int     last_complete = -1;
+  longint last_complete_end = 0;
+  bit     contiguity_candidate = 1'b0;
+
+  function automatic void decide_contiguity(input bit contiguous);
+    int k;
+    k = last_complete;
+    if (k < 0) return;
+    sent_contiguous[k] = contiguous;
+    sent_contiguity_known[k] = 1'b1;
+    if (contiguous) begin
+      sent_warmup_known[k] = sent_source[k + 1] == sent_source[k] && sent_window[k + 1] == sent_window[k] + 1
+                             && window_contiguous[sent_source[k]][sent_window[k]];
+    end
+    last_complete = -1;
+    contiguity_candidate = 1'b0;
+    check_pair(k);
+  endfunction
+
+  function automatic void close_partial();
+    framer_open = 1'b0;
+    partial_total++;
+    if (contiguity_candidate) decide_contiguity(1'b0);
+  endfunction
+
+  function automatic void close_complete(input longint now);
+    int k;
+    if (!framer_known) bench_fault("a complete window that is not a window of a case was sent");
+    if (sent_count >= MAX_SENT) bench_fault("too many windows for the log");
+    k = sent_count;
+    sent_source[k] = framer_source;
+    sent_window[k] = framer_window;
+    sent_cycle[k] = framer_first_cycle;
+    sent_engine[k] = int'(complete_total % 8);
+    sent_epoch[k] = epoch;
+    sent_state[k] = STATE_PENDING;
+    sent_change[k] = -1;
+    sent_old_run[k] = 1'b0;
+    sent_contiguity_known[k] = 1'b0;
+    sent_contiguous[k] = 1'b0;
+    sent_warmup_known[k] = 1'b0;
+    sent_full[k] = 1'b0;
+    sent_last[k] = 1'b0;
+    sent_pair_checked[k] = 1'b0;
+    sent_fate[k] = fate_of(framer_first_cycle, sent_engine[k]);
+    if (sent_fate[k] == FATE_EITHER) begin
+      sent_change[k] = change_single ? change_id : -1;
+      sent_old_run[k] = run_settled[sent_engine[k]];
+    end
+    sent_count++;
+    complete_total++;
+    if (contiguity_candidate && last_complete == k - 1) decide_contiguity(1'b1);
+    contiguity_candidate = 1'b0;
+    last_complete = k;
+    last_complete_end = now;
+  endfunction
+
+  function automatic void framer_step(input beat_t beat, input longint now);
+    if (last_complete >= 0 && now == last_complete_end + 1) begin
+      if (beat.valid && beat.start) contiguity_candidate = 1'b1;
+      else decide_contiguity(1'b0);
+    end
+    if (beat.valid && beat.start) begin
+      if (framer_open) close_partial();
+      framer_open = 1'b1;
+      framer_count = 1;
+      framer_first_cycle = now;
+      framer_known = beat.known && beat.beat == 0;
+      framer_source = beat.source;
+      framer_window = beat.window;
+    end else if (beat.valid) begin
+      if (framer_open) begin
+        framer_count++;
+        framer_known &= beat.known && int'(beat.source) == framer_source && int'(beat.window) == framer_window
+                        && int'(beat.beat) == framer_count - 1;
+        if (framer_count == 8) begin
+          framer_open = 1'b0;
+          close_complete(now);
+        end
+      end
+    end else if (framer_open) begin
+      close_partial();
+    end
+  endfunction
+
+  // Everything sent before a core reset is lost, and the core counts from zero again.
+  function automatic void core_reset_bookkeeping();
+    for (int k = match_pointer; k < sent_count; k++) begin
+      if (sent_state[k] == STATE_PENDING) sent_state[k] = STATE_LOST;
+    end
+    match_pointer = sent_count;
+    epoch++;
+    framer_open = 1'b0;
+    last_complete = -1;
+    contiguity_candidate = 1'b0;
+    complete_total = 0;
+    returned_total = 0;
+    skipped_total = 0;
+    partial_total = 0;
+  endfunction
+
+  // MATCHING
+  logic [95:0] output_beats [8];
+  bit          check_alternative = 1'b0;  // preset run: the old or the new target
+  bit          alternative_seen = 1'b0;
+  int          old_target_windows = 0;
+  int          new_target_windows = 0;
+  int          largest_latency = -1;
+  int          output_windows = 0;
+  longint      output_first_cycle [MAX_OUTPUT];
+  real         output_first_time [MAX_OUTPUT];
+
+  function automatic bit window_equals(input int source, input int window, input int set);
+    logic [95:0] want;
+    for (int j = 0; j < 8; j++) begin
+      case (set)
+        0:       want = expected[source][window * 8 + j];
+        1:       want = expected_last[source][window * 8 + j];
+        2:       want = alternative[window * 8 + j];
+        default: want = alternative_last[window * 8 + j];
+      endcase
+      if (output_beats[j] !== want) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string difference(input int k);
+    int source;
+    int window;
+    source = sent_source[k];
+    window = sent_window[k];
+    for (int j = 0; j < 8; j++) begin
+      if (output_beats[j] !== expected[source][window * 8 + j] && output_beats[j] !== expected_last[source][window * 8 + j]) begin
+        return $sformatf("beat %0d is %h, expected %h or (last of burst) %h", j, output_beats[j],
+                         expected[source][window * 8 + j], expected_last[source][window * 8 + j]);
+      end
+    end
+    return "the beats match expected and expected_last in turn, never one of them whole";
+  endfunction
+
+  function automatic string window_text(input int k);
+    return $sformatf("window %0d (%s window %0d, engine %0d, first beat in cycle %0d)", k, case_name(sent_source[k]),
+                     sent_window[k], sent_engine[k], sent_cycle[k]);
+  endfunction
+
+  // A returned window must match with warm-up exactly when its contiguous successor was issued.
+  function automatic void check_pair(input int k);
+    int successor;
+    if (k < 0 || k >= sent_count || sent_pair_checked[k] || sent_state[k] != STATE_RETURNED) return;
+    if (!sent_contiguity_known[k]) return;
+    if (!sent_contiguous[k]) begin
+      sent_pair_checked[k] = 1'b1;
+      if (!sent_last[k]) fail($sformatf("%s ends its burst but was not processed as the last of its burst", window_text(k)));
+      return;
+    end
+    successor = k + 1;
+    if (successor >= sent_count || sent_epoch[successor] != sent_epoch[k]) return;
+    case (sent_state[successor])
+      STATE_RETURNED: begin
+        sent_pair_checked[k] = 1'b1;
+        if (!sent_warmup_known[k]) bench_fault($sformatf("%s is followed by a window the model did not use as warm-up", window_text(k)));
+        if (!sent_full[k]) fail($sformatf("%s has its successor issued but was not processed with warm-up", window_text(k)));
+      end
+      STATE_SKIPPED: begin
+        sent_pair_checked[k] = 1'b1;
+        if (!sent_last[k]) fail($sformatf("%s has its successor dropped but was not processed as the last of its burst", window_text(k)));
+      end
+      STATE_LOST: sent_pair_checked[k] = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void decide(input int k, input int state);
+    bit issued;
+    sent_state[k] = state;
+    issued = (state == STATE_RETURNED);
+    if (issued) returned_total++;
+    else skipped_total++;
+    if (sent_fate[k] == FATE_ISSUE && !issued) fail($sformatf("%s was dropped although its engine runs", window_text(k)));
+    if (sent_fate[k] == FATE_DROP && issued) fail($sformatf("%s was issued although its engine is disabled", window_text(k)));
+
+    // a configuration change lands once, for every engine at the same time
+    if (sent_fate[k] == FATE_EITHER && sent_change[k] >= 0) begin
+      if (issued != sent_old_run[k]) landed_change_id = sent_change[k];
+      else if (landed_change_id == sent_change[k]) begin
+        fail($sformatf("%s follows the run state from before a change that earlier windows already followed", window_text(k)));
+      end
+    end
+    check_pair(k - 1);
+    check_pair(k);
+  endfunction
+
+  task automatic take_output_window(input longint first_cycle);
+    int found;
+    bit match_full;
+    bit match_last;
+    bit match_alternative_full;
+    bit match_alternative_last;
+    int latency;
+
+    if (output_windows < MAX_OUTPUT) begin
+      output_first_cycle[output_windows] = first_cycle;
+      output_first_time[output_windows] = output_start_time;
+    end
+    output_windows++;
+    found = -1;
+    match_full = 1'b0;
+    match_last = 1'b0;
+    for (int k = match_pointer; k < sent_count && k < match_pointer + 96; k++) begin
+      if (sent_state[k] != STATE_PENDING || sent_fate[k] == FATE_DROP) continue;
+      match_full = window_equals(sent_source[k], sent_window[k], 0);
+      match_last = window_equals(sent_source[k], sent_window[k], 1);
+      if (check_alternative) begin
+        match_alternative_full = window_equals(sent_source[k], sent_window[k], 2);
+        match_alternative_last = window_equals(sent_source[k], sent_window[k], 3);
+        if (alternative_seen) begin
+          if ((match_full || match_last) && !(match_alternative_full || match_alternative_last)) begin
+            fail($sformatf("%s uses the old target after an earlier window used the new one", window_text(k)));
+          end
+          match_full = match_alternative_full;
+          match_last = match_alternative_last;
+          if (match_full || match_last) new_target_windows++;
+        end else if (match_full || match_last) begin
+          old_target_windows++;
+        end else if (match_alternative_full || match_alternative_last) begin
+          alternative_seen = 1'b1;
+          match_full = match_alternative_full;
+          match_last = match_alternative_last;
+          new_target_windows++;
+        end
+      end
+      if (match_full || match_last) begin
+        found = k;
+        break;
+      end
+      if (sent_fate[k] == FATE_ISSUE) break;
+    end
+
+    if (found < 0) begin
+      for (int k = match_pointer; k < sent_count && k < match_pointer + 96; k++) begin
+        if (sent_state[k] == STATE_PENDING && sent_fate[k] == FATE_DROP
+            && (window_equals(sent_source[k], sent_window[k], 0) || window_equals(sent_source[k], sent_window[k], 1))) begin
+          fail($sformatf("output window in cycle %0d is %s, which was issued although its engine was disabled", first_cycle, window_text(k)));
+          break;
+        end
+      end
+      if (match_pointer < sent_count) begin
+        fail($sformatf("output window in cycle %0d does not match %s: %s", first_cycle, window_text(match_pointer),
+                       difference(match_pointer)));
+        sent_state[match_pointer] = STATE_RETURNED;
+        sent_pair_checked[match_pointer] = 1'b1;
+        returned_total++;
+        match_pointer++;
+      end else begin
+        fail($sformatf("spurious output window in cycle %0d: no window is outstanding (beat 0 %h)", first_cycle, output_beats[0]));
+      end
+      return;
+    end
+
+    for (int k = match_pointer; k < found; k++) begin
+      if (sent_state[k] == STATE_PENDING) decide(k, STATE_SKIPPED);
+    end
+    sent_full[found] = match_full;
+    sent_last[found] = match_last;
+    decide(found, STATE_RETURNED);
+    match_pointer = found + 1;
+
+    latency = int'(first_cycle - sent_cycle[found]);
+    if (latency > largest_latency) largest_latency = latency;
+    if (latency > LATENCY_LIMIT) fail($sformatf("%s took %0d cycles, over the limit of %0d", window_text(found), latency, LATENCY_LIMIT));
+  endtask
+
+  // Windows still outstanding once everything has drained were dropped.
+  function automatic void close_outstanding();
+    for (int k = match_pointer; k < sent_count; k++) begin
+      if (sent_state[k] == STATE_PENDING) decide(k, STATE_SKIPPED);
+    end
+    match_pointer = sent_count;
+  endfunction
+
+  // OUTPUT MONITOR
+  bit     monitor_on = 1'b0;
+  int     output_beat = 0;
+  longint output_start = 0;
+  real    output_start_time = 0.0;
+  longint core_reset_edges = 0;
+  longint last_output_cycle = 0;
+
+  // llr_valid must be low once three clk edges have seen the core reset, the synchronizer's two and the output register's
+  always @(posedge clk) begin
+    if (!rst_n) core_reset_edges <= core_reset_edges + 1;
+    else core_reset_edges <= 0;
+  end
+
+  always @(negedge clk) begin
+    if (monitor_on) begin
+      if (!rst_n && core_reset_edges >= 3) begin
+        if (llr_valid !== 1'b0) fail($sformatf("llr_valid is %b after %0d clk edges of a core reset", llr_valid, core_reset_edges));
+        output_beat = 0;
+      end else if (llr_valid === 1'b1) begin
+        output_beats[output_beat] = llr_data;
+        if (output_beat == 0) begin
+          output_start = cycle;
+          output_start_time = $realtime;
+        end
+        output_beat++;
+        last_output_cycle = cycle;
+        if (output_beat == 8) begin
+          output_beat = 0;
+          take_output_window(output_start);
+        end
+      end else begin
+        if (llr_valid !== 1'b0) fail($sformatf("llr_valid is %b in cycle %0d", llr_valid, cycle));
+        if (output_beat != 0 && rst_n) fail($sformatf("llr_valid fell after %0d beats of a window in cycle %0d", output_beat, cycle));
+        output_beat = 0;
+      end
+    end
+  end
+
+  // APB MASTER
+  logic [31:0] ctrl_written = CTRL_RESET;
+  logic [31:0] level_written = '0;
+  logic [31:0] sensor_ctrl_written = '0;
+  longint      apb_setup_cycle = 0;
+  bit          apb_busy = 1'b0;
+  int          apb_writes = 0;
+
+  // One transfer. With now set, the setup phase starts at once (the caller stands just after an apb_clk edge).
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit now,
+                              output logic [31:0] read_data, output bit error, output bit completed);
+    int waited;
+    read_data = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    if (apb_busy) bench_fault("two APB transfers at once");
+    apb_busy = 1'b1;
+    if (!now) begin
+      @(posedge apb_clk);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_setup_cycle = cycle;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (!apb_rst_n) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_busy = 1'b0;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr is %b in a transfer to %h", apb_pslverr, address));
+        break;
+      end
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b in a transfer to %h", apb_pready, address));
+      waited++;
+      if (waited > APB_TIMEOUT) begin
+        fail($sformatf("APB %s of %h hangs: apb_pready low for %0d apb_clk cycles", choose(write, "write", "read"), address, waited));
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_busy = 1'b0;
+        return;
+      end
+    end
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    completed = 1'b1;
+    if (write && !error) begin
+      apb_writes++;
+      case (address & 12'hFFC)
+        ADDRESS_CTRL:         ctrl_written = data & CTRL_MASK;
+        ADDRESS_LEVEL_OFFSET: level_written = data & LEVEL_MASK;
+        ADDRESS_SENSOR_CTRL:  sensor_ctrl_written = data & SENSOR_CTRL_MASK;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit completed;
+    apb_transfer(1'b0, address, '0, 1'b0, data, error, completed);
+    if (completed && error) fail($sformatf("apb_pslverr on a read of the mapped address %h", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit completed;
+    apb_transfer(1'b1, address, data, 1'b0, ignored, error, completed);
+    if (completed && error) fail($sformatf("apb_pslverr on a write of the mapped address %h", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // Reads until the register holds value; status comes as a snapshot, so it may lag.
+  task automatic poll_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                           input int tries, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      apb_read(address, data);
+      if ((data & mask) === (value & mask)) return;
+    end
+    fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    ctrl_engines = value[7:0];
+    begin_change();
+    apb_write(ADDRESS_CTRL, value);
+    end_change();
+  endtask
+
+  // The target changes too, so traffic waits for it to land.
+  task automatic write_level(input logic [31:0] value);
+    begin_change();
+    apb_write(ADDRESS_LEVEL_OFFSET, value);
+    end_change();
+  endtask
+
+  // TARGET as LMS_ENABLE low makes it: the offsets written and the preset's alpha index
+  function automatic logic [31:0] fixed_target(input logic [31:0] ctrl, input logic [31:0] level);
+    return {ctrl[13:12], 30'(level & LEVEL_MASK)};
+  endfunction
+
+  function automatic logic [31:0] preset_estimate(input logic [1:0] preset);
+    case (preset)
+      2'd0:    return 32'd128;
+      2'd1:    return 32'd160;
+      2'd2:    return 32'd192;
+      default: return 32'd256;
+    endcase
+  endfunction
+
+  // RESETS
+  // The APB side returns to its reset values, so the core gets the defaults once.
+  task automatic apb_reset_begin();
+    ctrl_written = CTRL_RESET;
+    level_written = '0;
+    sensor_ctrl_written = '0;
+    ctrl_engines = CTRL_RESET[7:0];
+    alarm_latched = 1'b0;
+    apb_writes = 0;
+    begin_change();
+  endtask
+
+  // Both resets from time zero, then the first access in the first cycle after they end.
+  task automatic power_on_reset();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (8) @(posedge apb_clk);
+    monitor_on = 1'b1;
+    #1.0;
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    apb_transfer(1'b0, ADDRESS_ID, '0, 1'b1, data, error, completed);
+    if (!completed || data !== ID_VALUE) fail($sformatf("first access after reset reads ID %h", data));
+    change_settled_cycle = cycle;
+  endtask
+
+  // CHECKPOINTS
+  // Waits until everything sent has drained, then holds the drops and counters to the bench's own count.
+  task automatic drain(input string what);
+    logic [31:0] status;
+    logic [31:0] windows;
+    logic [31:0] drops;
+    longint limit;
+    longint idle_cycle;
+    bit idle;
+
+    // STATUS is polled while the last windows leave. A snapshot taken after every window reached its
+    // engine that reads idle must not be followed by an LLR beat.
+    wait_queue_empty();
+    limit = last_valid_cycle + LATENCY_LIMIT + 40;
+    idle_cycle = -1;
+    while (cycle < limit && !(match_pointer == sent_count && output_beat == 0 && cycle > last_output_cycle + 16)) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (status[1] && idle_cycle < 0 && cycle > last_valid_cycle + STATUS_AGE + SLOT_MARGIN) idle_cycle = cycle;
+    end
+    if (idle_cycle >= 0 && last_output_cycle > idle_cycle) begin
+      fail($sformatf("%s: STATUS.IDLE read 1 in cycle %0d, but LLR beats followed until cycle %0d", what, idle_cycle, last_output_cycle));
+    end
+    idle = 1'b0;
+    for (int i = 0; i < 60 && !idle; i++) begin
+      apb_read(ADDRESS_STATUS, status);
+      idle = status[1];
+    end
+    if (!idle) fail($sformatf("%s: STATUS.IDLE does not return once drained (STATUS %h)", what, status));
+    else if (status[15:8] != 8'h00) fail($sformatf("%s: STATUS shows busy engines %h while idle", what, status[15:8]));
+    if (output_beat != 0) fail($sformatf("%s: an output window stopped after %0d beats", what, output_beat));
+    close_outstanding();
+    apb_read(ADDRESS_WINDOWS, windows);
+    apb_read(ADDRESS_DROPS, drops);
+    if (windows !== 32'(returned_total)) fail($sformatf("%s: WINDOWS reads %0d, %0d windows were returned", what, windows, returned_total));
+    if (drops[15:0] !== 16'(skipped_total)) fail($sformatf("%s: DROPS reads %0d dropped, %0d windows did not return", what, drops[15:0], skipped_total));
+    if (drops[31:16] !== 16'(partial_total)) fail($sformatf("%s: DROPS reads %0d partial, %0d were sent", what, drops[31:16], partial_total));
+    $display("%s: drained, %0d windows returned, %0d dropped, %0d partial since the core reset", what, returned_total,
+             skipped_total, partial_total);
+  endtask
+
+  task automatic check_target(input logic [31:0] target, input logic [31:0] estimate, input string what);
+    poll_read(ADDRESS_TARGET, target, '1, 20, what);
+    poll_read(ADDRESS_ALPHA_EST, estimate, '1, 20, what);
+  endtask
+
+  // Programs a case's configuration and waits until the core holds it.
+  task automatic configure_case(input int source);
+    write_level(meta[source][6]);
+    write_ctrl(meta[source][5]);
+    wait_settled();
+    if (!meta[source][5][8]) check_target(fixed_target(meta[source][5], meta[source][6]), preset_estimate(meta[source][5][13:12]),
+                                          "configuration before the stimulus");
+  endtask
+
+  task automatic run_case(input int source, input string what);
+    load_case(source);
+    configure_case(source);
+    push_case(source);
+    drain(what);
+    check_target(meta[source][3], meta[source][4], {what, ": TARGET and ALPHA_EST after the stimulus"});
+  endtask
+
+  function automatic void print_latency();
+    if (largest_latency >= 0) $display("FIGURE latency_cycles %0d", largest_latency);
+  endfunction
+
+  // TEST: WORKLOAD
+  // Idle phase with every engine disabled, then the workload case bit-exact, for throughput, latency and power.
+  task automatic test_workload();
+    real idle_start;
+    real idle_end;
+    real load_start;
+    real load_end;
+    real symbols_per_cycle;
+    logic [31:0] status;
+    int first_output;
+    int windows;
+    longint span;
+
+    load_case(CASE_WORKLOAD);
+    write_level(meta[CASE_WORKLOAD][6]);
+    write_ctrl(meta[CASE_WORKLOAD][5] & ~32'hFF);
+    wait_settled();
+    poll_read(ADDRESS_STATUS, 32'h0000_0002, 32'h0000_FF03, 20, "idle before the idle phase");
+    idle_start = $realtime;
+    #2200.0;
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    write_ctrl(meta[CASE_WORKLOAD][5]);
+    wait_settled();
+    check_target(fixed_target(meta[CASE_WORKLOAD][5], meta[CASE_WORKLOAD][6]), preset_estimate(meta[CASE_WORKLOAD][5][13:12]),
+                 "workload configuration");
+    first_output = output_windows;
+    push_case(CASE_WORKLOAD);
+
+    // mid-burst status
+    wait_cycles(LATENCY_LIMIT + 200);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[1] !== 1'b0 || status[15:8] == 8'h00) fail($sformatf("STATUS %h in full load shows no busy engine", status));
+
+    drain("workload");
+    check_target(meta[CASE_WORKLOAD][3], meta[CASE_WORKLOAD][4], "workload: TARGET and ALPHA_EST after the stimulus");
+
+    // steady state after the first 16 output windows
+    windows = output_windows - first_output;
+    if (windows != window_count[CASE_WORKLOAD]) fail($sformatf("workload returned %0d of %0d windows", windows, window_count[CASE_WORKLOAD]));
+    if (windows > 17) begin
+      span = output_first_cycle[output_windows - 1] + 8 - output_first_cycle[first_output + 16];
+      symbols_per_cycle = real'((windows - 16) * 64) / real'(span);
+      load_start = output_first_time[first_output + 16];
+      load_end = last_valid_time;
+      $display("FIGURE symbols_per_cycle %0.3f", symbols_per_cycle);
+      $display("FIGURE load_start_ns %0.1f", load_start);
+      $display("FIGURE load_end_ns %0.1f", load_end);
+      $display("CHECK R9 steady-state output %0.3f symbols per cycle over %0d windows", symbols_per_cycle, windows - 16);
+      if (symbols_per_cycle < 8.0) fail($sformatf("steady-state output is %0.3f symbols per cycle, under 8", symbols_per_cycle));
+    end
+    $display("CHECK R2 %0d back-to-back windows bit-exact, every window's forward recursion from equal metrics", windows);
+    $display("CHECK R1 sustained full-rate burst of %0d windows bit-exact", windows);
+  endtask
+
+  // TEST: BURSTS
+  // The bursts case, then bursts restarting after every gap, and partial windows ended at every beat.
+  task automatic test_bursts();
+    int w;
+    load_case(CASE_BURSTS);
+    run_case(CASE_BURSTS, "bursts");
+    expect_read(ADDRESS_WINDOWS, meta[CASE_BURSTS][1], "bursts: WINDOWS against the case's complete windows");
+    expect_read(ADDRESS_DROPS, {meta[CASE_BURSTS][2][15:0], 16'h0}, "bursts: DROPS against the case's partial windows");
+    $display("CHECK R1 bursts case: %0d windows bit-exact after gaps of 1, 2, 3, 4, 7 and 16 cycles", window_count[CASE_BURSTS]);
+
+    // restarts after odd and even gaps, from every engine
+    load_case(CASE_WORKLOAD);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    w = 0;
+    for (int gap = 1; gap <= 17; gap++) begin
+      push_windows(CASE_WORKLOAD, w, w + 2 + gap % 2);
+      push_idle(gap);
+      w += 4;
+    end
+    drain("gaps 1 to 17");
+    $display("CHECK R1 bursts restarting after gaps of 1 to 17 cycles bit-exact");
+
+    // windows ended early by a window start or by a gap at each beat position
+    for (int beats = 1; beats <= 7; beats++) begin
+      push_windows(CASE_WORKLOAD, w, w);
+      push_partial(beats, CASE_WORKLOAD, w + 1);
+      push_windows(CASE_WORKLOAD, w + 2, w + 3);
+      push_partial(beats, CASE_WORKLOAD, w + 4);
+      push_idle(1 + beats % 3);
+      push_stray(beats, CASE_WORKLOAD, w + 5);
+      push_idle(2);
+      w += 6;
+    end
+    drain("partial windows");
+    $display("CHECK partial_never_started: windows ended by a window start or a gap after 1 to 7 beats returned nothing");
+  endtask
+
+  // TEST: SPREAD
+  task automatic test_spread();
+    run_case(CASE_SPREAD, "spread");
+    $display("CHECK R3 %0d windows of outer-level samples with the largest forward spread bit-exact", window_count[CASE_SPREAD]);
+  endtask
+
+  // TEST: LMS
+  task automatic test_lms();
+    run_case(CASE_LMS, "lms");
+    $display("CHECK R4 %0d windows with LMS adapting bit-exact, one target per window; TARGET %h ALPHA_EST %0d",
+             window_count[CASE_LMS], meta[CASE_LMS][3], meta[CASE_LMS][4]);
+  endtask
+
+  // TEST: PRESET
+  // CTRL changes in mid-burst; every window follows the old or the new target, and switches once.
+  task automatic test_preset();
+    load_case(CASE_PRESET);
+    configure_case(CASE_PRESET);
+    check_alternative = 1'b1;
+    push_case(CASE_PRESET);
+    wait_cycles(line_count[CASE_PRESET] / 2);
+    if (meta[CASE_PRESET][8] != meta[CASE_PRESET][6]) write_level(meta[CASE_PRESET][8]);
+    write_ctrl(meta[CASE_PRESET][7]);
+    drain("preset");
+    check_alternative = 1'b0;
+    check_target(meta[CASE_PRESET][3], meta[CASE_PRESET][4], "preset: TARGET and ALPHA_EST after the stimulus");
+    if (old_target_windows == 0 || new_target_windows == 0) begin
+      fail($sformatf("preset: %0d windows with the old target and %0d with the new one; the change was written mid-burst",
+                     old_target_windows, new_target_windows));
+    end
+    $display("CHECK R4 target changed mid-burst: %0d windows with the old target, then %0d with the new one, bit-exact",
+             old_target_windows, new_target_windows);
+  endtask
+
+  // TEST: ENABLE
+  // Lines the next burst up with apb_clk, so that a write four apb_clk edges later meets a beat phase set by phase.
+  task automatic start_aligned_burst(input int phase, input int source, input int first, input int last);
+    @(posedge apb_clk);
+    #0.1;
+    push_idle(8 - phase);
+    queue_start_pending = 1'b1;
+    push_windows(source, first, last);
+  endtask
+
+  task automatic test_enable();
+    int w;
+    int engine;
+    int phase;
+    int phases_seen;
+    logic [7:0] mask;
+
+    load_case(CASE_WORKLOAD);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    w = 0;
+
+    // every engine disabled at each beat phase, the framer left holding a partial window, then re-enabled
+    phases_seen = 0;
+    for (int p = 0; p < 8; p++) begin
+      start_aligned_burst(p, CASE_WORKLOAD, w, w + 11);
+      push_partial(1 + p % 7, CASE_WORKLOAD, w + 12);
+      repeat (4) @(posedge apb_clk);
+      write_ctrl(CTRL_FIXED_3_4 & ~32'hFF);
+      phase = int'((apb_setup_cycle - queue_start_cycle) % 8);
+      phases_seen |= 1 << phase;
+      drain($sformatf("all engines disabled at beat phase %0d", phase));
+      write_ctrl(CTRL_FIXED_3_4);
+      wait_settled();
+      push_stray(3, CASE_WORKLOAD, w + 13);
+      push_windows(CASE_WORKLOAD, w + 14, w + 16);
+      drain($sformatf("re-enabled after phase %0d", phase));
+      w += 17;
+    end
+    if (phases_seen != 8'hFF) bench_fault($sformatf("disable writes met beat phases %b, not all eight", phases_seen[7:0]));
+    $display("CHECK R6 every engine disabled at each of the 8 beat phases: no spliced or spurious window, llr_valid never stuck");
+
+    // one engine disabled and re-enabled in mid-burst at each phase
+    phases_seen = 0;
+    for (int p = 0; p < 8; p++) begin
+      engine = (3 * p + 1) % 8;
+      mask = ~(8'd1 << engine);
+      if (w + 72 > window_count[CASE_WORKLOAD]) w = 0;
+      start_aligned_burst(p, CASE_WORKLOAD, w, w + 71);
+      repeat (4) @(posedge apb_clk);
+      write_ctrl({CTRL_FIXED_3_4[31:8], mask});
+      phase = int'((apb_setup_cycle - queue_start_cycle) % 8);
+      phases_seen |= 1 << phase;
+      wait_cycles(256);
+      write_ctrl(CTRL_FIXED_3_4);
+      drain($sformatf("engine %0d disabled at phase %0d and re-enabled mid-burst", engine, phase));
+      w += 72;
+    end
+    if (phases_seen != 8'hFF) bench_fault($sformatf("single-engine writes met beat phases %b, not all eight", phases_seen[7:0]));
+    $display("CHECK R5 engines disabled and re-enabled mid-burst at 8 phases: issued windows return in order, drops counted");
+
+    // seven of eight engines at full rate for 512 windows; the pass boundary falls on the disabled engine
+    engine = int'(complete_total % 8);
+    write_ctrl({CTRL_FIXED_3_4[31:8], ~(8'd1 << engine)});
+    wait_settled();
+    push_windows(CASE_WORKLOAD, 0, window_count[CASE_WORKLOAD] - 1);
+    push_windows(CASE_WORKLOAD, 0, window_count[CASE_WORKLOAD] - 1);
+    drain("seven of eight engines");
+    $display("CHECK R5 seven of eight engines for %0d windows at full rate: every eighth dropped, the rest bit-exact, idle again",
+             2 * window_count[CASE_WORKLOAD]);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+  endtask
+
+  // TEST: ALARM
+  task automatic wait_sensor_alarm(input bit level);
+    poll_read(ADDRESS_SENSOR_DATA, {14'd0, level, 17'd0}, 32'h0002_0000, 20, "SENSOR_DATA.ALARM");
+  endtask
+
+  task automatic test_alarm();
+    load_case(CASE_WORKLOAD);
+    write_ctrl(CTRL_FIXED_3_4);
+    apb_write(ADDRESS_SENSOR_CTRL, 32'h0000_0001);
+    wait_settled();
+
+    // alarm in mid-window: windows in flight drain, later ones drop
+    start_aligned_burst(3, CASE_WORKLOAD, 0, 79);
+    wait_cycles(200);
+    @(posedge clk);
+    #(drive_delay_ns);
+    tv_sensor_pkg::alarm_force = 1'b1;
+    alarm_latched = 1'b1;
+    begin_change();
+    end_change();
+    wait_sensor_alarm(1'b1);
+    drain("alarm raised mid-burst");
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS with the alarm latched and idle");
+
+    // clearing while the sensor still drives it leaves it set
+    apb_write(ADDRESS_STATUS, 32'h0000_0001);
+    repeat (4) @(posedge apb_clk);
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM after a clear while the sensor alarm is high");
+    push_windows(CASE_WORKLOAD, 100, 104);
+    drain("traffic while the alarm is high");
+
+    // the latch holds after the sensor alarm falls, and engines stay idle
+    tv_sensor_pkg::alarm_force = 1'b0;
+    wait_sensor_alarm(1'b0);
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM after the sensor alarm falls");
+    push_windows(CASE_WORKLOAD, 110, 114);
+    drain("traffic with the alarm latched");
+
+    // cleared by W1C, traffic resumes bit-exact
+    alarm_latched = 1'b0;
+    begin_change();
+    apb_write(ADDRESS_STATUS, 32'h0000_0001);
+    end_change();
+    expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after clearing the alarm");
+    wait_settled();
+    push_windows(CASE_WORKLOAD, 120, 159);
+    drain("traffic after the alarm is cleared");
+    $display("CHECK R5 alarm mid-window: windows in flight drained, later ones dropped and counted, cleared by W1C, traffic resumed");
+  endtask
+
+  // TEST: RESETS
+  int reset_count = 0;
+  int first_cycle_accesses = 0;
+  int stalled_accesses = 0;
+  int writes_at_reset = 0;
+
+  // A reset of the given kind at its minimum length, released at the end; the APB master drops a transfer under it.
+  task automatic pulse_reset(input int kind);
+    real asserted;
+    real length;
+    asserted = $realtime;
+    length = (kind == RESET_CORE) ? 16.0 * period_ns : 40.0;
+    writes_at_reset = apb_writes;
+    if (kind != RESET_APB) begin
+      rst_n = 1'b0;
+      beat_queue.delete();
+    end
+    if (kind != RESET_CORE) begin
+      apb_rst_n = 1'b0;
+      apb_reset_begin();
+    end
+
+    // windows that finish leaving before the reset acts still count
+    if (kind != RESET_APB) begin
+      repeat (3) @(posedge clk);
+      #(drive_delay_ns);
+      core_reset_bookkeeping();
+    end
+    #(asserted + length - $realtime);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    reset_count++;
+  endtask
+
+  // The access in the first apb_clk cycle after a reset: CTRL read back, or LEVEL_OFFSET written with its value.
+  task automatic first_access(input int offset, input logic [31:0] ctrl_after, input logic [31:0] level_after, input string what);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    if (offset % 2 == 0) begin
+      apb_transfer(1'b0, ADDRESS_CTRL, '0, 1'b1, data, error, completed);
+      if (!completed || error || data !== ctrl_after) fail($sformatf("%s: first access reads CTRL %h, expected %h", what, data, ctrl_after));
+    end else begin
+      apb_transfer(1'b1, ADDRESS_LEVEL_OFFSET, level_after, 1'b1, data, error, completed);
+      if (!completed || error) fail($sformatf("%s: first access, a write, did not complete", what));
+    end
+  endtask
+
+  // One reset of the sweep: a random start state with traffic, the reset offset apb_clk cycles into a transfer, then checks.
+  task automatic reset_iteration(input int kind, input int meet, input int offset, inout int w);
+    logic [31:0] data;
+    logic [31:0] ctrl_final;
+    logic [31:0] level_final;
+    logic [31:0] ctrl_after;
+    logic [31:0] level_after;
+    bit error;
+    bit completed;
+    bit accessed;
+    int writes;
+    bit defaults_midtraffic;
+    real sub_offset;
+    string what;
+
+    what = $sformatf("%s reset %0d apb_clk cycles into a %s transfer", choose(kind == RESET_CORE, "core", choose(kind == RESET_APB, "APB", "both")),
+                     offset, choose(meet == MEET_CONFIG, "configuration", "status"));
+    writes = 1 + offset % 4;
+
+    // With CTRL at its reset value an APB reset changes nothing in the core, so the lms case holds across it.
+    defaults_midtraffic = (kind == RESET_APB) && (offset % 2 == 0);
+
+    // start state: LMS off at preset 2, which forces the LMS reset state, random engines, odd or even writes
+    ctrl_final = {CTRL_FIXED_3_4[31:8], 8'($urandom_range(0, 255)) | 8'h11};
+    level_final = (kind == RESET_CORE && offset % 2 == 1) ? ($urandom() & LEVEL_MASK) : 32'h0;
+    if (defaults_midtraffic) ctrl_final = CTRL_RESET;
+
+    // odd and even write counts at the reset, in pairs of offsets
+    if ((apb_writes + writes + 1 + int'(meet == MEET_STATUS || defaults_midtraffic) + int'(level_final != 0)) % 2 != (offset / 2) % 2) writes++;
+    for (int i = 0; i < writes; i++) write_ctrl({CTRL_FIXED_3_4[31:8], 8'($urandom_range(0, 255))});
+    write_level(32'h0);
+    if (meet == MEET_STATUS || defaults_midtraffic) write_ctrl(ctrl_final);
+    wait_settled();
+    if (defaults_midtraffic) begin
+      push_windows(CASE_LMS, 0, 11);
+    end else begin
+      push_windows(CASE_WORKLOAD, w, w + 4);
+      if (offset % 3 == 0) push_partial(5, CASE_WORKLOAD, w + 5);
+      else push_idle(1 + offset % 2);
+      push_windows(CASE_WORKLOAD, w + 6, w + 9);
+      w += 10;
+    end
+
+    // Offsets other than zero must not reach windows in flight, which took their target at their first beat.
+    if (level_final != 0) begin
+      wait_queue_empty();
+      write_level(level_final);
+    end
+    wait_cycles($urandom_range(4, 30));
+
+    // the reset, swept across the transfer
+    sub_offset = 0.3 + real'((offset * 3) % 10);
+    accessed = 1'b0;
+    ctrl_after = (kind == RESET_CORE) ? ctrl_final : CTRL_RESET;
+    level_after = (kind == RESET_CORE) ? level_final : 32'h0;
+    fork
+      begin
+        if (meet == MEET_STATUS) begin
+          apb_transfer(1'b0, ADDRESS_WINDOWS, '0, 1'b0, data, error, completed);
+        end else if (defaults_midtraffic) begin
+          apb_transfer(1'b1, ADDRESS_LEVEL_OFFSET, level_final, 1'b0, data, error, completed);
+        end else begin
+          ctrl_engines = ctrl_final[7:0];
+          begin_change();
+          apb_transfer(1'b1, ADDRESS_CTRL, ctrl_final, 1'b0, data, error, completed);
+          end_change();
+        end
+        if (kind == RESET_CORE && !completed) fail($sformatf("%s: the transfer in flight did not complete", what));
+      end
+      begin
+        @(posedge apb_clk);
+        #1.0;
+        repeat (offset) @(posedge apb_clk);
+        #(sub_offset);
+        pulse_reset(kind);
+        if (!apb_busy) begin
+          first_access(offset, ctrl_after, level_after, what);
+          accessed = 1'b1;
+        end
+      end
+    join
+    if (accessed) first_cycle_accesses++;
+    else stalled_accesses++;
+    if (kind != RESET_APB) change_settled_cycle = cycle;
+    else end_change();
+    $display("CHECK R7 %s after %0d APB writes (%s): %s", what, writes_at_reset, choose(writes_at_reset % 2 == 1, "odd", "even"),
+             choose(accessed, "access in the first cycle after it completed", "transfer under the reset completed once pready rose"));
+    if (kind == RESET_CORE && meet == MEET_CONFIG) begin
+      $display("CHECK core_reset_during_config_transfer %s: configuration sent again, pready returned", what);
+    end
+
+    // configuration read back and in force
+    expect_read(ADDRESS_CTRL, ctrl_after, {what, ": CTRL"});
+    expect_read(ADDRESS_LEVEL_OFFSET, level_after, {what, ": LEVEL_OFFSET"});
+    expect_read(ADDRESS_SENSOR_CTRL, 32'h0, {what, ": SENSOR_CTRL"});
+    poll_read(ADDRESS_STATUS, 32'h0, 32'h1, 1, {what, ": STATUS.ALARM"});
+    if (kind == RESET_CORE) begin
+      check_target(fixed_target(ctrl_after, level_after), preset_estimate(ctrl_after[13:12]), {what, ": TARGET"});
+    end else if (!defaults_midtraffic) begin
+      check_target(TARGET_RESET, ALPHA_RESET, {what, ": TARGET"});
+    end
+
+    // traffic bit-exact: a disabled engine stays disabled after a core reset, the defaults hold after an APB reset
+    if (kind == RESET_CORE) begin
+      if (level_after != 0) write_level(32'h0);
+      wait_settled();
+      push_windows(CASE_WORKLOAD, w, w + 7);
+      w += 8;
+    end else if (defaults_midtraffic) begin
+      drain({what, ": windows in flight"});
+      write_ctrl(CTRL_FIXED_3_4);
+      wait_settled();
+      push_windows(CASE_WORKLOAD, w, w + 7);
+      w += 8;
+    end else begin
+      // every engine, LMS from the state that the preset forced before the reset
+      drain({what, ": windows in flight"});
+      push_windows(CASE_LMS, 0, 3 + offset % 5);
+    end
+    drain(what);
+    if (w > window_count[CASE_WORKLOAD] - 24) w = 0;
+  endtask
+
+  task automatic test_resets();
+    int w;
+    load_case(CASE_WORKLOAD);
+    load_case(CASE_LMS);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    w = 0;
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int meet = MEET_CONFIG; meet <= MEET_STATUS; meet++) begin
+        for (int offset = 0; offset < 16; offset++) reset_iteration(kind, meet, offset, w);
+      end
+    end
+    $display("CHECK R7 %0d resets (core, APB, both) at their minimum lengths over 16 apb_clk offsets into configuration and status transfers; %0d accesses in the first cycle after a reset, %0d transfers held across one",
+             reset_count, first_cycle_accesses, stalled_accesses);
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    logic [11:0] unmapped [8] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
+
+    // reset values
+    expect_read(ADDRESS_ID, ID_VALUE, "ID");
+    expect_read(ADDRESS_CTRL, CTRL_RESET, "CTRL reset value");
+    expect_read(ADDRESS_LEVEL_OFFSET, 32'h0, "LEVEL_OFFSET reset value");
+    expect_read(ADDRESS_TARGET, TARGET_RESET, "TARGET reset value");
+    expect_read(ADDRESS_ALPHA_EST, ALPHA_RESET, "ALPHA_EST reset value");
+    expect_read(ADDRESS_WINDOWS, 32'h0, "WINDOWS reset value");
+    expect_read(ADDRESS_DROPS, 32'h0, "DROPS reset value");
+    expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS reset value");
+    expect_read(ADDRESS_SENSOR_CTRL, 32'h0, "SENSOR_CTRL reset value");
+    expect_read(ADDRESS_SENSOR_DATA, 32'h0, "SENSOR_DATA reset value");
+
+    // address bits 1:0 are ignored
+    expect_read(12'h003, ID_VALUE, "ID at byte address 3");
+    expect_read(12'h005, CTRL_RESET, "CTRL at byte address 5");
+
+    // LMS on from its reset state: ALPHA_FIXED decides the index, the estimate stays
+    write_ctrl(32'h0000_03FF);
+    wait_settled();
+    check_target(32'h0000_0000, ALPHA_RESET, "LMS on, ALPHA_FIXED with preset 0");
+    write_ctrl(32'h0000_01FF);
+    wait_settled();
+    check_target(32'h8000_0000, ALPHA_RESET, "LMS on, alpha from the estimate");
+
+    // CTRL and LEVEL_OFFSET read and write, reserved bits read 0
+    write_ctrl(32'hFFFF_FFFF);
+    expect_read(ADDRESS_CTRL, CTRL_MASK, "CTRL after writing ones");
+    write_ctrl(32'h0);
+    expect_read(ADDRESS_CTRL, 32'h0, "CTRL after writing zeros");
+    apb_write(ADDRESS_LEVEL_OFFSET, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_LEVEL_OFFSET, LEVEL_MASK, "LEVEL_OFFSET after writing ones");
+    apb_write(ADDRESS_LEVEL_OFFSET, 32'h0);
+    expect_read(ADDRESS_LEVEL_OFFSET, 32'h0, "LEVEL_OFFSET after writing zeros");
+
+    // LMS off: TARGET is LEVEL_OFFSET with the preset's estimate
+    apb_write(ADDRESS_LEVEL_OFFSET, 32'h1F20_3F01);
+    write_ctrl(32'h0000_12A5);
+    expect_read(ADDRESS_CTRL, 32'h0000_12A5, "CTRL");
+    wait_settled();
+    check_target(32'h5F20_3F01, 32'd160, "LMS off, preset 1 fixed");
+    write_ctrl(32'h0000_305A);
+    wait_settled();
+    check_target(32'hDF20_3F01, 32'd256, "LMS off, preset 3 from the estimate");
+    write_ctrl(32'h0000_00FF);
+    wait_settled();
+    check_target(32'h1F20_3F01, 32'd128, "LMS off, preset 0 from the estimate");
+
+    // two writes before a copy: the last one holds
+    write_level(32'h0102_0304);
+    write_level(32'h2A15_0B30);
+    wait_settled();
+    check_target(32'h2A15_0B30, 32'd128, "LEVEL_OFFSET written twice in a row");
+
+    // LMS back on: the offsets and estimate that LMS_ENABLE low forced stay
+    write_ctrl(CTRL_RESET);
+    wait_settled();
+    check_target(32'h2A15_0B30, 32'd128, "LMS on after the preset forced its state");
+
+    // read-only registers ignore writes
+    apb_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_TARGET, 32'h1234_5678);
+    apb_write(ADDRESS_ALPHA_EST, 32'h0000_01FF);
+    apb_write(ADDRESS_WINDOWS, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_DROPS, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_SENSOR_DATA, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_STATUS, 32'hFFFF_FFFE);
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_read(ADDRESS_TARGET, 32'h2A15_0B30, "TARGET after a write");
+    expect_read(ADDRESS_ALPHA_EST, 32'd128, "ALPHA_EST after a write");
+    expect_read(ADDRESS_WINDOWS, 32'h0, "WINDOWS after a write");
+    expect_read(ADDRESS_DROPS, 32'h0, "DROPS after a write");
+    expect_read(ADDRESS_SENSOR_DATA, 32'h0, "SENSOR_DATA after a write");
+    expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after writing every bit but ALARM");
+    apb_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after writing ones without an alarm");
+
+    // unmapped addresses
+    for (int i = 0; i < 8; i++) begin
+      apb_transfer(1'b0, unmapped[i], '0, 1'b0, data, error, completed);
+      if (!completed || !error || data !== 32'h0) fail($sformatf("read of unmapped %h: data %h pslverr %b", unmapped[i], data, error));
+      apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, 1'b0, data, error, completed);
+      if (!completed || !error) fail($sformatf("write of unmapped %h: pslverr %b", unmapped[i], error));
+    end
+    expect_read(ADDRESS_CTRL, CTRL_RESET, "CTRL after unmapped writes");
+    expect_read(ADDRESS_LEVEL_OFFSET, 32'h2A15_0B30, "LEVEL_OFFSET after unmapped writes");
+    expect_read(ADDRESS_SENSOR_CTRL, 32'h0, "SENSOR_CTRL after unmapped writes");
+
+    // SENSOR_CTRL fields, START reads 0
+    apb_write(ADDRESS_SENSOR_CTRL, 32'hFFFF_FFEE);
+    expect_read(ADDRESS_SENSOR_CTRL, 32'h0000_000E, "SENSOR_CTRL after writing ones but START and ENABLE");
+    apb_write(ADDRESS_SENSOR_CTRL, 32'h0);
+
+    // conversions: code and done, select taken at the start pulse
+    tv_sensor_pkg::code_value = 10'h155;
+    tv_sensor_pkg::conversion_cycles = 12;
+    apb_write(ADDRESS_SENSOR_CTRL, 32'h0000_001B);
+    expect_read(ADDRESS_SENSOR_CTRL, 32'h0000_000B, "SENSOR_CTRL with START written");
+    poll_read(ADDRESS_SENSOR_DATA, 32'h0001_015A, 32'h0003_03FF, 30, "first conversion, select 5");
+    tv_sensor_pkg::code_value = 10'h2A8;
+    apb_write(ADDRESS_SENSOR_CTRL, 32'h0000_0015);
+    expect_read(ADDRESS_SENSOR_DATA, 32'h0000_015A, "SENSOR_DATA.DONE falls at the start pulse");
+    poll_read(ADDRESS_SENSOR_DATA, 32'h0001_02AA, 32'h0003_03FF, 30, "second conversion, select 2");
+
+    // alarm through SENSOR_DATA and the W1C latch
+    tv_sensor_pkg::alarm_force = 1'b1;
+    poll_read(ADDRESS_SENSOR_DATA, 32'h0003_02AA, 32'h0003_03FF, 20, "SENSOR_DATA.ALARM");
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM latched");
+    apb_write(ADDRESS_STATUS, 32'h0000_0000);
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM after writing 0");
+    apb_write(ADDRESS_STATUS, 32'h0000_0001);
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM after a clear while the alarm is high");
+    tv_sensor_pkg::alarm_force = 1'b0;
+    poll_read(ADDRESS_SENSOR_DATA, 32'h0001_02AA, 32'h0003_03FF, 20, "SENSOR_DATA.ALARM falls");
+    expect_read(ADDRESS_STATUS, 32'h0000_0003, "STATUS.ALARM held after the sensor alarm falls");
+    apb_write(ADDRESS_STATUS, 32'h0000_0001);
+    expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS.ALARM cleared");
+    apb_write(ADDRESS_SENSOR_CTRL, 32'h0);
+
+    // counters from a little traffic
+    load_case(CASE_WORKLOAD);
+    apb_write(ADDRESS_LEVEL_OFFSET, 32'h0);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    push_windows(CASE_WORKLOAD, 0, 2);
+    push_partial(4, CASE_WORKLOAD, 3);
+    push_idle(3);
+    wait_queue_empty();
+    wait_cycles(SLOT_MARGIN);
+    write_ctrl(CTRL_FIXED_3_4 & ~32'h2);
+    wait_settled();
+    push_windows(CASE_WORKLOAD, 10, 17);
+    drain("registers: counters");
+    expect_read(ADDRESS_WINDOWS, 32'd10, "WINDOWS after 11 windows, one dropped");
+    expect_read(ADDRESS_DROPS, 32'h0001_0001, "DROPS after one dropped and one partial window");
+  endtask
+
+  // MAIN
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    $display("run %s, clk period %0.3f ns", name, period_ns);
+    power_on_reset();
+    case (name)
+      "workload":  test_workload();
+      "bursts":    test_bursts();
+      "spread":    test_spread();
+      "lms":       test_lms();
+      "preset":    test_preset();
+      "enable":    test_enable();
+      "alarm":     test_alarm();
+      "resets":    test_resets();
+      "registers": test_registers();
+      default:     bench_fault($sformatf("unknown test %s", name));
+    endcase
+    print_latency();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", name, error_count);
+    $finish;
+  end
+
+endmodule
