@@ -54,7 +54,8 @@ clk cycles after ``rst_n`` rises, and ``apb_pready`` goes high once its acknowle
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reads of unmapped addresses return 0 with
+Registers are 32 bits wide at word addresses. ``apb_prdata`` is 0 except while ``apb_psel`` is high
+with ``apb_pwrite`` low, when it shows the addressed register. Reads of unmapped addresses return 0 with
 ``apb_pslverr`` high, and writes there are ignored with ``apb_pslverr`` high. Writes to read-only
 fields are ignored. Reserved bits read 0.
 
@@ -72,7 +73,8 @@ address name              access fields (reset value)
 0x018   ``DROPS``         RO     15:0 complete windows dropped at their slot, 31:16 partial windows, each
                                  modulo 2^16 (0)
 0x01C   ``STATUS``        RO/W1C 0 ``ALARM``: latched sensor alarm, write 1 to clear (0); 1 ``IDLE``: no
-                                 engine busy, no window in flight and the reorder buffer empty (1);
+                                 open or waiting window in the distributor, no engine busy and the
+                                 reorder buffer empty (1);
                                  15:8 engines busy (0)
 0x020   ``SENSOR_CTRL``   RW     0 ``ENABLE`` (0), 3:1 ``SELECT`` (0), 4 ``START``: write 1 to start a
                                  conversion, reads 0
@@ -81,7 +83,8 @@ address name              access fields (reset value)
 
 ``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. ``TARGET``, ``ALPHA_EST``,
 ``WINDOWS``, ``DROPS``, ``STATUS.IDLE`` and ``STATUS[15:8]`` are a status snapshot copied from the core,
-at most about 40 clk cycles old. A snapshot is copied whole in one apb_clk cycle, so one read never
+at most 80 clk cycles old. A new snapshot is taken as soon as the last one is acknowledged, about
+every 40 clk cycles, and takes about 40 clk cycles to land. A snapshot is copied whole in one apb_clk cycle, so one read never
 mixes two snapshots, and two reads can.
 
 ``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. While ``STATUS.ALARM`` is set,
