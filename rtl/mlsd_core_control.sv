@@ -18,7 +18,6 @@ module mlsd_core_control #(
   output logic               gated_sample_valid,
   output logic               gated_sample_window_start,
   input  logic [ENGINES-1:0] engine_busy,
-  input  logic               distributor_busy,
   input  logic               reorder_busy,
   input  logic               result_valid,               // any engine
   output logic               datapath_clk
@@ -72,14 +71,15 @@ module mlsd_core_control #(
 
   // DATAPATH CLOCK GATE
   // Result capture, reorder and output registers run while any engine may run or hold a window,
-  // while the buffer holds data, and through reset so that the gated flops see it
+  // while the buffer holds data, and through reset so that the gated flops see it. The distributor's
+  // busy is left out because it is high for every window in the framer, even with every engine
+  // disabled, and an issued window makes its engine busy long before the first result.
   logic datapath_enable;
 
   always_ff @(posedge clk) begin
     datapath_enable <= ~core_reset_n
                        | (|engine_run)
                        | (|engine_busy)
-                       | distributor_busy
                        | reorder_busy
                        | result_valid;
   end

@@ -141,6 +141,7 @@ module mlsd_distributor #(
   logic                   window_complete;
   logic                   window_contiguous;
   logic [25:0] window_target;
+  logic                   window_open;
 
   mlsd_framer #(
     .BEATS_PER_WINDOW(BEATS_PER_WINDOW),
@@ -157,6 +158,7 @@ module mlsd_distributor #(
     .window_complete  (window_complete),
     .window_contiguous(window_contiguous),
     .window_target    (window_target),
+    .window_open      (window_open),
     .windows_partial  (status_windows_partial)
   );
 
@@ -171,6 +173,7 @@ module mlsd_distributor #(
   logic                   row_tail;
   logic                   row_last;
   logic [25:0] row_target;
+  logic                   window_waiting;
 
   mlsd_scheduler #(
     .ENGINES        (ENGINES),
@@ -196,6 +199,7 @@ module mlsd_distributor #(
     .row_last         (row_last),
     .row_target       (row_target),
     .reading          (reading),
+    .waiting          (window_waiting),
     .windows_issued   (status_windows_issued),
     .windows_dropped  (status_windows_dropped)
   );
@@ -246,7 +250,8 @@ module mlsd_distributor #(
   );
 
   // BUSY
-  // The status copy is registered for the port budget; the gate enable takes the live value.
+  // The status copy is registered for the port budget; the gate enable takes the live value. Open
+  // and waiting windows keep the status busy, but need no gated clock until they are read.
   logic busy_q;
 
   assign busy = reading | feed_valid | lms_processing;
@@ -256,7 +261,7 @@ module mlsd_distributor #(
       busy_q <= 1'b0;
     end
     else begin
-      busy_q <= busy;
+      busy_q <= busy | window_open | window_waiting;
     end
   end
 

@@ -175,7 +175,6 @@ module mlsd_engine_control #(
 
   assign forward_start = forward_valid[1] && forward_step[1] == 6'd0;
   assign forward_advance = forward_valid[2];
-  assign store_check = forward_valid[4];
 
   // SRAM REQUESTS
   // The read of address 63 follows its write by one cycle, and the window
@@ -342,27 +341,43 @@ module mlsd_engine_control #(
               | warmup_active | (|warmup_valid) | warmup_done;
 
   // CHECKS
+  // The flops start from any value, so the checks wait for a first reset. Only the checks read the
+  // flag, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & reset_n;
+  assign store_check = forward_valid[4] & reset_seen;
+
   // A window arrives only once the previous one has all its rows in and has
   // taken its last forward sample.
   always_ff @(posedge clk) begin
-    if (reset_n && start_window) begin
+    if (checking && start_window) begin
       assert (row == '0);
     end
-    if (reset_n && target_load) begin
+    if (checking && target_load) begin
       assert (!forward_active || forward_symbol == 6'd63);
       assert (!level_backward_select);
     end
-    if (reset_n && written_last) begin
+    if (checking && written_last) begin
       assert (!read_active);
     end
-    if (reset_n && tail_complete) begin
+    if (checking && tail_complete) begin
       assert (!warmup_active);
     end
   end
 
   // no SRAM sees a read and a write in one cycle
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checking) begin
       assert ((write_request & read_request) == 2'b00);
     end
   end
@@ -380,15 +395,15 @@ module mlsd_engine_control #(
         target_pending[level_stored_sram] <= 1'b0;
       end
       if (target_load) begin
-        assert (!target_pending[target_sram]);
+        assert (!reset_seen || !target_pending[target_sram]);
         target_pending[target_sram] <= 1'b1;
       end
       if (backward_start) begin
-        assert (last || warmup_ready);
+        assert (!reset_seen || last || warmup_ready);
         warmup_ready <= 1'b0;
       end
       if (warmup_result_load) begin
-        assert (!warmup_ready);
+        assert (!reset_seen || !warmup_ready);
         warmup_ready <= 1'b1;
       end
     end

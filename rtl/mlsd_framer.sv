@@ -14,6 +14,7 @@ module mlsd_framer #(
   output logic                                window_complete,     // the beat is the last of its window
   output logic                                window_contiguous,
   output logic [25:0]                         window_target,
+  output logic                                window_open,         // a window is open or starts here
   output logic [15:0]                         windows_partial
 );
 
@@ -86,6 +87,7 @@ module mlsd_framer #(
   assign window_slot = slot_q;
   assign window_contiguous = contiguous_q;
   assign window_target = target_q;
+  assign window_open = open_q | starting;
   assign windows_partial = partial_q;
 
 endmodule

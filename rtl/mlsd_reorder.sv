@@ -225,7 +225,23 @@ module mlsd_reorder #(
   assign busy = write_request | write_enable | (|complete) | read_enable | read_data_valid | llr_valid;
 
   // ASSERTIONS
+  // The flops start from any value, so the checks wait until reset has been seen in three cycles of
+  // this clock. The random start of the reset synchronizer alone gives at most two, which need not
+  // reach the engines' gated flops that drive the results. Only the checks read the count and the
+  // beat counts, and synthesis removes them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0]               reset_cycles = '0;
+  // verilator lint_on PROCASSINIT
+  logic                     reset_seen;
   logic [BEAT_INDEX_BITS:0] beats_written [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  assign reset_seen = (reset_cycles == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,7 +260,7 @@ module mlsd_reorder #(
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
         assert (!(beat_done[e] && hold_full[e] && !grant[e]))
           else $error("reorder holding register %0d overwritten before its write", e);

@@ -130,8 +130,20 @@ module mlsd_ring #(
   assign read_odd = BEAT_BITS'(odd_word);
 
   // CHECKS
+  // The flops start from any value, so the checks wait for a first reset. Only the checks read the
+  // flag, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(write_next && read_request));
       assert (!(bank_write_q && frame_odd));
       assert (!(bank_read_q && !frame_odd));

@@ -23,6 +23,7 @@ module mlsd_scheduler #(
   output logic                   row_last,
   output logic [25:0]            row_target,
   output logic                   reading,
+  output logic                   waiting,            // a complete window waits for its slot
   output logic [31:0]            windows_issued,
   output logic [15:0]            windows_dropped
 );
@@ -248,6 +249,7 @@ module mlsd_scheduler #(
   assign row_last = row_last_q;
   assign row_target = row_target_q;
   assign reading = (|active_q) | row_valid_q;
+  assign waiting = (queue_count_q != '0);
 
   // COUNTERS
   // The decisions are registered before they are counted, to keep the run bit select out of the
@@ -282,8 +284,20 @@ module mlsd_scheduler #(
   assign windows_dropped = dropped_q;
 
   // CHECKS
+  // The flops start from any value, so the checks wait for a first reset. Only the checks read the
+  // flag, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(window_complete && queue_count_q == (QUEUE_BITS+1)'(QUEUE_DEPTH)));
       // never issued before its fourth row is written
       assert (!(due_first_q && !queue_written_q[queue_read_q]));

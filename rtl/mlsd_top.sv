@@ -74,7 +74,6 @@ module mlsd_top #(
     .gated_sample_valid       (gated_sample_valid),
     .gated_sample_window_start(gated_sample_window_start),
     .engine_busy              (engine_busy),
-    .distributor_busy         (distributor_busy),
     .reorder_busy             (reorder_busy),
     .result_valid             (|result_valid),
     .datapath_clk             (datapath_clk)
