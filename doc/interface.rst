@@ -84,7 +84,8 @@ address name              access fields (reset value)
 ``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. ``TARGET``, ``ALPHA_EST``,
 ``WINDOWS``, ``DROPS``, ``STATUS.IDLE`` and ``STATUS[15:8]`` are a status snapshot copied from the core,
 at most 80 clk cycles old. A new snapshot is taken as soon as the last one is acknowledged, about
-every 40 clk cycles, and takes about 40 clk cycles to land. A snapshot is copied whole in one apb_clk cycle, so one read never
+every 40 clk cycles, and lands 30 to 50 clk cycles after it is taken, so a register shows a change
+in the core no sooner than 30 clk cycles after it. A snapshot is copied whole in one apb_clk cycle, so one read never
 mixes two snapshots, and two reads can.
 
 ``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. While ``STATUS.ALARM`` is set,

@@ -18,7 +18,11 @@ module mlsd_tb;
   localparam int LATENCY_LIMIT = 288;
   localparam int SETTLE_CYCLES = 100;      // a configuration write or an alarm has landed in the core by then
   localparam int SLOT_MARGIN   = 40;       // a window's slot comes within this many cycles of its first beat
-  localparam int STATUS_AGE    = 80;       // twice the status snapshot's stated age of about 40 cycles
+  localparam int STATUS_AGE    = 80;       // a status snapshot is at most this old when read
+  localparam int LANDING_MIN   = 20;       // half the stated landing time of a status snapshot, about 40 cycles
+  localparam int INPUT_MARGIN  = 4;        // a beat is inside the block this many cycles after the port
+  localparam int BUSY_LEAD     = 3;        // a window surely holds the block from its first beat plus this
+  localparam int BUSY_TAIL     = 1;        // until its last LLR beat less this
   localparam int APB_TIMEOUT   = 400;      // apb_clk cycles
   localparam int MAX_ERRORS    = 20;
   localparam real WATCHDOG_NS  = 600000.0;
@@ -317,6 +321,7 @@ module mlsd_tb;
     logic        valid;
     logic        start;
     logic [63:0] data;
+    logic        ignored; // the port must ignore it, so the framer model skips it
     logic        known;   // beat of a source window
     logic [2:0]  source;
     logic [15:0] window;
@@ -339,6 +344,7 @@ module mlsd_tb;
       sample_valid = beat.valid;
       sample_window_start = beat.start;
       sample_data = beat.data;
+      if (beat.ignored) beat = '0;
       if (beat.valid) begin
         last_valid_cycle = cycle;
         last_valid_time = $realtime;
@@ -484,6 +490,7 @@ module mlsd_tb;
   longint returned_total = 0;
   longint skipped_total = 0;
   longint partial_total = 0;
+  longint partial_closed_cycle = 0;     // the beat that ended the last partial window was at the port then
 
   // FRAMER
   bit     framer_open = 1'b0;
@@ -511,9 +518,10 @@ module mlsd_tb;
     check_pair(k);
   endfunction
 
-  function automatic void close_partial();
+  function automatic void close_partial(input longint now);
     framer_open = 1'b0;
     partial_total++;
+    partial_closed_cycle = now;
     if (contiguity_candidate) decide_contiguity(1'b0);
   endfunction
 
@@ -555,7 +563,7 @@ module mlsd_tb;
       else decide_contiguity(1'b0);
     end
     if (beat.valid && beat.start) begin
-      if (framer_open) close_partial();
+      if (framer_open) close_partial(now);
       framer_open = 1'b1;
       framer_count = 1;
       framer_first_cycle = now;
@@ -573,7 +581,7 @@ module mlsd_tb;
         end
       end
     end else if (framer_open) begin
-      close_partial();
+      close_partial(now);
     end
   endfunction
 
@@ -591,6 +599,44 @@ module mlsd_tb;
     returned_total = 0;
     skipped_total = 0;
     partial_total = 0;
+  endfunction
+
+  // BUSY INTERVALS
+  // A returned window holds the block in every cycle from its first beat to its last LLR beat, so
+  // STATUS.IDLE must read 0 where a snapshot can only come from such cycles.
+  longint busy_start [$];
+  longint busy_end [$];
+  longint idle_read_cycle [$];
+  longint status_reads_from = 0;        // reads before this come after an APB reset and may show the reset value
+
+  function automatic void add_busy_interval(input longint first, input longint last);
+    if (last < first) return;
+    if (busy_end.size() > 0 && first <= busy_end[busy_end.size() - 1] + 1) begin
+      if (last > busy_end[busy_end.size() - 1]) busy_end[busy_end.size() - 1] = last;
+      return;
+    end
+    busy_start.push_back(first);
+    busy_end.push_back(last);
+  endfunction
+
+  function automatic bit surely_busy(input longint first, input longint last);
+    for (int i = busy_start.size() - 1; i >= 0; i--) begin
+      if (busy_start[i] <= first && last <= busy_end[i]) return 1'b1;
+      if (busy_end[i] < first) return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  // Once every window sent so far has returned or been dropped, the intervals up to now are final.
+  function automatic void check_idle_reads(input string what);
+    longint read_cycle;
+    while (idle_read_cycle.size() > 0) begin
+      read_cycle = idle_read_cycle.pop_front();
+      if (surely_busy(read_cycle - STATUS_AGE - 1, read_cycle)) begin
+        fail($sformatf("%s: STATUS.IDLE read 1 in cycle %0d, but a window was in the block in every cycle of the %0d before",
+                       what, read_cycle, STATUS_AGE));
+      end
+    end
   endfunction
 
   // MATCHING
@@ -757,6 +803,7 @@ module mlsd_tb;
     sent_full[found] = match_full;
     sent_last[found] = match_last;
     decide(found, STATE_RETURNED);
+    add_busy_interval(sent_cycle[found] + BUSY_LEAD, cycle - BUSY_TAIL);
     match_pointer = found + 1;
 
     latency = int'(first_cycle - sent_cycle[found]);
@@ -779,6 +826,7 @@ module mlsd_tb;
   real    output_start_time = 0.0;
   longint core_reset_edges = 0;
   longint last_output_cycle = 0;
+  event   output_started;
 
   // llr_valid must be low once three clk edges have seen the core reset, the synchronizer's two and the output register's
   always @(posedge clk) begin
@@ -796,6 +844,7 @@ module mlsd_tb;
         if (output_beat == 0) begin
           output_start = cycle;
           output_start_time = $realtime;
+          -> output_started;
         end
         output_beat++;
         last_output_cycle = cycle;
@@ -816,8 +865,37 @@ module mlsd_tb;
   logic [31:0] level_written = '0;
   logic [31:0] sensor_ctrl_written = '0;
   longint      apb_setup_cycle = 0;
+  longint      apb_sample_cycle = 0;       // clk cycle in which the last transfer completed
+  bit          apb_sample_core_reset = 1'b0;  // rst_n was low then
   bit          apb_busy = 1'b0;
   int          apb_writes = 0;
+
+  // Read data in every apb_clk cycle of a read, setup phase included, while sampling is on
+  bit          sampling = 1'b0;
+  longint      sample_cycle [$];
+  logic [11:0] sample_address [$];
+  logic [31:0] sample_value [$];
+
+  // apb_prdata is 0 except while apb_psel is high with apb_pwrite low, when it shows the addressed
+  // register. The check waits 1 ns after the edge, at which the master may drop a transfer under a reset.
+  always @(negedge apb_clk) begin
+    #1.0;
+    if (!(apb_psel === 1'b1 && apb_pwrite === 1'b0) && apb_prdata !== 32'h0) begin
+      fail($sformatf("apb_prdata is %h with apb_psel %b and apb_pwrite %b", apb_prdata, apb_psel, apb_pwrite));
+    end
+    if (sampling && apb_psel === 1'b1 && apb_pwrite === 1'b0) begin
+      sample_cycle.push_back(cycle);
+      sample_address.push_back(apb_paddr & 12'hFFC);
+      sample_value.push_back(apb_prdata);
+    end
+  end
+
+  function automatic void start_sampling();
+    sample_cycle.delete();
+    sample_address.delete();
+    sample_value.delete();
+    sampling = 1'b1;
+  endfunction
 
   // One transfer. With now set, the setup phase starts at once (the caller stands just after an apb_clk edge).
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit now,
@@ -853,6 +931,11 @@ module mlsd_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        apb_sample_cycle = cycle;
+        apb_sample_core_reset = !rst_n;
+        if (!write && (address & 12'hFFC) == ADDRESS_STATUS && read_data[1] === 1'b1 && cycle >= status_reads_from) begin
+          idle_read_cycle.push_back(cycle);
+        end
         if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr is %b in a transfer to %h", apb_pslverr, address));
         break;
       end
@@ -952,6 +1035,7 @@ module mlsd_tb;
     ctrl_engines = CTRL_RESET[7:0];
     alarm_latched = 1'b0;
     apb_writes = 0;
+    status_reads_from = cycle + 240;    // reset values until the first snapshot after it lands
     begin_change();
   endtask
 
@@ -982,14 +1066,16 @@ module mlsd_tb;
     longint idle_cycle;
     bit idle;
 
-    // STATUS is polled while the last windows leave. A snapshot taken after every window reached its
-    // engine that reads idle must not be followed by an LLR beat.
+    // STATUS is polled while the last windows leave. A snapshot taken after the last beat entered
+    // the block that reads idle must not be followed by an LLR beat.
     wait_queue_empty();
     limit = last_valid_cycle + LATENCY_LIMIT + 40;
     idle_cycle = -1;
     while (cycle < limit && !(match_pointer == sent_count && output_beat == 0 && cycle > last_output_cycle + 16)) begin
       apb_read(ADDRESS_STATUS, status);
-      if (status[1] && idle_cycle < 0 && cycle > last_valid_cycle + STATUS_AGE + SLOT_MARGIN) idle_cycle = cycle;
+      if (status[1] && idle_cycle < 0 && cycle > last_valid_cycle + STATUS_AGE + INPUT_MARGIN && cycle >= status_reads_from) begin
+        idle_cycle = cycle;
+      end
     end
     if (idle_cycle >= 0 && last_output_cycle > idle_cycle) begin
       fail($sformatf("%s: STATUS.IDLE read 1 in cycle %0d, but LLR beats followed until cycle %0d", what, idle_cycle, last_output_cycle));
@@ -1008,6 +1094,7 @@ module mlsd_tb;
     if (windows !== 32'(returned_total)) fail($sformatf("%s: WINDOWS reads %0d, %0d windows were returned", what, windows, returned_total));
     if (drops[15:0] !== 16'(skipped_total)) fail($sformatf("%s: DROPS reads %0d dropped, %0d windows did not return", what, drops[15:0], skipped_total));
     if (drops[31:16] !== 16'(partial_total)) fail($sformatf("%s: DROPS reads %0d partial, %0d were sent", what, drops[31:16], partial_total));
+    check_idle_reads(what);
     $display("%s: drained, %0d windows returned, %0d dropped, %0d partial since the core reset", what, returned_total,
              skipped_total, partial_total);
   endtask
@@ -1131,6 +1218,123 @@ module mlsd_tb;
     end
     drain("partial windows");
     $display("CHECK partial_never_started: windows ended by a window start or a gap after 1 to 7 beats returned nothing");
+
+    idle_handover();
+    partial_landing();
+  endtask
+
+  // A partial window ended by a gap is counted two cycles after the gap reaches the port. DROPS is
+  // sampled in every apb_clk cycle, and its count must not move before a snapshot taken after that
+  // can have landed. The partial windows move across the snapshot period.
+  task automatic partial_landing();
+    bit stop;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    longint closed [$];
+    longint partials_before;
+    int visible;
+    int landed;
+
+    partials_before = partial_total;
+    stop = 1'b0;
+    start_sampling();
+    fork
+      begin
+        @(posedge apb_clk);
+        #1.0;
+        while (!stop) apb_transfer(1'b0, ADDRESS_DROPS, '0, 1'b1, data, error, completed);
+      end
+      begin
+        for (int trial = 0; trial < 40; trial++) begin
+          push_partial(1 + trial % 3, CASE_WORKLOAD, trial);
+          push_idle(1);
+          wait_queue_empty();
+          closed.push_back(partial_closed_cycle);
+          wait_cycles(90 + 7 * (trial % 6));
+        end
+        stop = 1'b1;
+      end
+    join
+    sampling = 1'b0;
+    for (int i = 0; i < sample_cycle.size(); i++) begin
+      if (sample_address[i] != ADDRESS_DROPS) continue;
+      visible = int'(sample_value[i][31:16] - 16'(partials_before));
+      landed = 0;
+      foreach (closed[k]) begin
+        if (closed[k] + INPUT_MARGIN + LANDING_MIN <= sample_cycle[i]) landed++;
+      end
+      if (visible > landed) begin
+        fail($sformatf("DROPS counts %0d partial windows in cycle %0d, but only %0d ended %0d cycles or more before",
+                       visible, sample_cycle[i], landed, INPUT_MARGIN + LANDING_MIN));
+      end
+    end
+    drain("partial windows against the snapshot's landing time");
+    $display("CHECK status snapshot lands no sooner than %0d cycles: 40 partial windows, DROPS read in every apb_clk cycle", LANDING_MIN);
+  endtask
+
+  // Single windows handed over: each arrives while the one before leaves the reorder buffer, so the
+  // block holds a window in every cycle, and STATUS is read throughout. The start moves across the
+  // snapshot period, so snapshots fall where only the reorder buffer or only the framer is busy.
+  // The first window finds the block idle, and STATUS.IDLE must not fall before a snapshot taken
+  // after its arrival can have landed, nor rise before one taken after the last LLR beat.
+  task automatic idle_handover();
+    int w;
+    int first_output;
+    int first_sent;
+    bit stop;
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    longint deadline;
+    longint emptied;
+
+    w = 0;
+    for (int trial = 0; trial < 20; trial++) begin
+      stop = 1'b0;
+      first_output = output_windows;
+      first_sent = sent_count;
+      start_sampling();
+      fork
+        begin
+          @(posedge apb_clk);
+          #1.0;
+          while (!stop) begin
+            apb_transfer(1'b0, ADDRESS_STATUS, '0, 1'b1, status, error, completed);
+            if (completed && (status & 32'hFFFF_00FC) != 0) fail($sformatf("STATUS reads %h", status));
+          end
+        end
+        begin
+          @(posedge apb_clk);
+          wait_cycles(2 * trial);
+          push_windows(CASE_WORKLOAD, w, w);
+          for (int link = 1; link <= 4; link++) begin
+            @(output_started);
+            push_idle(link % 4);
+            push_windows(CASE_WORKLOAD, w + link, w + link);
+          end
+          deadline = cycle + 2 * LATENCY_LIMIT;
+          while (output_windows < first_output + 5 && cycle < deadline) @(posedge clk);
+          emptied = last_output_cycle + 1;
+          wait_cycles(LANDING_MIN + 20);
+          stop = 1'b1;
+        end
+      join
+      sampling = 1'b0;
+      drain($sformatf("windows handed over, start %0d cycles after an apb_clk edge", 2 * trial));
+      for (int i = 0; i < sample_cycle.size(); i++) begin
+        if (sample_cycle[i] < sent_cycle[first_sent] + INPUT_MARGIN + LANDING_MIN && !sample_value[i][1]) begin
+          fail($sformatf("STATUS.IDLE reads 0 in cycle %0d, %0d cycles after the first beat reached an idle block", sample_cycle[i],
+                         sample_cycle[i] - sent_cycle[first_sent]));
+        end
+        if (sample_cycle[i] >= emptied && sample_cycle[i] < emptied + LANDING_MIN && sample_value[i][1]) begin
+          fail($sformatf("STATUS.IDLE reads 1 in cycle %0d, %0d cycles after the last LLR beat", sample_cycle[i],
+                         sample_cycle[i] - emptied + 1));
+        end
+      end
+      w += 5;
+    end
+    $display("CHECK STATUS.IDLE read 0 throughout 20 chains of single windows handed over at the reorder buffer");
   endtask
 
   // TEST: SPREAD
@@ -1476,6 +1680,127 @@ module mlsd_tb;
     end
     $display("CHECK R7 %0d resets (core, APB, both) at their minimum lengths over 16 apb_clk offsets into configuration and status transfers; %0d accesses in the first cycle after a reset, %0d transfers held across one",
              reset_count, first_cycle_accesses, stalled_accesses);
+
+    status_across_core_reset(w);
+    apb_reset_in_core_wait();
+  endtask
+
+  // The APB side keeps its registers through a core reset, so reads that complete before rst_n rises
+  // show the count from before it. The reset moves across apb_clk cycles and snapshot phases.
+  task automatic status_across_core_reset(inout int w);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    bit stop;
+    bit released;
+    longint windows_before;
+    real asserted;
+    int kept_reads;
+
+    write_level(32'h0);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    kept_reads = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      push_windows(CASE_WORKLOAD, w, w + 1);
+      w += 2;
+      if (w > window_count[CASE_WORKLOAD] - 24) w = 0;
+      drain($sformatf("status across a core reset, trial %0d", trial));
+      windows_before = returned_total;
+      stop = 1'b0;
+      released = 1'b0;
+      fork
+        begin
+          @(posedge apb_clk);
+          #1.0;
+          while (!stop) begin
+            apb_transfer(1'b0, ADDRESS_WINDOWS, '0, 1'b1, data, error, completed);
+            if (completed && !released) begin
+              if (apb_sample_core_reset) kept_reads++;
+              if (data !== 32'(windows_before)) begin
+                fail($sformatf("WINDOWS reads %0d in cycle %0d %s a core reset, %0d before it", data, apb_sample_cycle,
+                               choose(apb_sample_core_reset, "during", "just before"), windows_before));
+              end
+            end
+          end
+        end
+        begin
+          @(posedge apb_clk);
+          #1.0;
+          repeat (trial % 8) @(posedge apb_clk);
+          #(0.3 + 2.5 * real'(trial / 8));
+          asserted = $realtime;
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #(drive_delay_ns);
+          core_reset_bookkeeping();
+          #(asserted + 60.0 * period_ns - $realtime);
+          rst_n = 1'b1;
+          released = 1'b1;
+          reset_count++;
+          wait (apb_pready === 1'b1);
+          repeat (4) @(posedge apb_clk);
+          stop = 1'b1;
+        end
+      join
+      change_settled_cycle = cycle;
+      poll_read(ADDRESS_WINDOWS, 32'h0, '1, 20, "WINDOWS after a core reset");
+    end
+    if (kept_reads == 0) bench_fault("no status read completed while rst_n was low");
+    $display("CHECK R7 16 core resets under back-to-back WINDOWS reads: %0d reads completed while rst_n was low, each with the count from before",
+             kept_reads);
+  endtask
+
+  // Window starts that the port must ignore.
+  function automatic void push_ignored_starts(input int beats);
+    beat_t beat;
+    beat = '0;
+    beat.valid = 1'b1;
+    beat.start = 1'b1;
+    beat.ignored = 1'b1;
+    for (int j = 0; j < beats; j++) begin
+      beat.data = {32'(j), 32'(~j)};
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  // An APB reset that begins while the core waits for its first configuration after a core reset.
+  // The APB side sends nothing until its reset has ended and it has sent the defaults, so the port
+  // ignores every beat until then. The APB reset starts before the copy after the core reset can
+  // have been sent (it lands about 90 cycles after rst_n rises), and late enough that the core has
+  // finished its own reset when the APB reset reaches it.
+  task automatic apb_reset_in_core_wait();
+    logic [31:0] data;
+    int offset;
+
+    // the defaults copy after this reset leaves the request toggle high, so each later APB reset changes it
+    pulse_reset(RESET_APB);
+    apb_read(ADDRESS_ID, data);
+    end_change();
+    wait_settled();
+    for (int trial = 0; trial < 5; trial++) begin
+      offset = 44 + 3 * trial;
+      @(posedge clk);
+      #(drive_delay_ns);
+      pulse_reset(RESET_CORE);
+      push_idle(16);
+      push_ignored_starts(offset + 44);
+      repeat (offset) @(posedge clk);
+      #(drive_delay_ns);
+      pulse_reset(RESET_APB);
+      apb_read(ADDRESS_ID, data);
+      end_change();
+      wait_settled();
+      drain($sformatf("APB reset %0d cycles after a core reset: window starts before the defaults were ignored", offset));
+
+      // the port opens with the defaults copy
+      for (int i = 1; i <= 3; i++) begin
+        push_partial(i, CASE_WORKLOAD, i);
+        push_idle(2);
+      end
+      drain($sformatf("APB reset %0d cycles after a core reset: window starts after the defaults", offset));
+    end
+    $display("CHECK R7 APB resets 44 to 56 cycles after a core reset: beats ignored until the defaults copy, taken after it");
   endtask
 
   // TEST: REGISTERS
@@ -1640,6 +1965,7 @@ module mlsd_tb;
       "registers": test_registers();
       default:     bench_fault($sformatf("unknown test %s", name));
     endcase
+    check_idle_reads(name);
     print_latency();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", name, error_count);
