@@ -1,0 +1,124 @@
+Arkose-MLSD floorplan
+=====================
+
+The block is a 2:1 die with the distributor on the west side, four copies of the engine partition
+around the die center, the reorder column on the east side and the sensor at the center. Samples
+flow west to east through the horizontal channel, which holds the feed bus and the result returns.
+The flow scripts in ``flow/`` build this floorplan from the synthesized netlists, and
+``scripts/check_floorplan.tcl`` holds every placed level to the figures below.
+
+Partition sizes
+---------------
+
+The first synthesis gave the engine partition about twice the planned size, so we sized the boxes
+from the netlists at the planned 54% utilization. Utilization counts standard cells and macros
+over the partition's box, after the scan swap (an SDFHx1 is 0.0729 um2 larger than a DFFHQNx1).
+
+================== ======== ========== ========== ========== ==============
+level              cells    cells um2  macros um2 box um     utilization
+================== ======== ========== ========== ========== ==============
+engine partition   47,339   6,004      301        136.08 x   53.7% placed
+                                                  91.80
+distributor        9,421    1,185      1,376      44.00 x    55% placed
+                                                  112.05
+top                9,220    1,276      646        411.2 x    channels only
+                                                  205.6
+================== ======== ========== ========== ========== ==============
+
+These are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
+2:1 with 44 um side columns: with channels of 12 um between the engine copies, 10 um to the side
+columns and 5 um margins top and bottom, the die is ``W = 2w + 12 + 2*10 + 2*44 + margins`` wide
+and ``H = 2h + 12 + 10`` tall. Setting ``W = 2H`` and ``w*h`` to the area at 54% gives ``w = 2h - 44``
+and h = 91.8 um, w = 136.08 um (both on the site grid), so H = 205.6 um and W = 411.2 um with
+9.52 um side margins. The distributor keeps its 44 um width and is only as tall as 54% needs,
+centered on the horizontal channel.
+
+Placement
+---------
+
+- Engine partition: two 64x28 SRAMs of each engine stand flush with its outer edge (engine 0 west,
+  MY; engine 1 east, R0), pins facing inward, with 10 um between the two of a pair for hold buffers.
+  Every signal pin is on the south edge of its own frame, M5 on every fourth track, from the
+  south-east corner westward: clock, results, feed, control, scan.
+- Copies: NW R0, SW MX, NE MY, SE R180. The south edge then faces the horizontal channel and the
+  south-east corner faces the die center in all four.
+- Distributor: the two 256x64 SRAMs (MY, pins east) stand against its west edge above and below the
+  sample pins at mid-height. Feed pins leave its east edge at the same height, configuration and
+  status above them, clock, reset and scan below.
+- Sensor: upright (R0) at the die center on the M5 track grid, filling the horizontal channel's
+  height in the vertical channel. Rows are cut 2 um around it, which keeps its halo free of cells,
+  and an M1 to M4 obstruction covers sensor and halo. M6 stays open over it for the crossing.
+- Reorder column: the two 128x64 two-port SRAMs stack about the center line with pins facing west,
+  8 um from the east edge, where the LLR output flops sit. Rows stop 2 um from them.
+- Top pins: samples west at the channel's height, LLRs east, APB at the north edge center, clock on
+  the south edge at the center line with reset and scan beside it.
+
+Channels between the partitions are 11.98 um (vertical), 12.0 um (horizontal) and 10.03 um to the
+side columns.
+
+Port budgets of the partitions
+------------------------------
+
+Every partition port is registered at the partition edge, so a path between two partitions is
+launch register, output pin, top wire, input pin, capture register within one 1000 ps cycle less
+30 ps of setup uncertainty. We give each partition 270 ps on its own side of the pin, which covers
+a scan flop's clock-to-output (96 ps at SS), a buffer and up to about 100 um of wire inside the
+partition, and leaves 430 ps for the top wire and the clock skew between the two partitions.
+
+============================= =========== ============ ==========================================
+ports                         input max   output max   reason
+============================= =========== ============ ==========================================
+``feed_*``, ``config_*``,     700 ps      700 ps       1000 - 30 - 270 inside; the top wire gets
+``result_*``, ``status_*``,                            1000 - 30 - 270 - 270 = 430 ps
+``partition_index``
+``sample_*`` (distributor)    450 ps                   the top's 400 ps and 50 ps for the 10 um
+                                                       from the west pins
+``rst_n``                     400 ps                   from the top's synchronizer, about 150 um
+                                                       of buffered wire; 570 ps remain for the
+                                                       partition's reset fan-out
+``scan_in``, ``scan_out``     3000 ps     3000 ps      shift at 10 ns: the top's 2000 ps tester
+                                                       budget and up to 1000 ps of top wire
+============================= =========== ============ ==========================================
+
+Every minimum is 0 ps, so hold is checked against the mean clock arrival. At 430 ps the top wire
+reaches about 200 um of buffered M5 or M7 at SS, which covers the feed bus from the distributor's
+east edge (x = 53.5 um) to the engine pins at the die center (x = 200 to 212 um) and the returns
+from there to the reorder column (x = 358 um) without repeater flops.
+
+Top scan ports
+--------------
+
+Chains 0 to 31 pass through the engine partitions (8 each), 32 to 35 through the distributor, 36 to
+38 hold the top's clk flops and 39 its apb_clk flops. Each chain is cut by location in strips along
+the south edge and runs out and back, so that both its ends are near the scan pins.
+
+Power grid and IR drop
+----------------------
+
+The static drop is limited to 2% of the supply per rail, 0.5% inside each partition and 1.5% (10.5
+mV at 0.7 V) at the top.
+
+- Partitions: M1/M2 rails, M5 straps (0.12 um at 2.16 um per rail pair) and M6 straps (0.288 um at
+  4.32 um). The M6 straps are the partition's supply pins. The SRAMs' M4 supply bars meet the M5
+  straps that cross them.
+- Top: the same rails and M5/M6 straps in the channels, M7 straps (0.544 um, 5.4 um per rail pair)
+  across the die that meet the partitions' M6 pins, and an M8/M9 mesh.
+- Bumps: an 11 x 5 array at 37.4 x 41.1 um, VDD and VSS alternating, so that the middle site sits
+  on the sensor and carries VDD_SENSOR. Each bump feeds the mesh at points along the M9 straps under
+  its 16 um pad (``build/mlsd_top/power_sources.toml``, signoff's ``power.sources``). 28 sites carry
+  VDD and 26 VSS.
+
+Mesh size. At the plan's 2.2 W/mm2 the die draws about 186 mW, 266 mA at 0.7 V, or 9.5 mA a VDD
+bump, each feeding about 3,020 um2 (a disk of 31 um radius) from a ring of about 8 um radius. A
+mesh whose straps cover a fraction f of each of M8 and M9 per rail has a sheet resistance of
+``0.4 / f`` ohm a square (M9 at 0.4 ohm a square), and the drop of a disk fed at its center ring
+is ``I * Rs / (2 pi) * (ln(R / r) - 1/2)``. With 1.6 um straps at 8 um per rail (f = 0.2,
+Rs = 2 ohm) this is 2.7 mV, 0.38%, which leaves about 1.1% for M7, the via stacks and the
+partition pins within the top's 1.5%. A stock mesh (0.4 um at 20 um, f = 0.02) would drop about
+27 mV, 3.8%. The figure is an estimate until signoff's ir check runs on the routed top.
+
+Sensor supply. VDD_SENSOR has its own M8 and M9 straps over the sensor, on the mesh's tracks, and
+meets the sensor's M7 pins through V7. The VDD mesh stops 1 um short of the sensor. The sensor
+grid's VSS strap lies on a mesh VSS track and is joined to the mesh on M8 on both sides. At 2 mA
+through about 1 ohm of M9 and M8 between the feed points above the sensor and its pins, the
+sensor rail drops about 2 mV (0.3%).

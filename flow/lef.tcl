@@ -1,0 +1,9 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}

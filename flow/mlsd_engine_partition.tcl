@@ -1,0 +1,29 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# MACROS
+set macro_lefs [list $platform/lef/fakeram7_64x28.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_64x28.lib]
+
+# FLOORPLAN
+set die_width 136.08
+set die_height 91.8
+set core_margin 1.08
+set utilization_range {0.50 0.62}
+set macro_halo {fakeram7_64x28 2.0}
+# edge of the scan pins, where chains start and end
+set pin_edge bottom
+
+# POWER
+set supply_pin_layer M6
+
+# SCAN
+# scan_in and scan_out bits for the chains of each clock domain
+set scan_ports {clk {0 1 2 3 4 5 6 7}}
+set scan_chain_limit 1000
+
+# PLACEMENT
+set place_density 0.64
+set signal_layers M2-M6
+set clock_layers M4-M6
+# inputs bounded by set_max_delay, with no input delay
+set asynchronous_inputs {}

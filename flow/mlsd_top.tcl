@@ -1,0 +1,42 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# MACROS
+set macro_lefs [list \
+  $platform/lef/fakeregfile_128x64.lef \
+  views/tv_sensor.lef \
+  $::env(BUILD)/mlsd_engine_partition/abstract/mlsd_engine_partition.lef \
+  $::env(BUILD)/mlsd_distributor/abstract/mlsd_distributor.lef]
+set macro_libs [list \
+  $platform/lib/NLDM/fakeregfile_128x64.lib \
+  views/tv_sensor_ss.lib \
+  $::env(BUILD)/mlsd_engine_partition/abstract/mlsd_engine_partition_ss.lib \
+  $::env(BUILD)/mlsd_distributor/abstract/mlsd_distributor_ss.lib]
+
+# FLOORPLAN
+set die_width 411.2
+set die_height 205.6
+set core_margin 1.08
+set utilization_range {0.30 0.70}
+set macro_halo {fakeregfile_128x64 2.0 tv_sensor 2.0 mlsd_engine_partition 0.0 mlsd_distributor 0.0}
+set edge_margin_x 9.52
+set edge_margin_y 5.0
+set channel 12.0
+set side_channel 10.0
+set column_width 44.0
+
+# POWER
+set bump_pitch 40.0
+
+# SCAN
+# edge of the scan pins, where chains start and end
+set pin_edge bottom
+# scan_in and scan_out bits for the chains of each clock domain
+set scan_ports {clk {36 37 38} apb_clk {39}}
+set scan_chain_limit 1000
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+# inputs bounded by set_max_delay, with no input delay
+set asynchronous_inputs {rst_n apb_rst_n}
