@@ -123,4 +123,30 @@ check-floorplan-test: $(BUILD)/mlsd_engine_partition/placed.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # MODEL AND SIMULATION
-# make model and make sim go here.
+model:
+	python3 model/make_cases.py
+
+.PHONY: model model-check xcheck ci
+model-check:
+	python3 model/test_model.py
+
+xcheck:
+	scripts/xcheck/run.sh
+
+# SIGN-OFF CHECKS IN CI
+# Every level runs the top's bench; lock, design, bench and mutants need only the sources.
+SIGNOFF_JOBS ?= 4
+
+define signoff_ci_rules
+.PHONY: bench-$(1) early-$(1)
+bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).ci
+early-$(1): $(2)
+	signoff run signoff/$(1).toml --early $(2) -j $(SIGNOFF_JOBS)
+endef
+
+$(eval $(call signoff_ci_rules,mlsd_engine_partition,$(BUILD)/mlsd_engine_partition/placed.odb))
+$(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/synth.v))
+$(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
+
+ci: model-check xcheck $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))

@@ -1,0 +1,60 @@
+# Arkose-MLSD
+
+Arkose-MLSD is the soft-output sequence detector of a duobinary PAM4 lane share in an 800G optical
+DSP. It takes eight equalized 8-bit samples a cycle at 1.0 GHz, runs a windowed max-log BCJR over a
+four-state trellis in eight engines, and returns two Gray-bit LLRs per symbol in input order. It is
+built in ASAP7 as a top (`mlsd_top`: reorder buffer, APB3 registers, sensor interface) with two
+hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is placed four times.
+
+![placed top](runs/mlsd_top_placed.png)
+
+The design is **not signed off**. Every level is synthesized and placed at full size on its
+floorplan. Clock trees, routing, GDS and the full `signoff run` are still to come.
+
+## Targets and results
+
+| target | limit | measured | source |
+|---|---|---|---|
+| throughput | 8 symbols/cycle | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
+| latency | at most 288 cycles | 177 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
+| bench runs | all pass | 9 of 9 on RTL | `signoff run --only lock,design,bench`, every level |
+| engine partition size | 48,000 cells planned | 48,014 synthesized, 47,339 placed | `runs/engine_partition_first_synthesis.rst` |
+| distributor size | 36,000 cells planned | 9,421 placed | `doc/floorplan.rst` |
+| top size (own logic) | 20,000 cells planned | 9,220 placed | `doc/floorplan.rst` |
+| placed WNS at SS, engine partition | -50 ps | +31.5 ps | `runs/engine_partition_placement.rst` |
+| placed WNS at SS, distributor | -50 ps | -3.8 ps | `build/mlsd_distributor/logs/place.log` |
+| placed WNS at SS, top | -50 ps | +8.0 ps | `runs/top_placement.rst` |
+| SLVT share | at most 35% | 22.5% (engine partition) | `scripts/check_slvt.sh` |
+| partition utilization | 54% at start | 53.7% (engine), 55% (distributor) | `scripts/check_floorplan.tcl` |
+| static IR drop | 2% per rail | 0.38% M8/M9 estimate, not run | `doc/floorplan.rst` |
+| idle power | at most 15% of load | not measured yet | |
+| sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants, early | |
+
+Figures of the placed levels rest on the kit's SRAM abstracts (fakeram), which carry estimated
+timing and no layout, and the top's figures rest on views written from the placed partitions. All of
+them are estimates. Placed timing is with ideal clocks, before any clock tree.
+
+## Open items
+
+- Clock trees, routing, GDS and the full sign-off run at every level.
+- The first symbol of every window carries a weaker LLR because the forward recursion starts from
+  equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). The review
+  table lists it as open with its reason.
+- Coverage, the scan shift simulation, flat timing across the hierarchy, the idle power ratio and
+  the sensor interface timing script are not written yet.
+
+## Using the repository
+
+The tools are the installed `signoff` command (the project's sign-off), OpenROAD with
+OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
+
+| command | what it does |
+|---|---|
+| `make ci` | the CI test: model self-check, four-state check, lock, design, bench and mutants at every level, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
+| `make model` | regenerates `tests/cases/` from the reference model |
+| `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
+| `make image-mlsd_top` | the layout picture in `runs/` |
+
+Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
+`doc/floorplan.rst` (floorplan, port budgets, power grid), `doc/design_review.rst` (review
+findings and the tests that cover them). Runs are recorded in `runs/`.
