@@ -126,12 +126,15 @@ check-floorplan-test: $(BUILD)/mlsd_engine_partition/placed.odb
 model:
 	python3 model/make_cases.py
 
-.PHONY: model model-check xcheck ci
+.PHONY: model model-check xcheck elaborate-check ci
 model-check:
 	python3 model/test_model.py
 
 xcheck:
 	scripts/xcheck/run.sh
+
+elaborate-check:
+	scripts/elaborate_check.sh
 
 # SIGN-OFF CHECKS IN CI
 # Every level runs the top's bench; lock, design, bench and mutants need only the sources.
@@ -149,4 +152,4 @@ $(eval $(call signoff_ci_rules,mlsd_engine_partition,$(BUILD)/mlsd_engine_partit
 $(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/synth.v))
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
-ci: model-check xcheck $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+ci: model-check xcheck elaborate-check $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
