@@ -20,6 +20,12 @@ Sizing parameter
 beat of ``4*EP`` samples, so the throughput is ``4*EP`` symbols a cycle. The requirement of 8 symbols
 a cycle fixes EP at 2, which every figure below assumes.
 
+The first synthesis corrected the planned sizes. With two engines the engine partition is about
+48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
+the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9,200, about
+221,000 in all. The partition boxes and the die are sized from these figures in
+``doc/floorplan.rst``.
+
 EP = 1 elaborates and gives half the throughput. EP = 3 stops elaboration with the message
 ``ENGINES_PER_PARTITION=3: 12-sample beats do not divide 64-symbol windows and need 192 bits of
 single-port ring access a cycle against 128``. A beat of 12 samples does not divide a window of 64
