@@ -75,4 +75,3 @@ set_input_delay {*}$apb_clock -max 2000 $apb_scan_input
 set_input_delay {*}$apb_clock -min 0 $apb_scan_input
 set_output_delay {*}$apb_clock -max 2000 $apb_scan_output
 set_output_delay {*}$apb_clock -min 0 $apb_scan_output
-

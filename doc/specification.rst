@@ -23,7 +23,7 @@ a cycle fixes EP at 2, which every figure below assumes.
 The first synthesis corrected the planned sizes. With two engines the engine partition is about
 48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
 the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9,200, about
-221,000 in all. The partition boxes and the die are sized from these figures in
+211,000 in all. The partition boxes and the die are sized from these figures in
 ``doc/floorplan.rst``.
 
 EP = 1 elaborates and gives half the throughput. EP = 3 stops elaboration with the message
