@@ -137,7 +137,9 @@ elaborate-check:
 	scripts/elaborate_check.sh
 
 # SIGN-OFF CHECKS IN CI
-# Every level runs the top's bench; lock, design, bench and mutants need only the sources.
+# Every level runs the top's bench; lock, design, bench and mutants need only the sources. The
+# partitions are judged early on their placed databases, with scan stitched, and the top on its
+# synthesized netlist.
 SIGNOFF_JOBS ?= 4
 
 define signoff_ci_rules
@@ -149,7 +151,7 @@ early-$(1): $(2)
 endef
 
 $(eval $(call signoff_ci_rules,mlsd_engine_partition,$(BUILD)/mlsd_engine_partition/placed.odb))
-$(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/synth.v))
+$(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/placed.odb))
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
 ci: model-check xcheck elaborate-check $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))

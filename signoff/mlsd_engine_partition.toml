@@ -24,6 +24,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# PORT BUDGETS
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["feed_*", "config_*", "partition_index*"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 3.0]
+
 # MACROS OF THE REST OF THE BLOCK, FOR THE TOP'S BENCH
 [[macro]]
 name = "fakeram_256x64"

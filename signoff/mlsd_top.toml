@@ -49,3 +49,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PORT BUDGETS
+# DRIVERS, LOADS AND SCAN PORTS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+
+# the functional ports keep their budgets in shift mode
+[[timing.port]]
+name = ["sample_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
