@@ -1,0 +1,16 @@
+run,level,stage reached,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,slvt_pct,record
+engine_synth_empty_adders,mlsd_engine_partition,synthesis,48014,,,,,,6376,,,engine_partition_first_synthesis.rst
+engine_synth_stock_adders,mlsd_engine_partition,synthesis,46836,,,,,,6066,,,engine_partition_first_synthesis.rst
+engine_place_1,mlsd_engine_partition,global placement,47888,101.2,0,not run,0.10,not run,6766,54.2,22.8,engine_partition_placement.rst
+engine_place_2,mlsd_engine_partition,global placement,46040,114.9,0,not run,0.10,not run,,,,engine_partition_placement.rst
+engine_place_3,mlsd_engine_partition,global placement,47225,54.5,0,not run,0.10,not run,6708,53.7,22.5,engine_partition_placement.rst
+engine_place_4,mlsd_engine_partition,scan stitch (crash in repair_design),,,,not run,0.10,not run,,,,engine_partition_placement.rst
+engine_place_5,mlsd_engine_partition,global placement,49263,31.5,0,not run,0.10,not run,6894,55.2,27.5,engine_partition_placement.rst
+distributor_synth_1,mlsd_distributor,synthesis,9191,,,,,,2528,,,
+distributor_place_1,mlsd_distributor,global placement,10106,-3.8,-9.9,not run,0.10,not run,2717,55.1,19.2,
+distributor_place_2,mlsd_distributor,global placement,10394,-9.3,-67.2,not run,0.10,not run,2737,55.5,20.7,
+top_synth_1,mlsd_top,synthesis,9220,,,,,,1922,,,
+top_synth_2,mlsd_top,synthesis,9303,,,,,,1924,,,
+top_place_1,mlsd_top,global placement,16346,-84.3,-220.6,not run,0.10,not run,57256,67.7,7.4,top_placement.rst
+top_place_2,mlsd_top,global placement,16346,8.0,0,not run,0.10,not run,57243,67.7,7.4,top_placement.rst
+top_place_3,mlsd_top,global placement,17241,4.7,0,not run,0.10,not run,57344,67.8,6.0,top_placement.rst
