@@ -47,5 +47,6 @@ set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-# scan_out follows the last flop of a chain and has no function while scan_en is 0, so its setup is timed in shift only
+# scan_out follows the last flop of a chain and has no function while scan_en is 0, so its setup
+# is timed in shift only
 set_false_path -setup -to [get_ports scan_out*]

@@ -46,19 +46,23 @@ set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # RESETS
-# Both raw resets are asynchronous and meet only the first stage of their reset synchronizers, so they get a bound and no hold check
+# Both raw resets are asynchronous and meet only the first stage of their reset synchronizers,
+# so they get a bound and no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # CROSSINGS
-# Toggle handshakes and the alarm synchronizer carry every path between the two clocks, and the data words are held stable while the toggle travels, so each path is bounded to one core period and has no hold check
+# Toggle handshakes and the alarm synchronizer carry every path between the two clocks, and the
+# data words are held stable while the toggle travels, so each path is bounded to one core period
+# and has no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # SCAN
-# Chains 0 to 35 pass through the partitions and 36 to 38 hold the top's core flops, all on clk; chain 39 holds the APB flops
+# Chains 0 to 35 pass through the partitions and 36 to 38 hold the top's core flops, all on clk.
+# Chain 39 holds the APB flops.
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[*]}]
 set apb_scan_input [get_ports {scan_in[39]}]
@@ -76,5 +80,6 @@ set_input_delay {*}$apb_clock -min 0 $apb_scan_input
 set_output_delay {*}$apb_clock -max 2000 $apb_scan_output
 set_output_delay {*}$apb_clock -min 0 $apb_scan_output
 
-# scan_out follows the last flop of a chain and has no function while scan_en is 0, so its setup is timed in shift only
+# scan_out follows the last flop of a chain and has no function while scan_en is 0, so its setup
+# is timed in shift only
 set_false_path -setup -to [get_ports scan_out*]

@@ -46,19 +46,23 @@ set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # RESETS
-# Both raw resets are asynchronous and meet only the first stage of their reset synchronizers, so they get a bound and no hold check
+# Both raw resets are asynchronous and meet only the first stage of their reset synchronizers,
+# so they get a bound and no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # CROSSINGS
-# Toggle handshakes and the alarm synchronizer carry every path between the two clocks, and the data words are held stable while the toggle travels, so each path is bounded to one core period and has no hold check
+# Toggle handshakes and the alarm synchronizer carry every path between the two clocks, and the
+# data words are held stable while the toggle travels, so each path is bounded to one core period
+# and has no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # SCAN
-# Chains 0 to 35 pass through the partitions and 36 to 38 hold the top's core flops, all on clk; chain 39 holds the APB flops
+# Chains 0 to 35 pass through the partitions and 36 to 38 hold the top's core flops, all on clk.
+# Chain 39 holds the APB flops.
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[*]}]
 set apb_scan_input [get_ports {scan_in[39]}]

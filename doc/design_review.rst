@@ -75,20 +75,22 @@ with the row's number.
      - About 169 signals over the sensor on 187 M6 tracks.
      - risks top routing
      - No return tag, target on the feed's side lane, about 139 signals, at most 75% of the crossing.
-     - Global route of the top, congestion over the crossing in ``runs/``.
+     - Global route of the top, congestion over the crossing in ``runs/``; not run yet.
    * - R11
      - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
      - risks IR drop
      - Bump array with sources on the straps, M8/M9 mesh sized from the drop, separate
        ``VDD_SENSOR`` stack.
-     - ``signoff ir`` at every level, early estimate on the placed top.
+     - ``signoff ir`` at every level, not run yet; a sheet estimate of the mesh in
+       ``doc/floorplan.rst``.
    * - R12
      - The loop budget left out the late derate and the loaded clock-to-output, and the stock adder
        map is too slow.
      - risks the recursions
      - About 790 ps for add, compare and select, a parallel-prefix compare in the RTL, an empty adder
        map for the engine.
-     - Placed timing of the engine partition at SS with the loop paths reported in ``runs/``.
+     - Placed timing of the engine partition at SS: the worst recursion path has 216 ps of slack
+       (``runs/engine_partition_placement.rst``).
    * - R13
      - Equal forward start metrics: with alpha 1/2 and noise sigma 0.25 of a level step (5 LSB),
        symbol 0 of each window is decided wrongly 5.5% of the time against 3.8e-4 for the others,

@@ -17,11 +17,11 @@ over the partition's box, after the scan swap (an SDFHx1 is 0.0729 um2 larger th
 ================== ======== ========== ========== ========== ==============
 level              cells    cells um2  macros um2 box um     utilization
 ================== ======== ========== ========== ========== ==============
-engine partition   47,339   6,004      301        136.08 x   53.7% placed
+engine partition   47,478   6,017      301        136.08 x   55.2% placed
                                                   91.80
-distributor        9,421    1,185      1,376      44.00 x    55% placed
+distributor        9,371    1,175      1,376      44.00 x    55.5% placed
                                                   112.05
-top                9,220    1,276      646        411.2 x    channels only
+top                9,303    1,278      646        411.2 x    channels only
                                                   205.6
 ================== ======== ========== ========== ========== ==============
 

@@ -18,14 +18,9 @@ set die_height 205.6
 set core_margin 1.08
 set utilization_range {0.30 0.70}
 set macro_halo {fakeregfile_128x64 2.0 tv_sensor 2.0 mlsd_engine_partition 0.0 mlsd_distributor 0.0}
-set edge_margin_x 9.52
-set edge_margin_y 5.0
 set channel 12.0
 set side_channel 10.0
 set column_width 44.0
-
-# POWER
-set bump_pitch 40.0
 
 # SCAN
 # edge of the scan pins, where chains start and end

@@ -76,10 +76,10 @@ define_pdn_grid -name sensor -voltage_domains CORE -macro -cells tv_sensor -halo
 set sensor_box [[$block findInst $sensor] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set mesh_origin [expr {$core_margin + 2.0}]
-set sensor_x_offset [expr {fmod($mesh_origin - [$sensor_box xMin] / double($dbu), $mesh_pitch) + ($mesh_origin < [$sensor_box xMin] / double($dbu) ? $mesh_pitch : 0)}]
-set sensor_y_offset [expr {fmod($mesh_origin - [$sensor_box yMin] / double($dbu), $mesh_pitch) + ($mesh_origin < [$sensor_box yMin] / double($dbu) ? $mesh_pitch : 0)}]
-add_pdn_stripe -grid sensor -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset [expr {fmod($sensor_y_offset, $mesh_pitch)}] -nets {VDD_SENSOR VSS}
-add_pdn_stripe -grid sensor -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset [expr {fmod($sensor_x_offset, $mesh_pitch)}] -nets {VDD_SENSOR VSS}
+set sensor_x_offset [expr {fmod(fmod($mesh_origin - [$sensor_box xMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+set sensor_y_offset [expr {fmod(fmod($mesh_origin - [$sensor_box yMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid sensor -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset $sensor_y_offset -nets {VDD_SENSOR VSS}
+add_pdn_stripe -grid sensor -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset $sensor_x_offset -nets {VDD_SENSOR VSS}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 

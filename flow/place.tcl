@@ -97,8 +97,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    check_power_grid -net [$net getName]
+  }
+}
 
 # REPORTS
 report_worst_slack -max

@@ -1,4 +1,3 @@
-# Sourced by the placement stage once the flops have places.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set die [$block getDieArea]

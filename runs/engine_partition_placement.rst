@@ -35,6 +35,19 @@ a backward-recursion metric, arrives at 714 ps against 930 ps required (+216 ps)
 Checks
 ------
 
-``check_floorplan.tcl`` passes (utilization 53.7%, SRAMs flush and facing inward, all pins on
-the south edge, eight chains of 673 or 674 flops), and SLVT is 22.5% of the cells. Hold, global
-routing overflow and DRC were not run at this stage.
+``check_floorplan.tcl`` passes on the last run (utilization 55.2%, SRAMs flush and facing
+inward, all pins on the south edge, eight chains of 673 or 674 flops), and SLVT is 27.5% of the
+cells (22.5% with timing-driven placement). ``make check-floorplan-test`` shows the check failing
+on a copy with one SRAM turned R0 at x = 20 um::
+
+    FAIL  g_engine\[0\].u_engine/g_ram\[0\].u_ram/u_ram flush west, pins east (R0)
+    FAIL  no cell within its halo of a macro (fakeram7_64x28 2.0) ...
+    FLOORPLAN CHECK FAIL: 2
+
+Hold, global routing overflow and DRC were not run at this stage. The overflow column of the runs
+table holds the global placer's final density overflow.
+
+The image shows the last run: standard cells by threshold voltage (grey RVT, orange LVT, red
+SLVT), the SRAMs in blue and the pins in black.
+
+.. image:: mlsd_engine_partition_placed.png
