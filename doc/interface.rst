@@ -33,6 +33,9 @@ port                        dir   width  clock      meaning
 ``scan_out``                out   40                scan chain outputs
 =========================== ===== ====== ========== =====================================================
 
+In scan shift the tester drives ``scan_in`` and samples ``scan_out`` with 2.0 ns budgets each way
+against the 10 ns shift clock.
+
 Samples and LLRs
 ----------------
 

@@ -18,14 +18,15 @@ floorplan. Clock trees, routing, GDS and the full `signoff run` are still to com
 | throughput | 8 symbols/cycle | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
 | latency | at most 288 cycles | 177 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
 | bench runs | all pass | 9 of 9 on RTL | `signoff run --only lock,design,bench`, every level |
-| engine partition size | 48,000 cells planned | 48,014 synthesized, 47,339 placed | `runs/engine_partition_first_synthesis.rst` |
-| distributor size | 36,000 cells planned | 9,421 placed | `doc/floorplan.rst` |
-| top size (own logic) | 20,000 cells planned | 9,220 placed | `doc/floorplan.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (top) | `runs/bench_mutants.rst` |
+| engine partition size | 48,000 cells planned | 47,478 synthesized | `runs/runs.csv` |
+| distributor size | 36,000 cells planned | 9,371 synthesized | `runs/runs.csv` |
+| top size (own logic) | 20,000 cells planned | 9,303 synthesized | `runs/runs.csv` |
 | placed WNS at SS, engine partition | -50 ps | +31.5 ps | `runs/engine_partition_placement.rst` |
-| placed WNS at SS, distributor | -50 ps | -3.8 ps | `build/mlsd_distributor/logs/place.log` |
-| placed WNS at SS, top | -50 ps | +8.0 ps | `runs/top_placement.rst` |
-| SLVT share | at most 35% | 22.5% (engine partition) | `scripts/check_slvt.sh` |
-| partition utilization | 54% at start | 53.7% (engine), 55% (distributor) | `scripts/check_floorplan.tcl` |
+| placed WNS at SS, distributor | -50 ps | -9.3 ps (TNS -67 ps) | `runs/runs.csv` |
+| placed WNS at SS, top | -50 ps | +4.7 ps | `runs/top_placement.rst` |
+| SLVT share | at most 35% | 27.5% engine partition, 20.7% distributor, 6.0% top | `scripts/check_slvt.sh` |
+| partition utilization | 54% at start | 55.2% engine partition, 55.5% distributor after placement | `scripts/check_floorplan.tcl` |
 | static IR drop | 2% per rail | 0.38% M8/M9 estimate, not run | `doc/floorplan.rst` |
 | idle power | at most 15% of load | not measured yet | |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants, early | |
