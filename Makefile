@@ -108,6 +108,30 @@ $(eval $(call abstract_rules,mlsd_engine_partition))
 $(eval $(call abstract_rules,mlsd_distributor))
 $(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_VIEWS),top))
 
+# CLOCK TREE, ROUTING AND FINISH
+# So far run on the engine partition only.
+BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
+define backend_rules
+$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$(call stage,$(1),flow/cts.tcl,cts)
+
+$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc)
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
+	$(call stage,$(1),flow/route.tcl,route)
+
+$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
+	$(call stage,$(1),flow/finish.tcl,finish)
+
+.PHONY: cts-$(1) route-$(1) finish-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/routed.odb
+finish-$(1): $(BUILD)/$(1)/final.odb
+endef
+
+$(eval $(call backend_rules,mlsd_engine_partition))
+
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an unconnected supply, and the floorplan

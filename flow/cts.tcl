@@ -1,0 +1,115 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)/$level
+source flow/$level.tcl
+read_db $build/placed.odb
+source flow/corners.tcl
+source $platform/setRC.tcl
+source flow/corner_reports.tcl
+source flow/repair_constraints.tcl
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# INPUT BUFFERS
+# Each input port gets a buffer of its own, which sign-off asks for, and behind which hold repair
+# can add delay. The outputs are already driven by buffers or inverters.
+buffer_ports -inputs
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      error "output [$bterm getName] is driven by [[$iterm getInst] getName], not by a buffer"
+    }
+  }
+}
+
+# TIE CELLS
+# Each engine had one TIELO cell for 86 loads spread over 80 um, with 390 ps of slew at its far
+# loads. Every load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of the
+# registers that feed them. Their clock pins come off the gated clocks while the tree is built
+# and go onto the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# CLOCK TREE
+# The engines' clock gates sit at the root, so each engine's gated clock gets a tree of its own
+# and the ungated registers a third. The platform estimates clock wires at 51 ohm/um, while the
+# tree is routed on M4 to M6 (M5: 19 ohm/um). Dummy loads are left out, since the platform's
+# CKINVDC cell has no layout.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM joins the leaf net whose buffer is nearest its clock pin, so that it is clocked with
+# the registers around it.
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance inf
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver eq "" || $flops == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set nearest $net
+    }
+  }
+  $pin connect $nearest
+  puts [format "%s clock from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / 1000.0}]]
+}
+detailed_placement
+
+# POST-TREE CONSTRAINTS
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source flow/repair_constraints.tcl
+estimate_parasitics -placement
+report_corners
+report_clock_skew
+
+# REPAIR
+# Both corners at once. Hold gets 10 ps of margin, since flat timing reads a block's hold 4 to
+# 6 ps worse. More would cost the input ports their setup at the slow corner: their window is
+# about 60 ps wide at the fast corner, and the hold buffers are twice as slow at the slow one.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_corners
+report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded
+report_design_area
+
+write_db $build/cts.odb

@@ -1,0 +1,58 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)/$level
+source flow/$level.tcl
+read_db $build/cts.odb
+source flow/corners.tcl
+source $platform/setRC.tcl
+source flow/corner_reports.tcl
+set ::clock_tree_built 1
+source flow/repair_constraints.tcl
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTING
+# Signals on M2 to M6 and the tree on M4 to M6: M7 and above belong to the top.
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+global_route -congestion_report_file $build/logs/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners
+
+# REPAIR AT GLOBAL ROUTE
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt
+
+# Legalizing and rerouting after that repair left a scan hold path between the engines 2 ps
+# short, so hold is repaired once more on the rerouted nets.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_corners
+report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/logs/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+report_wire_length -summary -detailed_route
+report_design_area
+
+write_db $build/routed.odb

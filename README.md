@@ -9,7 +9,9 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 ![placed top](runs/mlsd_top_placed.png)
 
 The design is **not signed off**. Every level is synthesized and placed at full size on its
-floorplan. Clock trees, routing, GDS and the full `signoff run` are still to come.
+floorplan. The engine partition has a clock tree with setup and hold repaired at SS and FF
+(`runs/engine_partition_clock_tree.rst`); routing, GDS and the full `signoff run` are still to come
+at every level.
 
 ## Targets and results
 
@@ -23,6 +25,7 @@ floorplan. Clock trees, routing, GDS and the full `signoff run` are still to com
 | distributor size | 36,000 cells planned | 9,371 synthesized | `runs/runs.csv` |
 | top size (own logic) | 20,000 cells planned | 9,303 synthesized | `runs/runs.csv` |
 | placed WNS at SS, engine partition | -50 ps | +31.5 ps | `runs/engine_partition_placement.rst` |
+| engine partition after the clock tree | setup and hold met | setup +10.4 ps at SS, hold +23.6 ps at SS and +10.0 ps at FF | `runs/engine_partition_clock_tree.rst` |
 | placed WNS at SS, distributor | -50 ps | -9.3 ps (TNS -67 ps) | `runs/runs.csv` |
 | placed WNS at SS, top | -50 ps | +4.7 ps | `runs/top_placement.rst` |
 | SLVT share | at most 35% | 27.5% engine partition, 20.7% distributor, 6.0% top | `scripts/check_slvt.sh` |
@@ -54,6 +57,7 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make ci` | the CI test: model self-check, four-state check, lock, design, bench and mutants at every level, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
+| `make cts-mlsd_engine_partition`, `route-…`, `finish-…` | clock tree, routing, fill and GDS of the engine partition (routing not yet completed) |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
