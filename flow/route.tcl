@@ -20,14 +20,17 @@ estimate_parasitics -global_routing
 report_corners
 
 # REPAIR AT GLOBAL ROUTE
-repair_design
+# Extraction read slews up to 1% above the global route's estimate, which left 20 pins over the
+# 320 ps limit, and hold at the fast corner up to 7 ps below it. Slew gets a 10% margin here,
+# and hold 15 ps, 5 ps more than after the tree.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt
@@ -35,7 +38,7 @@ global_route -end_incremental -congestion_report_file $build/logs/congestion_rep
 # Legalizing and rerouting after that repair left a scan hold path between the engines 2 ps
 # short, so hold is repaired once more on the rerouted nets.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

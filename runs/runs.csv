@@ -14,3 +14,6 @@ top_synth_2,mlsd_top,synthesis,9303,,,,,,1924,,,
 top_place_1,mlsd_top,global placement,16346,-84.3,-220.6,not run,0.10,not run,57256,67.7,7.4,top_placement.rst
 top_place_2,mlsd_top,global placement,16346,8.0,0,not run,0.10,not run,57243,67.7,7.4,top_placement.rst
 top_place_3,mlsd_top,global placement,17241,4.7,0,not run,0.10,not run,57344,67.8,6.0,top_placement.rst
+engine_cts_1,mlsd_engine_partition,clock tree and repair (placement estimate),50606,10.4,0,10.0,not run,not run,7082,59,26.8,engine_partition_clock_tree.rst
+engine_route_1,mlsd_engine_partition,GDS and sign-off,50673,-2270.4,-17890,1.4,0,0,7088,59,26.8,engine_partition_route.rst
+engine_route_2,mlsd_engine_partition,GDS and sign-off,50929,-2266.6,-17880,7.1,0,0,7108,59,26.6,engine_partition_route.rst
