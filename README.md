@@ -10,8 +10,9 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 The design is **not signed off**. Every level is synthesized and placed at full size on its
 floorplan. The engine partition has a clock tree with setup and hold repaired at SS and FF
-(`runs/engine_partition_clock_tree.rst`); routing, GDS and the full `signoff run` are still to come
-at every level.
+(`runs/engine_partition_clock_tree.rst`) and is routed clean; its full `signoff run` fails slack
+(the scan input budget in the functional SDC), IR drop (0.538% against 0.5%) and record
+(`runs/engine_partition_route.rst`). The distributor and top are not yet routed.
 
 ## Targets and results
 
@@ -57,7 +58,7 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make ci` | the CI test: model self-check, four-state check, lock, design, bench and mutants at every level, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
-| `make cts-mlsd_engine_partition`, `route-…`, `finish-…` | clock tree, routing, fill and GDS of the engine partition (routing not yet completed) |
+| `make cts-mlsd_engine_partition`, `route-…`, `finish-…` | clock tree, routing, fill and GDS of the engine partition |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
