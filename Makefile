@@ -92,35 +92,40 @@ image-$(1): $(BUILD)/$(1)/placed.odb
 endef
 
 # PARTITION VIEWS FOR THE TOP
-# Abstract and SS timing model of each placed partition, so that the top can be floorplanned and
-# placed before the partitions are routed.
-define abstract_rules
-$(call input_hash,$(1),abstract,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/liberty.tcl flow/abstract.tcl constraints/$(1)_func.sdc)
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.hash
-	$(call stage,$(1),flow/abstract.tcl,abstract)
+# Abstract, netlist, SPEF and a timing view at each corner of each routed partition. Every
+# timing view is written in a session with its own corner alone.
+define view_rules
+$(call input_hash,$(1),views_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl flow/views.tcl constraints/$(1)_func.sdc)
+$(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/views_$(2).hash
+	@mkdir -p $(BUILD)/$(1)/logs
+	CORNER=$(2) LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_$(2).log
 endef
-PARTITION_VIEWS := $(BUILD)/mlsd_engine_partition/abstract/mlsd_engine_partition.lef \
-  $(BUILD)/mlsd_distributor/abstract/mlsd_distributor.lef
+$(foreach level,mlsd_engine_partition mlsd_distributor,$(foreach corner,slow:ss typical:tt fast:ff,\
+  $(eval $(call view_rules,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))\
+  $(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/views/$(level)_ss.lib)\
+  $(eval .PHONY: views-$(level))\
+  $(eval views-$(level): $(addprefix $(BUILD)/$(level)/views/$(level)_,ss.lib tt.lib ff.lib)))
+PARTITION_LEFS := $(foreach level,mlsd_engine_partition mlsd_distributor,$(BUILD)/$(level)/views/$(level).lef)
+PARTITION_LIBS := $(foreach level,mlsd_engine_partition mlsd_distributor,\
+  $(addprefix $(BUILD)/$(level)/views/$(level),_ss.lib _tt.lib _ff.lib))
+PARTITION_GDS := $(foreach level,mlsd_engine_partition mlsd_distributor,$(BUILD)/$(level)/final.gds)
 
 $(eval $(call place_rules,mlsd_engine_partition,engine_partition,,partition))
 $(eval $(call place_rules,mlsd_distributor,distributor,,partition))
-$(eval $(call abstract_rules,mlsd_engine_partition))
-$(eval $(call abstract_rules,mlsd_distributor))
-$(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_VIEWS),top))
+$(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),top))
 
 # CLOCK TREE, ROUTING AND FINISH
-# So far run on the engine partition only.
 BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
 define backend_rules
-$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc)
+$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
-$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc)
+$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
 
-$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS))
+$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(3))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$(call stage,$(1),flow/finish.tcl,finish)
 
@@ -131,6 +136,30 @@ finish-$(1): $(BUILD)/$(1)/final.odb
 endef
 
 $(eval $(call backend_rules,mlsd_engine_partition))
+$(eval $(call backend_rules,mlsd_distributor))
+$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS)))
+
+# SIGN-OFF
+# Each level is built to GDS and judged whole, the partitions ahead of the top, whose levels check
+# reads their runs. A level that fails leaves a mark and the others still run; the target fails
+# at the end if any level or own check failed.
+SIGNOFF_RUN_JOBS ?= 4
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $(BUILD)/$(1)/final.odb $(2)
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/$(1).failed
+	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) || touch $(BUILD)/signoff/$(1).failed
+endef
+$(eval $(call signoff_rules,mlsd_engine_partition,))
+$(eval $(call signoff_rules,mlsd_distributor,))
+$(eval $(call signoff_rules,mlsd_top,signoff-mlsd_engine_partition signoff-mlsd_distributor))
+
+.PHONY: signoff own-checks
+signoff: signoff-mlsd_top
+	$(MAKE) -k own-checks
+	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
@@ -161,15 +190,15 @@ elaborate-check:
 	scripts/elaborate_check.sh
 
 # SIGN-OFF CHECKS IN CI
-# Every level runs the top's bench; lock, design, bench and mutants need only the sources. The
-# partitions are judged early on their placed databases, with scan stitched, and the top on its
-# synthesized netlist.
+# Every level runs the top's bench; lock, design, bench, coverage and mutants need only the
+# sources. The partitions are judged early on their placed databases, with scan stitched, and the
+# top on its synthesized netlist.
 SIGNOFF_JOBS ?= 4
 
 define signoff_ci_rules
 .PHONY: bench-$(1) early-$(1)
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).ci
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).ci
 early-$(1): $(2)
 	signoff run signoff/$(1).toml --early $(2) -j $(SIGNOFF_JOBS)
 endef

@@ -46,3 +46,6 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # scan_out follows the last flop of a chain and has no function while scan_en is 0, so its setup
 # is timed in shift only
 set_false_path -setup -to [get_ports scan_out*]
+# scan_in carries the shift clock's budget and reaches only scan flops' SI pins, which scan_en = 0
+# leaves unselected, so its setup is timed in shift only
+set_false_path -setup -from [get_ports scan_in*]

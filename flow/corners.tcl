@@ -14,7 +14,13 @@ foreach corner {slow fast} process {SS FF} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
+  # A macro with a view of its own for each corner (the sensor and the partitions at the top)
+  # gets the fast view at the fast corner.
   foreach lib $macro_libs {
+    set fast_lib [string map {_ss.lib _ff.lib} $lib]
+    if {$corner eq "fast" && $fast_lib ne $lib && [file exists $fast_lib]} {
+      set lib $fast_lib
+    }
     read_liberty -corner $corner $lib
   }
 }

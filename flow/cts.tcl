@@ -11,19 +11,25 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# INPUT BUFFERS
+# PORT BUFFERS
 # Each input port gets a buffer of its own, which sign-off asks for, and behind which hold repair
-# can add delay. The outputs are already driven by buffers or inverters.
+# can add delay. Outputs get buffers too where any is driven by other logic, a macro or a flop,
+# as at the top.
 buffer_ports -inputs
+set unbuffered_outputs 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      error "output [$bterm getName] is driven by [[$iterm getInst] getName], not by a buffer"
+      incr unbuffered_outputs
     }
   }
+}
+if {$unbuffered_outputs > 0} {
+  puts "$unbuffered_outputs outputs are driven by other logic than a buffer"
+  buffer_ports -outputs
 }
 
 # TIE CELLS
@@ -32,15 +38,27 @@ foreach bterm [$block getBTerms] {
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of the
-# registers that feed them. Their clock pins come off the gated clocks while the tree is built
-# and go onto the register tree afterwards.
-set srams {}
+# registers that feed them. The clock pins of the SRAMs and the sensor come off their clocks
+# while the tree is built, and go onto a leaf of the same clock's register tree afterwards. The
+# hardened partitions stay on the tree, which balances them by the insertion delay of their views.
+set hardened {}
+if {[info exists hardened_macros]} {
+  set hardened $hardened_macros
+}
+set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-    [$inst findITerm clk] disconnect
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $hardened} {
+    continue
+  }
+  foreach pin_name {clk wclk rclk} {
+    set pin [$inst findITerm $pin_name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend macro_clocks $pin [[$pin getNet] getName]
+      $pin disconnect
+    }
   }
 }
 
@@ -53,15 +71,16 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Each SRAM joins the leaf net whose buffer is nearest its clock pin, so that it is clocked with
-# the registers around it.
-foreach inst $srams {
-  set pin [$inst findITerm clk]
+# Each macro clock pin joins the leaf net of its own clock whose buffer is nearest the pin, so
+# that it is clocked with the registers around it.
+foreach {pin clock_net} $macro_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set distance inf
+  set suffix _$clock_net
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    set name [$net getName]
+    if {![string match clknet_leaf_* $name] || [string range $name end-[expr {[string length $suffix] - 1}] end] ne $suffix} {
       continue
     }
     set driver ""
@@ -82,8 +101,12 @@ foreach inst $srams {
       set nearest $net
     }
   }
+  if {$nearest eq ""} {
+    error "no leaf of $clock_net for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
   $pin connect $nearest
-  puts [format "%s clock from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / 1000.0}]]
+  puts [format "%s/%s clock from %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$nearest getName] [expr {$distance / 1000.0}]]
 }
 detailed_placement
 

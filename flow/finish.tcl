@@ -24,9 +24,10 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # GDS
-# KLayout reads the DEF with the platform's layer map and places the kit's cells as instances.
-# The technology file's LEF paths count from the DEF's folder, or the signal vias are lost with
-# only a warning. The 64x28 SRAM has no layout, so its cell stays empty: a black box at sign-off.
+# KLayout reads the DEF with the platform's layer map and places the kit's cells and the
+# partitions' layouts as instances. The technology file's LEF paths count from the DEF's folder,
+# or the signal vias are lost with only a warning. The SRAMs and the sensor have no layout, so
+# their cells stay empty: black boxes at sign-off.
 set technology $build/klayout.lyt
 set cell_lefs {}
 set cell_gds {}
@@ -34,10 +35,25 @@ foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+if {[info exists hardened_gds]} {
+  lappend cell_gds {*}$hardened_gds
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $technology --reference-dir $build \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef {*}$cell_lefs {*}$macro_lefs
-set ::env(GDS_ALLOW_EMPTY) fakeram7_64x28
+if {![info exists black_boxes]} {
+  set black_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend black_boxes [[$inst getMaster] getName]
+    }
+  }
+}
+set empty_cells {}
+foreach name [lsort -unique $black_boxes] {
+  lappend empty_cells "^$name\$"
+}
+set ::env(GDS_ALLOW_EMPTY) [join $empty_cells |]
 exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=[join $cell_gds] \
   -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$technology -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stdout

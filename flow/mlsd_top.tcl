@@ -1,16 +1,24 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # MACROS
+# The partitions' views are those of their routed layouts.
+set partition_views $::env(BUILD)
 set macro_lefs [list \
   $platform/lef/fakeregfile_128x64.lef \
   views/tv_sensor.lef \
-  $::env(BUILD)/mlsd_engine_partition/abstract/mlsd_engine_partition.lef \
-  $::env(BUILD)/mlsd_distributor/abstract/mlsd_distributor.lef]
+  $partition_views/mlsd_engine_partition/views/mlsd_engine_partition.lef \
+  $partition_views/mlsd_distributor/views/mlsd_distributor.lef]
 set macro_libs [list \
   $platform/lib/NLDM/fakeregfile_128x64.lib \
   views/tv_sensor_ss.lib \
-  $::env(BUILD)/mlsd_engine_partition/abstract/mlsd_engine_partition_ss.lib \
-  $::env(BUILD)/mlsd_distributor/abstract/mlsd_distributor_ss.lib]
+  $partition_views/mlsd_engine_partition/views/mlsd_engine_partition_ss.lib \
+  $partition_views/mlsd_distributor/views/mlsd_distributor_ss.lib]
+set hardened_macros {mlsd_engine_partition mlsd_distributor}
+set hardened_gds [list \
+  $partition_views/mlsd_engine_partition/final.gds \
+  $partition_views/mlsd_distributor/final.gds]
+# macros with no layout, at this level and inside the partitions
+set black_boxes {fakeregfile_128x64 tv_sensor fakeram7_64x28 fakeram_256x64}
 
 # FLOORPLAN
 set die_width 411.2
