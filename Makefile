@@ -161,6 +161,90 @@ signoff: signoff-mlsd_top
 	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 
+# OWN CHECKS
+# Checks that signoff does not make, each run on the final layouts: scan shift through every
+# chain, SLVT share, utilization against the placed partition, clock insertion and skew.
+CHECKS := $(BUILD)/checks
+SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_64x28.v tb/models/fakeram_256x64.v \
+  tb/models/fakeregfile_128x64.v tb/models/tv_sensor_pkg.sv tb/models/tv_sensor.sv
+SCAN_SHIFT = scripts/scan_shift/scan_shift.py $(addprefix --model ,$(SCAN_MODELS))
+define physical_check_rules
+.PHONY: slvt-$(1) clock-tree-$(1)
+slvt-$(1): $(BUILD)/$(1)/final.odb
+	scripts/check_slvt.sh $$<
+clock-tree-$(1): $(BUILD)/$(1)/final.odb
+	scripts/physical/clock_tree.py $(1) --odb $$< --spef $(BUILD)/$(1)/final.spef --build $(BUILD) \
+	  --work $(CHECKS)/clock_tree/$(1)
+endef
+define partition_check_rules
+.PHONY: scan-shift-$(1) utilization-$(1)
+scan-shift-$(1): $(BUILD)/$(1)/final.odb
+	$(SCAN_SHIFT) --top $(1) --netlist $(BUILD)/$(1)/final.v --chains $(1)=$(BUILD)/$(1)/scan_chains.txt \
+	  --sdc constraints/$(1)_shift.sdc --work $(CHECKS)/scan_shift/$(1)
+utilization-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/placed.odb
+	scripts/physical/utilization.sh $(1) $$^
+endef
+$(foreach level,$(LEVELS),$(eval $(call physical_check_rules,$(level))))
+$(foreach level,mlsd_engine_partition mlsd_distributor,$(eval $(call partition_check_rules,$(level))))
+
+.PHONY: scan-shift-mlsd_top
+scan-shift-mlsd_top: $(addprefix $(BUILD)/,$(addsuffix /final.odb,$(LEVELS)))
+	$(SCAN_SHIFT) --top mlsd_top $(foreach level,mlsd_top mlsd_engine_partition mlsd_distributor,\
+	  --netlist $(BUILD)/$(level)/final.v --chains $(level)=$(BUILD)/$(level)/scan_chains.txt) \
+	  --sdc constraints/mlsd_top_shift.sdc --work $(CHECKS)/scan_shift/mlsd_top
+
+# Each own check fails on a bad input made from the engine partition's layout.
+CASES := $(CHECKS)/cases
+.PHONY: own-checks-test
+own-checks-test: $(BUILD)/mlsd_engine_partition/final.odb
+	@mkdir -p $(CASES)
+	tests/cases/scan_shift/swap_flops.py $(BUILD)/mlsd_engine_partition/final.v \
+	  $(BUILD)/mlsd_engine_partition/scan_chains.txt 3 100 $(CASES)/swapped_flops.v
+	! $(SCAN_SHIFT) --top mlsd_engine_partition --netlist $(CASES)/swapped_flops.v \
+	  --chains mlsd_engine_partition=$(BUILD)/mlsd_engine_partition/scan_chains.txt \
+	  --sdc constraints/mlsd_engine_partition_shift.sdc --work $(CASES)/scan_shift
+	SOURCE_ODB=$< CHECK_ODB=$(CASES)/slvt_heavy.odb $(OPENROAD) tests/cases/physical/raise_slvt.tcl
+	! scripts/check_slvt.sh $(CASES)/slvt_heavy.odb
+	SOURCE_ODB=$< CHECK_ODB=$(CASES)/crowded.odb $(OPENROAD) tests/cases/physical/add_cells.tcl
+	! scripts/physical/utilization.sh mlsd_engine_partition $(CASES)/crowded.odb $(BUILD)/mlsd_engine_partition/placed.odb
+	tests/cases/physical/strip_clock_parasitics.py $(BUILD)/mlsd_engine_partition/final.spef $(CASES)/no_clock.spef
+	! scripts/physical/clock_tree.py mlsd_engine_partition --odb $< --spef $(CASES)/no_clock.spef \
+	  --build $(BUILD) --work $(CASES)/clock_tree
+
+# Flat timing reads every level's netlist and SPEF from its sign-off run, the sensor's interface
+# is timed against its Liberty views at every corner, and the views against the specification.
+RUNS := $(BUILD)/signoff
+.PHONY: flat-timing flat-timing-test sensor-views sensor-views-test sensor-timing sensor-timing-test
+flat-timing:
+	scripts/flat_timing/run.sh -a "rst_n apb_rst_n" -o $(CHECKS)/flat_timing/mlsd_top mlsd_top $(RUNS)/mlsd_top \
+	  mlsd_engine_partition=$(RUNS)/mlsd_engine_partition mlsd_distributor=$(RUNS)/mlsd_distributor
+flat-timing-test:
+	@mkdir -p $(CASES)/flat_timing
+	tests/cases/flat_timing/short_period.sh constraints/mlsd_engine_partition_func.sdc $(CASES)/flat_timing/func.sdc
+	! scripts/flat_timing/run.sh -m func=$(CASES)/flat_timing/func.sdc -o $(CASES)/flat_timing mlsd_engine_partition \
+	  $(RUNS)/mlsd_engine_partition | tee $(CASES)/flat_timing/summary.txt
+	grep -q "worst setup -" $(CASES)/flat_timing/summary.txt
+sensor-views:
+	scripts/sensor_timing/check_views.py ss=views/tv_sensor_ss.lib tt=views/tv_sensor_tt.lib ff=views/tv_sensor_ff.lib
+sensor-timing: sensor-views
+	scripts/sensor_timing/run.sh -l mlsd_engine_partition=$(BUILD)/mlsd_engine_partition/views \
+	  -l mlsd_distributor=$(BUILD)/mlsd_distributor/views mlsd_top $(RUNS)/mlsd_top/layout/final.v $(RUNS)/mlsd_top/parasitics
+sensor-views-test:
+	@mkdir -p $(CASES)/sensor_timing
+	tests/cases/sensor_timing/changed_setup.sh views/tv_sensor_ss.lib $(CASES)/sensor_timing/tv_sensor_ss.lib
+	! scripts/sensor_timing/check_views.py ss=$(CASES)/sensor_timing/tv_sensor_ss.lib tt=views/tv_sensor_tt.lib \
+	  ff=views/tv_sensor_ff.lib
+sensor-timing-test:
+	@mkdir -p $(CASES)/sensor_timing
+	tests/cases/sensor_timing/short_apb_period.sh constraints/mlsd_top_func.sdc $(CASES)/sensor_timing/func.sdc
+	! scripts/sensor_timing/run.sh -m func=$(CASES)/sensor_timing/func.sdc -o $(CASES)/sensor_timing mlsd_top \
+	  $(BUILD)/mlsd_top/placed.odb | tee $(CASES)/sensor_timing/summary.txt
+	grep -q "worst setup -" $(CASES)/sensor_timing/summary.txt
+
+own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
+  $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
+  flat-timing flat-timing-test sensor-timing sensor-timing-test
+
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an unconnected supply, and the floorplan
@@ -207,4 +291,4 @@ $(eval $(call signoff_ci_rules,mlsd_engine_partition,$(BUILD)/mlsd_engine_partit
 $(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/placed.odb))
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
-ci: model-check xcheck elaborate-check $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))

@@ -72,15 +72,18 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # Each macro clock pin joins the leaf net of its own clock whose buffer is nearest the pin, so
-# that it is clocked with the registers around it.
+# that it is clocked with the registers around it. The leaf nets are named after the tree's root
+# net.
 foreach {pin clock_net} $macro_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set distance inf
-  set suffix _$clock_net
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clknet_leaf_* $name] || [string range $name end-[expr {[string length $suffix] - 1}] end] ne $suffix} {
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root]} {
+      continue
+    }
+    # A port's registers hang on a net of its own, named after the port's with _regs.
+    if {$root ne $clock_net && $root ne "${clock_net}_regs"} {
       continue
     }
     set driver ""
