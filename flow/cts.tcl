@@ -67,9 +67,15 @@ foreach inst [$block getInsts] {
 # and the ungated registers a third. The platform estimates clock wires at 51 ohm/um, while the
 # tree is routed on M4 to M6 (M5: 19 ohm/um). Dummy loads are left out, since the platform's
 # CKINVDC cell has no layout.
+# At the top the trunks cross the die, and unbuffered they had 340 ps of wire delay: there the
+# builder puts a buffer every clock_buffer_distance.
 set_wire_rc -clock -layer M5
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  set tree_options [list -distance_between_buffers $clock_buffer_distance]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 # Each macro clock pin joins the leaf net of its own clock whose buffer is nearest the pin, so
 # that it is clocked with the registers around it. The leaf nets are named after the tree's root

@@ -39,7 +39,14 @@ set scan_chain_limit 1000
 
 # PLACEMENT
 set place_density 0.60
+set timing_driven_placement 1
+# repeater spacing on long nets, um
+set max_wire_length 60
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# buffer spacing on the trunks, um
+set clock_buffer_distance 60
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}

@@ -26,12 +26,23 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-global_placement -routability_driven -density $place_density
+# At the top the placer also weighs timing, since its nets cross the die through the channels.
+set placement_options {}
+if {[info exists timing_driven_placement] && $timing_driven_placement} {
+  set placement_options -timing_driven
+}
+global_placement -routability_driven -density $place_density {*}$placement_options
 source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
+# The top's nets run hundreds of microns on wires of about 20 ohm/um, so there every long wire
+# gets a repeater each max_wire_length.
 estimate_parasitics -placement
-repair_design
+set repair_options {}
+if {[info exists max_wire_length]} {
+  set repair_options [list -max_wire_length $max_wire_length]
+}
+repair_design {*}$repair_options
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 detailed_placement
 optimize_mirroring
