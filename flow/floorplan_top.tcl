@@ -45,6 +45,15 @@ foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
+# The sensor fills the channel's height, so every net along the channel climbs to M6 at its
+# sides. With repeaters placed against the halo, global routing overflowed there (36 gcells,
+# capacity 4 to 6): the placer keeps the 5 um beside the halo free. The blockages are soft, since
+# the endcaps at the rows' ends stand in them.
+set sensor_clearance [expr {round(5.0 * $dbu)}]
+foreach box [list [list [expr {$x1 - $sensor_clearance}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $sensor_clearance}] $y2]] {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
+
 # REORDER SRAMS
 # The east column holds the two 128x64 two-port SRAMs stacked about the center line, pins facing
 # west (R0) toward the reorder logic. The LLR output flops keep the strip east of them.

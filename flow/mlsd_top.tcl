@@ -13,7 +13,6 @@ set macro_libs [list \
   views/tv_sensor_ss.lib \
   $partition_views/mlsd_engine_partition/views/mlsd_engine_partition_ss.lib \
   $partition_views/mlsd_distributor/views/mlsd_distributor_ss.lib]
-set hardened_macros {mlsd_engine_partition mlsd_distributor}
 set hardened_gds [list \
   $partition_views/mlsd_engine_partition/final.gds \
   $partition_views/mlsd_distributor/final.gds]
@@ -45,8 +44,15 @@ set max_wire_length 60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# ROUTING
+# global routing adjustment on M2 to M6
+set sensor_crossing_adjustment 0.10
+
 # CLOCK TREE
 # buffer spacing on the trunks, um
 set clock_buffer_distance 60
+# The partitions and the sensor are sinks of the tree. Hung on the nearest apb_clk leaf after the
+# tree was built, the sensor's clock pin was 135 um from it.
+set tree_macros {mlsd_engine_partition mlsd_distributor tv_sensor}
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}

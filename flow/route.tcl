@@ -13,9 +13,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTING
 # Signals on M2 to M6 and the tree on M4 to M6: M7 and above belong to the top.
-set_global_routing_layer_adjustment M2-M6 0.25
+# At the top, the channel's nets climb to M6 at both sides of the sensor, where up to 8 nets met 6
+# tracks in 36 gcells. There the adjustment is lower, and global routing may end with such
+# overflow, which detailed routing resolves or reports.
+set layer_adjustment 0.25
+set route_options {}
+if {[info exists sensor_crossing_adjustment]} {
+  set layer_adjustment $sensor_crossing_adjustment
+  set route_options -allow_congestion
+}
+set_global_routing_layer_adjustment M2-M6 $layer_adjustment
 pin_access
-global_route -congestion_report_file $build/logs/congestion.rpt -verbose
+global_route -congestion_report_file $build/logs/congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_corners
 
