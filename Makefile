@@ -241,9 +241,34 @@ sensor-timing-test:
 	  $(BUILD)/mlsd_top/placed.odb | tee $(CASES)/sensor_timing/summary.txt
 	grep -q "worst setup -" $(CASES)/sensor_timing/summary.txt
 
+# The idle-to-full-load power ratio is the block's figure, judged on the top with every level's
+# signed-off netlist and SPEF. The sensor's supply is kept apart from VDD and VSS, and its IR drop
+# is read from the top's sign-off run.
+.PHONY: power-ratio power-ratio-test sensor-supply sensor-supply-test
+power-ratio:
+	python3 scripts/power_ratio/power_ratio.py --level mlsd_top $(foreach level,mlsd_top mlsd_engine_partition mlsd_distributor,\
+	  --netlist $(RUNS)/$(level)/layout/final.v --spef $(RUNS)/$(level)/parasitics/TT.spef)
+power-ratio-test:
+	@mkdir -p $(CASES)/power_ratio
+	python3 tests/cases/power_ratio/gates_on.py $(RUNS)/mlsd_engine_partition/layout/final.v $(CASES)/power_ratio/final.v
+	! python3 scripts/power_ratio/power_ratio.py --level mlsd_engine_partition --netlist $(CASES)/power_ratio/final.v \
+	  --spef $(RUNS)/mlsd_engine_partition/parasitics/TT.spef --work $(CASES)/power_ratio | tee $(CASES)/power_ratio/run.log
+	grep -q "^POWER RATIO FAIL mlsd_engine_partition:" $(CASES)/power_ratio/run.log
+sensor-supply:
+	SENSOR_ODB=$(BUILD)/mlsd_top/final.odb SENSOR_IR=$(RUNS)/mlsd_top/ir/VDD_SENSOR.voltage.csv \
+	  $(OPENROAD) scripts/sensor_supply/check.tcl
+sensor-supply-test:
+	@mkdir -p $(CASES)/sensor_supply
+	SOURCE_ODB=$(BUILD)/mlsd_top/final.odb CHECK_ODB=$(CASES)/sensor_supply/pin_on_vdd.odb \
+	  $(OPENROAD) tests/cases/sensor_supply/pin_on_vdd.tcl
+	! SENSOR_ODB=$(CASES)/sensor_supply/pin_on_vdd.odb SENSOR_IR=$(RUNS)/mlsd_top/ir/VDD_SENSOR.voltage.csv \
+	  $(OPENROAD) scripts/sensor_supply/check.tcl | tee $(CASES)/sensor_supply/run.log
+	grep -q "MISS sensor pin VDD_SENSOR is on VDD" $(CASES)/sensor_supply/run.log
+
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
-  flat-timing flat-timing-test sensor-timing sensor-timing-test
+  flat-timing flat-timing-test sensor-timing sensor-timing-test \
+  power-ratio power-ratio-test sensor-supply sensor-supply-test
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained

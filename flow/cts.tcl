@@ -42,15 +42,16 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 # The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of the
 # registers that feed them. The clock pins of the SRAMs and the sensor come off their clocks
 # while the tree is built, and go onto a leaf of the same clock's register tree afterwards. The
-# hardened partitions stay on the tree, which balances them by the insertion delay of their views.
-set hardened {}
-if {[info exists hardened_macros]} {
-  set hardened $hardened_macros
+# macros named in tree_macros stay on the tree, which balances them by the insertion delay of
+# their views.
+set tree_sinks {}
+if {[info exists tree_macros]} {
+  set tree_sinks $tree_macros
 }
 set macro_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $hardened} {
+  if {![$master isBlock] || [$master getName] in $tree_sinks} {
     continue
   }
   foreach pin_name {clk wclk rclk} {

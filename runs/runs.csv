@@ -17,3 +17,5 @@ top_place_3,mlsd_top,global placement,17241,4.7,0,not run,0.10,not run,57344,67.
 engine_cts_1,mlsd_engine_partition,clock tree and repair (placement estimate),50606,10.4,0,10.0,not run,not run,7082,59,26.8,engine_partition_clock_tree.rst
 engine_route_1,mlsd_engine_partition,GDS and sign-off,50673,-2270.4,-17890,1.4,0,0,7088,59,26.8,engine_partition_route.rst
 engine_route_2,mlsd_engine_partition,GDS and sign-off,50929,-2266.6,-17880,7.1,0,0,7108,59,26.6,engine_partition_route.rst
+engine_route_2,mlsd_engine_partition,sign-off,49454,2.0,0,8.8,0,0 (router),6714,59.2,27.4,partitions_signoff.rst
+distributor_route_1,mlsd_distributor,sign-off,8850,14.0,0,12.9,0,0 (router),1416,,,partitions_signoff.rst

@@ -1,0 +1,37 @@
+name,figure,value
+mlsd_distributor,bench_idle_end_ns,2629.3
+mlsd_distributor,bench_idle_start_ns,429.3
+mlsd_distributor,bench_latency_cycles,177
+mlsd_distributor,bench_load_end_ns,4868.8
+mlsd_distributor,bench_load_start_ns,3127
+mlsd_distributor,bench_symbols_per_cycle,8
+mlsd_distributor,cell_area_um2,1416.43
+mlsd_distributor,core_area_um2,4592.96
+mlsd_distributor,die_area_um2,4930.2
+mlsd_distributor,excepted_endpoints,8
+mlsd_distributor,exceptions,4
+mlsd_distributor,hold_slack_ns,0.01293
+mlsd_distributor,period_ns,1
+mlsd_distributor,power_mw,16.7144
+mlsd_distributor,setup_slack_ns,0.013956
+mlsd_distributor,synth_cells,9369
+mlsd_distributor,timed_endpoints,6292
+mlsd_distributor,wire_length_um,53418.5
+mlsd_engine_partition,bench_idle_end_ns,2629.3
+mlsd_engine_partition,bench_idle_start_ns,429.3
+mlsd_engine_partition,bench_latency_cycles,177
+mlsd_engine_partition,bench_load_end_ns,4868.8
+mlsd_engine_partition,bench_load_start_ns,3127
+mlsd_engine_partition,bench_symbols_per_cycle,8
+mlsd_engine_partition,cell_area_um2,6713.58
+mlsd_engine_partition,core_area_um2,12004.6
+mlsd_engine_partition,die_area_um2,12492.1
+mlsd_engine_partition,excepted_endpoints,16
+mlsd_engine_partition,exceptions,4
+mlsd_engine_partition,hold_slack_ns,0.008776
+mlsd_engine_partition,period_ns,1
+mlsd_engine_partition,power_mw,24.7847
+mlsd_engine_partition,setup_slack_ns,0.001965
+mlsd_engine_partition,synth_cells,47474
+mlsd_engine_partition,timed_endpoints,21904
+mlsd_engine_partition,wire_length_um,245084

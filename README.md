@@ -8,11 +8,11 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 ![placed top](runs/mlsd_top_placed.png)
 
-The design is **not signed off**. Every level is synthesized and placed at full size on its
-floorplan. The engine partition has a clock tree with setup and hold repaired at SS and FF
-(`runs/engine_partition_clock_tree.rst`) and is routed clean; its full `signoff run` fails slack
-(the scan input budget in the functional SDC), IR drop (0.538% against 0.5%) and record
-(`runs/engine_partition_route.rst`). The distributor and top are not yet routed.
+The design is **not signed off**. The engine partition is routed and passes its full sign-off
+run (SIGNOFF PASS, setup +2.0 ps, hold +8.8 ps). The distributor is routed and fails one item,
+`rtl` (listed in `signoff/pending`: synthesis reshapes one array, so 49 register names pair
+wrongly). The top is placed with its clock tree; its routing, GDS and sign-off run are not done
+(`runs/partitions_signoff.rst`).
 
 ## Targets and results
 
@@ -41,12 +41,13 @@ them are estimates. Placed timing is with ideal clocks, before any clock tree.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full sign-off run at every level.
+- Routing, GDS and the full sign-off run of the top, and `make signoff`'s own checks on it.
 - The first symbol of every window carries a weaker LLR because the forward recursion starts from
   equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). The review
   table lists it as open with its reason.
-- Coverage, the scan shift simulation, flat timing across the hierarchy, the idle power ratio and
-  the sensor interface timing script are not written yet.
+- The own checks (`make own-checks`: scan shift, SLVT, utilization, clock tree, flat timing,
+  sensor timing, power ratio, sensor supply) are written and fail on their bad inputs, but have
+  not run on the final layouts of this pass.
 
 ## Using the repository
 
@@ -58,7 +59,8 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make ci` | the CI test: model self-check, four-state check, lock, design, bench and mutants at every level, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
-| `make cts-mlsd_engine_partition`, `route-…`, `finish-…` | clock tree, routing, fill and GDS of the engine partition |
+| `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
