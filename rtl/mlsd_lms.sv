@@ -206,7 +206,9 @@ module mlsd_lms #(
   logic signed [7:0] delayed_sample_q;
   logic signed [7:0] sample;
   logic              distance_load;
-  logic [8:0]        distance_q [4][4];
+  // Packed, so that synthesis keeps it as registers: declared unpacked, Yosys took it for a
+  // memory and widened it from 4 words of 36 bits to 2 of 72, which renamed its registers.
+  logic [3:0][3:0][8:0] distance_q;
   logic [3:0]        negative_q [4];
 
   always_ff @(posedge gated_clk) begin
