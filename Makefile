@@ -58,9 +58,13 @@ $(eval $(call synth_rules,mlsd_top,$(VIEWS) flow/synth_top_blackboxes.tcl))
 # writes its own, with its log beside it.
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
+# Results repeat exactly only at a fixed thread count, so each level has its own.
+THREADS_mlsd_engine_partition := 8
+THREADS_mlsd_distributor := 4
+THREADS_mlsd_top := 10
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+	LEVEL=$(1) BUILD=$(BUILD) openroad -no_init -exit -threads $(THREADS_$(1)) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

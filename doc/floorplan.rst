@@ -48,6 +48,10 @@ Placement
 - Sensor: upright (R0) at the die center on the M5 track grid, filling the horizontal channel's
   height in the vertical channel. Rows are cut 2 um around it, which keeps its halo free of cells,
   and an M1 to M4 obstruction covers sensor and halo. M6 stays open over it for the crossing.
+  Beside the halo, on both sides, the channel's rows end 6 um further out, so that the nets that
+  pass the sensor climb to M6 in strips free of cells. The top's M6 straps, which ran across the
+  sensor and took about 24 of the crossing's 187 tracks, and its M5 straps in those strips are
+  cut out of the crossing; the M7 straps pass over it.
 - Reorder column: the two 128x64 two-port SRAMs stack about the center line with pins facing west,
   8 um from the east edge, where the LLR output flops sit. Rows stop 2 um from them.
 - Top pins: samples west at the channel's height, LLRs east, APB at the north edge center, clock on
@@ -102,7 +106,8 @@ mV at 0.7 V) at the top.
   4.32 um). The M6 straps are the partition's supply pins. The SRAMs' M4 supply bars meet the M5
   straps that cross them.
 - Top: the same rails and M5/M6 straps in the channels, M7 straps (0.544 um, 5.4 um per rail pair)
-  across the die that meet the partitions' M6 pins, and an M8/M9 mesh.
+  across the die that meet the partitions' M6 pins, and an M8/M9 mesh. The M5 and M6 straps stop
+  at the sensor crossing (x 193.6 to 217.5 um at the channel's height), where no cell stands.
 - Bumps: an 11 x 5 array at 37.4 x 41.1 um, VDD and VSS alternating, so that the middle site sits
   on the sensor and carries VDD_SENSOR. Each bump feeds the mesh at points along the M9 straps under
   its 16 um pad (``build/mlsd_top/power_sources.toml``, signoff's ``power.sources``). 28 sites carry

@@ -75,6 +75,13 @@ set tree_options {}
 if {[info exists clock_buffer_distance]} {
   set tree_options [list -distance_between_buffers $clock_buffer_distance]
 }
+# At the top the registers of a port's tree lie along 400 um of channel and margin. Clustered by
+# the buffers' load alone, leaves stood up to 140 um from their sinks (a reset synchronizer was
+# clocked 300 ps late through a long leaf wire): there clusters are bounded in size and diameter.
+if {[info exists sink_clustering]} {
+  lassign $sink_clustering cluster_size cluster_diameter
+  lappend tree_options -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 

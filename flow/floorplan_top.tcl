@@ -46,13 +46,12 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # The sensor fills the channel's height, so every net along the channel climbs to M6 at its
-# sides. With repeaters placed against the halo, global routing overflowed there (36 gcells,
-# capacity 4 to 6): the placer keeps the 5 um beside the halo free. The blockages are soft, since
-# the endcaps at the rows' ends stand in them.
-set sensor_clearance [expr {round(5.0 * $dbu)}]
-foreach box [list [list [expr {$x1 - $sensor_clearance}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $sensor_clearance}] $y2]] {
-  [odb::dbBlockage_create $block {*}$box] setSoft
-}
+# sides. Repeaters placed against the halo made global routing overflow there (36 gcells,
+# capacity 4 to 6), and soft blockages kept only the placer out: the timing repair's buffers
+# still stood in them, and detailed routing then spent three hours on the last violations at the
+# partitions' corners. The rows now end sensor_clearance beyond the halo at both sides of the
+# sensor, so that the nets climb in strips free of cells.
+cut_rows -halo_width_x [expr {$sensor_halo + $sensor_clearance}] -halo_width_y $sensor_halo -row_min_width 5.0
 
 # REORDER SRAMS
 # The east column holds the two 128x64 two-port SRAMs stacked about the center line, pins facing

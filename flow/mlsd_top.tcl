@@ -28,6 +28,8 @@ set macro_halo {fakeregfile_128x64 2.0 tv_sensor 2.0 mlsd_engine_partition 0.0 m
 set channel 12.0
 set side_channel 10.0
 set column_width 44.0
+# rowless strip beside the sensor's halo at both sides, where the channel's nets climb to M6, um
+set sensor_clearance 6.0
 
 # SCAN
 # edge of the scan pins, where chains start and end
@@ -47,6 +49,8 @@ set clock_layers M4-M7
 # ROUTING
 # global routing adjustment on M2 to M6
 set sensor_crossing_adjustment 0.10
+# detailed routing stops after this many iterations
+set detailed_route_iterations 24
 
 # CLOCK TREE
 # buffer spacing on the trunks, um
@@ -54,5 +58,7 @@ set clock_buffer_distance 60
 # The partitions and the sensor are sinks of the tree. Hung on the nearest apb_clk leaf after the
 # tree was built, the sensor's clock pin was 135 um from it.
 set tree_macros {mlsd_engine_partition mlsd_distributor tv_sensor}
+# sinks per leaf cluster and the cluster's diameter, um
+set sink_clustering {16 30}
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}

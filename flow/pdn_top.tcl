@@ -85,6 +85,78 @@ add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# SENSOR CROSSING
+# Every net along the horizontal channel passes the sensor on M6 and climbs to it in the rowless
+# strips beside the sensor's halo. The core grid's M6 straps ran across the sensor and took about
+# 24 of its 187 tracks, and its M5 straps stood in the strips. Neither feeds a cell there, so
+# both are cut out of the crossing, with their vias; the M7 straps pass on above.
+set crossing_margin [expr {round(([dict get $macro_halo tv_sensor] + $sensor_clearance) * $dbu)}]
+set cx1 [expr {[$sensor_box xMin] - $crossing_margin}]
+set cx2 [expr {[$sensor_box xMax] + $crossing_margin}]
+set cy1 [$sensor_box yMin]
+set cy2 [$sensor_box yMax]
+set core_boxes {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box yMin] >= $cy1 && [$box yMax] <= $cy2} {
+        lappend core_boxes $wire $box
+      }
+    }
+  }
+}
+# An M5 strap across the strip's edge stays whole: the strip ends at it.
+foreach {wire box} $core_boxes {
+  if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+    if {[$box xMin] < $cx1 && [$box xMax] > $cx1} {
+      set cx1 [$box xMax]
+    }
+    if {[$box xMin] < $cx2 && [$box xMax] > $cx2} {
+      set cx2 [$box xMin]
+    }
+  }
+}
+# M6 straps are split at the strips' outer edges; M5 straps, the M3 and M4 pads of their via
+# stacks and the vias from M2 to M7 inside go.
+set cut_straps 0
+set cut_vias 0
+foreach {wire box} $core_boxes {
+  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  set inside [expr {$x1 >= $cx1 && $x2 <= $cx2}]
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    if {$inside && [[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6}} {
+      odb::dbSBox_destroy $box
+      incr cut_vias
+    }
+    continue
+  }
+  set layer [$box getTechLayer]
+  if {[$layer getName] in {M3 M4 M5}} {
+    if {$inside} {
+      odb::dbSBox_destroy $box
+      incr cut_straps
+    }
+  } elseif {[$layer getName] eq "M6" && $x2 > $cx1 && $x1 < $cx2} {
+    set shape [$box getWireShapeType]
+    if {$x1 < $cx1} {
+      odb::dbSBox_create $wire $layer $x1 $y1 $cx1 $y2 $shape
+    }
+    if {$x2 > $cx2} {
+      odb::dbSBox_create $wire $layer $cx2 $y1 $x2 $y2 $shape
+    }
+    odb::dbSBox_destroy $box
+    incr cut_straps
+  }
+}
+if {$cut_straps == 0} {
+  error "no core strap crosses the sensor"
+}
+puts [format "sensor crossing: %d shapes and %d vias cut out from x %.3f to %.3f" $cut_straps $cut_vias [expr {$cx1 / double($dbu)}] [expr {$cx2 / double($dbu)}]]
+
 # VSS JOIN
 # pdngen leaves the sensor grid's VSS apart from the mesh. Each sensor VSS strap on M8 lies on a
 # mesh VSS track, so it is extended on M8 to the mesh straps on both sides, where nothing of

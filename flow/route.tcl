@@ -60,7 +60,13 @@ report_checks -scenes slow -path_delay max -group_path_count 3 -format full_cloc
 report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded
 
 # DETAILED ROUTING
-detailed_route -output_drc $build/logs/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# At the top, detailed routing may stop after detailed_route_iterations; what violations remain
+# are left to the sign-off's drc and to a repair on the routed database.
+set droute_options {}
+if {[info exists detailed_route_iterations]} {
+  set droute_options [list -droute_end_iter $detailed_route_iterations]
+}
+detailed_route -output_drc $build/logs/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$droute_options
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

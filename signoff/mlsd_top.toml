@@ -1,5 +1,8 @@
 include = "signoff/mlsd_top.limits.toml"
 design = "design.json"
+# The top is read flat with its four engine partitions and the distributor: every tool gets four
+# times its usual time.
+patience = 4
 
 [files]
 synth = "build/mlsd_top/synth.v"

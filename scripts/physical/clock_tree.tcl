@@ -35,10 +35,51 @@ foreach clock [all_clocks] {
 unset_timing_derate
 set_cmd_units -time ps
 
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+# Every driver of a net with a load must have parasitics. Outputs that drive nothing (an adder's
+# unused sum or carry) have no wire and no entry in the SPEF, and are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count"
+}
+set unannotated 0
+set dangling 0
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section drivers
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set section none
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "drivers" || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+    incr dangling
+  } elseif {$net eq ""} {
+    incr dangling
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $dangling != $listed} {
+  error "unannotated drivers: $listed counted, [expr {$unannotated + $dangling}] read"
+}
 puts "ANNOTATION $unannotated $partial"
+puts "note: $dangling drivers without a load and without parasitics"
 
 # ROOTS
 # A clock pin's root is the clock gate that drives its branch, or the port. Buffers and
