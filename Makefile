@@ -125,9 +125,10 @@ $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
-$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
+$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(4))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
+	$(if $(4),$(call stage,$(1),$(4),route_eco))
 
 $(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(3))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
@@ -141,7 +142,9 @@ endef
 
 $(eval $(call backend_rules,mlsd_engine_partition))
 $(eval $(call backend_rules,mlsd_distributor))
-$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS)))
+# The top's detailed routing stops after a set number of iterations, and a repair on the routed
+# database follows (flow/route_eco.tcl).
+$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS),flow/route_eco.tcl))
 
 # SIGN-OFF
 # Each level is built to GDS and judged whole, the partitions ahead of the top, whose levels check
