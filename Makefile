@@ -275,7 +275,7 @@ sensor-supply-test:
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
-  power-ratio power-ratio-test sensor-supply sensor-supply-test
+  power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
