@@ -225,7 +225,7 @@ module mlsd_lms #(
   end
 
   assign distance_load = |stage_q[DISTANCE_STAGE + BEAT_SAMPLES - 1 : DISTANCE_STAGE];
-`ifndef __ICARUS__
+
   always_ff @(posedge gated_clk) begin
     logic signed [9:0] difference;
 
@@ -239,7 +239,7 @@ module mlsd_lms #(
       end
     end
   end
-`endif
+
   // BEST CURRENT SYMBOL PER PREVIOUS SYMBOL
   // lowest c on a tie
   logic       best_load;
@@ -249,7 +249,7 @@ module mlsd_lms #(
   logic [3:0] best_zero_q;
 
   assign best_load = |stage_q[BEST_STAGE + BEAT_SAMPLES - 1 : BEST_STAGE];
-`ifndef __ICARUS__
+
   always_ff @(posedge gated_clk) begin
     logic [1:0] low_symbol;
     logic [1:0] high_symbol;
@@ -269,7 +269,7 @@ module mlsd_lms #(
       end
     end
   end
-`endif
+
   // DECISION LOOP
   // Sample 0 takes the best of all 16 pairs (lowest 4p+c on a tie); every later sample takes its
   // previous symbol from the decision register, so the loop is a 4:1 select.
@@ -350,49 +350,5 @@ module mlsd_lms #(
       sum_estimate_q <= estimate_base + (decision_q[1] ? error_sign : -error_sign);
     end
   end
-
-`ifdef __ICARUS__
-  // FOUR-STATE SIMULATION
-  // Icarus 13 takes one variable index into a packed array, not two, so the four-state run
-  // (scripts/xcheck) compiles the two blocks above in this row-wise form, which computes the same
-  // registers. Synthesis, the bench and signoff read the blocks above.
-  always_ff @(posedge gated_clk) begin
-    logic signed [9:0] difference;
-    logic [3:0][8:0]   distance_row;
-
-    if (distance_load) begin
-      for (int p = 0; p < 4; p++) begin
-        for (int c = 0; c < 4; c++) begin
-          difference = 10'(sample) - 10'(level_q[p][c]);
-          negative_q[p][c] <= difference[9];
-          distance_row[c] = difference[9] ? 9'(-difference) : difference[8:0];
-        end
-        distance_q[p] <= distance_row;
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    logic [1:0] low_symbol;
-    logic [1:0] high_symbol;
-    logic [1:0] symbol;
-    logic [3:0][8:0] distance_row;
-
-    if (best_load) begin
-      for (int p = 0; p < 4; p++) begin
-        distance_row = distance_q[p];
-        low_symbol = (distance_row[1] < distance_row[0]) ? 2'd1 : 2'd0;
-        high_symbol = (distance_row[3] < distance_row[2]) ? 2'd3 : 2'd2;
-        symbol = (distance_row[high_symbol] < distance_row[low_symbol]) ? high_symbol : low_symbol;
-
-        best_symbol_q[p] <= symbol;
-        best_distance_q[p] <= distance_row[symbol];
-        best_negative_q[p] <= negative_q[p][symbol];
-        best_zero_q[p] <= (distance_row[0] == '0) | (distance_row[1] == '0)
-                          | (distance_row[2] == '0) | (distance_row[3] == '0);
-      end
-    end
-  end
-`endif
 
 endmodule

@@ -17,9 +17,19 @@ cd "$root"
 out=build/xcheck
 mkdir -p "$out"
 
+# Icarus cannot compile two variable indices into a packed array: the LMS is read from a copy
+# with one-row accesses (scripts/xcheck/icarus_rows.py), the rest of the RTL as it stands.
+scripts/xcheck/icarus_rows.py rtl/mlsd_lms.sv "$out/mlsd_lms.sv" || {
+  echo "XCHECK FAIL: no copy of the LMS for Icarus"
+  exit 1
+}
 sources=(rtl/mlsd_pkg.sv)
 for file in rtl/*.sv; do
-  [ "$file" = rtl/mlsd_pkg.sv ] || sources+=("$file")
+  case "$file" in
+    rtl/mlsd_pkg.sv) ;;
+    rtl/mlsd_lms.sv) sources+=("$out/mlsd_lms.sv") ;;
+    *) sources+=("$file") ;;
+  esac
 done
 sources+=(tb/models/*.v tb/models/tv_sensor_pkg.sv tb/models/tv_sensor.sv scripts/xcheck/mlsd_xcheck_tb.sv)
 

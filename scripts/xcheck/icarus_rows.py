@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Usage: icarus_rows.py RTL_FILE OUT_FILE
+
+Icarus 13 takes one variable index into a packed array, not two, so it cannot compile the
+distributor's LMS (rtl/mlsd_lms.sv), whose distance_q[p][c] is indexed by two loop variables.
+This writes a copy for the four-state run in which every such access goes through one row,
+distance_q[p], held in a variable of its own: the same registers and the same values. Only the
+four-state run reads the copy; synthesis, the bench and signoff read the RTL. Fails if any
+two-index access is left or a block is not found.
+"""
+import re
+import sys
+
+REPLACEMENTS = [
+    (
+        "          distance_q[p][c] <= difference[9] ? 9'(-difference) : difference[8:0];\n"
+        "        end\n",
+        "          distance_row[c] = difference[9] ? 9'(-difference) : difference[8:0];\n"
+        "        end\n"
+        "        distance_q[p] <= distance_row;\n",
+    ),
+    (
+        "    logic signed [9:0] difference;\n",
+        "    logic signed [9:0] difference;\n    logic [3:0][8:0] distance_row;\n",
+    ),
+    (
+        "    logic [1:0] symbol;\n\n    if (best_load) begin\n      for (int p = 0; p < 4; p++) begin\n",
+        "    logic [1:0] symbol;\n    logic [3:0][8:0] distance_row;\n\n    if (best_load) begin\n"
+        "      for (int p = 0; p < 4; p++) begin\n        distance_row = distance_q[p];\n",
+    ),
+]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    text = open(sys.argv[1]).read()
+    for old, new in REPLACEMENTS:
+        if text.count(old) != 1:
+            sys.exit(f"icarus_rows: block not found once in {sys.argv[1]}: {old.strip()[:60]}")
+        text = text.replace(old, new)
+    # the remaining reads of one row: distance_q[p][X] -> distance_row[X]
+    text = re.sub(r"distance_q\[p\]\[([^\]]+)\]", r"distance_row[\1]", text)
+    left = re.findall(r"distance_q\[[^\]]+\]\[", text)
+    if left:
+        sys.exit(f"icarus_rows: two-index accesses left: {left[:3]}")
+    open(sys.argv[2], "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
