@@ -142,9 +142,10 @@ endef
 
 $(eval $(call backend_rules,mlsd_engine_partition))
 $(eval $(call backend_rules,mlsd_distributor))
-# The top's detailed routing stops after a set number of iterations, and a repair on the routed
-# database follows (flow/route_eco.tcl).
-$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS),flow/route_eco.tcl))
+# The top's detailed routing stops after a set number of iterations. flow/route_eco.tcl, a repair
+# of the violations left on the routed database, is not part of the build: on the last routing
+# it raised 10 violations to 164 in its first iteration and was stopped.
+$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS)))
 
 # SIGN-OFF
 # Each level is built to GDS and judged whole, the partitions ahead of the top, whose levels check

@@ -83,7 +83,7 @@ proc nets_near {boxes} {
   return $near
 }
 
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $build/logs/route_drc.rpt
 set violations [read_violations $report]
 puts "routing repair: [llength $violations] violations in $report"
@@ -103,8 +103,7 @@ while {[llength $violations] > 0 && $round < 2} {
   set freed [free_nets $names]
   puts "routing repair round $round: [llength $violations] violations, wires of $freed nets removed"
   set report $build/logs/route_eco_drc_$round.rpt
-  detailed_route -output_drc $report -verbose 1 -droute_end_iter 16 \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 16
   set violations [read_violations $report]
   puts "routing repair round $round: [llength $violations] violations left"
 }
