@@ -364,3 +364,17 @@ Floorplan and power
 
 The outline, partition boxes, channels, sensor placement, pin sides, power grid and IR budget are
 derived in ``doc/floorplan.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``0bcd51b``, whose last change declared the distributor's
+``distance_q`` packed, so that synthesis keeps its registers' names (signoff's rtl check had paired
+49 of them wrongly). Every level was routed to GDS from this RTL; the engine partition's and the
+top's netlists were unchanged by that change. A row-wise form of the two blocks that index
+``distance_q`` in the RTL was tried for the four-state Icarus run, which cannot compile two
+variable indices into a packed array; signoff's design check rejects such tool switches, so it
+was taken out again, and the four-state run now reads a copy of that one file rewritten the same
+way by ``scripts/xcheck/icarus_rows.py``. Line and branch coverage is at least 90% at every level
+and runs in CI. A later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit message.

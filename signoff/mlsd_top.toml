@@ -39,6 +39,12 @@ lef = "build/mlsd_distributor/views/mlsd_distributor.lef"
 gds = "build/mlsd_distributor/final.gds"
 lib = { slow = "build/mlsd_distributor/views/mlsd_distributor_ss.lib", typical = "build/mlsd_distributor/views/mlsd_distributor_tt.lib", fast = "build/mlsd_distributor/views/mlsd_distributor_ff.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB address is a byte address whose bits 1:0 are ignored, and LEVEL_OFFSET keeps bits 5:0 of each byte (interface specification, Registers); bits 6 and 7 are read as CTRL's engine enables"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlsd_top_func.sdc"]

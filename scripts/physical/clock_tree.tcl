@@ -59,13 +59,14 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # an input port drives the net of its own name
+    set net [get_nets -quiet $name]
+  } else {
     error "unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
     incr dangling
