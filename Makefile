@@ -119,6 +119,10 @@ $(eval $(call place_rules,mlsd_distributor,distributor,,partition))
 $(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),top))
 
 # CLOCK TREE, ROUTING AND FINISH
+# A level with hardened partitions merges their GDS, and each cell that the kit's cells or the
+# partitions define is then drawn once again from there (flow/gds_single_cells.py).
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
 define backend_rules
 $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
@@ -130,9 +134,10 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
 	$(if $(4),$(call stage,$(1),$(4),route_eco))
 
-$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(3))
+$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(3) $(if $(3),flow/gds_single_cells.py))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$(call stage,$(1),flow/finish.tcl,finish)
+	$(if $(3),$(PYTHON_EXE) flow/gds_single_cells.py $(BUILD)/$(1)/final.gds $(CELL_GDS) $(3))
 
 .PHONY: cts-$(1) route-$(1) finish-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb

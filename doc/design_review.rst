@@ -75,7 +75,9 @@ with the row's number.
      - About 169 signals over the sensor on 187 M6 tracks.
      - risks top routing
      - No return tag, target on the feed's side lane, about 139 signals, at most 75% of the crossing.
-     - Global route of the top, congestion over the crossing in ``runs/``; not run yet.
+     - Routed top: 16 nets over the sensor on M6 (8.6% of 187 tracks), most nets pass in the
+       vertical channel's arms beside it, and the router's 10 remaining violations lie at those
+       bends (``runs/top_signoff.rst``). The global router's own count was not read.
    * - R11
      - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
      - risks IR drop

@@ -45,6 +45,35 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB address is a byte address whose bits 1:0 are ignored, and LEVEL_OFFSET keeps bits 5:0 of each byte (interface specification, Registers); bits 6 and 7 are read as CTRL's engine enables"
 
+# CROSSINGS (specification, Clocks, resets and modes: Crossings and Reset of one side)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_receiver.config_acknowledge", "u_config_receiver.core_alive", "u_config_sender.apb_alive", "u_config_sender.config_request", "u_sensor_interface.alarm_latched", "u_status_receiver.status_acknowledge", "u_status_sender.status_request"]
+reason = "toggle requests and acknowledges of the configuration and status handshakes, each side's alive flag and the latched sensor alarm, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sender.config_data"]
+to = ["u_config_receiver.config_word"]
+reason = "configuration held in the sender's transmit register while its request toggle travels; the receiver copies it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sender.status_data"]
+to = ["u_status_receiver.status_word"]
+reason = "status held in the core's transmit register while its request toggle travels; the APB side copies it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "apb_rst_n"]
+reason = "each asynchronous reset is asserted at once and released through its own synchronizer in its domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan data, taken only while scan_en shifts the chains (shift mode, where it is timed); in functional mode scan_en is 0 and the scan flops ignore it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlsd_top_func.sdc"]
