@@ -19,3 +19,6 @@ engine_route_1,mlsd_engine_partition,GDS and sign-off,50673,-2270.4,-17890,1.4,0
 engine_route_2,mlsd_engine_partition,GDS and sign-off,50929,-2266.6,-17880,7.1,0,0,7108,59,26.6,engine_partition_route.rst
 engine_route_2,mlsd_engine_partition,sign-off,49454,2.0,0,8.8,0,0 (router),6714,59.2,27.4,partitions_signoff.rst
 distributor_route_1,mlsd_distributor,sign-off,8850,14.0,0,12.9,0,0 (router),1416,,,partitions_signoff.rst
+distributor_route_2,mlsd_distributor,sign-off,9385,14.5,0,12.1,0,0 (router),1424,62.1,19.9,top_signoff.rst
+engine_route_2,mlsd_engine_partition,sign-off (frozen RTL),47474,2.0,0,8.8,0,0 (router),6714,59.2,27.4,top_signoff.rst
+top_route_1,mlsd_top,GDS and sign-off,,4.6 (flow),0,7.3 (flow),0,10 (router),,69,4.6,top_signoff.rst

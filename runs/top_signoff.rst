@@ -87,3 +87,27 @@ The clock-tree script first failed on the distributor with 51 drivers without pa
 outputs that drive nothing and have no wire. It now counts those apart, and at the top it reads
 the nets of input ports by name; it still fails on the engine partition's SPEF with the clock
 nets taken out.
+
+Top sign-off run
+----------------
+
+``signoff run signoff/mlsd_top.toml -j 5`` on the routed top. A first run failed ``structure``
+on eight unread APB inputs (address bits 1:0 and the reserved bits of ``LEVEL_OFFSET``, now under
+``[[allow]]``), ``crossings`` on 189 crossings with no entry (now listed), and ``lvs`` on the
+engine partition not drawn as in its own GDS: the flow's GDS merge had added the shapes of
+same-named cells together, three copies of every standard cell and via cell; the top's finish now
+redraws each such cell once (``flow/gds_single_cells.py``). The second run read:
+
+::
+
+  PASS  structure    7 of 7      PASS  crossings    7 of 7      PASS  slack        36 of 36
+  PASS  equiv        6 of 6      PASS  rtl          6 of 6      PASS  gatesim      18 of 18
+  PASS  ir           3 of 3      PASS  power        4 of 4      PASS  grid         9 of 9
+  PASS  bench        13 of 13    PASS  coverage     3 of 3      PASS  macros       19 of 19
+  FAIL  routing      4 of 11     (the router's 10 violations)
+  FAIL  lvs          6 of 7      fail shorts: 3 shorts: net2241 to result_first[1],
+                                 net1641 to net2804, net2159 to net2555
+  FAIL  clocks       14 of 16    fail slew/func/TT: 93.796 ps (at most 60),
+                                 u_status_sender.status_data[16]$_DFFE_PP_/CLK; 83 of 2213 pins over
+
+Each miss is in ``signoff/pending`` with its figure and reason.

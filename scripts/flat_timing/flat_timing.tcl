@@ -89,12 +89,50 @@ if {[catch {
   foreach {file arguments} $parasitics {
     read_parasitics $file {*}$arguments
   }
-  set annotation [captured {report_parasitic_annotation}]
-  foreach {- count} [regexp -all -inline {Found (\d+)} $annotation] {
-    if {$count > 0} {
-      report_parasitic_annotation -report_unannotated
-      error "nets without parasitics: $annotation"
+  # Every driver of a net with a load must have parasitics. Drivers of nothing (an adder's unused
+  # output, an SRAM's unused read bits, an unread input port) have no wire and no SPEF entry, and
+  # are counted apart.
+  set annotation [captured {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "report_parasitic_annotation gave no count"
+  }
+  set unannotated {}
+  set dangling 0
+  set section none
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section drivers
+      continue
     }
+    if {[regexp {^Found} $line]} {
+      set section none
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "drivers" || $name eq ""} {
+      continue
+    }
+    if {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found"
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+      incr dangling
+    } else {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated] + $dangling != $listed} {
+    error "unannotated drivers: $listed counted, [expr {[llength $unannotated] + $dangling}] read"
+  }
+  puts "note: $dangling drivers without a load and without parasitics"
+  if {[llength $unannotated] > 0 || $partial > 0} {
+    error "nets without parasitics: [llength $unannotated] drivers ([lrange $unannotated 0 4]), $partial partly"
   }
 
   # CONSTRAINTS

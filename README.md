@@ -8,11 +8,11 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 ![placed top](runs/mlsd_top_placed.png)
 
-The design is **not signed off**. The engine partition is routed and passes its full sign-off
-run (SIGNOFF PASS, setup +2.0 ps, hold +8.8 ps). The distributor is routed and fails one item,
-`rtl` (listed in `signoff/pending`: synthesis reshapes one array, so 49 register names pair
-wrongly). The top is placed with its clock tree; its routing, GDS and sign-off run are not done
-(`runs/partitions_signoff.rst`).
+The design is **not signed off**. The engine partition and the distributor are routed and pass
+their full sign-off runs on the frozen RTL (SIGNOFF PASS, 28 checks each). The top is routed to
+GDS with 10 router violations left at the partitions' corners beside the sensor; its full sign-off
+run and its misses are recorded in `runs/top_signoff.rst` and listed in `signoff/pending`. The
+RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze).
 
 ## Targets and results
 
@@ -26,28 +26,35 @@ wrongly). The top is placed with its clock tree; its routing, GDS and sign-off r
 | distributor size | 36,000 cells planned | 9,371 synthesized | `runs/runs.csv` |
 | top size (own logic) | 20,000 cells planned | 9,303 synthesized | `runs/runs.csv` |
 | placed WNS at SS, engine partition | -50 ps | +31.5 ps | `runs/engine_partition_placement.rst` |
-| engine partition after the clock tree | setup and hold met | setup +10.4 ps at SS, hold +23.6 ps at SS and +10.0 ps at FF | `runs/engine_partition_clock_tree.rst` |
-| placed WNS at SS, distributor | -50 ps | -9.3 ps (TNS -67 ps) | `runs/runs.csv` |
-| placed WNS at SS, top | -50 ps | +4.7 ps | `runs/top_placement.rst` |
-| SLVT share | at most 35% | 27.5% engine partition, 20.7% distributor, 6.0% top | `scripts/check_slvt.sh` |
-| partition utilization | 54% at start | 55.2% engine partition, 55.5% distributor after placement | `scripts/check_floorplan.tcl` |
-| static IR drop | 2% per rail | 0.38% M8/M9 estimate, not run | `doc/floorplan.rst` |
-| idle power | at most 15% of load | not measured yet | |
-| sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants, early | |
+| engine partition, sign-off | SIGNOFF PASS | setup +2.0 ps SS, hold +8.8 ps FF, 24.8 mW, IR 0.41% | `signoff run`, `runs/signoff.csv` |
+| distributor, sign-off | SIGNOFF PASS | setup +14.5 ps SS, hold +12.1 ps FF, 16.7 mW, IR 0.26% | `signoff run`, `runs/signoff.csv` |
+| top, routing | 0 violations | 10 router violations left | `runs/top_signoff.rst` |
+| top, sign-off | SIGNOFF PASS | see `runs/top_signoff.rst` and `signoff/pending` | `signoff run` |
+| sensor crossing (R10) | at most 75% of 187 M6 tracks | 16 nets over the sensor (8.6%) | `scripts/physical/crossing.py` |
+| SLVT share | at most 35% | 27.4% engine partition, 19.9% distributor, 4.6% top | `scripts/check_slvt.sh` on the final layouts |
+| partition utilization | 62% bound of the flow's range | 59.2% engine partition; 62.1% distributor (miss) | `scripts/physical/utilization.sh` |
+| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (5,388, 1,407 and 25,172 flops) | `scripts/scan_shift/` |
+| clock insertion, SS | none stated | engine partition 371 ps, distributor 271 ps, top clk 604 ps | `scripts/physical/clock_tree.py` |
 
-Figures of the placed levels rest on the kit's SRAM abstracts (fakeram), which carry estimated
-timing and no layout, and the top's figures rest on views written from the placed partitions. All of
-them are estimates. Placed timing is with ideal clocks, before any clock tree.
+The SRAMs are the kit's abstracts (fakeram), with estimated timing and no layout: black boxes at
+sign-off. Figures name their run in `runs/`.
 
 ## Open items
 
-- Routing, GDS and the full sign-off run of the top, and `make signoff`'s own checks on it.
+- The top's sign-off misses, each in `signoff/pending` with its figure, and the 10 router
+  violations at the partitions' corners beside the sensor. A repair of them on the routed
+  database (`flow/route_eco.tcl`) raised them to 164 in its first iteration and was stopped; it
+  is not part of the build. Most nets pass the die's center in the vertical channel's arms beside
+  the sensor rather than over it (16 nets on its 187 M6 tracks), and why was not found.
+- The distributor's utilization is 62.1% of its core against the 62% bound of the flow's range
+  (`make signoff` fails on it).
+- No skew or insertion limit is stated; the clock-tree check reports only. The top's clk tree
+  spreads 411 ps within its root at SS (timing is met).
+- The four-state Icarus run reads a rewritten copy of `rtl/mlsd_lms.sv` (one-row accesses to
+  `distance_q`), since Icarus 13 cannot compile two variable indices into a packed array.
 - The first symbol of every window carries a weaker LLR because the forward recursion starts from
   equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). The review
   table lists it as open with its reason.
-- The own checks (`make own-checks`: scan shift, SLVT, utilization, clock tree, flat timing,
-  sensor timing, power ratio, sensor supply) are written and fail on their bad inputs, but have
-  not run on the final layouts of this pass.
 
 ## Using the repository
 
@@ -60,7 +67,7 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation) |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
