@@ -110,4 +110,36 @@ redraws each such cell once (``flow/gds_single_cells.py``). The second run read:
   FAIL  clocks       14 of 16    fail slew/func/TT: 93.796 ps (at most 60),
                                  u_status_sender.status_data[16]$_DFFE_PP_/CLK; 83 of 2213 pins over
 
-Each miss is in ``signoff/pending`` with its figure and reason.
+The run ended::
+
+  SIGNOFF FAIL mlsd_top (not signed off): 25 passed; failed: routing, drc, lvs, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+  setup_slack_ns=0.004591 hold_slack_ns=0.007276 power_mw=133.76 synth_cells=9295 wire_length_um=1.45e+05
+
+- drc: ``rule/M4.W.3``, 2,044 markers ("M4 vertical width may not be an even integer multiple of
+  its minimum width") spread over both partitions' areas and the top. The partitions' own GDS pass
+  the same deck; the merge of same-named cells into the top's GDS is suspected, not shown.
+- record: the top has no row in ``runs/signoff.csv``; this run was made without ``--record``.
+- levels: PASS (both partitions' runs say PASS on the same GDS and RTL). ir: 1.15% at the reorder
+  SRAMs (limit 1.5%), 0.21% at the sensor. Mutants, gatesim, rtl, equiv: PASS.
+
+Each miss is in ``signoff/pending`` with its figure and reason, so that a rerun reads OPEN.
+
+Own checks on the top
+---------------------
+
+- Sensor interface timing against its views, every corner and mode: PASS, worst setup 8.94 ns
+  (``u_sensor/code[4]``, func SS), worst hold 89.4 ps (``u_sensor/code[0]``, func FF).
+- Flat timing across the hierarchy (the three sign-off runs' netlists and SPEFs): FAIL. Setup
+  -14.7 ps at SS from ``u_engine_partition_1/status_busy[1]`` to the top's
+  ``u_status_sender.status_data[99]`` (the partition's clock pin is reached late, 607 ps, while
+  the status flops hang on the top's register tree); hold -4.0 ps at FF inside
+  ``u_engine_partition_0`` (``llr`` to ``edge_engine``), a path the partition alone passes with
+  +8.8 ps. Neither appears in signoff's slack, which times the partitions by their views.
+  The check first stopped on 109 drivers without parasitics, all of which drive nothing (unread
+  ports, unused SRAM read bits, adder outputs); it now counts them apart.
+- Idle-to-full-load power ratio (every level's sign-off netlist and TT SPEF, the workload run's
+  activity): PASS, 5.21 mW idle against 117.5 mW under load, 4.4% (limit 15%).
+- VDD_SENSOR apart from VDD and VSS, and its IR drop: PASS, 18 shapes, none meeting VDD or VSS,
+  0.212% (1.49 mV). The check first failed because it took the highest voltage of signoff's file
+  for the feed points; the file lists the sensor's pin alone, and the drop is now counted from the
+  typical supply.

@@ -199,8 +199,9 @@ if {$sensor_net ne "NULL"} {
 }
 
 # IR DROP
-# signoff's voltage file lists each node of the net with its voltage. The feed points sit at the
-# full supply, so its highest voltage must be the corner's.
+# signoff's voltage file lists the net's instance pins with their voltages (here the sensor's
+# pin); its sources, the feed points under the bump, sit at the typical corner's supply. The drop
+# is counted from that supply.
 set drop_pct ""
 if {![file readable $ir_file]} {
   miss "no IR drop file $ir_file"
@@ -237,8 +238,8 @@ if {![file readable $ir_file]} {
     miss "no node in $ir_file"
   } elseif {$sensor_rows == 0} {
     miss "the sensor's pin is not among the nodes of $ir_file"
-  } elseif {abs($highest - $supply_volts) > 0.0005} {
-    miss "VDD_SENSOR's feed points are at $highest V, not the typical corner's $supply_volts V"
+  } elseif {$highest > $supply_volts + 0.0005} {
+    miss "a VDD_SENSOR node is at $highest V, above the typical corner's $supply_volts V"
   } else {
     set drop_pct [expr {100.0 * ($supply_volts - $lowest) / $supply_volts}]
     if {$drop_pct > $drop_limit_pct} {

@@ -29,7 +29,10 @@ RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze).
 | engine partition, sign-off | SIGNOFF PASS | setup +2.0 ps SS, hold +8.8 ps FF, 24.8 mW, IR 0.41% | `signoff run`, `runs/signoff.csv` |
 | distributor, sign-off | SIGNOFF PASS | setup +14.5 ps SS, hold +12.1 ps FF, 16.7 mW, IR 0.26% | `signoff run`, `runs/signoff.csv` |
 | top, routing | 0 violations | 10 router violations left | `runs/top_signoff.rst` |
-| top, sign-off | SIGNOFF PASS | see `runs/top_signoff.rst` and `signoff/pending` | `signoff run` |
+| top, sign-off | SIGNOFF PASS | FAIL: 25 passed; routing, drc, lvs, clocks, record pending; setup +4.6 ps, hold +7.3 ps, IR 1.15% | `signoff run`, `runs/top_signoff.rst` |
+| flat timing across the levels | setup and hold met | setup -14.7 ps SS, hold -4.0 ps FF (miss) | `scripts/flat_timing/` |
+| idle power | at most 15% of load | 4.4% (5.2 of 117.5 mW) | `scripts/power_ratio/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner; VDD_SENSOR apart, 0.21% drop | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
 | sensor crossing (R10) | at most 75% of 187 M6 tracks | 16 nets over the sensor (8.6%) | `scripts/physical/crossing.py` |
 | SLVT share | at most 35% | 27.4% engine partition, 19.9% distributor, 4.6% top | `scripts/check_slvt.sh` on the final layouts |
 | partition utilization | 62% bound of the flow's range | 59.2% engine partition; 62.1% distributor (miss) | `scripts/physical/utilization.sh` |
@@ -46,6 +49,11 @@ sign-off. Figures name their run in `runs/`.
   database (`flow/route_eco.tcl`) raised them to 164 in its first iteration and was stopped; it
   is not part of the build. Most nets pass the die's center in the vertical channel's arms beside
   the sensor rather than over it (16 nets on its 187 M6 tracks), and why was not found.
+- Flat timing: setup -14.7 ps at SS from an engine partition's status register to the top's
+  status sender, hold -4.0 ps at FF inside an engine partition; signoff's slack times the
+  partitions by their views and passes.
+- The top's drc (2,044 M4.W.3 markers, cause not found), its clock slew at TT (93.8 ps against
+  60 ps at 83 pins) and its first recorded figures (no `--record` run yet).
 - The distributor's utilization is 62.1% of its core against the 62% bound of the flow's range
   (`make signoff` fails on it).
 - No skew or insertion limit is stated; the clock-tree check reports only. The top's clk tree
