@@ -60,3 +60,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 288
+
+# Outline at RTL freeze: 411.2 x 205.6 um, 2:1, with every partition starting at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84600
