@@ -34,15 +34,19 @@ foreach name $srams {
 
 # PINS
 # Every signal pin is on the south edge of this frame, which faces the horizontal channel in all
-# four copies. The clock takes the south-east corner, nearest the die center, and results, feed,
-# control and scan follow westward.
-set placed [place_pin_row {clk} bottom [expr {$die_width - 2.0}] -4]
+# four copies. The field ends pin_corner_clearance short of the corner nearest the die center: in
+# the last routed top, four fields reached that corner, where every net that passes the sensor
+# climbs to M6, and detailed routing left its violations there. Pins stand six tracks apart. The
+# clock comes first from the corner, then the feed and the results, which are the nets that cross
+# the center (the east copies' feed and the west copies' results), then control and scan.
+set field_start [expr {$die_width - $pin_corner_clearance}]
+set placed [place_pin_row {clk} bottom $field_start -6]
 incr placed [place_pin_row {
-  result_valid* result_first* result_llr* status_busy*
   feed_valid feed_engine* feed_first feed_tail feed_side* feed_data*
+  result_valid* result_first* result_llr* status_busy*
   config_engine_run* partition_index* rst_n
   scan_en scan_in* scan_out*
-} bottom [expr {$die_width - 3.0}] -4]
+} bottom [expr {$field_start - 0.288}] -6]
 if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]} {
   error "pin rows hold $placed of the signal pins"
 }

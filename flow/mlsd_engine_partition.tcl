@@ -12,6 +12,8 @@ set utilization_range {0.50 0.62}
 set macro_halo {fakeram7_64x28 2.0}
 # edge of the scan pins, where chains start and end
 set pin_edge bottom
+# pin-free length of the south edge at the corner nearest the die center, um
+set pin_corner_clearance 14.0
 
 # POWER
 set supply_pin_layer M6
