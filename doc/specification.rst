@@ -269,7 +269,17 @@ Result stream
 Root clock gates
     Each engine has its own root clock gate at the partition's clock input. Its enable is registered on
     the ungated clock and is high while the engine's ``config_engine_run`` bit is high or the engine is
-    busy (from the capture of its first row to its last result), and during reset.
+    busy (from the capture of its first row to its last result), from the cycle before a row reaches
+    the engine, and during reset. Otherwise it is low, so a disabled engine with no window stops its
+    clock.
+
+    Two more root gates serve the rest of the core. The distributor's gate clocks the LMS unit and is
+    open while any engine is enabled, while the distributor reads or feeds a row or the LMS unit is
+    slicing, from a window start with ``config_lms_enable`` high, and during reset. The top's gate
+    clocks the result capture, the reorder buffer and the output registers and is open while any
+    engine is enabled or busy, while the reorder buffer holds a window, and during reset. With every
+    engine disabled and no window in the block, all ten gates are closed and no gated flop is clocked.
+    The block's idle power rests on this.
 
 Reorder buffer
 --------------
@@ -364,6 +374,46 @@ Floorplan and power
 
 The outline, partition boxes, channels, sensor placement, pin sides, power grid and IR budget are
 derived in ``doc/floorplan.rst``.
+
+Clock tree targets
+------------------
+
+Every level's clock tree is held to the targets below, at SS on the final layout with its extracted
+parasitics, propagated clocks and no OCV derates. The clock-tree check
+(``scripts/physical/clock_tree.py``) measures them, and ``make signoff`` fails when one is missed.
+Insertion is the arrival of the rising edge at a register's clock pin from the level's clock port,
+and skew is the largest insertion less the smallest. A level's registers are its flops and SRAM
+clock pins on gated and ungated branches alike. The top's registers leave out the partitions'
+clock pins, and the sensor's clock pin, which the sensor interface check times against the
+sensor's view.
+
+================ =============================================================== ======
+level            figure                                                          limit
+================ =============================================================== ======
+engine partition mean insertion from ``clk``                                     400 ps
+engine partition skew over all registers                                         60 ps
+distributor      mean insertion from ``clk``                                     300 ps
+distributor      skew over all registers                                         60 ps
+top              mean insertion of its ``clk`` registers                         700 ps
+top              skew over its ``clk`` registers                                 150 ps
+top              skew over its ``apb_clk`` registers                             100 ps
+top              slew at each partition copy's ``clk`` pin                       45 ps
+between levels   a partition copy's register mean against the top's ``clk`` mean 50 ps
+================ =============================================================== ======
+
+A partition copy's register mean is the arrival at the copy's ``clk`` pin in the top plus the
+partition's own mean insertion. The port budgets (floorplan, Port budgets of the partitions) give
+each partition 270 ps on its side of a pin and leave 430 ps for the top wire, which includes the
+skew between the launching and capturing levels. We give 50 ps of it to the difference of the level
+means, either way, and 380 ps to the wire, enough for the longest feed net (about 190 um of buffered
+wire at SS). The insertion limits keep the trees shallow, because sign-off derates every clock path
+by 5% and credits back only the part that launch and capture share.
+
+Each partition's own SDC drives its ``clk`` port from a BUFx4, and its sign-off, hold included,
+rests on that edge. A slower edge at the top moves the skew between the partition's gated and
+ungated branches. With 225 ps of slew at engine partition 0's pin, a hold path inside it that has
++8.8 ps of slack in the partition's own timing has -4.0 ps in flat timing. The top therefore
+delivers at most 45 ps at every partition clock pin.
 
 RTL freeze
 ----------

@@ -27,3 +27,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {}
+
+# CLOCK TREE
+# The SRAMs' clock pins join the net one buffer ahead of the leaf nearest them.
+set sram_clock_stage ahead

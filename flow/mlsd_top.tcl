@@ -60,5 +60,13 @@ set clock_buffer_distance 60
 set tree_macros {mlsd_engine_partition mlsd_distributor tv_sensor}
 # sinks per leaf cluster and the cluster's diameter, um
 set sink_clustering {16 30}
+# buffer of each partition's clock pin, this far outside the pin, um
+set partition_clock_offset 3.0
+# the reorder SRAMs' clock pins get a buffer of their own on the leaf nearest them
+set sram_clock_stage buffered
+# longest clock wire left unbuffered after the tree, um
+set clock_wire_limit 60
+# leaves with more slew than this at the slow corner are split, ps
+set clock_leaf_slew 45
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}

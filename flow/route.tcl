@@ -23,8 +23,65 @@ if {[info exists sensor_crossing_adjustment]} {
   set route_options -allow_congestion
 }
 set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+
+# The sensor's halo leaves a 2 um strip of M5 and M7 at each side of it, the only vertical way from
+# the horizontal channel into the vertical channel's arms. The last routed top bent most of the
+# nets that pass the center through those strips, and left its violations at their ends. Their
+# vertical layers keep only part of their capacity, so that the nets cross over the sensor on M6.
+set block [ord::get_db_block]
+if {[info exists sensor_side_adjustment]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tv_sensor"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x1 y1 x2 y2
+    set halo [dict get $macro_halo tv_sensor]
+    foreach strip [list [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] $x1 [expr {$y2 + $halo}]] \
+        [list $x2 [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]] {
+      foreach layer {M5 M7} {
+        set_global_routing_region_adjustment $strip -layer $layer -adjustment $sensor_side_adjustment
+      }
+    }
+  }
+}
 pin_access
 global_route -congestion_report_file $build/logs/congestion.rpt -verbose {*}$route_options
+
+# CROSSING
+# Nets whose route guides pass the sensor's center line, by layer and by where they pass: over the
+# sensor and its halo, or through the vertical channel's arms.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tv_sensor"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set halo [expr {round([dict get $macro_halo tv_sensor] * [$block getDbUnitsPerMicron])}]
+  set crossing {}
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[$rect xMin] >= $center || [$rect xMax] <= $center} {
+        continue
+      }
+      set middle [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      if {$middle >= [$box yMin] - $halo && $middle <= [$box yMax] + $halo} {
+        set place sensor
+      } elseif {abs($middle - ([$box yMin] + [$box yMax]) / 2) < 40 * [$block getDbUnitsPerMicron]} {
+        set place arms
+      } else {
+        continue
+      }
+      dict set crossing "[$guide getLayer] $place" [$net getName] 1
+    }
+  }
+  dict for {key nets} $crossing {
+    lassign $key layer place
+    puts [format "crossing at the sensor's center line: %-6s %-7s %4d nets" [$layer getName] $place [dict size $nets]]
+  }
+}
 estimate_parasitics -global_routing
 report_corners
 

@@ -23,6 +23,7 @@ foreach lib $macro_libs {
 
 # DESIGN
 read_db $::env(ODB)
+puts "DATABASE [file normalize $::env(ODB)] [file normalize $::env(SPEF)]"
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
 sta::set_path_divider /
@@ -138,6 +139,10 @@ foreach pin [all_registers -clock_pins] {
   set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "flop"}]
   foreach clock [get_property $pin clocks] {
     puts "SINK [get_name $clock] $root $kind [arrival $pin] [get_full_name $pin]"
+  }
+  if {$kind eq "macro"} {
+    set master [[[$iterm getInst] getMaster] getName]
+    puts "MACRO $master [get_property $pin slew_max] [get_full_name $pin]"
   }
   if {![llength [get_property $pin clocks]]} {
     puts "UNCLOCKED [get_full_name $pin]"

@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
-# Usage: scripts/physical/utilization.sh LEVEL FINAL_ODB [PLACED_ODB]
+# Usage: scripts/physical/utilization.sh LEVEL FINAL_ODB START_ODB
 set -o pipefail
 level=$1
 final=$2
-placed=$3
-settings=flow/$level.tcl
+start=$3
 
-# The limit is the top of the level's utilization range in its flow settings, which the placed
-# database is held to as well.
-limit=$(sed -n 's/^set utilization_range {[0-9.]* \([0-9.]*\)}$/\1/p' "$settings" 2>/dev/null)
-if [ -z "$limit" ]; then
-  echo "UTILIZATION FAIL: no utilization_range in $settings"
+# Planned start and routed bound over the box, from the floorplan notes (Partition sizes)
+case $level in
+  mlsd_engine_partition|mlsd_distributor) planned=0.54; limit=0.58 ;;
+  *) echo "UTILIZATION FAIL: no planned utilization for $level"; exit 1 ;;
+esac
+if [ -z "$start" ]; then
+  echo "UTILIZATION FAIL: no start database"
   exit 1
 fi
 
@@ -43,18 +44,20 @@ result=$(utilization "$final") || {
 }
 read -r share count cells macros core box_share <<< "$result"
 
-growth=""
-if [ -n "$placed" ]; then
-  before=$(utilization "$placed") || {
-    echo "$before"
-    echo "UTILIZATION FAIL: $placed could not be read"
-    exit 1
-  }
-  read -r placed_share _ <<< "$before"
-  growth=$(awk -v final="$share" -v placed="$placed_share" 'BEGIN { printf ", %.1f%% when placed, %+.1f points", placed, final - placed }')
-fi
+before=$(utilization "$start") || {
+  echo "$before"
+  echo "UTILIZATION FAIL: $start could not be read"
+  exit 1
+}
+read -r _ _ _ _ _ start_share <<< "$before"
 
-verdict=$(awk -v share="$share" -v limit="$limit" 'BEGIN { print (share > 100 * limit ? "FAIL" : "PASS") }')
-printf "UTILIZATION %s: %s %.1f%% of the %.0f um2 core (%.1f%% of the box), %d cells %.0f um2 and macros %.0f um2%s; limit %.0f%%\n" \
-  "$verdict" "$level" "$share" "$core" "$box_share" "$count" "$cells" "$macros" "$growth" "$(awk -v limit="$limit" 'BEGIN { print 100 * limit }')"
+# The box was cut for the planned share of the synthesized cells and macros with scan flops. The
+# taps and the SRAMs' LEF outlines, which are larger than their Liberty areas, add up to a point
+# and a half at the start.
+verdict=$(awk -v start="$start_share" -v final="$box_share" -v planned="$planned" -v limit="$limit" \
+  'BEGIN { print (start > 100 * planned + 1.5 || start < 100 * planned - 1.5 || final > 100 * limit ? "FAIL" : "PASS") }')
+printf "UTILIZATION %s: %s starts at %.1f%% of the box (planned %.0f%%, within 1.5 points), ends at %.1f%% (at most %.0f%%), %+.1f points; %d cells %.0f um2 and macros %.0f um2, %.1f%% of the %.0f um2 core\n" \
+  "$verdict" "$level" "$start_share" "$(awk -v p="$planned" 'BEGIN { print 100 * p }')" "$box_share" \
+  "$(awk -v limit="$limit" 'BEGIN { print 100 * limit }')" "$(awk -v a="$box_share" -v b="$start_share" 'BEGIN { print a - b }')" \
+  "$count" "$cells" "$macros" "$share" "$core"
 [ "$verdict" = PASS ]
