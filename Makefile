@@ -166,7 +166,17 @@ signoff-$(1): $(BUILD)/$(1)/final.odb $(2)
 endef
 $(eval $(call signoff_rules,mlsd_engine_partition,))
 $(eval $(call signoff_rules,mlsd_distributor,))
-$(eval $(call signoff_rules,mlsd_top,signoff-mlsd_engine_partition signoff-mlsd_distributor))
+$(eval $(call signoff_rules,mlsd_top,signoff-mlsd_engine_partition signoff-mlsd_distributor power-sources))
+
+# The top's sign-off reads the bump feed points from a committed copy of the list that its power
+# grid stage writes, and the two must agree.
+.PHONY: power-sources power-sources-test
+power-sources: $(BUILD)/mlsd_top/pdn.odb
+	diff $(BUILD)/mlsd_top/power_sources.toml signoff/mlsd_top.power.toml
+power-sources-test: $(BUILD)/mlsd_top/pdn.odb
+	@mkdir -p $(CASES)
+	sed '3s/"M9", [0-9.]*,/"M9", 0.000,/' signoff/mlsd_top.power.toml > $(CASES)/moved_source.toml
+	! diff $(BUILD)/mlsd_top/power_sources.toml $(CASES)/moved_source.toml
 
 .PHONY: signoff own-checks
 signoff: signoff-mlsd_top
@@ -176,7 +186,7 @@ signoff: signoff-mlsd_top
 
 # OWN CHECKS
 # Checks that signoff does not make, each run on the final layouts: scan shift through every
-# chain, SLVT share, utilization against the placed partition, clock insertion and skew.
+# chain, SLVT share, utilization from the start to the routed partition, clock insertion and skew.
 CHECKS := $(BUILD)/checks
 SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_64x28.v tb/models/fakeram_256x64.v \
   tb/models/fakeregfile_128x64.v tb/models/tv_sensor_pkg.sv tb/models/tv_sensor.sv
@@ -194,7 +204,7 @@ define partition_check_rules
 scan-shift-$(1): $(BUILD)/$(1)/final.odb
 	$(SCAN_SHIFT) --top $(1) --netlist $(BUILD)/$(1)/final.v --chains $(1)=$(BUILD)/$(1)/scan_chains.txt \
 	  --sdc constraints/$(1)_shift.sdc --work $(CHECKS)/scan_shift/$(1)
-utilization-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/placed.odb
+utilization-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/scan.odb
 	scripts/physical/utilization.sh $(1) $$^
 endef
 $(foreach level,$(LEVELS),$(eval $(call physical_check_rules,$(level))))
@@ -219,10 +229,14 @@ own-checks-test: $(BUILD)/mlsd_engine_partition/final.odb
 	SOURCE_ODB=$< CHECK_ODB=$(CASES)/slvt_heavy.odb $(OPENROAD) tests/cases/physical/raise_slvt.tcl
 	! scripts/check_slvt.sh $(CASES)/slvt_heavy.odb
 	SOURCE_ODB=$< CHECK_ODB=$(CASES)/crowded.odb $(OPENROAD) tests/cases/physical/add_cells.tcl
-	! scripts/physical/utilization.sh mlsd_engine_partition $(CASES)/crowded.odb $(BUILD)/mlsd_engine_partition/placed.odb
+	! scripts/physical/utilization.sh mlsd_engine_partition $(CASES)/crowded.odb $(BUILD)/mlsd_engine_partition/scan.odb
 	tests/cases/physical/strip_clock_parasitics.py $(BUILD)/mlsd_engine_partition/final.spef $(CASES)/no_clock.spef
 	! scripts/physical/clock_tree.py mlsd_engine_partition --odb $< --spef $(CASES)/no_clock.spef \
 	  --build $(BUILD) --work $(CASES)/clock_tree
+	tests/cases/physical/scale_clock_parasitics.py $(BUILD)/mlsd_engine_partition/final.spef $(CASES)/slow_clock.spef 4
+	! scripts/physical/clock_tree.py mlsd_engine_partition --odb $< --spef $(CASES)/slow_clock.spef \
+	  --build $(BUILD) --work $(CASES)/clock_tree_slow | tee $(CASES)/clock_tree_slow.log
+	grep -q "^MISS mlsd_engine_partition clk mean" $(CASES)/clock_tree_slow.log
 
 # Flat timing reads every level's netlist and SPEF from its sign-off run, the sensor's interface
 # is timed against its Liberty views at every corner, and the views against the specification.
@@ -281,7 +295,8 @@ sensor-supply-test:
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
-  power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck
+  power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
+  handoff handoff-check handoff-check-test
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
@@ -330,3 +345,73 @@ $(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/placed
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
 ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+
+# HAND-OFF VIEWS
+# Each level's layout, abstract, netlist, parasitics, a timing model at each corner and an SDC of
+# each mode that reads without the sign-off helper, with the sensor's views beside them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MACROS_mlsd_top := $(VIEWS) $(PARTITION_LIBS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _ss.lib _tt.lib _ff.lib \
+  _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+SENSOR_HANDOFF := $(addprefix $(HANDOFF)/tv_sensor/,$(notdir $(VIEWS)) tv_sensor_pkg.sv tv_sensor.sv)
+
+define handoff_model_rules
+$(call input_hash,handoff/work/$(1),model_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl \
+  flow/handoff_views.tcl constraints/$(1)_func.sdc $(HANDOFF_MACROS_$(1)))
+$(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF_WORK)/$(1)/model_$(2).hash
+	CORNER=$(2) LEVEL=$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_views.tcl 2>&1 \
+	  | tee $(HANDOFF_WORK)/$(1)/model_$(2).log
+endef
+
+define handoff_sdc_rules
+$(call input_hash,handoff/work/$(1),sdc_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl \
+  flow/corners.tcl flow/handoff_sdc.tcl constraints/$(1)_$(2).sdc /opt/signoff/sdc.tcl $(HANDOFF_MACROS_$(1)))
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).hash
+	MODE=$(2) LEVEL=$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+	  | tee $(HANDOFF_WORK)/$(1)/sdc_$(2).log
+endef
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.gds $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+# ASAP7 has one set of extraction rules, so the SPEF of every corner is the finish stage's own.
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.spef $$@
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_ss.lib
+
+.PHONY: handoff-$(1) handoff-check-$(1)
+handoff-$(1): $(call HANDOFF_VIEWS,$(1))
+handoff-check-$(1): handoff
+	LEVEL=$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff/check_views.tcl
+endef
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_rules,$(level)))\
+  $(foreach corner,slow:ss typical:tt fast:ff,\
+    $(eval $(call handoff_model_rules,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))\
+  $(foreach mode,func shift,$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+$(filter %.lef %.lib,$(SENSOR_HANDOFF)): $(HANDOFF)/tv_sensor/%: views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(filter %.sv,$(SENSOR_HANDOFF)): $(HANDOFF)/tv_sensor/%: tb/models/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff handoff-check handoff-check-test
+handoff: $(addprefix handoff-,$(LEVELS)) $(SENSOR_HANDOFF)
+handoff-check: $(addprefix handoff-check-,$(LEVELS))
+
+# The check must fail on the top's slow model with one output pin renamed.
+HANDOFF_CASE := $(HANDOFF_WORK)/cases/renamed_pin
+handoff-check-test: handoff
+	tests/cases/handoff/rename_pin.sh $(HANDOFF) mlsd_top llr_valid $(HANDOFF_CASE)
+	! LEVEL=mlsd_top BUILD=$(BUILD) HANDOFF=$(HANDOFF_CASE) $(OPENROAD) scripts/handoff/check_views.tcl \
+	  | tee $(HANDOFF_CASE)/check.log
+	grep -q "^FAIL mlsd_top mlsd_top_ss.lib: 2 pins differ from the netlist: llr_valid missing" $(HANDOFF_CASE)/check.log

@@ -60,7 +60,8 @@ with the row's number.
      - breaks reset behaviour
      - Alive flags with a dwell; receivers track without copying while either side is not alive; the
        whole configuration is sent once both are alive; ``apb_pready`` low until then.
-     - ``resets`` (each reset alone after odd and even write counts, mid-traffic, first-cycle access).
+     - ``resets`` (each reset alone after odd and even write counts, mid-traffic, first-cycle access;
+       what it leaves out is listed under Reset tests).
    * - R8
      - Three engines per partition give 12-sample beats and 192 bits of ring access a cycle.
      - breaks the accepted range
@@ -75,16 +76,30 @@ with the row's number.
      - About 169 signals over the sensor on 187 M6 tracks.
      - risks top routing
      - No return tag, target on the feed's side lane, about 139 signals, at most 75% of the crossing.
-     - Routed top: 16 nets over the sensor on M6 (8.6% of 187 tracks), most nets pass in the
-       vertical channel's arms beside it, and the router's 10 remaining violations lie at those
-       bends (``runs/top_signoff.rst``). The global router's own count was not read.
+     - Crossing use on the last routed top (``runs/top_signoff.rst``):
+
+       * routed DEF, ``scripts/physical/crossing.py``: 16 nets over the sensor on M6, 8.6% of its
+         187 tracks
+       * global router's own count over the crossing: not read yet
+
+       Most nets pass in the vertical channel's arms beside the sensor, and the router's 10
+       remaining violations lie at those bends.
    * - R11
      - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
      - risks IR drop
      - Bump array with sources on the straps, M8/M9 mesh sized from the drop, separate
        ``VDD_SENSOR`` stack.
-     - ``signoff ir`` at every level, not run yet; a sheet estimate of the mesh in
-       ``doc/floorplan.rst``.
+     - ``signoff run`` ir check at every level, static drop of the worse rail (estimates, SRAM
+       power from the figures for analysis):
+
+       * top 1.15% VSS, 1.01% VDD, 0.21% ``VDD_SENSOR``, limit 1.5% (``runs/top_signoff.rst``)
+       * engine partition 0.41% VSS, 0.27% VDD, limit 0.5%
+       * distributor 0.26% VDD, 0.23% VSS, limit 0.5%
+
+       The partitions' figures are from their last full runs (README). Top and partition add to
+       at most 1.56% against 2%. The top was fed along its whole M9 straps, not at the bump feed
+       points, which its sign-off configuration does not read, so the drop from each bump along
+       the mesh (about 0.4% in the floorplan notes) is not yet in its figure.
    * - R12
      - The loop budget left out the late derate and the loaded clock-to-output, and the stock adder
        map is too slow.
@@ -98,16 +113,20 @@ with the row's number.
        symbol 0 of each window is decided wrongly 5.5% of the time against 3.8e-4 for the others,
        and symbol 1 2.0% (``model/symbol0_study.py``, 20,000 windows).
      - degrades error rate
-     - Open. Seeding the forward metrics from the preceding window's last samples needs another 8-bit
-       feed lane over the sensor, where the crossing is full, or a fourth recursion per engine.
-     - Measured by ``model/symbol0_study.py``; listed as open.
+     - Open for release 1.0. A start state carried from the preceding window's last samples needs
+       another 8-bit feed lane over the sensor or a fourth recursion per engine. The crossing
+       carries 16 nets, 8.6% of its tracks, so the lane would fit, but the change alters the
+       engine, the feed bus, the reference model and every bit-exact result, so it is planned
+       after the release.
+     - Measured by ``model/symbol0_study.py``; listed as open in the README.
    * - R14
      - A core reset during a configuration transfer leaves the APB side waiting for an acknowledge
        that never comes, and ``apb_pready`` stays low.
      - hangs the APB port
      - Senders abandon an outstanding transfer while the other side is not alive, and the whole
        configuration is sent once both sides are alive.
-     - ``resets`` (core reset in each cycle of a configuration transfer).
+     - ``resets`` (core reset at 16 apb_clk offsets into a configuration transfer; see Reset
+       tests for the clk cycles it does not meet).
    * - R15
      - The backward pass of window n still forms branch metrics when window n+16 loads the same
        level set.
@@ -121,3 +140,71 @@ with the row's number.
      - A window is issued only in its engine's first slot after all four rows are written, and the
        preceding window's warm-up row is marked only then.
      - ``bursts`` (partial windows ended at each beat position return nothing).
+
+Reset tests
+-----------
+
+The interface specification (Resets) gives each reset's minimum length: 16 clk cycles for
+``rst_n``, 4 apb_clk cycles for ``apb_rst_n`` and the longer of the two for both. Every bench run
+starts with a power-on reset of both, and the ``resets`` run (``mlsd_tb +test=resets``) holds the
+reset cases. Its sweep takes each kind of reset (core, APB, both) 16 apb_clk cycles into a
+configuration transfer and 16 into a status transfer, 96 resets in all, each at its minimum length
+(16 ns, 40 ns and 40 ns). signoff's gatesim repeats every run on the synthesized and final
+netlists from three random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - case
+     - bench run
+     - what the run does
+     - status
+   * - each reset alone at its minimum length
+     - ``resets``
+     - ``rst_n`` for 16 clk cycles and ``apb_rst_n`` for 4 apb_clk cycles, 32 times each in the
+       sweep, then the configuration is read back, ``TARGET`` checked and traffic compared
+       bit-exact.
+     - covered
+   * - both resets together at the minimum length
+     - ``resets``
+     - Both for 40 ns, 32 times in the sweep, with the same checks.
+     - covered
+   * - from a random start state
+     - ``resets``, gatesim of every run
+     - Before each reset of the sweep the bench sets random engine enables, a random
+       ``LEVEL_OFFSET`` before half of the core resets, an odd or even count of ``CTRL`` writes and
+       a random wait of 4 to 30 cycles. gatesim starts every run from random flop and memory values.
+     - Gap: the only reset from random flop values is the power-on reset, 8 apb_clk cycles of both,
+       twice the minimum. No reset at its minimum length starts from random flop values.
+   * - in mid-traffic
+     - ``resets``
+     - Every reset of the sweep follows a burst of windows sent just before its transfer, LMS
+       windows for half of the APB resets, so windows are in flight at most offsets. 16 more core
+       resets (60 clk cycles each) fall under back-to-back ``WINDOWS`` reads.
+     - covered
+   * - in each cycle of a transfer between the clocks
+     - ``resets``
+     - The reset falls 0 to 15 apb_clk cycles after the start of a ``CTRL`` write (a configuration
+       transfer) and of a ``WINDOWS`` read while status snapshots run. Its offset within the
+       apb_clk cycle moves by 3 ns from one offset to the next.
+     - Partial: every apb_clk cycle of a transfer is met, but in the apb_clk cycle in which the
+       core takes a configuration the reset falls at one clk phase only, so most clk cycles of the
+       core's side are not met. The bench also runs the two clocks at a fixed ratio and phase.
+   * - an access in the first cycle after each reset
+     - every run, ``resets``
+     - Every run reads ``ID`` in the first apb_clk cycle after the power-on reset. After each reset
+       of the sweep the bench reads ``CTRL`` or writes ``LEVEL_OFFSET`` in the first apb_clk cycle,
+       and prints how many of these completed there and how many transfers were held across the
+       reset by ``apb_pready``.
+     - APB port covered. Gap at the sample port: after a core reset the first beat comes about 16
+       clk cycles after ``rst_n`` rises (``apb_reset_in_core_wait`` in ``resets``), not in the first
+       cycle.
+   * - no transfer accepted while in reset
+     - ``resets``
+     - A core reset leaves the APB side working: the transfer in flight must complete, and reads
+       while ``rst_n`` is low return the count from before. Under ``apb_rst_n`` the bench's APB
+       master drops its transfer in the first cycle of the reset, and the registers read back at
+       their reset values afterwards.
+     - Partial: ``apb_pready`` is not checked while ``apb_rst_n`` is low. Gap at the sample port:
+       the bench drives no beat while ``rst_n`` is low.

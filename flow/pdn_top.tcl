@@ -242,7 +242,8 @@ check_power_grid -net VDD_SENSOR
 
 # BUMP FEED POINTS
 # Points along each M9 strap of the bump's net under its 16 um pad, written as signoff's
-# power.sources.
+# power.sources. Sign-off reads the committed copy (signoff/mlsd_top.power.toml), and make
+# compares it with this file before each sign-off run of the top.
 set pad 16.0
 set feeds {}
 foreach bump $bumps {
@@ -266,6 +267,7 @@ foreach bump $bumps {
   }
 }
 set sources [open $build/power_sources.toml w]
+puts $sources "# Bump feed points of the top's power grid, written by flow/pdn_top.tcl"
 puts $sources {[power]}
 dict for {net points} $feeds {
   puts $sources "sources.$net = \[[join $points {, }]\]"

@@ -1,4 +1,4 @@
-include = "signoff/mlsd_top.limits.toml"
+include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top.power.toml"]
 design = "design.json"
 # The top is read flat with its four engine partitions and the distributor: every tool gets four
 # times its usual time.

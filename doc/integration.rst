@@ -1,0 +1,290 @@
+Arkose-MLSD integration notes
+=============================
+
+``mlsd_top`` is a hard block of 411.2 x 205.6 um in ASAP7. It takes eight equalized samples a cycle
+on its west edge at 1.0 GHz and returns two LLRs for each of them on its east edge, with an APB3
+slave on its north edge. Inside it stand four copies of the engine partition, the distributor, the
+reorder buffer and another team's temperature and voltage sensor ``tv_sensor``, which sits at the
+die center on its own supply ``VDD_SENSOR``. These notes give the chip team what it needs to place,
+supply, clock, reset, test and time the block. What the ports and registers do is in the interface
+specification, and the processing behind them in the specification.
+
+The design is not signed off yet. The partitions pass their sign-off runs, and the top is routed to
+GDS with misses left in routing, DRC, LVS, clock slew and flat timing. The README's table of
+targets and its open items give the current status, and each figure there names its run. The
+closing figures will be added there when the top passes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/`` and the sensor's views
+into ``build/handoff/tv_sensor/``. The chip instantiates ``mlsd_top``. The partitions' views are
+handed over beside it for flat timing across the levels.
+
+=============================== ===================================================================
+view                            use
+=============================== ===================================================================
+GDS                             the layout, with the SRAMs and the sensor as empty cells of their
+                                own names (see below)
+LEF abstract                    placement and pin access at the chip level
+Liberty, SS, TT and FF          timing of the block as one cell
+Verilog netlist                 chip netlist, LVS, scan shift timing, gate-level simulation
+SPEF, one per corner            parasitics of the netlist, for flat timing
+SDC, ``func`` and ``shift``     the block's own constraints of each mode, standalone
+``tv_sensor`` LEF and Liberty   the sensor views that the block was built and timed against
+=============================== ===================================================================
+
+Every hand-off view is built from the RTL frozen in the specification (RTL freeze). The GDS holds no
+layout for the three SRAM types (``fakeram7_64x28``, ``fakeram_256x64``, ``fakeregfile_128x64``) or
+for ``tv_sensor``. The chip's GDS merge must supply them from the memory compiler and the sensor team.
+
+Outline and pins
+----------------
+
+The outline is a 2:1 rectangle with its origin at the south-west corner, and the core sits 1.08 um
+inside it. Signal pins are 0.024 um wide and 0.24 um deep, one on every fourth routing track
+(0.192 um). They follow the order of the table, by name and with bit 0 first within a bus, from the
+south on the west and east edges and from the west on the north and south edges.
+
+============================================= ======= ===== ==============================
+pins                                          edge    layer position along the edge
+============================================= ======= ===== ==============================
+``sample_window_start``, ``sample_valid``,    west    M4    y 96.5 to 109.0 um
+``sample_data[63:0]``
+``llr_valid``, ``llr_data[95:0]``             east    M4    y 93.5 to 111.9 um
+``apb_clk``, ``apb_rst_n``, ``apb_paddr``,    north   M5    x 197.6 to 213.3 um
+``apb_penable``, ``apb_prdata``,
+``apb_pready``, ``apb_psel``,
+``apb_pslverr``, ``apb_pwdata``,
+``apb_pwrite``
+``clk``                                       south   M5    x 205.6 um, the center line
+``rst_n``, ``scan_en``, ``scan_in[39:0]``,    south   M5    x 206.6 to 222.2 um
+``scan_out[39:0]``
+``VDD``, ``VSS``                              face    M9    mesh straps over the whole die
+``VDD_SENSOR``                                face    M9    straps over the sensor at the
+                                                            die center
+============================================= ======= ===== ==============================
+
+Signals route on M1 to M7 inside the outline, and M8 and M9 carry the power mesh. The LEF abstract
+blocks M1 to M8 over the whole outline, since the M8 power straps are not pins, and leaves M9 to
+the supply pins. The chip must route no signal across the block. The pin positions are set by ``flow/floorplan_top.tcl`` and were
+read back from the routed top.
+
+Clocks
+------
+
+============= ============= ========================= =============================================
+clock         period        setup / hold uncertainty  what it clocks
+============= ============= ========================= =============================================
+``clk``       1.0 ns        30 ps / 8 ps              distributor, engines, reorder buffer, core
+                                                      side of the crossings
+``apb_clk``   10 ns         300 ps / 8 ps             APB slave, registers, sensor interface and the
+                                                      sensor's clock pin
+shift         10 ns         as above                  both clocks in scan shift
+============= ============= ========================= =============================================
+
+``clk`` and ``apb_clk`` are asynchronous, and the chip needs no frequency or phase relation between
+them. Every path between them passes a toggle handshake or the alarm synchronizer (specification,
+Clocks, resets and modes). The SDCs bound each such path to one core period with
+``set_max_delay -ignore_clock_latency`` and check no hold on it. The periods and uncertainties
+hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF with 5% OCV on cells
+and nets.
+
+The clock-tree check (``scripts/physical/clock_tree.py``, runs/top_signoff.rst) measured these
+insertion delays on the routed top, from the clock pin to the registers:
+
+=========== ========== ========== ==========
+clock       SS         TT         FF
+=========== ========== ========== ==========
+``clk``     604 ps     440 ps     346 ps
+``apb_clk`` 316 ps     246 ps     203 ps
+=========== ========== ========== ==========
+
+Timing model and constraints
+----------------------------
+
+Each level has one SDC for each mode, and the top's are:
+
+=========== ==================================== ================================================
+mode        SDC                                  settings
+=========== ==================================== ================================================
+``func``    ``constraints/mlsd_top_func.sdc``    ``scan_en`` = 0, ``clk`` 1.0 ns, ``apb_clk`` 10 ns
+``shift``   ``constraints/mlsd_top_shift.sdc``   ``scan_en`` = 1, both clocks 10 ns
+=========== ==================================== ================================================
+
+The partitions follow the same naming (``mlsd_engine_partition_func.sdc`` and so on). The committed
+SDCs count every port budget from the mean clock arrival at the block's own registers, which they
+find in the layout with the sign-off command's helper. The SDCs in ``build/handoff/LEVEL/`` have
+that helper resolved: each port delay is a number counted from the register whose clock arrival is
+nearest the mean (``-reference_pin``), so they read in any timer with the netlist alone.
+
+================================== ======== ========== ========== ======================================
+ports                              clock    max        min        note
+================================== ======== ========== ========== ======================================
+``sample_*``                       clk      400 ps in  0          the splitter is adjacent
+``llr_*``                          clk      500 ps out 0          the FEC sits across the lane
+``apb_p*``                         apb_clk  4.5 ns     0          each way
+``scan_in[38:0]``,                 clk      2.0 ns     0          setup in ``shift`` only
+``scan_out[38:0]``
+``scan_in[39]``, ``scan_out[39]``  apb_clk  2.0 ns     0          setup in ``shift`` only
+``rst_n``, ``apb_rst_n``                    1.0 ns                bound from the pin, no hold check
+``scan_en``                                                       constant in each mode
+================================== ======== ========== ========== ======================================
+
+An input budget is the time from the clock edge, as it reaches the block's registers on average,
+to valid data at the pin. An output budget is the time that the chip's path from the pin to its own
+capture register may take, counted from the same edge. Every minimum is 0, so the chip must hold
+its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see
+4 fF in the block's own timing.
+
+- Use the Liberty views to time the chip in functional mode.
+- The budgets assume that the chip's registers at the other end see the clock edge when the
+  block's port registers do. The block's own tree takes about 0.6 ns at SS from ``clk`` to its
+  registers (the hand-off SDCs give the mean arrival that the budgets count from), so the chip's
+  tree must reach the ``clk`` pin about that much earlier than the chip's registers that exchange
+  data with the block.
+- Time scan shift from the netlist and the SPEF with the ``shift`` SDC.
+- Where the chip's paths to the sample, LLR or APB pins need more than the budgets above, the block
+  must be timed again with the chip's figures, because its own paths were closed against them.
+- For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC.
+  This check (``scripts/flat_timing``) misses on the current layout (README, open items).
+
+Resets
+------
+
+Both resets are active low, may be asserted asynchronously and are released through a two-flop
+synchronizer of their own domain. The logic resets synchronously, because ASAP7's scan flops have
+no asynchronous reset, so both clocks must run while a reset is asserted.
+
+=================== ========================= =========================================================
+reset               minimum length            effect (interface specification, Resets)
+=================== ========================= =========================================================
+``rst_n``           16 clk cycles             clears the core and loses windows in flight; the APB side
+                                              keeps its registers and holds ``apb_pready`` low until the
+                                              configuration has been sent again
+``apb_rst_n``       4 apb_clk cycles          returns the registers to their reset values, stops the
+                                              sensor and sends the defaults to the core once
+both                the longer of the two     everything to reset values
+=================== ========================= =========================================================
+
+After ``rst_n`` rises the sample port ignores beats until the first configuration copy lands in
+the core, about 90 clk cycles later, and ``apb_pready`` stays low until that copy is acknowledged.
+The chip should therefore send samples only once an APB access started after the reset has
+completed.
+
+Scan
+----
+
+The block is full scan, and every clock gate's test enable is ``scan_en``. In shift both clocks run
+at 100 MHz and the tester drives ``scan_in`` and samples ``scan_out`` with 2.0 ns each way. Each
+chain holds one clock domain and at most 1,000 flops.
+
+=========== ========================== ==========
+chains      flops of                   clock
+=========== ========================== ==========
+0 to 31     engine partitions, 8 each  ``clk``
+32 to 35    distributor                ``clk``
+36 to 38    top                        ``clk``
+39          top, APB domain            ``apb_clk``
+=========== ========================== ==========
+
+The shift simulation (``scripts/scan_shift``) passed through all 40 chains of the routed top,
+25,172 flops (runs/top_signoff.rst). The block is timed in the two modes above only, and no
+capture mode has an SDC of its own.
+
+Power and bumps
+---------------
+
+The block has three supply nets at the core voltage (0.7 V, 0.63 V at SS): ``VDD`` and ``VSS`` for
+the logic and the SRAMs, and ``VDD_SENSOR`` for the sensor alone. ``VSS`` is shared with the sensor
+and joined in metal. The sensor's signals run between the two supplies at one voltage and need no
+level shifters.
+
+- Mesh. M8 and M9 straps of 1.6 um at 8 um per rail pair over the whole die, M7 straps that meet
+  the partitions' M6 supply pins, and M5 and M6 straps in the channels (``flow/pdn_top.tcl``).
+- Bumps. The power analysis assumes an 11 x 5 array at 37.4 x 41.1 um with VDD and VSS alternating
+  and its first site (VDD) at the south-west, 28 sites of VDD and 26 of VSS. Each bump feeds the
+  M9 straps of its net under a 16 um pad. The chip's bump map must keep these sites and nets, or
+  the IR analysis must be run again with its own.
+- ``VDD_SENSOR``. The middle site of the array, over the sensor at the die center (205.6, 102.8 um),
+  carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps reach the sensor's M7 pins,
+  and the VDD mesh stops 1 um short of them. The sensor draws 2 mA (1.4 mW in the power analysis).
+- Separation. ``VDD_SENSOR`` must stay a separate net through LVS at the chip. The own check
+  ``scripts/sensor_supply`` found its 18 shapes apart from VDD and VSS on the routed top. The top's
+  LVS in its sign-off run fails on three shorts between signal nets, none of them a supply
+  (runs/top_signoff.rst).
+
+The static IR limit of 2% per rail is shared between the levels, since their drops add: 1.5% at
+the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
+supplies at its own supply pins, the partitions at their M6 pins and the top along the whole length
+of its M9 straps, which are its supply pins. The figures are from signoff's ``ir`` check in each
+level's last full sign-off run (runs/top_signoff.rst for the top, the README's table for the
+partitions), and they are estimates because the SRAM power is the figure given for analysis
+(1.5 mW per 64x28, 4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
+
+=================== ========== ========== ========== =============
+level               share      VDD        VSS        VDD_SENSOR
+=================== ========== ========== ========== =============
+top                 1.5%       1.01%      1.15%      0.21%
+engine partition    0.5%       0.27%      0.41%
+distributor         0.5%       0.26%      0.23%
+=================== ========== ========== ========== =============
+
+The top's worst drop lies at the reorder SRAMs in the east column, outside the partitions, so the
+sum of the two worst figures, 1.56%, is an upper bound for any cell in a partition. The sensor rail's
+0.21% is measured at the sensor's pins and leaves out the drop inside the sensor.
+
+Note that the top's figure leaves out the spread of current from each bump along the mesh. The
+feed points under the bump pads are written by the power grid stage
+(``build/mlsd_top/power_sources.toml``), but the top's sign-off configuration does not read them.
+The floorplan notes (Power grid and IR drop) estimate that spread at about 0.4% for this mesh,
+which would take the top to about 1.5%, at the edge of its share. The top's IR drop must be run
+again from the bump feed points, or from the chip's own bump map, before it can be taken as met.
+
+Sensor macro
+------------
+
+``tv_sensor`` stands upright (R0) at the die center, x 201.6 to 209.6 um and y 96.8 to 108.8 um,
+where the package thermal model puts the hot spot. It is clocked by ``apb_clk``. A 2 um halo around
+it holds no cells, and an M1 to M4 obstruction over the sensor and its halo keeps signal routing off
+those layers. M6 stays open over it for the nets that pass the die center. If the chip's thermal
+model moves the hot spot, the sensor cannot follow without a new floorplan of the top.
+
+We wrote the sensor's LEF and Liberty views ourselves, from the figures of the requirement and not
+from a layout, and the block was built and timed against them. The sensor team's own views must
+agree with the following, or the sensor interface must be timed again (``make sensor-timing``):
+
+- Size 8 um wide and 12 um tall (the 12 x 8 um macro standing upright).
+- Signal pins on M5 along the north edge, 0.384 um apart from x 0.48 um, in this order:
+  ``enable``, ``select[0]`` to ``select[2]``, ``start``, ``clk``, ``code[0]`` to ``code[9]``,
+  ``done``, ``alarm``.
+- ``VDD_SENSOR`` and ``VSS`` on two full-height M7 straps each.
+- M1 to M4 blocked over the whole macro, and M5 below the pin strip.
+- Outputs valid 150 to 600 ps after the clock pin (600 ps at SS, 300 ps at TT, 150 ps at FF), with
+  at most 20 fF of load.
+- Inputs with 200 ps of setup and 60 ps of hold at every corner, 0.6 fF each, and 0.8 fF on ``clk``.
+
+``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
+passed at every corner and mode on the routed top, with at least 8.94 ns of setup slack and 89.4 ps
+of hold slack (``scripts/sensor_timing``, runs/top_signoff.rst).
+
+Estimates
+---------
+
+The SRAMs are the kit's abstracts (fakeram), with no layout and with timing views at the typical
+corner only, which the SDCs derate by 10% each way. Every figure that rests on them is an estimate:
+
+- setup and hold slack on paths to and from the SRAMs, at every level and in the Liberty views
+- power, and the IR drops above
+- the partition sizes and utilization, and the outline derived from them (the floorplan notes)
+- DRC and LVS, in which the SRAMs are black boxes
+
+The sensor figures rest on our own views in the same way, until the sensor team's views replace them.
+
+What was run
+------------
+
+The figures above come from the full sign-off runs of the three levels and the project's own
+checks on the routed layouts (runs/top_signoff.rst). The hand-off views themselves have not been
+read into a chip-level flow, no chip-level IR analysis with a real bump map has been run, and no
+silicon exists.
