@@ -47,6 +47,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # ROUTING
+# the global router's cells: a grid from the die's origin in steps of this size on this platform, um
+set routing_cell 0.57
 # global routing adjustment on M2 to M6
 set sensor_crossing_adjustment 0.10
 # detailed routing stops after this many iterations
