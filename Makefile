@@ -125,7 +125,7 @@ CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 PYTHON_EXE ?= python3
 BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
 define backend_rules
-$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
+$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(wildcard flow/cts_$(1).tcl) $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
@@ -157,12 +157,14 @@ $(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS
 # reads their runs. A level that fails leaves a mark and the others still run; the target fails
 # at the end if any level or own check failed.
 SIGNOFF_RUN_JOBS ?= 4
+# --record renews runs/signoff.csv from the run
+SIGNOFF_RECORD ?=
 define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): $(BUILD)/$(1)/final.odb $(2)
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$(1).failed
-	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) || touch $(BUILD)/signoff/$(1).failed
+	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD) || touch $(BUILD)/signoff/$(1).failed
 endef
 $(eval $(call signoff_rules,mlsd_engine_partition,))
 $(eval $(call signoff_rules,mlsd_distributor,))

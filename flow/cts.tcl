@@ -85,34 +85,6 @@ if {[info exists sink_clustering]} {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
-# PARTITION CLOCK PINS
-# The tree builder wired the partitions' clock pins straight from its branch buffers, up to 150
-# um away: the engine partitions' pins saw 225 ps of slew at SS, and a hold path inside engine
-# partition 0 that passes alone by 8.8 ps failed flat timing by 4 ps. Each pin gets a buffer of
-# its own partition_clock_offset outside the pin, so that it sees no worse a slew than the BUFx4
-# that drives it in the partition's own constraints.
-set dbu [$block getDbUnitsPerMicron]
-if {[info exists partition_clock_offset]} {
-  set offset [expr {round($partition_clock_offset * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $tree_sinks} {
-      continue
-    }
-    set pin [$inst findITerm clk]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$pin getAvgXY] found x y
-    set box [$inst getBBox]
-    switch [expr {min(abs($y - [$box yMin]), abs($y - [$box yMax])) < min(abs($x - [$box xMin]), abs($x - [$box xMax]))}] {
-      1 { set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? $y - $offset : $y + $offset}] }
-      0 { set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - $offset : $x + $offset}] }
-    }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [[$pin getNet] getName] -load_pins [list [$inst getName]/clk] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_pin_[$inst getName]
-  }
-}
-
 # MACRO CLOCK PINS ON THE TREE
 # Each macro clock pin joins the leaf net of its own clock whose buffer is nearest the pin, so
 # that it is clocked with the registers around it. The leaf nets are named after the tree's root
@@ -121,6 +93,7 @@ if {[info exists partition_clock_offset]} {
 # after their write registers and took 419 hold buffers. Where it is buffered, the macro pins of a
 # leaf get a buffer of their own: at the top the reorder SRAMs' clock pins on a shared leaf gave
 # its flops 108 ps of slew at SS.
+set dbu [$block getDbUnitsPerMicron]
 set sram_leaves {}
 set sram_locations {}
 foreach {pin clock_net} $macro_clocks {
@@ -176,71 +149,9 @@ if {[info exists sram_clock_stage] && $sram_clock_stage eq "buffered"} {
   }
 }
 
-# LONG CLOCK WIRES
-# At the top the port's own registers spread along the channels, and leaf wires of the register
-# tree ran up to 150 um.
-if {[info exists clock_wire_limit]} {
-  repair_clock_nets -max_wire_length $clock_wire_limit
-}
-
-# SLOW LEAVES
-# A leaf of the top's register tree drove 14 status flops spread over 40 um, with 57 ps of slew
-# at TT before routing (sign-off allows 60 ps after extraction). Where a leaf's slew at the slow
-# corner passes clock_leaf_slew, its registers are cut into groups of at most eight within 15 um,
-# and each group gets a buffer at its center.
-proc split_group {group} {
-  if {[llength $group] <= 1} {
-    return [list $group]
-  }
-  set xs [lmap item $group {lindex $item 1}]
-  set ys [lmap item $group {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $group] <= 8 && max($width, $height) <= 15000} {
-    return [list $group]
-  }
-  set axis [expr {$width > $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $group]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
-}
-if {[info exists clock_leaf_slew]} {
-  estimate_parasitics -placement
-  set split_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set sinks {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $name $x $y]
-        set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
-      }
-    }
-    if {$driver ne "" && [llength $sinks] > 1 && $worst > $clock_leaf_slew} {
-      lappend split_nets [$net getName] $sinks
-    }
-  }
-  set index 0
-  foreach {net_name sinks} $split_nets {
-    set groups [split_group $sinks]
-    puts [format "clock net %s: %d registers in %d groups" $net_name [llength $sinks] [llength $groups]]
-    foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group] / double($dbu)}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group] / double($dbu)}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net_name -load_pins [lmap item $group {lindex $item 0}] \
-        -location [list $x $y] -buffer_name clkbuf_split_$index
-      incr index
-    }
-  }
+# A level's own tree work, where it has a script of its own
+if {[file exists flow/cts_$level.tcl]} {
+  source flow/cts_$level.tcl
 }
 detailed_placement
 

@@ -72,3 +72,5 @@ set clock_wire_limit 60
 set clock_leaf_slew 45
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}
+# partitions' registers may be this much later than the top's at most before routing, ps
+set partition_balance 20

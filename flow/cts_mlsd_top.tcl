@@ -1,0 +1,193 @@
+# PARTITION CLOCK PINS
+# The tree builder wired the partitions' clock pins straight from its branch buffers, up to 150
+# um away: the engine partitions' pins saw 225 ps of slew at SS, and a hold path inside engine
+# partition 0 that passes alone by 8.8 ps failed flat timing by 4 ps. Each pin gets a buffer of
+# its own partition_clock_offset outside the pin, so that it sees no worse a slew than the BUFx4
+# that drives it in the partition's own constraints.
+if {[info exists partition_clock_offset]} {
+  set offset [expr {round($partition_clock_offset * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $tree_sinks} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    switch [expr {min(abs($y - [$box yMin]), abs($y - [$box yMax])) < min(abs($x - [$box xMin]), abs($x - [$box xMax]))}] {
+      1 { set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? $y - $offset : $y + $offset}] }
+      0 { set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - $offset : $x + $offset}] }
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [[$pin getNet] getName] -load_pins [list [$inst getName]/clk] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_pin_[$inst getName]
+  }
+}
+
+# LONG CLOCK WIRES
+# At the top the port's own registers spread along the channels, and leaf wires of the register
+# tree ran up to 150 um.
+if {[info exists clock_wire_limit]} {
+  repair_clock_nets -max_wire_length $clock_wire_limit
+}
+
+# SLOW LEAVES
+# A leaf of the top's register tree drove 14 status flops spread over 40 um, with 57 ps of slew
+# at TT before routing (sign-off allows 60 ps after extraction). Where a leaf's slew at the slow
+# corner passes clock_leaf_slew, its registers are cut into groups of at most eight within 15 um,
+# and each group gets a buffer at its center.
+proc split_group {group} {
+  if {[llength $group] <= 1} {
+    return [list $group]
+  }
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] <= 8 && max($width, $height) <= 15000} {
+    return [list $group]
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+if {[info exists clock_leaf_slew]} {
+  estimate_parasitics -placement
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $name $x $y]
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
+      }
+    }
+    if {$driver ne "" && [llength $sinks] > 1 && $worst > $clock_leaf_slew} {
+      lappend split_nets [$net getName] $sinks
+    }
+  }
+  set index 0
+  foreach {net_name sinks} $split_nets {
+    set groups [split_group $sinks]
+    puts [format "clock net %s: %d registers in %d groups" $net_name [llength $sinks] [llength $groups]]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group] / double($dbu)}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net_name -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list $x $y] -buffer_name clkbuf_split_$index
+      incr index
+    }
+  }
+}
+# LEVEL BALANCE
+# The tree builder balanced the partitions by their views' insertion before their clock pins got
+# buffers of their own, which left their registers later than the top's (about 55 ps at SS before
+# routing). Where partition_balance is set, the top's own branches get buffers ahead of them until
+# the partitions' register mean (clock pin plus the view's max_clock_tree_path) and the top's
+# register mean differ by less than it.
+proc view_insertion {master_name} {
+  global macro_libs
+  foreach lib $macro_libs {
+    if {[file tail $lib] ne "${master_name}_ss.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  error "no max_clock_tree_path in the slow view of $master_name"
+}
+proc level_means {} {
+  global block tree_sinks
+  estimate_parasitics -placement
+  set top {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend top [get_property $pin arrival_max_rise]
+    }
+  }
+  set copies {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $master in $tree_sinks && $master ne "tv_sensor"} {
+      lappend copies [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + [view_insertion $master]}]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$copies] / [llength $copies]}]]
+}
+# The driver's input net of a net, or NULL at the port
+proc upstream {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          return [list [$input getNet] $input]
+        }
+      }
+    }
+  }
+  return NULL
+}
+if {[info exists partition_balance]} {
+  set ::clock_tree_built 1
+  source flow/repair_constraints.tcl
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [level_means] top_mean copy_mean
+    puts [format "level balance: top registers %.1f ps, partition registers %.1f ps at the slow corner" $top_mean $copy_mean]
+    if {$copy_mean - $top_mean < $partition_balance} {
+      break
+    }
+    # Nets on the partitions' way from the clock port
+    set shared {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $tree_sinks && [[$inst getMaster] getName] ne "tv_sensor"} {
+        set net [[$inst findITerm clk] getNet]
+        while {$net ne "NULL"} {
+          dict set shared [$net getName] 1
+          set net [lindex [upstream $net] 0]
+        }
+      }
+    }
+    # Where each of the top's own registers leaves that way
+    set branches {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set load $iterm
+      while {$net ne "NULL" && ![dict exists $shared [$net getName]]} {
+        lassign [upstream $net] net load
+      }
+      if {$net ne "NULL"} {
+        dict set branches [$net getName] "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
+      }
+    }
+    set index 0
+    dict for {net_name loads} $branches {
+      set first [[ord::get_db_block] findITerm [lindex [dict keys $loads] 0]]
+      lassign [$first getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net_name -load_pins [dict keys $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_balance_${round}_$index
+      incr index
+    }
+    puts "level balance: $index branches of the top's own registers delayed"
+  }
+}
+

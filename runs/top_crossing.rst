@@ -1,0 +1,97 @@
+Top routing at the sensor crossing
+==================================
+
+The routed top of the first full pass ended detailed routing with 10 violations, all within a
+micron of the partitions' corners beside the sensor (x 198.6 to 199.6 um, y about 97 and 108.7 um),
+and LVS found 3 shorts at the same places. The router's report (``route_drc.rpt``) reads::
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  obstruction:  obstruction:  net:net1629
+        bbox = (199.6000, 97.6320) - (199.6190, 97.6560) on Layer M4
+    violation type: Metal Spacing
+        srcs: obstruction:  obstruction:  obstruction:  obstruction:  net:net2563
+        bbox = (199.5710, 97.2000) - (199.6000, 97.2240) on Layer M4
+    violation type: Short
+        srcs: net:net2241 net:result_first\[1\]
+        bbox = (198.9000, 108.6790) - (198.9180, 108.9770) on Layer M3
+
+What we read
+------------
+
+The guides of that routed database were written with ``scripts/physical/route_guides.tcl`` and
+read with ``scripts/physical/guide_map.py``. net1629 is a feed net from the west channel to an
+east copy. Its guides run M4 east along the channel into the global-routing cell at x 199.50 to
+200.07 um, which the halo covers but for 0.1 um, then M5 down the 2 um strip between the
+partition's corner and the sensor, M2 across the south arm at y 93 um, M7 up the strip on the east
+side, and M6 east::
+
+    M4 (193.23, 97.47) (200.07, 98.04)
+    M5 (199.50, 94.62) (200.07, 98.04)
+    M2 (199.50, 92.91) (210.90, 93.48)
+    M7 (210.33, 92.91) (210.90, 99.18)
+    M6 (210.33, 98.61) (217.17, 99.18)
+
+Most nets that pass the center did the same. The global router's guides cross the sensor's center
+line 18 times on M6 over the sensor and 196 times in the vertical channel's arms (on M2, M4 and
+M6), and the routed DEF has 16 nets on M6 over the sensor (8.6% of its 187 tracks). Nets per 2 um
+cell, in percent of the layer's tracks, x 194 to 218 um (the halo spans x 199.6 to 211.6 and y 94.8
+to 110.8, the sensor x 201.6 to 209.6 and y 96.8 to 108.8)::
+
+    M5            194 196 198 200 202 204 206 208 210 212 214 216
+     110.0          0   0  72 130  50  38  29  79  86  38   0   0
+     108.0         31  22  98 118  53  31  14  55 118  79  19  43
+     102.0          7  17  17  38   0   0   0  12  48  10   0   2
+      96.0         31  17  94 118  17   5   0  38 127  84  19  43
+    M6
+     106.0        109 118 154 176  64  45  19  77 150 154 125 128
+     102.0         99 102 106  96  42  32  10  32  83  83  80  80
+      98.0        106 112 122 125  45  26   3  51 141 134 106 106
+
+Three causes follow from these figures:
+
+- All four copies' pin fields ended 2 um from the corner that faces the die center, so four pin
+  fields and every net that passes the center met in the strips beside the sensor.
+- The only vertical way from the horizontal channel into the arms is M5 or M7 in the 2 um strips
+  between the partitions' corners and the sensor. The global router bent most crossing nets
+  through them (up to 130% of M5's tracks) rather than over the sensor on M6, which stayed nearly
+  empty.
+- The M1 to M4 obstruction over the halo ended inside global-routing cells (0.57 um from the die's
+  origin), so the cells at the channel's end kept a 0.1 um sliver of M2 to M4 that the global
+  router counted and detailed routing could not use. Five of the ten violations are M4 wires there.
+
+The routed center before the fix (M2 blue, M3 green, M4 orange, M5 violet, M6 red, M7 cyan; x 185
+to 226 um, y 88 to 118 um, drawn by ``scripts/physical/layout_window.py``):
+
+.. image:: mlsd_top_center_before.png
+
+Fixes
+-----
+
+- The engine partition's pin field now ends 14 um short of that corner, with pins six tracks apart,
+  the clock first, then the feed and the results, which are the nets that cross the center.
+- The halo's obstruction extends outward to whole global-routing cells.
+- The trees now buffer each partition's clock pin (``runs/top_clock_tree.rst``), which moved the
+  partitions' clock nets out of the strips as well.
+
+A trial top, placed with the new pins and the new tree on the partitions' previous views and
+routed globally (the flow's own settings), kept M5 in the strips at 29 to 67% of its tracks::
+
+    M5            194 196 198 200 202 204 206 208 210 212 214 216
+     110.0          0   0  19  46  17  14   5  48  46  10   0   0
+     108.0          0   2  24  48  14  10   2  36  62  24   0   2
+     102.0          0  12  12  34   0   0   0   7  24   0   5   7
+      96.0          0   2  53  53  14   0   0  26  67  22   0   0
+    M6
+     106.0         32  35  42  48  16  13   6  38  64  58  58  58
+     102.0         48  54  58  58  16   6   3  19  45  45  45  42
+      98.0         29  32  35  38  16   6   3  26  74  67  54  54
+
+A second trial took 70% of the M5 and M7 capacity away in the strips
+(``set_global_routing_region_adjustment``, ``sensor_side_adjustment`` in ``flow/route.tcl``) to push
+the nets over the sensor. It routed 137 nets through the arms on M2 instead and raised the total
+wire length from 186,696 um to 267,886 um, so the setting is left unset.
+
+The global router now reports the nets whose guides cross the sensor's center line, by layer,
+over the sensor and its halo or through the arms (``flow/route.tcl``, CROSSING). The trial read 32
+nets on M6 over the sensor and halo and 65 on M6, 85 on M4 and 81 on M2 through the arms. The
+closing run's figures follow.
