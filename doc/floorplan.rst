@@ -25,6 +25,17 @@ top                9,303    1,278      646        411.2 x    channels only
                                                   205.6
 ================== ======== ========== ========== ========== ==============
 
+The flow then adds cells, and the utilization check (``scripts/physical/utilization.sh``) holds each
+partition from its start to its routed layout, both over the box. The start, read after the scan
+swap, may stand within 1.5 points of 54%, since the taps and the SRAMs' LEF outlines (larger than
+their Liberty areas) add about a point: the distributor starts at 55.0% and the engine partition
+at 54.5%. The routed bound is 58%. In the distributor the flow added about 3 points: 0.6 in
+placement repair, 0.7 for the clock tree, 0.2 for input port buffers and tie cells, 0.1 for setup
+repair and 1.2 for hold repair, which stands at the SRAM write pins (the SRAM view asks 50 ps of
+hold), at the input ports (every port minimum is 0 ps) and on scan shift paths. Clocking the
+distributor's SRAMs one buffer ahead of their leaf took its hold buffers at the tree stage from
+727 to 489.
+
 These are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
 2:1 with 44 um side columns: with channels of 12 um between the engine copies, 10 um to the side
 columns and 5 um margins top and bottom, the die is ``W = 2w + 12 + 2*10 + 2*44 + margins`` wide
@@ -38,8 +49,10 @@ Placement
 
 - Engine partition: two 64x28 SRAMs of each engine stand flush with its outer edge (engine 0 west,
   MY; engine 1 east, R0), pins facing inward, with 10 um between the two of a pair for hold buffers.
-  Every signal pin is on the south edge of its own frame, M5 on every fourth track, from the
-  south-east corner westward: clock, results, feed, control, scan.
+  Every signal pin is on the south edge of its own frame, M5 on every sixth track. The field
+  starts 14 um short of the south-east corner and runs westward: clock, feed, results, control,
+  scan. The corner itself is kept free because the top's nets that pass the sensor climb to M6
+  there (runs/top_crossing.rst).
 - Copies: NW R0, SW MX, NE MY, SE R180. The south edge then faces the horizontal channel and the
   south-east corner faces the die center in all four.
 - Distributor: the two 256x64 SRAMs (MY, pins east) stand against its west edge above and below the
@@ -110,7 +123,8 @@ mV at 0.7 V) at the top.
   at the sensor crossing (x 193.6 to 217.5 um at the channel's height), where no cell stands.
 - Bumps: an 11 x 5 array at 37.4 x 41.1 um, VDD and VSS alternating, so that the middle site sits
   on the sensor and carries VDD_SENSOR. Each bump feeds the mesh at points along the M9 straps under
-  its 16 um pad (``build/mlsd_top/power_sources.toml``, signoff's ``power.sources``). 28 sites carry
+  its 16 um pad. The power grid stage writes them as sign-off's ``power.sources``, and sign-off reads
+the committed copy ``signoff/mlsd_top.power.toml``, which make compares with the stage's list. 28 sites carry
   VDD and 26 VSS.
 
 Mesh size. At the plan's 2.2 W/mm2 the die draws about 186 mW, 266 mA at 0.7 V, or 9.5 mA a VDD

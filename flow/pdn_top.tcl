@@ -65,8 +65,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mlsd_engine_partition mlsd_distributor}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
+# The reorder SRAMs draw 3 mW each at the east edge, between VSS bumps 80 um apart, and fed by the
+# core grid's M5 straps alone their VSS pins dropped 1.57% against the top's 1.5%. Their own M5
+# and M6 straps, as dense as the partitions', carry the current from the M4 pins to the M7 straps.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513 -nets {VDD VSS}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 # SENSOR
 # The sensor's own M8 and M9 straps carry VDD_SENSOR from the middle bump to its M7 pins. They
