@@ -24,10 +24,10 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # GDS
-# KLayout reads the DEF with the platform's layer map and places the kit's cells and the
-# partitions' layouts as instances. The technology file's LEF paths count from the DEF's folder,
-# or the signal vias are lost with only a warning. The SRAMs and the sensor have no layout, so
-# their cells stay empty: black boxes at sign-off.
+# KLayout reads the DEF with the platform's layer map and places the kit's cells as instances.
+# The technology file's LEF paths count from the DEF's folder, or the signal vias are lost with
+# only a warning. The SRAMs and the sensor have no layout, so their cells stay empty: black boxes
+# at sign-off.
 set technology $build/klayout.lyt
 set cell_lefs {}
 set cell_gds {}
@@ -35,22 +35,23 @@ foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-if {[info exists hardened_gds]} {
-  lappend cell_gds {*}$hardened_gds
-}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $technology --reference-dir $build \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef {*}$cell_lefs {*}$macro_lefs
-if {![info exists black_boxes]} {
-  set black_boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend black_boxes [[$inst getMaster] getName]
-    }
+# The partitions' cells stay empty as well. flow/gds_single_cells.py places their layouts
+# afterwards and renames their own vias, since KLayout would join the top's and each partition's
+# generated vias of one name into one cell.
+set empty_masters {}
+if {[info exists black_boxes]} {
+  set empty_masters $black_boxes
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend empty_masters [[$inst getMaster] getName]
   }
 }
 set empty_cells {}
-foreach name [lsort -unique $black_boxes] {
+foreach name [lsort -unique $empty_masters] {
   lappend empty_cells "^$name\$"
 }
 set ::env(GDS_ALLOW_EMPTY) [join $empty_cells |]
