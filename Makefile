@@ -119,8 +119,8 @@ $(eval $(call place_rules,mlsd_distributor,distributor,,partition))
 $(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),top))
 
 # CLOCK TREE, ROUTING AND FINISH
-# A level with hardened partitions merges their GDS, and each cell that the kit's cells or the
-# partitions define is then drawn once again from there (flow/gds_single_cells.py).
+# A level with hardened partitions is streamed with their cells empty, and their layouts are then
+# placed in them with their own vias renamed (flow/gds_single_cells.py).
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl

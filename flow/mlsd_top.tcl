@@ -13,9 +13,6 @@ set macro_libs [list \
   views/tv_sensor_ss.lib \
   $partition_views/mlsd_engine_partition/views/mlsd_engine_partition_ss.lib \
   $partition_views/mlsd_distributor/views/mlsd_distributor_ss.lib]
-set hardened_gds [list \
-  $partition_views/mlsd_engine_partition/final.gds \
-  $partition_views/mlsd_distributor/final.gds]
 # macros with no layout, at this level and inside the partitions
 set black_boxes {fakeregfile_128x64 tv_sensor fakeram7_64x28 fakeram_256x64}
 
