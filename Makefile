@@ -85,6 +85,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
 $(call input_hash,$(1),place,$(BUILD)/$(1)/pdn.odb flow/$(1).tcl flow/liberty.tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc)
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.hash
 	$(call stage,$(1),flow/place.tcl,place)
+$(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/placed.odb ;
 
 .PHONY: place-$(1) check-floorplan-$(1) image-$(1)
 place-$(1): $(BUILD)/$(1)/placed.odb
@@ -138,6 +139,9 @@ $(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$(call stage,$(1),flow/finish.tcl,finish)
 	$(if $(3),$(PYTHON_EXE) flow/gds_single_cells.py $(BUILD)/$(1)/final.gds $(CELL_GDS) $(3))
+
+# The finish stage writes these beside its database.
+$(addprefix $(BUILD)/$(1)/final.,spef v def gds): $(BUILD)/$(1)/final.odb ;
 
 .PHONY: cts-$(1) route-$(1) finish-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
