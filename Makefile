@@ -151,9 +151,9 @@ endef
 
 $(eval $(call backend_rules,mlsd_engine_partition))
 $(eval $(call backend_rules,mlsd_distributor))
-# The top's detailed routing stops after a set number of iterations. flow/route_eco.tcl, a repair
-# of the violations left on the routed database, is not part of the build: on the last routing
-# it raised 10 violations to 164 in its first iteration and was stopped.
+# flow/route_eco.tcl, a repair of violations left on a routed database, is not part of the build.
+# On a top whose detailed routing was stopped at 24 iterations it raised 10 violations to 164 in
+# its first iteration and was stopped.
 $(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS)))
 
 # SIGN-OFF

@@ -48,8 +48,6 @@ set clock_layers M4-M7
 set routing_cell 0.57
 # global routing adjustment on M2 to M6
 set sensor_crossing_adjustment 0.10
-# detailed routing stops after this many iterations
-set detailed_route_iterations 24
 
 # CLOCK TREE
 # buffer spacing on the trunks, um

@@ -24,28 +24,7 @@ if {[info exists sensor_crossing_adjustment]} {
 }
 set_global_routing_layer_adjustment M2-M6 $layer_adjustment
 
-# The sensor's halo leaves a 2 um strip of M5 and M7 at each side of it, the only vertical way from
-# the horizontal channel into the vertical channel's arms. The last routed top bent most of the
-# nets that pass the center through those strips, and left its violations at their ends. Their
-# vertical layers keep only part of their capacity, so that the nets cross over the sensor on M6.
 set block [ord::get_db_block]
-if {[info exists sensor_side_adjustment]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tv_sensor"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x1 y1 x2 y2
-    set halo [dict get $macro_halo tv_sensor]
-    foreach strip [list [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] $x1 [expr {$y2 + $halo}]] \
-        [list $x2 [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]] {
-      foreach layer {M5 M7} {
-        set_global_routing_region_adjustment $strip -layer $layer -adjustment $sensor_side_adjustment
-      }
-    }
-  }
-}
 pin_access
 global_route -congestion_report_file $build/logs/congestion.rpt -verbose {*}$route_options
 
@@ -117,13 +96,7 @@ report_checks -scenes slow -path_delay max -group_path_count 3 -format full_cloc
 report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded
 
 # DETAILED ROUTING
-# At the top, detailed routing may stop after detailed_route_iterations; what violations remain
-# are left to the sign-off's drc and to a repair on the routed database.
-set droute_options {}
-if {[info exists detailed_route_iterations]} {
-  set droute_options [list -droute_end_iter $detailed_route_iterations]
-}
-detailed_route -output_drc $build/logs/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$droute_options
+detailed_route -output_drc $build/logs/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

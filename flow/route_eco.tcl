@@ -1,5 +1,5 @@
 # ROUTING REPAIR ON THE ROUTED DATABASE
-# Where detailed routing stopped with violations (the top stops after detailed_route_iterations),
+# Where detailed routing ended with violations,
 # the nets named in them lose their wires and are routed again from their global-route guides,
 # with the rest of the routing in place. A second round also frees every net whose pins span a
 # remaining violation. The database is rewritten in place; with no violation left, or
