@@ -82,7 +82,8 @@
       "+test=enable",
       "+test=alarm",
       "+test=resets",
-      "+test=registers"
+      "+test=reset_phases +power_on=core_then_apb",
+      "+test=registers +power_on=apb_then_core"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,8 +60,9 @@ with the row's number.
      - breaks reset behaviour
      - Alive flags with a dwell; receivers track without copying while either side is not alive; the
        whole configuration is sent once both are alive; ``apb_pready`` low until then.
-     - ``resets`` (each reset alone after odd and even write counts, mid-traffic, first-cycle access;
-       what it leaves out is listed under Reset tests).
+     - ``resets`` (each reset alone after odd and even write counts, mid-traffic, first-cycle
+       access), ``reset_phases`` (a core reset in each clk cycle of a configuration transfer); see
+       Reset tests.
    * - R8
      - Three engines per partition give 12-sample beats and 192 bits of ring access a cycle.
      - breaks the accepted range
@@ -125,8 +126,9 @@ with the row's number.
      - hangs the APB port
      - Senders abandon an outstanding transfer while the other side is not alive, and the whole
        configuration is sent once both sides are alive.
-     - ``resets`` (core reset at 16 apb_clk offsets into a configuration transfer; see Reset
-       tests for the clk cycles it does not meet).
+     - ``resets`` (core reset at 16 apb_clk offsets into a configuration transfer),
+       ``reset_phases`` (core reset falling in each clk cycle from 16 before to 40 after the write
+       that starts one).
    * - R15
      - The backward pass of window n still forms branch metrics when window n+16 loads the same
        level set.
@@ -146,11 +148,18 @@ Reset tests
 
 The interface specification (Resets) gives each reset's minimum length: 16 clk cycles for
 ``rst_n``, 4 apb_clk cycles for ``apb_rst_n`` and the longer of the two for both. Every bench run
-starts with a power-on reset of both, and the ``resets`` run (``mlsd_tb +test=resets``) holds the
-reset cases. Its sweep takes each kind of reset (core, APB, both) 16 apb_clk cycles into a
-configuration transfer and 16 into a status transfer, 96 resets in all, each at its minimum length
-(16 ns, 40 ns and 40 ns). signoff's gatesim repeats every run on the synthesized and final
-netlists from three random starts and from all ones.
+starts with a power-on reset at exactly these lengths. In eight runs both resets fall together for
+40 ns. In ``reset_phases`` (``+power_on=core_then_apb``) the core reset comes alone and the APB
+reset follows it, and in ``registers`` (``+power_on=apb_then_core``) the order is reversed, so each
+domain runs unreset from its start state while the other is reset.
+
+Two runs hold the reset cases. ``resets`` takes each kind of reset (core, APB, both) 0 to 15
+apb_clk cycles into a configuration transfer and into a status transfer, 96 resets at the minimum
+lengths. ``reset_phases`` moves a core reset over every clk cycle of a configuration transfer, 57
+resets, and holds a ``CTRL`` write through four APB resets. In every run the bench checks
+``apb_pready`` in each apb_clk cycle around a reset, and drives window beats through each core
+reset. signoff's gatesim repeats every run on the synthesized and final netlists from three random
+starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -161,50 +170,62 @@ netlists from three random starts and from all ones.
      - what the run does
      - status
    * - each reset alone at its minimum length
-     - ``resets``
+     - ``resets``, ``reset_phases``, power-on of ``reset_phases`` and ``registers``
      - ``rst_n`` for 16 clk cycles and ``apb_rst_n`` for 4 apb_clk cycles, 32 times each in the
-       sweep, then the configuration is read back, ``TARGET`` checked and traffic compared
-       bit-exact.
+       ``resets`` sweep, then the configuration is read back, ``TARGET`` checked and traffic
+       compared bit-exact. 57 more core resets in ``reset_phases``, 4 more APB resets with a write
+       held through them. At power-on each alone in turn in two runs.
      - covered
    * - both resets together at the minimum length
-     - ``resets``
-     - Both for 40 ns, 32 times in the sweep, with the same checks.
+     - ``resets``, power-on of eight runs
+     - Both for 40 ns, 32 times in the sweep with the same checks, and at power-on.
      - covered
    * - from a random start state
-     - ``resets``, gatesim of every run
-     - Before each reset of the sweep the bench sets random engine enables, a random
-       ``LEVEL_OFFSET`` before half of the core resets, an odd or even count of ``CTRL`` writes and
-       a random wait of 4 to 30 cycles. gatesim starts every run from random flop and memory values.
-     - Gap: the only reset from random flop values is the power-on reset, 8 apb_clk cycles of both,
-       twice the minimum. No reset at its minimum length starts from random flop values.
+     - gatesim of every run
+     - Every power-on reset is at exactly the minimum length, together or each alone, and gatesim
+       starts every run from random flop and memory values. Within the sweeps the bench sets random
+       engine enables, a random ``LEVEL_OFFSET`` before half of the core resets, an odd or even
+       count of ``CTRL`` writes and a random wait of 4 to 30 cycles before each reset.
+     - Covered by the runs. gatesim has not yet run with this bench, since it needs the netlists of
+       a full build. On RTL the ten runs pass from three random starts of Verilator
+       (``+verilator+rand+reset+2``, seeds 1 to 3).
    * - in mid-traffic
-     - ``resets``
+     - ``resets``, ``reset_phases``
      - Every reset of the sweep follows a burst of windows sent just before its transfer, LMS
        windows for half of the APB resets, so windows are in flight at most offsets. 16 more core
-       resets (60 clk cycles each) fall under back-to-back ``WINDOWS`` reads.
+       resets (60 clk cycles each) fall under back-to-back ``WINDOWS`` reads. Window beats run
+       through every core reset.
      - covered
    * - in each cycle of a transfer between the clocks
-     - ``resets``
-     - The reset falls 0 to 15 apb_clk cycles after the start of a ``CTRL`` write (a configuration
-       transfer) and of a ``WINDOWS`` read while status snapshots run. Its offset within the
-       apb_clk cycle moves by 3 ns from one offset to the next.
-     - Partial: every apb_clk cycle of a transfer is met, but in the apb_clk cycle in which the
-       core takes a configuration the reset falls at one clk phase only, so most clk cycles of the
-       core's side are not met. The bench also runs the two clocks at a fixed ratio and phase.
+     - ``resets``, ``reset_phases``
+     - In ``resets`` the reset falls 0 to 15 apb_clk cycles after the start of a ``CTRL`` write (a
+       configuration transfer) and of a ``WINDOWS`` read while status snapshots run, its offset
+       within the apb_clk cycle moving by 3 ns from one offset to the next. In ``reset_phases`` a
+       core reset falls in each clk cycle from 16 before to 40 after the apb_clk edge that
+       completes a ``CTRL`` write. Its fall and its release thus meet every clk cycle of the
+       transfer, from the write through the core's copy (about 13 clk cycles after it) to the
+       acknowledge's return (40 clk cycles after it).
+     - Covered for the configuration transfer. Partial for the status transfer: a core reset meets
+       it at 16 apb_clk offsets and two phases within the apb_clk cycle, not in each clk cycle of
+       its handshake. The bench runs the two clocks at a fixed ratio and phase.
    * - an access in the first cycle after each reset
-     - every run, ``resets``
+     - every run, ``resets``, ``reset_phases``
      - Every run reads ``ID`` in the first apb_clk cycle after the power-on reset. After each reset
-       of the sweep the bench reads ``CTRL`` or writes ``LEVEL_OFFSET`` in the first apb_clk cycle,
-       and prints how many of these completed there and how many transfers were held across the
-       reset by ``apb_pready``.
-     - APB port covered. Gap at the sample port: after a core reset the first beat comes about 16
-       clk cycles after ``rst_n`` rises (``apb_reset_in_core_wait`` in ``resets``), not in the first
-       cycle.
+       of the ``resets`` sweep the bench reads ``CTRL`` or writes ``LEVEL_OFFSET`` in the first
+       apb_clk cycle, and reads ``CTRL`` there after 56 of the 57 core resets of ``reset_phases``.
+       At the sample port ``reset_phases`` starts a window in the first clk cycle after each core
+       reset and sends windows through the 64 clk cycles of the core's dwell. The interface
+       specification (Resets) gives the outcome, ignored and not counted, and the run checks that
+       none returns and that ``WINDOWS`` and ``DROPS`` do not count them.
+     - covered
    * - no transfer accepted while in reset
-     - ``resets``
-     - A core reset leaves the APB side working: the transfer in flight must complete, and reads
-       while ``rst_n`` is low return the count from before. Under ``apb_rst_n`` the bench's APB
-       master drops its transfer in the first cycle of the reset, and the registers read back at
-       their reset values afterwards.
-     - Partial: ``apb_pready`` is not checked while ``apb_rst_n`` is low. Gap at the sample port:
-       the bench drives no beat while ``rst_n`` is low.
+     - every run, ``resets``, ``reset_phases``
+     - ``apb_pready`` must be low from the third apb_clk edge of ``apb_rst_n`` and the fourth of
+       ``rst_n`` until 10 apb_clk cycles and 64 clk cycles after the release, checked in every
+       apb_clk cycle of every run. ``reset_phases`` holds a ``CTRL`` write through APB resets: set
+       up in the first two cycles it completes by the third edge and is undone, set up later it
+       waits for ``apb_pready`` and takes effect. Window beats of random samples run through every
+       core reset of ``resets`` and ``reset_phases``, and none may return or be counted. A core
+       reset leaves the APB side working, and reads while ``rst_n`` is low return the count from
+       before.
+     - covered

@@ -91,10 +91,12 @@ every 40 clk cycles, and lands 30 to 50 clk cycles after it is taken, so a regis
 in the core no sooner than 30 clk cycles after it. A snapshot is copied whole in one apb_clk cycle, so one read never
 mixes two snapshots, and two reads can.
 
-``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. While ``STATUS.ALARM`` is set,
-every engine is forced idle whatever ``ENGINE_ENABLE`` holds. ``LMS_ENABLE`` lets the LMS unit adapt,
-and while it is low the target is ``LEVEL_OFFSET`` with the ``ALPHA_PRESET`` estimate. ``ALPHA_FIXED``
-makes the engines use ``ALPHA_PRESET`` whatever the estimate.
+``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. A disabled engine is given no
+window, so its bit of ``STATUS[15:8]`` reads 0 once the windows issued to it before have returned.
+While ``STATUS.ALARM`` is set, every engine is forced idle whatever ``ENGINE_ENABLE`` holds.
+``LMS_ENABLE`` lets the LMS unit adapt, and while it is low the target is ``LEVEL_OFFSET`` with the
+``ALPHA_PRESET`` estimate. ``ALPHA_FIXED`` makes the engines use ``ALPHA_PRESET`` whatever the
+estimate.
 
 Requests that meet
 ------------------
@@ -121,8 +123,8 @@ window start before the eighth beat             the open window is dropped as pa
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are released synchronously inside,
-through a two-flop synchronizer each.
+``rst_n`` and ``apb_rst_n`` may be asserted and released at any time. Each passes through a two-flop
+synchronizer of its own clock, at assertion and at release.
 
 =================== ========================= ===================================================
 reset               minimum length            what it does alone
@@ -131,10 +133,9 @@ reset               minimum length            what it does alone
                                               engines, reorder buffer, counters, LMS, the core
                                               copies of the configuration (to the reset values of
                                               ``CTRL`` and ``LEVEL_OFFSET``); windows in flight are
-                                              lost and ``llr_valid`` is low from the first cycle
-                                              of reset. The APB side keeps its registers, holds
-                                              ``apb_pready`` low and sends the configuration again
-                                              once the core is alive
+                                              lost and ``llr_valid`` is low. The APB side keeps its
+                                              registers, holds ``apb_pready`` low and sends the
+                                              configuration again once the core is alive
 ``apb_rst_n``       4 apb_clk cycles          returns every register to its reset value, clears the
                                               alarm, stops the sensor, and sends the defaults to the
                                               core once; the core keeps processing
@@ -144,6 +145,19 @@ both                the longer of the two     everything to reset values
 The minimum lengths cover the synchronizer (two cycles), the opening of every root clock gate (two
 cycles) and the reset of the gated flops behind it, with margin. No port accepts a transfer while the
 logic behind it is in reset: the sample port ignores beats, and ``apb_pready`` is low.
+
+The outputs follow a reset from the third edge of their clock after it is asserted, two for the
+synchronizer and one for the output register. ``llr_valid`` is low from the third clk edge of
+``rst_n``. ``apb_pready`` is low from the third apb_clk edge of ``apb_rst_n``, and from the fourth
+of ``rst_n``, which reaches the APB side through the core's alive flag. A transfer that completes by
+that edge belongs to the time before the reset: a write is undone by an APB reset and kept through a
+core reset, and a read returns the value from before. A transfer that the master holds through the
+reset completes once ``apb_pready`` rises after it, and a write then takes effect.
+
+After the release each side stays closed for its synchronizer and dwell. ``apb_pready`` stays low
+for at least 10 apb_clk cycles after ``apb_rst_n`` rises and 64 clk cycles after ``rst_n`` rises.
+No configuration copy lands in the core in those 64 cycles, so the sample port ignores every beat
+in them, including one in the first clk cycle after ``rst_n`` rises.
 
 Sensor
 ------

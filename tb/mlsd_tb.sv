@@ -2,7 +2,7 @@
 module mlsd_tb;
 
   // SIZES
-  localparam int CASES       = 5;
+  localparam int CASES       = 6;
   localparam int MAX_LINES   = 4096;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_SENT    = 8192;
@@ -13,6 +13,7 @@ module mlsd_tb;
   localparam int CASE_SPREAD   = 2;
   localparam int CASE_LMS      = 3;
   localparam int CASE_PRESET   = 4;
+  localparam int CASE_LMS_GAPS = 5;
 
   // LIMITS AND MARGINS
   localparam int LATENCY_LIMIT = 288;
@@ -26,6 +27,15 @@ module mlsd_tb;
   localparam int APB_TIMEOUT   = 400;      // apb_clk cycles
   localparam int MAX_ERRORS    = 20;
   localparam real WATCHDOG_NS  = 600000.0;
+  localparam real APB_PERIOD_NS = 10.0;
+
+  // RESET LENGTHS AND REACH
+  localparam int CORE_RESET_CYCLES = 16;   // minimum lengths, clk and apb_clk cycles
+  localparam int APB_RESET_CYCLES  = 4;
+  localparam int APB_READY_EDGE    = 3;    // apb_pready is low from this apb_clk edge of apb_rst_n
+  localparam int CORE_READY_EDGE   = 4;    // and from this apb_clk edge of rst_n
+  localparam int APB_QUIET_EDGES   = 10;   // apb_clk edges after apb_rst_n rises: synchronizer and dwell
+  localparam int CORE_QUIET_CYCLES = 64;   // clk cycles after rst_n rises: the core's dwell
 
   // REGISTERS
   localparam logic [11:0] ADDRESS_ID           = 12'h000;
@@ -127,7 +137,7 @@ module mlsd_tb;
   initial begin
     #3.3;
     forever begin
-      #5.0;
+      #(APB_PERIOD_NS / 2.0);
       apb_clk = ~apb_clk;
     end
   end
@@ -226,7 +236,8 @@ module mlsd_tb;
       CASE_BURSTS:   return "bursts";
       CASE_SPREAD:   return "spread";
       CASE_LMS:      return "lms";
-      default:       return "preset";
+      CASE_PRESET:   return "preset";
+      default:       return "lms_gaps";
     endcase
   endfunction
 
@@ -860,6 +871,42 @@ module mlsd_tb;
     end
   end
 
+  // APB PORT UNDER RESET
+  // apb_pready is low from the third apb_clk edge of apb_rst_n (two synchronizer stages, then its
+  // register) until the APB side's synchronizer and dwell have passed after the release. A core reset
+  // reaches it through the core's alive flag by the fourth edge, and the core's dwell keeps it low.
+  int apb_fall_edges = 0;           // apb_clk edges since apb_rst_n fell
+  int apb_rise_edges = 1000;        // apb_clk edges since apb_rst_n rose
+  int core_fall_edges = 0;          // apb_clk edges since rst_n fell
+  int core_rise_cycles = 1000;      // clk edges since rst_n rose
+
+  always @(negedge apb_rst_n) apb_fall_edges = 0;
+  always @(posedge apb_rst_n) apb_rise_edges = 0;
+  always @(negedge rst_n) core_fall_edges = 0;
+  always @(posedge rst_n) core_rise_cycles = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_fall_edges < 1000) apb_fall_edges++;
+    if (apb_rise_edges < 1000) apb_rise_edges++;
+    if (core_fall_edges < 1000) core_fall_edges++;
+  end
+
+  always @(posedge clk) begin
+    if (core_rise_cycles < 1000) core_rise_cycles++;
+  end
+
+  always @(negedge apb_clk) begin
+    if (monitor_on && apb_pready !== 1'b0) begin
+      if (apb_fall_edges >= APB_READY_EDGE && (!apb_rst_n || apb_rise_edges < APB_QUIET_EDGES)) begin
+        fail($sformatf("apb_pready is %b %0d apb_clk edges after apb_rst_n fell, %s", apb_pready, apb_fall_edges,
+                       choose(!apb_rst_n, "while it is low", $sformatf("%0d after it rose", apb_rise_edges))));
+      end else if (core_fall_edges >= CORE_READY_EDGE && (!rst_n || core_rise_cycles < CORE_QUIET_CYCLES)) begin
+        fail($sformatf("apb_pready is %b %0d apb_clk edges after rst_n fell, %s", apb_pready, core_fall_edges,
+                       choose(!rst_n, "while it is low", $sformatf("%0d clk cycles after it rose", core_rise_cycles))));
+      end
+    end
+  end
+
   // APB MASTER
   logic [31:0] ctrl_written = CTRL_RESET;
   logic [31:0] level_written = '0;
@@ -1039,20 +1086,59 @@ module mlsd_tb;
     begin_change();
   endtask
 
-  // Both resets from time zero, then the first access in the first cycle after they end.
+  // Both resets from time zero for exactly their minimum length together, or each alone for exactly
+  // its own while the other domain runs from its start state (+power_on=core_then_apb or
+  // apb_then_core). The first access starts in the first apb_clk cycle after the APB reset ends, so
+  // after apb_then_core it waits through the core reset.
   task automatic power_on_reset();
+    string order;
+    real core_length;
+    real apb_length;
     logic [31:0] data;
     bit error;
     bit completed;
-    rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    repeat (8) @(posedge apb_clk);
-    monitor_on = 1'b1;
-    #1.0;
-    rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    apb_transfer(1'b0, ADDRESS_ID, '0, 1'b1, data, error, completed);
+
+    core_length = real'(CORE_RESET_CYCLES) * period_ns;
+    apb_length = real'(APB_RESET_CYCLES) * APB_PERIOD_NS;
+    if (!$value$plusargs("power_on=%s", order)) order = "both";
+    case (order)
+      "both": begin
+        #((core_length > apb_length) ? core_length : apb_length);
+        monitor_on = 1'b1;
+        rst_n = 1'b1;
+        apb_rst_n = 1'b1;
+        apb_transfer(1'b0, ADDRESS_ID, '0, 1'b1, data, error, completed);
+      end
+      "core_then_apb": begin
+        apb_rst_n = 1'b1;
+        #(core_length);
+        rst_n = 1'b1;
+        #(4.0 * period_ns);
+        apb_rst_n = 1'b0;
+        #(apb_length);
+        monitor_on = 1'b1;
+        apb_rst_n = 1'b1;
+        apb_transfer(1'b0, ADDRESS_ID, '0, 1'b1, data, error, completed);
+      end
+      "apb_then_core": begin
+        rst_n = 1'b1;
+        #(apb_length);
+        apb_rst_n = 1'b1;
+        fork
+          apb_transfer(1'b0, ADDRESS_ID, '0, 1'b1, data, error, completed);
+          begin
+            #(4.0 * period_ns);
+            rst_n = 1'b0;
+            #(core_length);
+            monitor_on = 1'b1;
+            rst_n = 1'b1;
+          end
+        join
+      end
+      default: bench_fault($sformatf("unknown power-on order %s", order));
+    endcase
     if (!completed || data !== ID_VALUE) fail($sformatf("first access after reset reads ID %h", data));
+    $display("power-on reset %s at the minimum lengths; first access in the first apb_clk cycle after the APB reset", order);
     change_settled_cycle = cycle;
   endtask
 
@@ -1137,6 +1223,8 @@ module mlsd_tb;
     int first_output;
     int windows;
     longint span;
+    longint gated_before;
+    longint idle_edges;
 
     load_case(CASE_WORKLOAD);
     write_level(meta[CASE_WORKLOAD][6]);
@@ -1144,8 +1232,15 @@ module mlsd_tb;
     wait_settled();
     poll_read(ADDRESS_STATUS, 32'h0000_0002, 32'h0000_FF03, 20, "idle before the idle phase");
     idle_start = $realtime;
+    gated_before = clock_gate_activity_pkg::gated_edges;
     #2200.0;
     idle_end = $realtime;
+    idle_edges = clock_gate_activity_pkg::gated_edges - gated_before;
+    if (idle_edges != 0) begin
+      fail($sformatf("%0d clock edges passed the root clock gates in the idle phase, with every engine disabled and the block idle",
+                     idle_edges));
+    end
+    $display("CHECK R9 every root clock gate closed for %0.0f ns with every engine disabled and the block idle", idle_end - idle_start);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", idle_end);
 
@@ -1154,6 +1249,7 @@ module mlsd_tb;
     check_target(fixed_target(meta[CASE_WORKLOAD][5], meta[CASE_WORKLOAD][6]), preset_estimate(meta[CASE_WORKLOAD][5][13:12]),
                  "workload configuration");
     first_output = output_windows;
+    gated_before = clock_gate_activity_pkg::gated_edges;
     push_case(CASE_WORKLOAD);
 
     // mid-burst status
@@ -1162,6 +1258,7 @@ module mlsd_tb;
     if (status[1] !== 1'b0 || status[15:8] == 8'h00) fail($sformatf("STATUS %h in full load shows no busy engine", status));
 
     drain("workload");
+    if (clock_gate_activity_pkg::gated_edges == gated_before) fail("no clock edge passed a root clock gate under the workload");
     check_target(meta[CASE_WORKLOAD][3], meta[CASE_WORKLOAD][4], "workload: TARGET and ALPHA_EST after the stimulus");
 
     // steady state after the first 16 output windows
@@ -1348,6 +1445,16 @@ module mlsd_tb;
     run_case(CASE_LMS, "lms");
     $display("CHECK R4 %0d windows with LMS adapting bit-exact, one target per window; TARGET %h ALPHA_EST %0d",
              window_count[CASE_LMS], meta[CASE_LMS][3], meta[CASE_LMS][4]);
+
+    // LMS from its reset state again, as LMS_ENABLE low at preset 2 with zero offsets forces it
+    load_case(CASE_LMS_GAPS);
+    write_level(32'h0);
+    write_ctrl(32'h0000_20FF);
+    wait_settled();
+    check_target(fixed_target(32'h0000_20FF, 32'h0), ALPHA_RESET, "LMS state forced before lms_gaps");
+    run_case(CASE_LMS_GAPS, "lms_gaps");
+    $display("CHECK R4 %0d windows with LMS adapting at alpha index 1, single windows 12 to 14 cycles apart across each commit, bit-exact; TARGET %h ALPHA_EST %0d",
+             window_count[CASE_LMS_GAPS], meta[CASE_LMS_GAPS][3], meta[CASE_LMS_GAPS][4]);
   endtask
 
   // TEST: PRESET
@@ -1387,6 +1494,8 @@ module mlsd_tb;
     int phase;
     int phases_seen;
     logic [7:0] mask;
+    logic [31:0] status;
+    int busy_reads;
 
     load_case(CASE_WORKLOAD);
     write_ctrl(CTRL_FIXED_3_4);
@@ -1434,13 +1543,20 @@ module mlsd_tb;
 
     // seven of eight engines at full rate for 512 windows; the pass boundary falls on the disabled engine
     engine = int'(complete_total % 8);
-    write_ctrl({CTRL_FIXED_3_4[31:8], ~(8'd1 << engine)});
+    mask = ~(8'd1 << engine);
+    write_ctrl({CTRL_FIXED_3_4[31:8], mask});
     wait_settled();
     push_windows(CASE_WORKLOAD, 0, window_count[CASE_WORKLOAD] - 1);
     push_windows(CASE_WORKLOAD, 0, window_count[CASE_WORKLOAD] - 1);
+    busy_reads = 0;
+    while (beat_queue.size() > 0) begin
+      apb_read(ADDRESS_STATUS, status);
+      busy_reads++;
+      if ((status[15:8] & ~mask) != 8'h00) fail($sformatf("STATUS %h shows the disabled engine %0d busy", status, engine));
+    end
     drain("seven of eight engines");
-    $display("CHECK R5 seven of eight engines for %0d windows at full rate: every eighth dropped, the rest bit-exact, idle again",
-             2 * window_count[CASE_WORKLOAD]);
+    $display("CHECK R5 seven of eight engines for %0d windows at full rate: every eighth dropped, the rest bit-exact, idle again; the disabled engine never busy in %0d STATUS reads",
+             2 * window_count[CASE_WORKLOAD], busy_reads);
     write_ctrl(CTRL_FIXED_3_4);
     wait_settled();
   endtask
@@ -1501,16 +1617,19 @@ module mlsd_tb;
   int stalled_accesses = 0;
   int writes_at_reset = 0;
 
-  // A reset of the given kind at its minimum length, released at the end; the APB master drops a transfer under it.
+  // A reset of the given kind at its minimum length, released at the end. The APB master drops a
+  // transfer under it, and window beats run through a core reset.
   task automatic pulse_reset(input int kind);
     real asserted;
     real length;
     asserted = $realtime;
-    length = (kind == RESET_CORE) ? 16.0 * period_ns : 40.0;
+    length = real'(APB_RESET_CYCLES) * APB_PERIOD_NS;
+    if (kind == RESET_CORE) length = real'(CORE_RESET_CYCLES) * period_ns;
     writes_at_reset = apb_writes;
     if (kind != RESET_APB) begin
       rst_n = 1'b0;
       beat_queue.delete();
+      push_ignored_windows(int'(length / period_ns));
     end
     if (kind != RESET_CORE) begin
       apb_rst_n = 1'b0;
@@ -1731,6 +1850,7 @@ module mlsd_tb;
           #(0.3 + 2.5 * real'(trial / 8));
           asserted = $realtime;
           rst_n = 1'b0;
+          push_ignored_windows(60);
           repeat (3) @(posedge clk);
           #(drive_delay_ns);
           core_reset_bookkeeping();
@@ -1750,6 +1870,19 @@ module mlsd_tb;
     $display("CHECK R7 16 core resets under back-to-back WINDOWS reads: %0d reads completed while rst_n was low, each with the count from before",
              kept_reads);
   endtask
+
+  // Windows of random samples that the port must ignore.
+  function automatic void push_ignored_windows(input int beats);
+    beat_t beat;
+    beat = '0;
+    beat.valid = 1'b1;
+    beat.ignored = 1'b1;
+    for (int j = 0; j < beats; j++) begin
+      beat.start = (j % 8 == 0);
+      beat.data = {$urandom(), $urandom()};
+      beat_queue.push_back(beat);
+    end
+  endfunction
 
   // Window starts that the port must ignore.
   function automatic void push_ignored_starts(input int beats);
@@ -1801,6 +1934,144 @@ module mlsd_tb;
       drain($sformatf("APB reset %0d cycles after a core reset: window starts after the defaults", offset));
     end
     $display("CHECK R7 APB resets 44 to 56 cycles after a core reset: beats ignored until the defaults copy, taken after it");
+  endtask
+
+  // TEST: RESET PHASES
+  // A core reset at its minimum length falls in one clk cycle from 16 before to 40 after the apb_clk
+  // edge at which a CTRL write completes. Over the sweep its fall and its release meet every clk
+  // cycle of the configuration transfer that follows, from the request toggle one apb_clk cycle
+  // after the write to the acknowledge four apb_clk cycles after it. Window beats run through the
+  // reset and through the core's dwell after it, from a window start in the first clk cycle after
+  // rst_n rises.
+  task automatic core_reset_in_transfer(input int shift, inout int w);
+    logic [31:0] ctrl_value;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    real started;
+    int edge_cycles;
+    string what;
+
+    what = $sformatf("core reset falling %0d clk cycles %s the edge that completes a CTRL write", (shift < 0) ? -shift : shift,
+                     choose(shift < 0, "before", "after"));
+    ctrl_value = {CTRL_FIXED_3_4[31:8], 8'($urandom()) | 8'h11};
+    ctrl_value[2 + (shift & 1)] = 1'b0;   // a disabled engine shows whether the copy landed
+    edge_cycles = int'(2.0 * APB_PERIOD_NS / period_ns);
+    fork
+      begin
+        @(posedge apb_clk);
+        #1.0;
+        started = $realtime;
+        ctrl_engines = ctrl_value[7:0];
+        begin_change();
+        apb_transfer(1'b1, ADDRESS_CTRL, ctrl_value, 1'b1, data, error, completed);
+        end_change();
+        if (!completed || error || $realtime > started + 3.0 * APB_PERIOD_NS + 0.5) begin
+          fail($sformatf("%s: the write did not complete at its second apb_clk edge", what));
+        end
+      end
+      begin
+        @(posedge apb_clk);
+        repeat (edge_cycles + 1 + shift) @(posedge clk);
+        #(period_ns / 8.0);
+        pulse_reset(RESET_CORE);
+        push_ignored_windows(CORE_QUIET_CYCLES);
+        if (!apb_busy) begin
+          apb_transfer(1'b0, ADDRESS_CTRL, '0, 1'b1, data, error, completed);
+          if (!completed || error || data !== ctrl_value) fail($sformatf("%s: first access reads CTRL %h, expected %h", what, data, ctrl_value));
+          first_cycle_accesses++;
+        end
+      end
+    join
+    change_settled_cycle = cycle;
+
+    // the written configuration in force, beats before it ignored and not counted
+    expect_read(ADDRESS_CTRL, ctrl_value, {what, ": CTRL"});
+    push_windows(CASE_WORKLOAD, w, w + 7);
+    w += 8;
+    if (w + 8 > window_count[CASE_WORKLOAD]) w = 0;
+    drain(what);
+  endtask
+
+  // A CTRL write whose setup phase starts 0 to 3 apb_clk edges into an APB reset at its minimum
+  // length, held by the master until apb_pready is high. One that completes by the reset's third
+  // edge is undone by it; a later one waits for the copy after the reset and takes effect.
+  task automatic apb_reset_held_write(input int start_edge);
+    logic [31:0] ctrl_value;
+    logic [31:0] ctrl_after;
+    int completed_edge;
+    int waited;
+    string what;
+
+    // LMS state at its reset values, so that TARGET shows which CTRL the core holds
+    write_level(32'h0);
+    write_ctrl(32'h0000_20FF);
+    wait_settled();
+    ctrl_value = 32'h0000_30FF;
+    what = $sformatf("CTRL write set up %0d apb_clk edges into an APB reset", start_edge);
+    completed_edge = 0;
+    @(posedge apb_clk);
+    #1.0;
+    fork
+      pulse_reset(RESET_APB);
+      begin
+        repeat (start_edge) @(posedge apb_clk);
+        if (start_edge > 0) #1.0;
+        apb_busy = 1'b1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = ADDRESS_CTRL;
+        apb_pwdata = ctrl_value;
+        @(posedge apb_clk);
+        #1.0;
+        apb_penable = 1'b1;
+        waited = 0;
+        do begin
+          @(negedge apb_clk);
+          waited++;
+        end while (apb_pready !== 1'b1 && waited <= APB_TIMEOUT);
+        if (waited > APB_TIMEOUT) fail($sformatf("%s: apb_pready low for %0d apb_clk cycles", what, waited));
+        @(posedge apb_clk);
+        #1.0;
+        completed_edge = apb_fall_edges;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_busy = 1'b0;
+      end
+    join
+    end_change();
+
+    // undone by the reset, or in force after it
+    ctrl_after = CTRL_RESET;
+    if (completed_edge > APB_READY_EDGE) begin
+      ctrl_after = ctrl_value;
+      ctrl_written = ctrl_value;
+      apb_writes++;
+    end
+    $display("CHECK R7 %s: completed at edge %0d, %s", what, completed_edge, choose(ctrl_after == CTRL_RESET, "undone by the reset", "in force after it"));
+    expect_read(ADDRESS_CTRL, ctrl_after, {what, ": CTRL"});
+    wait_settled();
+    if (ctrl_after == CTRL_RESET) check_target(TARGET_RESET, ALPHA_RESET, {what, ": TARGET"});
+    else check_target(fixed_target(ctrl_value, 32'h0), preset_estimate(ctrl_value[13:12]), {what, ": TARGET"});
+  endtask
+
+  task automatic test_reset_phases();
+    int w;
+    int transfer_cycles;
+
+    load_case(CASE_WORKLOAD);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    w = 0;
+    transfer_cycles = int'(4.0 * APB_PERIOD_NS / period_ns);
+    for (int shift = -CORE_RESET_CYCLES; shift <= transfer_cycles; shift++) core_reset_in_transfer(shift, w);
+    $display("CHECK R7 %0d core resets at their minimum length, falling in each clk cycle from %0d before to %0d after the completion of a CTRL write: configuration in force, windows in the first %0d clk cycles after each ignored, traffic bit-exact; %0d accesses in the first apb_clk cycle after",
+             reset_count, CORE_RESET_CYCLES, transfer_cycles, CORE_QUIET_CYCLES, first_cycle_accesses);
+
+    for (int start = 0; start < APB_RESET_CYCLES; start++) apb_reset_held_write(start);
+    $display("CHECK R7 CTRL writes held through APB resets at their minimum length: undone when complete by edge %0d, in force after it otherwise",
+             APB_READY_EDGE);
   endtask
 
   // TEST: REGISTERS
@@ -1962,6 +2233,7 @@ module mlsd_tb;
       "enable":    test_enable();
       "alarm":     test_alarm();
       "resets":    test_resets();
+      "reset_phases": test_reset_phases();
       "registers": test_registers();
       default:     bench_fault($sformatf("unknown test %s", name));
     endcase

@@ -19,9 +19,9 @@ RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze).
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 8 symbols/cycle | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
-| latency | at most 288 cycles | 177 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
-| bench runs | all pass | 9 of 9 on RTL | `signoff run --only lock,design,bench`, every level |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (top) | `runs/bench_mutants.rst` |
+| latency | at most 288 cycles | 178 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
+| bench runs | all pass | 10 of 10 on RTL | `signoff run --only lock,design,bench`, every level |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (top) | `runs/bench_mutants.rst` |
 | engine partition size | 48,000 cells planned | 47,478 synthesized | `runs/runs.csv` |
 | distributor size | 36,000 cells planned | 9,371 synthesized | `runs/runs.csv` |
 | top size (own logic) | 20,000 cells planned | 9,303 synthesized | `runs/runs.csv` |
