@@ -58,8 +58,11 @@ foreach layer {M1 M2 M3 M4} {
 # capacity 4 to 6), and soft blockages kept only the placer out: the timing repair's buffers
 # still stood in them, and detailed routing then spent three hours on the last violations at the
 # partitions' corners. The rows now end sensor_clearance beyond the halo at both sides of the
-# sensor, so that the nets climb in strips free of cells.
-cut_rows -halo_width_x [expr {$sensor_halo + $sensor_clearance}] -halo_width_y $sensor_halo -row_min_width 5.0
+# sensor, so that the nets climb in strips free of cells. Above and below the sensor they end
+# where the obstruction does, since a rail under it gets no followpin and left its row's end cells
+# without VDD.
+set row_halo_y [expr {max($sensor_y - $y1 / double($dbu), $y2 / double($dbu) - $sensor_y - $sensor_height)}]
+cut_rows -halo_width_x [expr {$sensor_halo + $sensor_clearance}] -halo_width_y $row_halo_y -row_min_width 5.0
 
 # REORDER SRAMS
 # The east column holds the two 128x64 two-port SRAMs stacked about the center line, pins facing

@@ -5,18 +5,18 @@ mlsd_distributor,bench_latency_cycles,177
 mlsd_distributor,bench_load_end_ns,4868.8
 mlsd_distributor,bench_load_start_ns,3127
 mlsd_distributor,bench_symbols_per_cycle,8
-mlsd_distributor,cell_area_um2,1423.96
+mlsd_distributor,cell_area_um2,1412.93
 mlsd_distributor,core_area_um2,4592.96
 mlsd_distributor,die_area_um2,4930.2
 mlsd_distributor,excepted_endpoints,8
 mlsd_distributor,exceptions,4
-mlsd_distributor,hold_slack_ns,0.012106
+mlsd_distributor,hold_slack_ns,0.011116
 mlsd_distributor,period_ns,1
-mlsd_distributor,power_mw,16.7035
-mlsd_distributor,setup_slack_ns,0.014479
+mlsd_distributor,power_mw,16.697
+mlsd_distributor,setup_slack_ns,0.018513
 mlsd_distributor,synth_cells,9385
 mlsd_distributor,timed_endpoints,6292
-mlsd_distributor,wire_length_um,54170.5
+mlsd_distributor,wire_length_um,54156.3
 mlsd_engine_partition,bench_idle_end_ns,2629.3
 mlsd_engine_partition,bench_idle_start_ns,429.3
 mlsd_engine_partition,bench_latency_cycles,177
