@@ -57,11 +57,13 @@ foreach layer {M1 M2 M3 M4} {
 # sides. Repeaters placed against the halo made global routing overflow there (36 gcells,
 # capacity 4 to 6), and soft blockages kept only the placer out: the timing repair's buffers
 # still stood in them, and detailed routing then spent three hours on the last violations at the
-# partitions' corners. The rows now end sensor_clearance beyond the halo at both sides of the
-# sensor, so that the nets climb in strips free of cells. Above and below the sensor they end
-# where the obstruction does, since a rail under it gets no followpin and left its row's end cells
-# without VDD.
-set row_halo_y [expr {max($sensor_y - $y1 / double($dbu), $y2 / double($dbu) - $sensor_y - $sensor_height)}]
+# partitions' corners. The rows now end sensor_clearance beyond the halo on all four sides, so
+# that the nets climb in strips free of cells. The vertical channel's rows once reached the halo
+# as well. Buffers that repair put at the channels' crossing were legalized into them, and their
+# nets to the horizontal channel, which only M5 and M6 over the halo can reach from there, were
+# globally routed round a partition (492 and 559 ps of wire at SS). Rows 8 um from the sensor on
+# every side leave the horizontal channel's ends the nearest to the crossing.
+set row_halo_y [expr {max($sensor_halo + $sensor_clearance, $sensor_y - $y1 / double($dbu), $y2 / double($dbu) - $sensor_y - $sensor_height)}]
 cut_rows -halo_width_x [expr {$sensor_halo + $sensor_clearance}] -halo_width_y $row_halo_y -row_min_width 5.0
 
 # REORDER SRAMS

@@ -17,21 +17,21 @@ mlsd_distributor,setup_slack_ns,0.018513
 mlsd_distributor,synth_cells,9385
 mlsd_distributor,timed_endpoints,6292
 mlsd_distributor,wire_length_um,54156.3
-mlsd_engine_partition,bench_idle_end_ns,2629.3
-mlsd_engine_partition,bench_idle_start_ns,429.3
-mlsd_engine_partition,bench_latency_cycles,177
-mlsd_engine_partition,bench_load_end_ns,4868.8
-mlsd_engine_partition,bench_load_start_ns,3127
+mlsd_engine_partition,bench_idle_end_ns,2589.3
+mlsd_engine_partition,bench_idle_start_ns,389.3
+mlsd_engine_partition,bench_latency_cycles,178
+mlsd_engine_partition,bench_load_end_ns,4828.8
+mlsd_engine_partition,bench_load_start_ns,3088
 mlsd_engine_partition,bench_symbols_per_cycle,8
-mlsd_engine_partition,cell_area_um2,6713.58
+mlsd_engine_partition,cell_area_um2,6720.46
 mlsd_engine_partition,core_area_um2,12004.6
 mlsd_engine_partition,die_area_um2,12492.1
 mlsd_engine_partition,excepted_endpoints,16
 mlsd_engine_partition,exceptions,4
-mlsd_engine_partition,hold_slack_ns,0.008776
+mlsd_engine_partition,hold_slack_ns,0.004797
 mlsd_engine_partition,period_ns,1
-mlsd_engine_partition,power_mw,24.7847
-mlsd_engine_partition,setup_slack_ns,0.001965
+mlsd_engine_partition,power_mw,24.783
+mlsd_engine_partition,setup_slack_ns,0.041011
 mlsd_engine_partition,synth_cells,47474
 mlsd_engine_partition,timed_endpoints,21904
-mlsd_engine_partition,wire_length_um,245084
+mlsd_engine_partition,wire_length_um,243504
