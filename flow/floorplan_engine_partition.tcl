@@ -52,8 +52,13 @@ if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType
 }
 
 # TAPS
+# The SRAMs are not a whole number of rows tall, and above the upper pair the first row's rail lay
+# 28 nm outside the SRAM grid's halo, too close for a via to the straps of either grid. Fed only
+# from the middle of the partition, its 17 um stubs over the SRAMs dropped 0.88% of VSS in
+# sign-off. Rows now keep half a row more from the SRAMs in height.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x [dict get $macro_halo fakeram7_64x28] -halo_width_y [dict get $macro_halo fakeram7_64x28]
+  -halo_width_x [dict get $macro_halo fakeram7_64x28] \
+  -halo_width_y [expr {[dict get $macro_halo fakeram7_64x28] + $row_height / 2}]
 
 report_design_area
 write_db $build/floorplan.odb
