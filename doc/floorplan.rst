@@ -67,8 +67,10 @@ Placement
   cut out of the crossing; the M7 straps pass over it.
 - Reorder column: the two 128x64 two-port SRAMs stack about the center line with pins facing west,
   8 um from the east edge, where the LLR output flops sit. Rows stop 2 um from them.
-- Top pins: samples west at the channel's height, LLRs east, APB at the north edge center, clock on
-  the south edge at the center line with reset and scan beside it.
+- Top pins: samples west at the channel's height, LLRs east, APB on the north edge and the clock
+  on the south edge, both at the west side channel, with reset and scan beside the clock. The side
+  channel reaches the horizontal channel without passing the sensor, where the vertical channel
+  meets it only on M5 over the halo.
 
 Channels between the partitions are 11.98 um (vertical), 12.0 um (horizontal) and 10.03 um to the
 side columns.

@@ -52,13 +52,13 @@ pins                                          edge    layer position along the e
 ``sample_window_start``, ``sample_valid``,    west    M4    y 96.5 to 109.0 um
 ``sample_data[63:0]``
 ``llr_valid``, ``llr_data[95:0]``             east    M4    y 93.5 to 111.9 um
-``apb_clk``, ``apb_rst_n``, ``apb_paddr``,    north   M5    x 197.6 to 213.3 um
+``apb_clk``, ``apb_rst_n``, ``apb_paddr``,    north   M5    x 51.5 to 67.3 um
 ``apb_penable``, ``apb_prdata``,
 ``apb_pready``, ``apb_psel``,
 ``apb_pslverr``, ``apb_pwdata``,
 ``apb_pwrite``
-``clk``                                       south   M5    x 205.6 um, the center line
-``rst_n``, ``scan_en``, ``scan_in[39:0]``,    south   M5    x 206.6 to 222.2 um
+``clk``                                       south   M5    x 58.5 um
+``rst_n``, ``scan_en``, ``scan_in[39:0]``,    south   M5    x 59.5 to 75.1 um
 ``scan_out[39:0]``
 ``VDD``, ``VSS``                              face    M9    mesh straps over the whole die
 ``VDD_SENSOR``                                face    M9    straps over the sensor at the
@@ -67,8 +67,8 @@ pins                                          edge    layer position along the e
 
 Signals route on M1 to M7 inside the outline, and M8 and M9 carry the power mesh. The LEF abstract
 blocks M1 to M8 over the whole outline, since the M8 power straps are not pins, and leaves M9 to
-the supply pins. The chip must route no signal across the block. The pin positions are set by ``flow/floorplan_top.tcl`` and were
-read back from the routed top.
+the supply pins. The chip must route no signal across the block. The pin positions are set by ``flow/floorplan_top.tcl``. The APB, clock,
+reset and scan positions were read back from a placed top, and the others from the routed top.
 
 Clocks
 ------

@@ -111,13 +111,17 @@ set distributor [instances_of mlsd_distributor]
 fix $distributor [expr {$west_x - $side_channel - $distributor_width}] [expr {$center_y - $distributor_height / 2}] R0
 
 # PINS
-# Samples on the west edge at the channel's height, LLRs on the east edge, APB on the north edge
-# center. Clock, resets and scan enter at the south edge on the die's center line.
+# Samples on the west edge at the channel's height, LLRs on the east edge. APB on the north edge,
+# and clock, resets and scan on the south edge, both at the west side channel, which reaches the
+# horizontal channel without passing the sensor. At the die's center line their 166 nets came
+# down the vertical channel, which meets the horizontal channel only on M5 over the sensor's halo,
+# and the global router took them, and the clock trunk, round the partitions.
 set placed [place_pin_row {sample_window_start sample_valid sample_data*} left [expr {$center_y - 6.3}] 4]
 incr placed [place_pin_row {llr_valid llr_data*} right [expr {$center_y - 9.3}] 4]
-incr placed [place_pin_row {apb_clk apb_rst_n apb_p*} top [expr {$center_x - 8.0}] 4]
-incr placed [place_pin_row {clk} bottom $center_x 4]
-incr placed [place_pin_row {rst_n scan_en scan_in* scan_out*} bottom [expr {$center_x + 1.0}] 4]
+set side_x [expr {$west_x - $side_channel / 2}]
+incr placed [place_pin_row {apb_clk apb_rst_n apb_p*} top [expr {$side_x - 7.0}] 4]
+incr placed [place_pin_row {clk} bottom $side_x 4]
+incr placed [place_pin_row {rst_n scan_en scan_in* scan_out*} bottom [expr {$side_x + 1.0}] 4]
 if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]} {
   error "pin rows hold $placed of the signal pins"
 }

@@ -48,6 +48,9 @@ set clock_layers M4-M7
 set routing_cell 0.57
 # global routing adjustment on M2 to M6
 set sensor_crossing_adjustment 0.10
+# The global router filled M2 with the channels' long nets, up to 100 um of wire behind a single
+# buffer (529 ps at SS). With less of M2 and M3 it takes them to M4 and M6.
+set layer_adjustments {M2 0.5 M3 0.3}
 
 # CLOCK TREE
 # buffer spacing on the trunks, um

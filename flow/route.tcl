@@ -23,6 +23,11 @@ if {[info exists sensor_crossing_adjustment]} {
   set route_options -allow_congestion
 }
 set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 set block [ord::get_db_block]
 pin_access
