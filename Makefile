@@ -244,6 +244,19 @@ own-checks-test: $(BUILD)/mlsd_engine_partition/final.odb
 	  --build $(BUILD) --work $(CASES)/clock_tree_slow | tee $(CASES)/clock_tree_slow.log
 	grep -q "^MISS mlsd_engine_partition clk mean" $(CASES)/clock_tree_slow.log
 
+# The top's sign-off run draws no SRAM pins inside the partitions, so its M4.W.3 markers on the
+# SRAMs' M4 supply pins are judged here against the kit's SRAM abstracts.
+.PHONY: drc-sram-markers drc-sram-markers-test
+drc-sram-markers:
+	scripts/physical/drc_sram_markers.py --build $(BUILD)
+drc-sram-markers-test:
+	@mkdir -p $(CASES)/drc_sram_markers
+	tests/cases/physical/move_sram_marker.py $(BUILD)/signoff/mlsd_top/drc/violations.txt \
+	  $(CASES)/drc_sram_markers/violations.txt
+	! scripts/physical/drc_sram_markers.py --build $(BUILD) --markers $(CASES)/drc_sram_markers/violations.txt \
+	  | tee $(CASES)/drc_sram_markers/summary.txt
+	grep -q "^FAIL M4.W.3 marker (5.000, 100.000)" $(CASES)/drc_sram_markers/summary.txt
+
 # Flat timing reads every level's netlist and SPEF from its sign-off run, the sensor's interface
 # is timed against its Liberty views at every corner, and the views against the specification.
 RUNS := $(BUILD)/signoff
@@ -302,7 +315,7 @@ own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tr
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
   power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
-  handoff handoff-check handoff-check-test
+  handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained

@@ -77,14 +77,15 @@ with the row's number.
      - About 169 signals over the sensor on 187 M6 tracks.
      - risks top routing
      - No return tag, target on the feed's side lane, about 139 signals, at most 75% of the crossing.
-     - Crossing use on the last routed top (``runs/top_signoff.rst``):
+     - Crossing use, ``runs/top_crossing.rst``:
 
-       * routed DEF, ``scripts/physical/crossing.py``: 16 nets over the sensor on M6, 8.6% of its
-         187 tracks
-       * global router's own count over the crossing: not read yet
+       * global router's own count over the crossing (``flow/route.tcl``, CROSSING) on the
+         closing build's top: 24 nets on M6 over the sensor and its halo, 12.8% of its 187 tracks
+       * routed DEF of the previous top, ``scripts/physical/crossing.py``: 16 nets on M6 over the
+         sensor, 8.6%
 
-       Most nets pass in the vertical channel's arms beside the sensor, and the router's 10
-       remaining violations lie at those bends.
+       Most nets that pass the center still bend through the vertical channel's arms (42 on M6,
+       58 on M4 and 96 on M2 cross the center line there in the global route).
    * - R11
      - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
      - risks IR drop
@@ -93,14 +94,14 @@ with the row's number.
      - ``signoff run`` ir check at every level, static drop of the worse rail (estimates, SRAM
        power from the figures for analysis):
 
-       * top 1.15% VSS, 1.01% VDD, 0.21% ``VDD_SENSOR``, limit 1.5% (``runs/top_signoff.rst``)
-       * engine partition 0.41% VSS, 0.27% VDD, limit 0.5%
-       * distributor 0.26% VDD, 0.23% VSS, limit 0.5%
+       * engine partition 0.88% VSS (miss, a rail stub over the SRAMs without a via, fixed in the
+         floorplan and not yet rebuilt), 0.27% VDD, limit 0.5% (closing build)
+       * distributor 0.16% VSS, 0.13% VDD, limit 0.5% (closing build)
+       * top 1.15% VSS, 1.01% VDD, 0.21% ``VDD_SENSOR``, limit 1.5%, on the previous top layout
+         fed along its whole M9 straps (``runs/top_signoff.rst``). With the bump feed points that
+         its configuration now reads, the same layout gave 1.57% VSS at the reorder SRAMs, which
+         have since had their own M5 and M6 straps; the rebuilt top has no ir figure yet.
 
-       The partitions' figures are from their last full runs (README). Top and partition add to
-       at most 1.56% against 2%. The top was fed along its whole M9 straps, not at the bump feed
-       points, which its sign-off configuration does not read, so the drop from each bump along
-       the mesh (about 0.4% in the floorplan notes) is not yet in its figure.
    * - R12
      - The loop budget left out the late derate and the loaded clock-to-output, and the stock adder
        map is too slow.

@@ -1,9 +1,9 @@
 name,figure,value
-mlsd_distributor,bench_idle_end_ns,2629.3
-mlsd_distributor,bench_idle_start_ns,429.3
-mlsd_distributor,bench_latency_cycles,177
-mlsd_distributor,bench_load_end_ns,4868.8
-mlsd_distributor,bench_load_start_ns,3127
+mlsd_distributor,bench_idle_end_ns,2589.3
+mlsd_distributor,bench_idle_start_ns,389.3
+mlsd_distributor,bench_latency_cycles,178
+mlsd_distributor,bench_load_end_ns,4828.8
+mlsd_distributor,bench_load_start_ns,3088
 mlsd_distributor,bench_symbols_per_cycle,8
 mlsd_distributor,cell_area_um2,1412.93
 mlsd_distributor,core_area_um2,4592.96
@@ -12,7 +12,7 @@ mlsd_distributor,excepted_endpoints,8
 mlsd_distributor,exceptions,4
 mlsd_distributor,hold_slack_ns,0.011116
 mlsd_distributor,period_ns,1
-mlsd_distributor,power_mw,16.697
+mlsd_distributor,power_mw,16.6966
 mlsd_distributor,setup_slack_ns,0.018513
 mlsd_distributor,synth_cells,9385
 mlsd_distributor,timed_endpoints,6292

@@ -95,3 +95,62 @@ The global router now reports the nets whose guides cross the sensor's center li
 over the sensor and its halo or through the arms (``flow/route.tcl``, CROSSING). The trial read 32
 nets on M6 over the sensor and halo and 65 on M6, 85 on M4 and 81 on M2 through the arms. The
 closing run's figures follow.
+
+Closing pass
+------------
+
+The closing build (``make signoff`` in an empty build folder) carried the fixes above. Its top
+stopped twice before routing, each time on a fault of the sensor's floorplan, and both are fixed
+in ``flow/floorplan_top.tcl``:
+
+- The halo's obstruction, now extended to whole global-routing cells, covered the VDD rails of
+  the first rows above and below the sensor, which pdngen then left out. The power grid stage
+  stopped on four end cells without VDD (``PSM-0069``). The rows now end where the obstruction
+  does.
+- Global routing then read setup at SS 1 ns short. The worst nets were not crowded; they were
+  routed round a partition. A buffer that repair had placed at the channels' crossing was
+  legalized into the first row of a vertical arm, and from there the horizontal channel can be
+  reached only on M5 in the 2 um strips between the sensor and the partitions' corners (M1 to M4
+  are obstructed and the sensor blocks M5). The router took the long way instead::
+
+    net3341  clk leaf, buffer at (201.3, 111.2) to a flop at (256.3, 104.8)
+             M3 (201.21, 111.15) (201.78, 186.39)   up the north arm, east round the NE copy
+             M2 191.5 um, M3 185.8 um; 492 ps of wire at SS
+    net2355  feed_data[45], buffer at (208.9, 111.8) to both east copies; 559 ps of wire
+
+  The vertical arms' rows now end 8 um from the sensor, as the horizontal channel's do.
+
+The top was then placed, its tree built and routed globally with no overflow. The guides cross
+the sensor's center line as follows (``flow/route.tcl``, CROSSING)::
+
+    crossing at the sensor's center line: M6     sensor    24 nets
+    crossing at the sensor's center line: M7     sensor     4 nets
+    crossing at the sensor's center line: M5     sensor     3 nets
+    crossing at the sensor's center line: M6     arms      42 nets
+    crossing at the sensor's center line: M4     arms      58 nets
+    crossing at the sensor's center line: M2     arms      96 nets
+
+Setup at SS was still -684 ps (TNS -57.6 ns) before repair and -432 ps after the repair at global
+route, with the same kind of detour. The reset from the south pins went round the south-west
+copy (net2229: from (203.5, 88.1) down to the die's south margin, west to the side channel and up,
+233 um of M2 and 177 um of M3), and long nets along the channels lay on M2 (net1928: 98 um of M2
+behind one BUFx6f, 529 ps). Guides per 0.57 um cell on M5 in the strips beside the sensor
+(columns x 200.07 and 200.64 um west, 209.76 to 211.47 um east) read 10 to 25 through the
+crossing, against about 11 tracks a cell. The 166 APB, clock, reset and scan nets all entered at
+the die's center line and came down the vertical arms into those strips.
+
+Two changes were judged at global route on this database and its placement, with 3 and 4
+threads rather than the build's 10:
+
+================================================ ========== ========== ============= ==========
+run (worst setup at SS before repair)            WNS ps     TNS ns     overflow      wire um
+================================================ ========== ========== ============= ==========
+as built (closing build)                         -684       -57.6      0             205,991
+APB, clock, reset and scan at the side channel   -1,101     not read   not read      not read
+adjustment of 0.5 on M2 and 0.3 on M3 alone      not converged after 96 overflow iterations
+both                                             -271       -1.3       7 edges       167,109
+================================================ ========== ========== ============= ==========
+
+Both are now in the flow: the pins stand at the west side channel, which reaches the horizontal
+channel without passing the sensor, and the top's router keeps half of M2 and 70% of M3. They
+have not yet been routed in detail, and the closing build's top was routed without them.

@@ -8,61 +8,64 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 ![placed top](runs/mlsd_top_placed.png)
 
-The design is **not signed off**. The engine partition and the distributor are routed and pass
-their full sign-off runs on the frozen RTL (SIGNOFF PASS, 28 checks each). The top is routed to
-GDS with 10 router violations left at the partitions' corners beside the sensor; its full sign-off
-run and its misses are recorded in `runs/top_signoff.rst` and listed in `signoff/pending`. The
-RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze).
+The design is **not signed off**, and release 1.0 has not been made. In the closing pass both
+partitions were rebuilt by `make signoff` in an empty build folder. The distributor passes its
+full sign-off run (SIGNOFF PASS). The engine partition fails one check, ir, on a supply rail that
+its floorplan left without a via, and the fix (commit `eaafb25`) has not been rebuilt. The top's
+floorplan stopped the build twice on faults at the sensor, each fixed. The rebuilt top reached
+detailed routing 432 ps short of setup at global route, since nets entering the die's center
+line were globally routed round the partitions. Two further fixes were judged at global route
+only (commit `dc3050f`), and the top has no sign-off run from this pass. The RTL is frozen at the
+RTL of commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts
+(fakeram: estimated timing and power, no layout) are estimates.
 
 ## Targets and results
+
+Partition figures are from the closing build's sign-off runs (flow at commit `5d0c68c`, bench at
+`f131a7f`); the others name their run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 8 symbols/cycle | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
 | latency | at most 288 cycles | 178 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
-| bench runs | all pass | 10 of 10 on RTL | `signoff run --only lock,design,bench`, every level |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (top) | `runs/bench_mutants.rst` |
-| engine partition size | 48,000 cells planned | 47,478 synthesized | `runs/runs.csv` |
-| distributor size | 36,000 cells planned | 9,371 synthesized | `runs/runs.csv` |
-| top size (own logic) | 20,000 cells planned | 9,303 synthesized | `runs/runs.csv` |
-| placed WNS at SS, engine partition | -50 ps | +31.5 ps | `runs/engine_partition_placement.rst` |
-| engine partition, sign-off | SIGNOFF PASS | setup +2.0 ps SS, hold +8.8 ps FF, 24.8 mW, IR 0.41% | `signoff run`, `runs/signoff.csv` |
-| distributor, sign-off | SIGNOFF PASS | setup +14.5 ps SS, hold +12.1 ps FF, 16.7 mW, IR 0.26% | `signoff run`, `runs/signoff.csv` |
-| top, routing | 0 violations | 10 router violations left | `runs/top_signoff.rst` |
-| top, sign-off | SIGNOFF PASS | FAIL: 25 passed; routing, drc, lvs, clocks, record pending; setup +4.6 ps, hold +7.3 ps, IR 1.15% | `signoff run`, `runs/top_signoff.rst` |
-| flat timing across the levels | setup and hold met | setup -14.7 ps SS, hold -4.0 ps FF (miss) | `scripts/flat_timing/` |
-| idle power | at most 15% of load | 4.4% (5.2 of 117.5 mW) | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner; VDD_SENSOR apart, 0.21% drop | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| sensor crossing (R10) | at most 75% of 187 M6 tracks | 16 nets over the sensor (8.6%) | `scripts/physical/crossing.py` |
-| SLVT share | at most 35% | 27.4% engine partition, 19.9% distributor, 4.6% top | `scripts/check_slvt.sh` on the final layouts |
-| partition utilization | 62% bound of the flow's range | 59.2% engine partition; 62.1% distributor (miss) | `scripts/physical/utilization.sh` |
-| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (5,388, 1,407 and 25,172 flops) | `scripts/scan_shift/` |
-| clock insertion, SS | none stated | engine partition 371 ps, distributor 271 ps, top clk 604 ps | `scripts/physical/clock_tree.py` |
-
-The SRAMs are the kit's abstracts (fakeram), with estimated timing and no layout: black boxes at
-sign-off. Figures name their run in `runs/`.
+| bench runs | all pass | 10 of 10 on RTL at every level | `signoff run --only lock,design,bench,mutants`, `runs/bench_mutants.rst` |
+| mutants | 26 of 30, 14 of 20 in control | all 30 of 30; control 19, 20 and 17 of 20 (engine partition, distributor, top) | `runs/bench_mutants.rst` |
+| engine partition size | 48,000 cells planned | 47,474 synthesized, 49,527 placed | `runs/signoff.csv` |
+| engine partition, sign-off | SIGNOFF PASS | FAIL on ir: VSS 0.88% against 0.5% (estimate); setup +41.0 ps SS, hold +4.8 ps FF, 24.8 mW (estimate) | `signoff run`, `runs/signoff.csv` |
+| distributor size | 36,000 cells planned | 9,385 synthesized, 10,607 placed | `runs/signoff.csv` |
+| distributor, sign-off | SIGNOFF PASS | PASS: setup +18.5 ps SS, hold +11.1 ps FF, 16.7 mW, IR 0.16% (estimates) | `signoff run`, `runs/signoff.csv` |
+| top, sign-off | SIGNOFF PASS | not run in this pass; the last full run (previous layout) failed routing, lvs, drc and clocks | `runs/top_signoff.rst`, `signoff/pending` |
+| top, setup at global route | met | -432 ps at SS after repair (closing build); -271 ps before repair with the fixes of `dc3050f` | `runs/top_crossing.rst` |
+| flat timing across the levels | setup and hold met | not run in this pass (needs the top's sign-off run) | `scripts/flat_timing/` |
+| idle power | at most 15% of load | 4.4% (5.2 of 117.5 mW, estimate) on the previous top layout | `scripts/power_ratio/`, `runs/top_signoff.rst` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner on the previous top layout | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| sensor crossing (R10) | at most 75% of 187 M6 tracks | 24 nets over the sensor in the global route (12.8%); 16 (8.6%) in the previous routed top | `flow/route.tcl` CROSSING, `runs/top_crossing.rst` |
+| SLVT share | at most 35% | 27.4% engine partition, 20.2% distributor | `scripts/check_slvt.sh` on the final layouts |
+| partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.5% to 57.0%, distributor 55.0% to 57.6% | `scripts/physical/utilization.sh` |
+| scan shift | every chain delivers | PASS on both partitions (8 and 4 chains) | `scripts/scan_shift/` |
+| clock trees, SS | insertion at most 400 and 300 ps, skew at most 60 ps | engine partition 340.6 ps, skew 64.4 ps (miss); distributor 252.7 ps, skew 68.4 ps (miss) | `scripts/physical/clock_tree.py` |
 
 ## Open items
 
-- The top's sign-off misses, each in `signoff/pending` with its figure, and the 10 router
-  violations at the partitions' corners beside the sensor. A repair of them on the routed
-  database (`flow/route_eco.tcl`) raised them to 164 in its first iteration and was stopped; it
-  is not part of the build. Most nets pass the die's center in the vertical channel's arms beside
-  the sensor rather than over it (16 nets on its 187 M6 tracks), and why was not found.
-- Flat timing: setup -14.7 ps at SS from an engine partition's status register to the top's
-  status sender, hold -4.0 ps at FF inside an engine partition; signoff's slack times the
-  partitions by their views and passes.
-- The top's drc (2,044 M4.W.3 markers, cause not found), its clock slew at TT (93.8 ps against
-  60 ps at 83 pins) and its first recorded figures (no `--record` run yet).
-- The distributor's utilization is 62.1% of its core against the 62% bound of the flow's range
-  (`make signoff` fails on it).
-- No skew or insertion limit is stated; the clock-tree check reports only. The top's clk tree
-  spreads 411 ps within its root at SS (timing is met).
+- The engine partition's ir: the first row above the upper SRAM pair had its VSS rail 28 nm
+  outside the SRAM grid's halo, with no via to either grid, and its 17 um stubs over the SRAMs
+  dropped 0.88%. The rows now keep half a row more from the SRAMs; the power grid stage of that
+  change was read back (the rail is gone over the SRAMs, and the first rails above meet the
+  straps), but the partition has not been routed or signed off with it.
+- The top: the rebuilt top reached detailed routing with setup 432 ps short at global route. The
+  cause and the two fixes judged at global route are in `runs/top_crossing.rst`. The top's
+  sign-off misses of the last full run (previous layout) stand in `signoff/pending`, and the top
+  and flat timing have no figures from this pass.
+- Clock skew within a root at SS is 64.4 ps in the engine partition and 68.4 ps in the
+  distributor, over the specification's 60 ps target (`make signoff` fails on it).
+- The top's drc (M4.W.3 on the partitions' SRAM pins, which its run does not draw) is listed as
+  a fault of the sign-off tool; `scripts/physical/drc_sram_markers.py` stands in and has not yet
+  run on a top sign-off run.
 - The four-state Icarus run reads a rewritten copy of `rtl/mlsd_lms.sv` (one-row accesses to
   `distance_q`), since Icarus 13 cannot compile two variable indices into a packed array.
-- The first symbol of every window carries a weaker LLR because the forward recursion starts from
-  equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). The review
-  table lists it as open with its reason.
+- R13: the first symbol of every window carries a weaker LLR because the forward recursion starts
+  from equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). It stays
+  open for release 1.0 and is planned as a functional change after it.
 
 ## Using the repository
 
@@ -75,9 +78,11 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation) |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make handoff`, `make handoff-check` | the hand-off views under `build/handoff/` and their read-back check |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
-`doc/floorplan.rst` (floorplan, port budgets, power grid), `doc/design_review.rst` (review
-findings and the tests that cover them). Runs are recorded in `runs/`.
+`doc/floorplan.rst` (floorplan, port budgets, power grid), `doc/integration.rst` (notes for chip
+integration), `doc/design_review.rst` (review findings and the tests that cover them). Runs are
+recorded in `runs/`.
