@@ -131,7 +131,8 @@ the sensor's center line as follows (``flow/route.tcl``, CROSSING)::
     crossing at the sensor's center line: M2     arms      96 nets
 
 Setup at SS was still -684 ps (TNS -57.6 ns) before repair and -432 ps after the repair at global
-route, with the same kind of detour. The reset from the south pins went round the south-west
+route, with the same kind of detour. Detailed routing started and was stopped in its third
+iteration (3,887 and 455 violations after the first two), since the layout could not meet timing. The reset from the south pins went round the south-west
 copy (net2229: from (203.5, 88.1) down to the die's south margin, west to the side channel and up,
 233 um of M2 and 177 um of M3), and long nets along the channels lay on M2 (net1928: 98 um of M2
 behind one BUFx6f, 529 ps). Guides per 0.57 um cell on M5 in the strips beside the sensor

@@ -14,8 +14,9 @@ full sign-off run (SIGNOFF PASS). The engine partition fails one check, ir, on a
 its floorplan left without a via, and the fix (commit `eaafb25`) has not been rebuilt. The top's
 floorplan stopped the build twice on faults at the sensor, each fixed. The rebuilt top reached
 detailed routing 432 ps short of setup at global route, since nets entering the die's center
-line were globally routed round the partitions. Two further fixes were judged at global route
-only (commit `dc3050f`), and the top has no sign-off run from this pass. The RTL is frozen at the
+line were globally routed round the partitions, and its detailed routing was stopped. Two
+further fixes were judged at global route (commit `dc3050f`), and the top has no sign-off run
+from this pass. The RTL is frozen at the
 RTL of commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts
 (fakeram: estimated timing and power, no layout) are estimates.
 
