@@ -22,3 +22,6 @@ distributor_route_1,mlsd_distributor,sign-off,8850,14.0,0,12.9,0,0 (router),1416
 distributor_route_2,mlsd_distributor,sign-off,9385,14.5,0,12.1,0,0 (router),1424,62.1,19.9,top_signoff.rst
 engine_route_2,mlsd_engine_partition,sign-off (frozen RTL),47474,2.0,0,8.8,0,0 (router),6714,59.2,27.4,top_signoff.rst
 top_route_1,mlsd_top,GDS and sign-off,,4.6 (flow),0,7.3 (flow),0,10 (router),,69,4.6,top_signoff.rst
+engine_route_3,mlsd_engine_partition,sign-off (closing build),47474,41.0,0,4.8,0,0 (router),6720,59.3,27.4,signoff.csv
+distributor_route_3,mlsd_distributor,sign-off (closing build),9385,18.5,0,11.1,0,0 (router),1413,61.9,20.2,signoff.csv
+top_route_2,mlsd_top,global route and repair (closing build),,-432 (flow),-51869 (flow),,0,not run,,69,,top_crossing.rst
