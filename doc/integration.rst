@@ -91,7 +91,8 @@ hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF wit
 and nets.
 
 The clock-tree check (``scripts/physical/clock_tree.py``, runs/top_signoff.rst) measured these
-insertion delays on the routed top, from the clock pin to the registers:
+insertion delays on the previous routed top, from the clock pin to the registers. The top's tree
+has been rebuilt since (runs/top_clock_tree.rst) and has no routed figures yet:
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
@@ -218,28 +219,30 @@ The static IR limit of 2% per rail is shared between the levels, since their dro
 the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
 supplies at its own supply pins, the partitions at their M6 pins and the top along the whole length
 of its M9 straps, which are its supply pins. The figures are from signoff's ``ir`` check in each
-level's last full sign-off run (runs/top_signoff.rst for the top, the README's table for the
-partitions), and they are estimates because the SRAM power is the figure given for analysis
+level's last full sign-off run (runs/top_signoff.rst for the previous top layout, the closing
+build for the partitions), and they are estimates because the SRAM power is the figure given for analysis
 (1.5 mW per 64x28, 4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
 
 =================== ========== ========== ========== =============
 level               share      VDD        VSS        VDD_SENSOR
 =================== ========== ========== ========== =============
 top                 1.5%       1.01%      1.15%      0.21%
-engine partition    0.5%       0.27%      0.41%
-distributor         0.5%       0.26%      0.23%
+engine partition    0.5%       0.27%      0.88%
+distributor         0.5%       0.13%      0.16%
 =================== ========== ========== ========== =============
 
-The top's worst drop lies at the reorder SRAMs in the east column, outside the partitions, so the
-sum of the two worst figures, 1.56%, is an upper bound for any cell in a partition. The sensor rail's
-0.21% is measured at the sensor's pins and leaves out the drop inside the sensor.
+The engine partition's VSS figure is over its share. Its worst point is a rail stub over the
+SRAMs without a via, which the floorplan now removes, and the partition has not been rebuilt with
+that change. The top's worst drop lies at the reorder SRAMs in the east column, outside the
+partitions. The sensor rail's 0.21% is measured at the sensor's pins and leaves out the drop inside
+the sensor.
 
-Note that the top's figure leaves out the spread of current from each bump along the mesh. The
-feed points under the bump pads are written by the power grid stage
-(``build/mlsd_top/power_sources.toml``), but the top's sign-off configuration does not read them.
-The floorplan notes (Power grid and IR drop) estimate that spread at about 0.4% for this mesh,
-which would take the top to about 1.5%, at the edge of its share. The top's IR drop must be run
-again from the bump feed points, or from the chip's own bump map, before it can be taken as met.
+The top's figures above were fed along the whole M9 straps. Its sign-off configuration now reads
+the feed points under the bump pads (``signoff/mlsd_top.power.toml``, compared with the list that
+the power grid stage writes), and on the same layout those gave 1.57% on VSS and 1.31% on VDD, with
+the worst point at the reorder SRAMs. Those SRAMs now have M5 and M6 straps of their own, and the
+top's drop must be measured again on the rebuilt layout, or from the chip's own bump map, before it
+can be taken as met.
 
 Sensor macro
 ------------
