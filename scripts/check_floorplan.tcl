@@ -176,9 +176,22 @@ if {$level eq "mlsd_engine_partition"} {
     set in_west [expr {[$box xMax] < $center_x}]
     check {($engine == 0) == $in_west} "[$inst getName] in engine $engine's half"
   }
+  # The pin field ends pin_corner_clearance short of the south-east corner, the clock first.
   set clock_pin [[[$block findBTerm clk] getBPins] getBBox]
-  check {[$die xMax] - [$clock_pin xMax] < 5 * $dbu && [$clock_pin yMin] == [$die yMin]} \
-    "clock pin at the south-east corner, nearest the die center in every copy"
+  set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+  set east_of_clock 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      if {[[$bpin getBBox] xMin] > [$clock_pin xMax]} {
+        incr east_of_clock
+      }
+    }
+  }
+  check {abs([$die xMax] - $clock_x - $pin_corner_clearance * $dbu) < 0.5 * $dbu && [$clock_pin yMin] == [$die yMin] && $east_of_clock == 0} \
+    "clock pin first on the south edge, $pin_corner_clearance um short of the south-east corner ($east_of_clock pins east of it)"
 }
 
 # TOP ARRANGEMENT
