@@ -16,8 +16,7 @@ floorplan stopped the build twice on faults at the sensor, each fixed. The rebui
 detailed routing 432 ps short of setup at global route, since nets entering the die's center
 line were globally routed round the partitions, and its detailed routing was stopped. Two
 further fixes were judged at global route (commit `dc3050f`), and the top has no sign-off run
-from this pass. The RTL is frozen at the
-RTL of commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts
+from this pass. The RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts
 (fakeram: estimated timing and power, no layout) are estimates.
 
 ## Targets and results
