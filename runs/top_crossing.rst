@@ -155,3 +155,10 @@ both                                             -271       -1.3       7 edges  
 Both are now in the flow: the pins stand at the west side channel, which reaches the horizontal
 channel without passing the sensor, and the top's router keeps half of M2 and 70% of M3. They
 have not yet been routed in detail, and the closing build's top was routed without them.
+
+A top with both changes was then built through the flow's own stages at the build's 10 threads,
+on the closing build's partitions (outside make, in a work folder). Its global route matched the
+trial (167,109 um, 7 overflowed edges) and crossed the center line with 22 nets on M6 over the
+sensor and 51 on M6, 83 on M4 and 71 on M2 through the arms. The incremental global route after
+the repair of slews and loads had not ended after 30 minutes when the pass closed, so its timing
+after repair and its detailed routing are not known.
