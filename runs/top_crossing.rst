@@ -160,5 +160,5 @@ A top with both changes was then built through the flow's own stages at the buil
 on the closing build's partitions (outside make, in a work folder). Its global route matched the
 trial (167,109 um, 7 overflowed edges) and crossed the center line with 22 nets on M6 over the
 sensor and 51 on M6, 83 on M4 and 71 on M2 through the arms. The incremental global route after
-the repair of slews and loads had not ended after 30 minutes when the pass closed, so its timing
+the repair of slews and loads had not ended after 45 minutes, with one thread busy, when the pass closed, so its timing
 after repair and its detailed routing are not known.
