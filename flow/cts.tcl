@@ -85,15 +85,77 @@ if {[info exists sink_clustering]} {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
+# REGISTERS ON BRANCH NETS
+# The builder left a register on a branch net, a buffer short of the rest of its tree (one engine
+# flop was clocked 28 ps ahead of all others). Such a register joins the leaf of its tree whose
+# buffer is nearest it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root]} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      dict lappend leaf_drivers $root [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_[0-9]+(?:_[0-9]+)*_(?:_leaf_)?(.+)$} [$net getName] -> root]
+      || ![dict exists $leaf_drivers $root]} {
+    continue
+  }
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match SDF* [$master getName]]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    set distance inf
+    foreach leaf [dict get $leaf_drivers $root] {
+      lassign $leaf leaf_net leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) < $distance} {
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set target $leaf_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "%s moved from branch net %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$target getName] [expr {$distance / 1000.0}]]
+  }
+}
+
 # MACRO CLOCK PINS ON THE TREE
 # Each macro clock pin joins the leaf net of its own clock whose buffer is nearest the pin, so
 # that it is clocked with the registers around it. The leaf nets are named after the tree's root
-# net. Where sram_clock_stage is ahead, the pin joins the net one buffer ahead of that leaf: the
-# SRAM views ask 50 ps of hold, and from the leaf itself the distributor's SRAMs were clocked
-# after their write registers and took 419 hold buffers. Where it is buffered, the macro pins of a
-# leaf get a buffer of their own: at the top the reorder SRAMs' clock pins on a shared leaf gave
-# its flops 108 ps of slew at SS.
+# net. Where sram_clock_stage is ahead, the pin gets a buffer of its own beside it, driven from
+# the net that feeds the leaf's branch buffer, so that it is clocked with the branch buffers: the
+# SRAM views ask 50 ps of hold, and from the leaf itself the distributor's SRAMs were clocked after
+# their write registers and took 419 hold buffers. Wired to the branch net itself, each SRAM's
+# 25 fF clock pin gave its branch 70 ps of slew at SS and clocked that branch's leaves 45 ps late,
+# which was most of the distributor's 68 ps of skew. Where it is buffered, the macro pins of a leaf
+# get a buffer of their own: at the top the reorder SRAMs' clock pins on a shared leaf gave its
+# flops 108 ps of slew at SS.
 set dbu [$block getDbUnitsPerMicron]
+set ahead_index -1
 set sram_leaves {}
 set sram_locations {}
 foreach {pin clock_net} $macro_clocks {
@@ -131,7 +193,16 @@ foreach {pin clock_net} $macro_clocks {
     error "no leaf of $clock_net for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
   if {[info exists sram_clock_stage] && $sram_clock_stage eq "ahead"} {
-    set nearest [[[$nearest_driver getInst] findITerm A] getNet]
+    set branch_driver [net_driver [[[$nearest_driver getInst] findITerm A] getNet]]
+    set feed [[[$branch_driver getInst] findITerm A] getNet]
+    $pin connect $feed
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [$feed getName] \
+      -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkbuf_macro_ahead_[incr ahead_index]
+    puts [format "%s/%s clock from its own buffer on %s, %.1f um from the leaf" [[$pin getInst] getName] \
+      [[$pin getMTerm] getName] [$feed getName] [expr {$distance / 1000.0}]]
+    continue
   }
   $pin connect $nearest
   dict lappend sram_leaves [$nearest getName] "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
