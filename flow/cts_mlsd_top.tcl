@@ -25,6 +25,61 @@ if {[info exists partition_clock_offset]} {
   }
 }
 
+# FAR REGISTERS
+# The tree builder hung a few of the top's own registers on leaves far from them: the datapath
+# gate's enable flop in the east channel hung on a leaf at the west side channel 190 um away, and
+# was clocked at 825 ps at SS against 640 to 700 ps for the rest of the top's registers. A
+# register farther than clock_wire_limit from its leaf buffer joins the net ahead of the leaf,
+# on its own way from the clock root, whose arrival plus 0.83 ps/um to the register (a buffered
+# clock wire at SS) comes nearest the mean of the top's registers. Its new wire is buffered below.
+if {[info exists clock_wire_limit]} {
+  set ::clock_tree_built 1
+  source flow/repair_constraints.tcl
+  estimate_parasitics -placement
+  set arrivals {}
+  set far {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[net_driver [$iterm getNet]] getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_wire_limit * $dbu} {
+      lappend far $iterm
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    set best $net
+    set best_error inf
+    while {[set driver [net_driver $net]] ne ""} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set estimate [expr {$arrival + 0.83 * (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {abs($estimate - $register_mean) < $best_error} {
+        set best_error [expr {abs($estimate - $register_mean)}]
+        set best $net
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$best ne [$iterm getNet]} {
+      puts [format "far register %s/%s moved from %s to %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$best getName]]
+      $iterm disconnect
+      $iterm connect $best
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # LONG CLOCK WIRES
 # At the top the port's own registers spread along the channels, and leaf wires of the register
 # tree ran up to 150 um.

@@ -61,9 +61,12 @@ foreach layer {M1 M2 M3 M4} {
 # that the nets climb in strips free of cells. The vertical channel's rows once reached the halo
 # as well. Buffers that repair put at the channels' crossing were legalized into them, and their
 # nets to the horizontal channel, which only M5 and M6 over the halo can reach from there, were
-# globally routed round a partition (492 and 559 ps of wire at SS). Rows 8 um from the sensor on
-# every side leave the horizontal channel's ends the nearest to the crossing.
-set row_halo_y [expr {max($sensor_halo + $sensor_clearance, $sensor_y - $y1 / double($dbu), $y2 / double($dbu) - $sensor_y - $sensor_height)}]
+# globally routed round a partition (492 and 559 ps of wire at SS). With those rows 8 um and
+# then 24 um from the sensor, repair still put the feeds' and results' buffers in the arms, and
+# their nets came back to the horizontal channel through the halo's side strips: 189 to 202 nets
+# passed the strip east of the sensor, whose M6 holds 168 of them in the global router's count.
+# The vertical channel now keeps no rows near the sensor (sensor_arm_clearance).
+set row_halo_y [expr {max($sensor_halo + $sensor_arm_clearance, $sensor_y - $y1 / double($dbu), $y2 / double($dbu) - $sensor_y - $sensor_height)}]
 cut_rows -halo_width_x [expr {$sensor_halo + $sensor_clearance}] -halo_width_y $row_halo_y -row_min_width 5.0
 
 # REORDER SRAMS
@@ -112,7 +115,7 @@ fix $distributor [expr {$west_x - $side_channel - $distributor_width}] [expr {$c
 
 # PINS
 # Samples on the west edge at the channel's height, LLRs on the east edge. APB on the north edge,
-# and clock, resets and scan on the south edge, both at the west side channel, which reaches the
+# and clock, resets and scan on the south edge, at the west side channel, which reaches the
 # horizontal channel without passing the sensor. At the die's center line their 166 nets came
 # down the vertical channel, which meets the horizontal channel only on M5 over the sensor's halo,
 # and the global router took them, and the clock trunk, round the partitions.
@@ -121,7 +124,21 @@ incr placed [place_pin_row {llr_valid llr_data*} right [expr {$center_y - 9.3}] 
 set side_x [expr {$west_x - $side_channel / 2}]
 incr placed [place_pin_row {apb_clk apb_rst_n apb_p*} top [expr {$side_x - 7.0}] 4]
 incr placed [place_pin_row {clk} bottom $side_x 4]
-incr placed [place_pin_row {rst_n scan_en scan_in* scan_out*} bottom [expr {$side_x + 1.0}] 4]
+# The east copies' scan pins stand at the east side channel. From the west their 32 nets filled the
+# M6 tracks over the sensor's east halo strip, the only way into the east half of the horizontal
+# channel, with the feeds and the west copies' results.
+proc bit_names {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$name\\\[$bit\\\]"
+  }
+  return $names
+}
+set east_scan [concat [bit_names scan_in 16 31] [bit_names scan_out 16 31]]
+set west_scan [concat [bit_names scan_in 0 15] [bit_names scan_in 32 39] [bit_names scan_out 0 15] [bit_names scan_out 32 39]]
+incr placed [place_pin_row [concat rst_n scan_en $west_scan] bottom [expr {$side_x + 1.0}] 4]
+set east_side_x [expr {$east_x + $engine_width + $side_channel / 2}]
+incr placed [place_pin_row $east_scan bottom $east_side_x 4]
 if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]} {
   error "pin rows hold $placed of the signal pins"
 }

@@ -27,6 +27,8 @@ set side_channel 10.0
 set column_width 44.0
 # rowless strip beside the sensor's halo at both sides, where the channel's nets climb to M6, um
 set sensor_clearance 6.0
+# rowless length of the vertical channel's arms beyond the sensor's halo, um (all of them)
+set sensor_arm_clearance 90.0
 
 # SCAN
 # edge of the scan pins, where chains start and end
@@ -46,8 +48,9 @@ set clock_layers M4-M7
 # ROUTING
 # the global router's cells: a grid from the die's origin in steps of this size on this platform, um
 set routing_cell 0.57
-# global routing adjustment on M2 to M6
-set sensor_crossing_adjustment 0.10
+# Global routing adjustment on M2 to M6. Every net that passes the die center crosses the strips
+# beside the sensor on M6, 21 global-routing cells of 8 tracks at 0.10, and that overflowed.
+set sensor_crossing_adjustment 0.0
 # The global router filled M2 with the channels' long nets, up to 100 um of wire behind a single
 # buffer (529 ps at SS). With less of M2 and M3 it takes them to M4 and M6.
 set layer_adjustments {M2 0.5 M3 0.3}
