@@ -70,7 +70,12 @@ Placement
 - Top pins: samples west at the channel's height, LLRs east, APB on the north edge and the clock
   on the south edge, both at the west side channel, with reset and scan beside the clock. The side
   channel reaches the horizontal channel without passing the sensor, where the vertical channel
-  meets it only on M5 over the halo.
+  meets it only on M5 over the halo. The east copies' scan pins (``scan_in[31:16]``,
+  ``scan_out[31:16]``) stand at the east side channel instead, so that their chains reach the east
+  half of the horizontal channel without crossing the die center.
+- Vertical channel: no rows within 90 um of the sensor's halo, that is, none at all. Repair put
+  repeaters of the feeds and results there, and their nets returned to the horizontal channel
+  through the halo's side strips, where M6 is the only way east or west.
 
 Channels between the partitions are 11.98 um (vertical), 12.0 um (horizontal) and 10.03 um to the
 side columns.

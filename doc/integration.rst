@@ -58,8 +58,10 @@ pins                                          edge    layer position along the e
 ``apb_pslverr``, ``apb_pwdata``,
 ``apb_pwrite``
 ``clk``                                       south   M5    x 58.5 um
-``rst_n``, ``scan_en``, ``scan_in[39:0]``,    south   M5    x 59.5 to 75.1 um
-``scan_out[39:0]``
+``rst_n``, ``scan_en``, ``scan_in[15:0]``,    south   M5    x 59.5 to 68.9 um
+``scan_in[39:32]``, ``scan_out[15:0]``,
+``scan_out[39:32]``
+``scan_in[31:16]``, ``scan_out[31:16]``       south   M5    x 352.7 to 358.6 um
 ``VDD``, ``VSS``                              face    M9    mesh straps over the whole die
 ``VDD_SENSOR``                                face    M9    straps over the sensor at the
                                                             die center

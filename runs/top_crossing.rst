@@ -162,3 +162,60 @@ trial (167,109 um, 7 overflowed edges) and crossed the center line with 22 nets 
 sensor and 51 on M6, 83 on M4 and 71 on M2 through the arms. The incremental global route after
 the repair of slews and loads had not ended after 45 minutes, with one thread busy, when the pass closed, so its timing
 after repair and its detailed routing are not known.
+
+Second closing pass
+-------------------
+
+The top of the previous section was placed again and its tree rebuilt from the same partitions'
+views (work folders outside make, 3 and 4 threads). Its first global route ran 100 passes against
+overflow and still ended with 32 overflowed cells, setup read -941 ps and hold -333 ps at global
+route, and the incremental route after repair did not end. Every overflowed cell but a few stood
+in one column, x 211.47 to 212.04 um, y 95.8 to 108.9 um: the last global-routing cell of the
+halo's obstruction on the sensor's east side. East of the sensor, the strip between the sensor
+and the east copies (x 209.6 to 211.6 um) is the only way into the east half of the horizontal
+channel. M1 to M4 are obstructed there, M5 and M7 run north and south, and M6 gives 21 cells of 8
+tracks at the flow's 0.10 adjustment, 168 in all.
+
+We counted the nets whose guides pass that column in a global route with two passes against
+overflow (``-congestion_iterations 2``, 2,038 overflowed edges), and traced each through its
+buffers to the cells it joins::
+
+    72  feed bus, distributor to the east copies (through the west copies' pins)
+    52  west copies' results and flags to the reorder buffer
+    28  east copies' scan chains, to and from the scan pins at the west side channel
+    16  the top's own scan chains, between reorder flops and configuration flops
+    21  other (status flags, reset, clock trunk, buffers of the above)
+   189  nets in all
+
+The plan (architecture, Floorplan) counts about 130 signals through the crossing and sends
+control, reset and scan round by the die's margins. The 28 partition scan nets came through it
+because all scan pins stood at the west side channel, and many feeds and results came back
+through the strip from repeaters that repair had placed in the vertical channel's arms (rows 24
+um past the halo, at y 59 to 71 um). Three changes followed, in the floorplan and the top's
+settings:
+
+- The east copies' scan pins (``scan_in[31:16]``, ``scan_out[31:16]``) stand at the east side
+  channel.
+- The vertical channel has no rows near the sensor, so that repeaters stay in the horizontal
+  channel.
+- The top's global routing adjustment on M2 to M6 is 0 (it was 0.10), which gives the strip's
+  cells their whole M6 track count. M2 and M3 keep 0.5 and 0.3.
+
+Judged at global route on a top rebuilt with all three (4 threads), against the run with the
+first two and the 0.10 adjustment::
+
+    Total          4976951        238633            4.79%             0 /  0 /  0
+    crossing at the sensor's center line: M6     sensor    39 nets
+
+================================ ============ ============ =========== =========== ============
+run                              overflow     setup before setup after hold after  incremental
+================================ ============ ============ =========== =========== ============
+rows 24 um, pins west, 0.10      32 cells     -941 ps      not reached not reached did not end
+pins east, no arm rows, 0.10     not reached  not reached  not reached not reached stopped
+pins east, no arm rows, 0.0      0            -20 ps       +31 ps      +15 ps      5 minutes
+================================ ============ ============ =========== =========== ============
+
+The second row's global route was stopped in its extra passes once the third had ended. The
+top's own scan chains still cross the center 16 times, since the stitching orders a strip's flops
+by height across both halves of the die. That ordering is shared with the partitions and was
+left as it is. The closing build's figures follow.
