@@ -31,7 +31,9 @@ if {[info exists partition_clock_offset]} {
 # was clocked at 825 ps at SS against 640 to 700 ps for the rest of the top's registers. A
 # register farther than clock_wire_limit from its leaf buffer joins the net ahead of the leaf,
 # on its own way from the clock root, whose arrival plus 0.83 ps/um to the register (a buffered
-# clock wire at SS) comes nearest the mean of the top's registers. Its new wire is buffered below.
+# clock wire at SS) comes nearest the middle of the other registers' spread. Its new wire is
+# buffered below. Aimed at their mean, which the gated datapath registers hold low, the two such
+# registers of the closing build landed 20 ps ahead of all others and set the skew.
 if {[info exists clock_wire_limit]} {
   set ::clock_tree_built 1
   source flow/repair_constraints.tcl
@@ -43,14 +45,15 @@ if {[info exists clock_wire_limit]} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    lappend arrivals [get_property $pin arrival_max_rise]
     lassign [$iterm getAvgXY] found x y
     lassign [[net_driver [$iterm getNet]] getAvgXY] found driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_wire_limit * $dbu} {
       lappend far $iterm
+    } else {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
-  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set register_middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
     set net [$iterm getNet]
@@ -64,8 +67,8 @@ if {[info exists clock_wire_limit]} {
       lassign [$driver getAvgXY] found driver_x driver_y
       set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
       set estimate [expr {$arrival + 0.83 * (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-      if {abs($estimate - $register_mean) < $best_error} {
-        set best_error [expr {abs($estimate - $register_mean)}]
+      if {abs($estimate - $register_middle) < $best_error} {
+        set best_error [expr {abs($estimate - $register_middle)}]
         set best $net
       }
       set net [[$inst findITerm A] getNet]

@@ -67,8 +67,8 @@ def stated_limits(config):
                 limits["skew"] = (float(value) * (1000 if key.endswith("_ns") else 1), f"{key} in {path}")
             elif re.search(r"latency|insertion", key):
                 limits["insertion"] = (float(value) * (1000 if key.endswith("_ns") else 1), f"{key} in {path}")
-        if "include" in data:
-            pending.append(data["include"])
+        include = data.get("include", [])
+        pending.extend([include] if isinstance(include, str) else include)
     return limits
 
 
