@@ -36,9 +36,10 @@ The top's own tree steps are in ``flow/cts_mlsd_top.tcl``, after the tree builde
   the top's, and while the partitions are more than 20 ps later, each branch of the top's own
   registers gets a buffer where it leaves the partitions' way from the port.
 
-The distributor hangs its SRAMs' clock pins one buffer ahead of the leaf nearest them, since its
-SRAM views ask 50 ps of hold and from the leaf they were clocked after their write registers
-(727 hold buffers at its tree stage, 489 in the rebuilt partition).
+The distributor clocks its SRAMs ahead of the leaf nearest them, since its SRAM views ask 50 ps
+of hold and from the leaf they were clocked after their write registers (727 hold buffers at its
+tree stage, 489 in the rebuilt partition). How it does so changed in the second closing pass
+(below).
 
 Trials
 ------
@@ -57,3 +58,53 @@ new pins (trial placement), then balanced    42 ps     595 ps    618-621   35 ps
 ============================================ ========= ========= ========= ================
 
 The closing run's figures on the routed top follow.
+
+Second closing pass: partition skew
+-----------------------------------
+
+The closing build's partitions missed the specification's 60 ps skew (``scripts/physical/clock_tree.py``,
+SS, extracted): 64.4 ps in the engine partition and 68.4 ps in the distributor. We read the
+arrival at every clock buffer's input and output at SS from the final database and SPEF:
+
+- Engine partition: one flop, ``g_engine[0].u_engine/u_forward_branch/delta[13]``, hung on a
+  branch net beside four leaf buffers, one buffer short of its tree (path depth 3 to 4 in the
+  builder's report). It was clocked at 295 ps against 323 to 358 ps for the other 2,606 of its
+  root. Without it the root spans 36 ps.
+- Distributor: each SRAM's clock pin (25 fF in the kit's view, about twenty BUFx12 inputs) was
+  wired to a branch net, one buffer ahead of its leaf. Those two branches had 70 ps of slew at SS
+  against 21 to 39 ps on the others, and their leaves were 45 ps late (flops at 280 to 295 ps
+  against 235 to 266 ps).
+
+Both are fixed in ``flow/cts.tcl``. A register that the builder leaves on a branch net joins its
+tree's nearest leaf, and an SRAM clocked ahead of its leaf gets a BUFx12 of its own beside the pin,
+driven from the net that feeds the branch buffers. Judged on the distributor's tree database
+before the rebuild (placement parasitics, SS): the SRAM buffers gave skew 47 ps, an upsized branch
+driver (BUFx24) 69 ps, a buffer off the branch net itself put the SRAMs after their write
+registers (hold -25 ps at their pins before repair). The rebuilt partitions, extracted:
+
+=================== ============ ============ ============ ============
+figure at SS        engine       engine       distributor  distributor
+                    before       after        before       after
+=================== ============ ============ ============ ============
+mean insertion      340.6 ps     340.7 ps     252.7 ps     252.9 ps
+skew                64.4 ps      45.5 ps      68.4 ps      49.9 ps
+verdict             MISS         PASS         MISS         PASS
+=================== ============ ============ ============ ============
+
+Second closing pass: the top's far registers
+--------------------------------------------
+
+The builder hung a few of the top's own ``clk`` registers on leaves far from them: the datapath
+gate's enable flop in the east channel on a leaf at the west side channel 190 um away (825 ps at
+SS before routing, against 640 to 700 ps for the rest), and the reset synchronizer's first stage
+100 um below its leaf. ``flow/cts_mlsd_top.tcl`` now moves a register that stands farther than
+``clock_wire_limit`` from its leaf buffer to the net on its own way from the clock root whose
+arrival, plus 0.83 ps per um to the register, comes nearest a target, and the long-wire repair
+then buffers its new wire. Aimed at the mean of the top's registers (606.6 ps), the two moved
+registers landed at 562 and 570 ps in the closing build's routed top, 20 ps ahead of every other
+register::
+
+    TARGET mlsd_top clk skew 562.0 to 721.8 ps over 1998 registers: 159.8 ps (at most 150) FAIL
+
+Without them the spread is 581.6 to 721.8 ps. The target is now the middle of the other
+registers' spread.
