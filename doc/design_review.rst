@@ -80,12 +80,15 @@ with the row's number.
      - Crossing use, ``runs/top_crossing.rst``:
 
        * global router's own count over the crossing (``flow/route.tcl``, CROSSING) on the
-         closing build's top: 24 nets on M6 over the sensor and its halo, 12.8% of its 187 tracks
-       * routed DEF of the previous top, ``scripts/physical/crossing.py``: 16 nets on M6 over the
-         sensor, 8.6%
+         closing build's top: 39 nets on M6 over the sensor and its halo, 20.9% of its 187 tracks
+       * routed DEF of the same top, ``scripts/physical/crossing.py``: 20 nets on M6 over the
+         sensor's middle, 10.7%
 
-       Most nets that pass the center still bend through the vertical channel's arms (42 on M6,
-       58 on M4 and 96 on M2 cross the center line there in the global route).
+       Every net that passes the die center also crosses the 2 um strips beside the sensor on
+       M6, the only way east or west there. The global route first overflowed the east strip with
+       189 nets, 28 of them the east copies' scan chains and many others coming back from
+       repeaters in the vertical channel. The east copies' scan pins now stand at the east side
+       channel and the vertical channel keeps no rows (``runs/top_crossing.rst``).
    * - R11
      - One bump a rail near the centre and a stock mesh give 5 to 9% drop against 1.5%.
      - risks IR drop
@@ -94,13 +97,11 @@ with the row's number.
      - ``signoff run`` ir check at every level, static drop of the worse rail (estimates, SRAM
        power from the figures for analysis):
 
-       * engine partition 0.88% VSS (miss, a rail stub over the SRAMs without a via, fixed in the
-         floorplan and not yet rebuilt), 0.27% VDD, limit 0.5% (closing build)
-       * distributor 0.16% VSS, 0.13% VDD, limit 0.5% (closing build)
-       * top 1.15% VSS, 1.01% VDD, 0.21% ``VDD_SENSOR``, limit 1.5%, on the previous top layout
-         fed along its whole M9 straps (``runs/top_signoff.rst``). With the bump feed points that
-         its configuration now reads, the same layout gave 1.57% VSS at the reorder SRAMs, which
-         have since had their own M5 and M6 straps; the rebuilt top has no ir figure yet.
+       * engine partition 0.32% VSS, 0.27% VDD, limit 0.5% (closing build; 0.88% VSS before the
+         rows kept half a row from the SRAMs, where a rail stub over them had no via)
+       * distributor 0.19% VSS, 0.24% VDD, limit 0.5% (closing build)
+       * top 1.02% VSS, 1.03% VDD, 0.39% ``VDD_SENSOR``, limit 1.5%, fed at the bumps' feed points
+         (closing build)
 
    * - R12
      - The loop budget left out the late derate and the loaded clock-to-output, and the stock adder
@@ -116,10 +117,11 @@ with the row's number.
        and symbol 1 2.0% (``model/symbol0_study.py``, 20,000 windows).
      - degrades error rate
      - Open for release 1.0. A start state carried from the preceding window's last samples needs
-       another 8-bit feed lane over the sensor or a fourth recursion per engine. The crossing
-       carries 16 nets, 8.6% of its tracks, so the lane would fit, but the change alters the
-       engine, the feed bus, the reference model and every bit-exact result, so it is planned
-       after the release.
+       another 8-bit feed lane over the sensor or a fourth recursion per engine. The routed top
+       carries 20 nets over the sensor's middle (10.7% of its tracks), but every net that passes
+       the center also uses the strips beside the sensor, where the global route once overflowed
+       (R10), so a lane needs a new global route to judge. The change alters the engine, the feed
+       bus, the reference model and every bit-exact result, so it is planned after the release.
      - Measured by ``model/symbol0_study.py``; listed as open in the README.
    * - R14
      - A core reset during a configuration transfer leaves the APB side waiting for an acknowledge

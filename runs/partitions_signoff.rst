@@ -68,3 +68,38 @@ Not run
   utilization FAIL (62.5% of the core against the 62% bound of the flow's range), clock tree FAIL
   (45 drivers without parasitics in the flow's SPEF; insertion 268/188/144 ps and skew within a
   root 35/27/22 ps at SS/TT/FF).
+
+Second closing pass
+===================
+
+Both partitions were rebuilt in the closing build folder by make: the engine partition from its
+floorplan (rows kept half a row from the SRAMs), both from the clock tree (registers on branch
+nets, the distributor's SRAM clock buffers, ``runs/top_clock_tree.rst``), at their pinned thread
+counts (8 and 4). Both routed to 0 router violations. The first engine run failed only ir, on its
+pending row::
+
+    fail pending/drop/VSS: nothing fails under the pending row mlsd_engine_partition:ir:drop/VSS: remove the row
+
+The row went, and both partitions were run again with ``--record``::
+
+    SIGNOFF PASS mlsd_engine_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlsd_distributor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================== =============== =============== =============== ===============
+figure                      engine before   engine after    distrib. before distrib. after
+=========================== =============== =============== =============== ===============
+setup slack, SS             +41.0 ps        +29.2 ps        +18.5 ps        +10.0 ps
+hold slack, FF              +4.8 ps         +3.2 ps         +11.1 ps        +10.3 ps
+IR drop, worse rail         0.88% VSS       0.32% VSS       0.16% VSS       0.24% VDD
+clock skew, SS (own check)  64.4 ps         45.5 ps         68.4 ps         49.9 ps
+utilization of the box      54.5 to 57.0%   54.5 to 56.9%   55.0 to 57.6%   55.0 to 57.4%
+power, workload             24.8 mW         24.8 mW         16.7 mW         16.7 mW
+verdict                     FAIL (ir)       PASS            PASS            PASS
+=========================== =============== =============== =============== ===============
+
+The own checks on both final layouts passed: scan shift (8 and 4 chains), SLVT (27.4% and
+20.6%), utilization and the clock tree. The power and IR figures rest on the SRAM abstracts and
+are estimates. The figures those runs wrote to ``runs/signoff.csv`` were lost when the build's
+work tree was reset, so each partition was run once more on the same layout with ``--record`` and
+``--out`` to a folder of its own (the top's levels check reads the runs under ``build/signoff``,
+which stayed as they were). Both gave the same verdict and figures.

@@ -25,3 +25,8 @@ top_route_1,mlsd_top,GDS and sign-off,,4.6 (flow),0,7.3 (flow),0,10 (router),,69
 engine_route_3,mlsd_engine_partition,sign-off (closing build),47474,41.0,0,4.8,0,0 (router),6720,59.3,27.4,signoff.csv
 distributor_route_3,mlsd_distributor,sign-off (closing build),9385,18.5,0,11.1,0,0 (router),1413,61.9,20.2,signoff.csv
 top_route_2,mlsd_top,global route and repair (closing build),,-432 (flow),-51869 (flow),,0,not run,,69,,top_crossing.rst
+engine_route_4,mlsd_engine_partition,sign-off (second closing build),47474,29.2,0,3.2,0,0 (router),6720,59.3,27.4,partitions_signoff.rst
+distributor_route_4,mlsd_distributor,sign-off (second closing build),9385,10.0,0,10.3,0,0 (router),1400,61.6,20.6,partitions_signoff.rst
+top_gr_3,mlsd_top,global route (work folder: rows 24 um from the halo),,-941 (flow),-5414 (flow),-333 (flow),32,not run,,,,top_crossing.rst
+top_gr_4,mlsd_top,global route and repair (work folder: east scan pins; no arm rows; adjustment 0),,31 (flow),0,15 (flow),0,not run,,,,top_crossing.rst
+top_route_3,mlsd_top,GDS (second closing build; far registers at the mean),,24.5 (flow),0,9.7 (flow),0,0 (router),,69,,top_clock_tree.rst

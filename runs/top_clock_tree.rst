@@ -107,4 +107,24 @@ register::
     TARGET mlsd_top clk skew 562.0 to 721.8 ps over 1998 registers: 159.8 ps (at most 150) FAIL
 
 Without them the spread is 581.6 to 721.8 ps. The target is now the middle of the other
-registers' spread.
+registers' spread. With it the datapath enable flop took the same net, and ten status flops at
+the west side channel, the latest registers before, were moved ahead of their leaf. The rebuilt
+top (closing build, extracted, SS)::
+
+    TARGET mlsd_top clk mean insertion over 1998 registers: 599.8 ps (at most 700) PASS
+    TARGET mlsd_top clk skew 563.4 to 688.5 ps over 1998 registers: 125.1 ps (at most 150) PASS
+    TARGET mlsd_top apb_clk skew 203.0 to 208.9 ps over 217 registers: 5.8 ps (at most 100) PASS
+    TARGET mlsd_top between-level u_engine_partition_0 mean 629.2 ps (pin 288.5 + mlsd_engine_partition 340.7) vs top 599.8 ps: 29.4 ps (at most 50) PASS
+    TARGET mlsd_top partition clock pin u_engine_partition_2/clk slew: 31.4 ps (at most 45) PASS
+
+=============================== ============ ============ ============
+figure at SS                    mean target  middle       limit
+=============================== ============ ============ ============
+clk skew                        159.8 ps     125.1 ps     150 ps
+clk mean insertion              606.6 ps     599.8 ps     700 ps
+worst between-level difference  27.8 ps      29.4 ps      50 ps
+worst partition clock pin slew  31.6 ps      31.4 ps      45 ps
+=============================== ============ ============ ============
+
+The earliest register is still the datapath enable flop (563.4 ps, 13 ps ahead of the gated
+datapath registers), so the 0.83 ps/um estimate runs long on that wire.

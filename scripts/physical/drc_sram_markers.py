@@ -272,7 +272,8 @@ def check_top_report(path, markers, failures):
     drc = report.get("checks", {}).get("drc")
     if report.get("top") != TOP or drc is None:
         raise Unreadable(f"{path} holds no drc check of {TOP}")
-    if drc.get("status") not in ("pass", "fail"):
+    # open: the check ran and failed only on items that signoff/pending lists
+    if drc.get("status") not in ("pass", "fail", "open"):
         failures.append(f"the top's drc did not run ({drc.get('status')}) in {path}")
         return report
     judged = None
