@@ -130,9 +130,9 @@ mV at 0.7 V) at the top.
   at the sensor crossing (x 193.6 to 217.5 um at the channel's height), where no cell stands.
 - Bumps: an 11 x 5 array at 37.4 x 41.1 um, VDD and VSS alternating, so that the middle site sits
   on the sensor and carries VDD_SENSOR. Each bump feeds the mesh at points along the M9 straps under
-  its 16 um pad. The power grid stage writes them as sign-off's ``power.sources``, and sign-off reads
-the committed copy ``signoff/mlsd_top.power.toml``, which make compares with the stage's list. 28 sites carry
-  VDD and 26 VSS.
+  its 16 um pad. The power grid stage writes them as sign-off's ``power.sources``, and sign-off
+  reads the committed copy ``signoff/mlsd_top.power.toml``, which make compares with the stage's
+  list. 28 sites carry VDD and 26 VSS.
 
 Mesh size. At the plan's 2.2 W/mm2 the die draws about 186 mW, 266 mA at 0.7 V, or 9.5 mA a VDD
 bump, each feeding about 3,020 um2 (a disk of 31 um radius) from a ring of about 8 um radius. A

@@ -9,10 +9,11 @@ die center on its own supply ``VDD_SENSOR``. These notes give the chip team what
 supply, clock, reset, test and time the block. What the ports and registers do is in the interface
 specification, and the processing behind them in the specification.
 
-The design is not signed off yet. The partitions pass their sign-off runs, and the top is routed to
-GDS with misses left in routing, DRC, LVS, clock slew and flat timing. The README's table of
-targets and its open items give the current status, and each figure there names its run. The
-closing figures will be added there when the top passes.
+The design is not signed off yet. Both partitions pass their sign-off runs, and the top's run is
+open on one drc rule that stands as a fault of the sign-off tool (the SRAM pins inside the
+partitions, which its drc does not draw). Flat timing across the levels misses hold by 11.9 ps on
+three paths. The README's table of targets and its open items give the status, and each figure
+there names its run.
 
 Hand-off views
 --------------
@@ -92,15 +93,14 @@ Clocks, resets and modes). The SDCs bound each such path to one core period with
 hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF with 5% OCV on cells
 and nets.
 
-The clock-tree check (``scripts/physical/clock_tree.py``, runs/top_signoff.rst) measured these
-insertion delays on the previous routed top, from the clock pin to the registers. The top's tree
-has been rebuilt since (runs/top_clock_tree.rst) and has no routed figures yet:
+The clock-tree check (``scripts/physical/clock_tree.py``) measured these insertion delays on the
+closing build's routed top, from the clock pin to the registers (runs/top_clock_tree.rst):
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     604 ps     440 ps     346 ps
-``apb_clk`` 316 ps     246 ps     203 ps
+``clk``     688 ps     506 ps     403 ps
+``apb_clk`` 232 ps     170 ps     136 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -192,7 +192,7 @@ chains      flops of                   clock
 =========== ========================== ==========
 
 The shift simulation (``scripts/scan_shift``) passed through all 40 chains of the routed top,
-25,172 flops (runs/top_signoff.rst). The block is timed in the two modes above only, and no
+25,172 flops, on the closing build's routed top. The block is timed in the two modes above only, and no
 capture mode has an SDC of its own.
 
 Power and bumps
@@ -213,38 +213,28 @@ level shifters.
   carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps reach the sensor's M7 pins,
   and the VDD mesh stops 1 um short of them. The sensor draws 2 mA (1.4 mW in the power analysis).
 - Separation. ``VDD_SENSOR`` must stay a separate net through LVS at the chip. The own check
-  ``scripts/sensor_supply`` found its 18 shapes apart from VDD and VSS on the routed top. The top's
-  LVS in its sign-off run fails on three shorts between signal nets, none of them a supply
-  (runs/top_signoff.rst).
+  ``scripts/sensor_supply`` holds its shapes apart from VDD and VSS on the routed top, and the
+  top's LVS passes in its sign-off run.
 
 The static IR limit of 2% per rail is shared between the levels, since their drops add: 1.5% at
 the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
-supplies at its own supply pins, the partitions at their M6 pins and the top along the whole length
-of its M9 straps, which are its supply pins. The figures are from signoff's ``ir`` check in each
-level's last full sign-off run (runs/top_signoff.rst for the previous top layout, the closing
-build for the partitions), and they are estimates because the SRAM power is the figure given for analysis
-(1.5 mW per 64x28, 4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
+supplies at its own supply pins, the partitions at their M6 pins and the top at the feed points
+under its bump pads (``signoff/mlsd_top.power.toml``, compared with the list that the power grid
+stage writes). The figures are from signoff's ``ir`` check in the closing build's sign-off runs,
+and they are estimates because the SRAM power is the figure given for analysis (1.5 mW per 64x28,
+4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
 
 =================== ========== ========== ========== =============
 level               share      VDD        VSS        VDD_SENSOR
 =================== ========== ========== ========== =============
-top                 1.5%       1.01%      1.15%      0.21%
-engine partition    0.5%       0.27%      0.88%
-distributor         0.5%       0.13%      0.16%
+top                 1.5%       1.03%      1.02%      0.39%
+engine partition    0.5%       0.27%      0.32%
+distributor         0.5%       0.24%      0.19%
 =================== ========== ========== ========== =============
 
-The engine partition's VSS figure is over its share. Its worst point is a rail stub over the
-SRAMs without a via, which the floorplan now removes, and the partition has not been rebuilt with
-that change. The top's worst drop lies at the reorder SRAMs in the east column, outside the
-partitions. The sensor rail's 0.21% is measured at the sensor's pins and leaves out the drop inside
-the sensor.
-
-The top's figures above were fed along the whole M9 straps. Its sign-off configuration now reads
-the feed points under the bump pads (``signoff/mlsd_top.power.toml``, compared with the list that
-the power grid stage writes), and on the same layout those gave 1.57% on VSS and 1.31% on VDD, with
-the worst point at the reorder SRAMs. Those SRAMs now have M5 and M6 straps of their own, and the
-top's drop must be measured again on the rebuilt layout, or from the chip's own bump map, before it
-can be taken as met.
+The sensor rail's figure is measured at the sensor's pins and leaves out the drop inside the
+sensor. The chip's own bump map must replace the feed points before the top's figure is taken as
+the chip's.
 
 Sensor macro
 ------------
@@ -270,8 +260,8 @@ agree with the following, or the sensor interface must be timed again (``make se
 - Inputs with 200 ps of setup and 60 ps of hold at every corner, 0.6 fF each, and 0.8 fF on ``clk``.
 
 ``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
-passed at every corner and mode on the routed top, with at least 8.94 ns of setup slack and 89.4 ps
-of hold slack (``scripts/sensor_timing``, runs/top_signoff.rst).
+passed at every corner and mode on the closing build's routed top, with at least 8.81 ns of setup
+slack and 18.3 ps of hold slack (``scripts/sensor_timing``).
 
 Estimates
 ---------
@@ -290,6 +280,7 @@ What was run
 ------------
 
 The figures above come from the full sign-off runs of the three levels and the project's own
-checks on the routed layouts (runs/top_signoff.rst). The hand-off views themselves have not been
+checks on the closing build's routed layouts (runs/partitions_signoff.rst, runs/top_crossing.rst,
+runs/top_clock_tree.rst). The hand-off views themselves have not been
 read into a chip-level flow, no chip-level IR analysis with a real bump map has been run, and no
 silicon exists.

@@ -30,3 +30,4 @@ distributor_route_4,mlsd_distributor,sign-off (second closing build),9385,10.0,0
 top_gr_3,mlsd_top,global route (work folder: rows 24 um from the halo),,-941 (flow),-5414 (flow),-333 (flow),32,not run,,,,top_crossing.rst
 top_gr_4,mlsd_top,global route and repair (work folder: east scan pins; no arm rows; adjustment 0),,31 (flow),0,15 (flow),0,not run,,,,top_crossing.rst
 top_route_3,mlsd_top,GDS (second closing build; far registers at the mean),,24.5 (flow),0,9.7 (flow),0,0 (router),,69,,top_clock_tree.rst
+top_route_4,mlsd_top,sign-off OPEN (second closing build; drc on the 'tool:' row only),9295,39.0,0,7.4,0,0 (router); 2120 M4.W.3 (tool row),1724,69,3.9,top_crossing.rst

@@ -148,7 +148,7 @@ run (worst setup at SS before repair)            WNS ps     TNS ns     overflow 
 ================================================ ========== ========== ============= ==========
 as built (closing build)                         -684       -57.6      0             205,991
 APB, clock, reset and scan at the side channel   -1,101     not read   not read      not read
-adjustment of 0.5 on M2 and 0.3 on M3 alone      not converged after 96 overflow iterations
+adjustment of 0.5 on M2 and 0.3 on M3 alone      none       not read   not converged not read
 both                                             -271       -1.3       7 edges       167,109
 ================================================ ========== ========== ============= ==========
 
@@ -219,3 +219,38 @@ The second row's global route was stopped in its extra passes once the third had
 top's own scan chains still cross the center 16 times, since the stitching orders a strip's flops
 by height across both halves of the die. That ordering is shared with the partitions and was
 left as it is. The closing build's figures follow.
+
+The closing build's top (10 threads, flow at commit ``27f4835``) routed globally with no overflow
+and 38 to 39 nets on M6 over the sensor and its halo, setup -30.6 ps at SS before repair and met
+after it. Detailed routing ended with no violations after seven iterations (3,513, 349, 189, 14,
+1, 1, 0). Its sign-off run::
+
+    OPEN  drc          3 of 4 items passed, 2492 s
+            fail rule/M4.W.3: 2120 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    SIGNOFF OPEN mlsd_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ======================= =======================
+figure                           last full run           closing build
+                                 (previous layout)
+================================ ======================= =======================
+router violations                10                      0
+lvs                              3 shorts                PASS
+clock slew, TT                   93.8 ps (limit 60)      PASS
+setup, SS (sign-off)             met                     +39.0 ps
+hold, FF (sign-off)              met                     +7.4 ps
+IR drop VDD / VSS / VDD_SENSOR   1.01 / 1.15 / 0.21%     1.03 / 1.02 / 0.39%
+M6 nets over the sensor (DEF)    16 (8.6%)               20 (10.7%)
+drc M4.W.3 markers               2,044 (tool row)        2,120 (tool row)
+================================ ======================= =======================
+
+The IR figures rest on the SRAM power figures for analysis and are estimates; the closing build's
+are fed at the bump feed points, the previous along the whole M9 straps.
+
+Flat timing (``scripts/flat_timing``, every level's netlist and SPEF from its sign-off run) reads
+setup +14.6 ps at SS and hold -11.9 ps at FF, in func and shift alike. The three hold misses
+(-11.9, -8.2, -6.9 ps) run from the distributor's ``windows_dropped`` counter, through two gates
+of the top, to ``u_status_sender.status_data``. The launching flop is clocked at 319 ps and the
+capturing one at 410 ps at FF, and the path takes 83 ps. The top's own sign-off, which times the
+distributor through its timing view, reads +7.4 ps at worst, so the view's clock-to-output at FF
+is longer than the flat path's. No repair was run for these paths; they stand in
+``signoff/pending``.

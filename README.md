@@ -6,63 +6,71 @@ four-state trellis in eight engines, and returns two Gray-bit LLRs per symbol in
 built in ASAP7 as a top (`mlsd_top`: reorder buffer, APB3 registers, sensor interface) with two
 hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is placed four times.
 
-![placed top](runs/mlsd_top_placed.png)
+![routed top](runs/mlsd_top_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. In the closing pass both
-partitions were rebuilt by `make signoff` in an empty build folder. The distributor passes its
-full sign-off run (SIGNOFF PASS). The engine partition fails one check, ir, on a supply rail that
-its floorplan left without a via, and the fix (commit `eaafb25`) has not been rebuilt. The top's
-floorplan stopped the build twice on faults at the sensor, each fixed. The rebuilt top reached
-detailed routing 432 ps short of setup at global route, since nets entering the die's center
-line were globally routed round the partitions, and its detailed routing was stopped. Two
-further fixes were judged at global route (commit `dc3050f`), and the top has no sign-off run
-from this pass. The RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts
-(fakeram: estimated timing and power, no layout) are estimates.
+The design is **not signed off**, and release 1.0 has not been made. The closing build ran make
+in the build folder of the previous closing build, which had started empty, with the flow at
+commit `27f4835`. Make rebuilt the stages whose inputs had changed: the engine partition from its
+floorplan, the distributor from its clock tree and the top from its floorplan. `signoff run` then
+judged each level with `--record`. Both partitions read SIGNOFF PASS. The top reads
+SIGNOFF OPEN: every check passes but drc, whose only failing rule (M4.W.3 on the partitions' SRAM
+supply pins) stands in `signoff/pending` as a fault of the sign-off tool, and the project's own
+stand-in check passes. Flat timing across the levels misses hold by 11.9 ps at FF on three paths
+from the distributor to the top's status registers. The RTL is frozen at the RTL of commit
+`0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts (fakeram: estimated
+timing and power, no layout) are estimates.
 
 ## Targets and results
 
-Partition figures are from the closing build's sign-off runs (flow at commit `5d0c68c`, bench at
-`f131a7f`); the others name their run.
+Figures are from the closing build's sign-off runs (`runs/signoff.csv`) and own checks on the same
+layouts; the others name their run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 8 symbols/cycle | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
 | latency | at most 288 cycles | 178 (176 to 178 over the runs) | bench, `FIGURE latency_cycles` |
-| bench runs | all pass | 10 of 10 on RTL at every level | `signoff run --only lock,design,bench,mutants`, `runs/bench_mutants.rst` |
-| mutants | 26 of 30, 14 of 20 in control | all 30 of 30; control 19, 20 and 17 of 20 (engine partition, distributor, top) | `runs/bench_mutants.rst` |
-| engine partition size | 48,000 cells planned | 47,474 synthesized, 49,527 placed | `runs/signoff.csv` |
-| engine partition, sign-off | SIGNOFF PASS | FAIL on ir: VSS 0.88% against 0.5% (estimate); setup +41.0 ps SS, hold +4.8 ps FF, 24.8 mW (estimate) | `signoff run`, `runs/signoff.csv` |
-| distributor size | 36,000 cells planned | 9,385 synthesized, 10,607 placed | `runs/signoff.csv` |
-| distributor, sign-off | SIGNOFF PASS | PASS: setup +18.5 ps SS, hold +11.1 ps FF, 16.7 mW, IR 0.16% (estimates) | `signoff run`, `runs/signoff.csv` |
-| top, sign-off | SIGNOFF PASS | not run in this pass; the last full run (previous layout) failed routing, lvs, drc and clocks | `runs/top_signoff.rst`, `signoff/pending` |
-| top, setup at global route | met | -432 ps at SS after repair (closing build); -271 ps before repair with the fixes of `dc3050f` | `runs/top_crossing.rst` |
-| flat timing across the levels | setup and hold met | not run in this pass (needs the top's sign-off run) | `scripts/flat_timing/` |
-| idle power | at most 15% of load | 4.4% (5.2 of 117.5 mW, estimate) on the previous top layout | `scripts/power_ratio/`, `runs/top_signoff.rst` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner on the previous top layout | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| sensor crossing (R10) | at most 75% of 187 M6 tracks | 24 nets over the sensor in the global route (12.8%); 16 (8.6%) in the previous routed top | `flow/route.tcl` CROSSING, `runs/top_crossing.rst` |
-| SLVT share | at most 35% | 27.4% engine partition, 20.2% distributor | `scripts/check_slvt.sh` on the final layouts |
-| partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.5% to 57.0%, distributor 55.0% to 57.6% | `scripts/physical/utilization.sh` |
-| scan shift | every chain delivers | PASS on both partitions (8 and 4 chains) | `scripts/scan_shift/` |
-| clock trees, SS | insertion at most 400 and 300 ps, skew at most 60 ps | engine partition 340.6 ps, skew 64.4 ps (miss); distributor 252.7 ps, skew 68.4 ps (miss) | `scripts/physical/clock_tree.py` |
+| bench runs | all pass | every run on RTL and gate level at every level | `signoff run` bench and gatesim |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 at every level; control 19, 20 and 17 of 20 (engine partition, distributor, top) | `signoff run` mutants, `runs/bench_mutants.rst` |
+| engine partition size | 48,000 cells planned | 47,474 synthesized, 49,518 placed | `runs/signoff.csv` |
+| engine partition, sign-off | SIGNOFF PASS | PASS: setup +29.2 ps SS, hold +3.2 ps FF, IR 0.32% VSS, 24.8 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
+| distributor size | 36,000 cells planned | 9,385 synthesized, 10,425 placed | `runs/signoff.csv` |
+| distributor, sign-off | SIGNOFF PASS | PASS: setup +10.0 ps SS, hold +10.3 ps FF, IR 0.24% VDD, 16.7 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
+| top, sign-off | SIGNOFF PASS | OPEN: 28 checks pass; drc open on the pending 'tool:' row (2,120 M4.W.3 markers, all on SRAM supply pins inside the partitions); setup +39.0 ps SS, hold +7.4 ps FF, IR 1.03% VDD, 133.9 mW (estimates) | `signoff run`, `runs/top_crossing.rst` |
+| top's drc markers on SRAM pins | every marker on an SRAM's M4 supply pin, partitions' own drc clean | PASS: 2,120 of 2,120 | `scripts/physical/drc_sram_markers.py` |
+| flat timing across the levels | setup and hold met | setup +14.6 ps SS; hold -11.9 ps FF (miss) | `scripts/flat_timing/` |
+| idle power | at most 15% of load | 4.7% (5.5 of 117.8 mW, estimate) | `scripts/power_ratio/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner and mode (setup slack at least 8.81 ns, hold 18.3 ps); 18 VDD_SENSOR shapes apart from VDD and VSS, IR 0.39% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| sensor crossing (R10) | at most 75% of 187 M6 tracks | 20 nets over the sensor in the routed top (10.7%); 39 over the sensor and its halo in the global route | `scripts/physical/crossing.py`, `flow/route.tcl` CROSSING |
+| SLVT share | at most 35% | 27.4% engine partition, 20.6% distributor, 3.9% top | `scripts/check_slvt.sh` |
+| partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.5% to 56.9%, distributor 55.0% to 57.4% | `scripts/physical/utilization.sh` |
+| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (engine partition, distributor, top) | `scripts/scan_shift/` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 340.7 ps, skew 45.5 ps; distributor 252.9 ps, 49.9 ps; top 599.8 ps, 125.1 ps, levels within 29.4 ps | `scripts/physical/clock_tree.py`, `runs/top_clock_tree.rst` |
 
 ## Open items
 
-- The engine partition's ir: the first row above the upper SRAM pair had its VSS rail 28 nm
-  outside the SRAM grid's halo, with no via to either grid, and its 17 um stubs over the SRAMs
-  dropped 0.88%. The rows now keep half a row more from the SRAMs; the power grid stage of that
-  change was read back (the rail is gone over the SRAMs, and the first rails above meet the
-  straps), but the partition has not been routed or signed off with it.
-- The top: the rebuilt top reached detailed routing with setup 432 ps short at global route. The
-  cause and the two fixes judged at global route are in `runs/top_crossing.rst`. The top's
-  sign-off misses of the last full run (previous layout) stand in `signoff/pending`, and the top
-  and flat timing have no figures from this pass.
-- Clock skew within a root at SS is 64.4 ps in the engine partition and 68.4 ps in the
-  distributor, over the specification's 60 ps target (`make signoff` fails on it).
-- The top's drc (M4.W.3 on the partitions' SRAM pins, which its run does not draw) is listed as
-  a fault of the sign-off tool; `scripts/physical/drc_sram_markers.py` stands in and has not yet
-  run on a top sign-off run.
+- Flat hold: three paths from the distributor's `windows_dropped` counter to the top's
+  `status_data` registers read -11.9, -8.2 and -6.9 ps at FF in flat timing (func and shift),
+  while the top's own sign-off, which times the distributor by its timing view, reads +7.4 ps at
+  worst. The top's status registers are clocked about 90 ps after the distributor's launching
+  flop. No repair was run for it in this pass.
+- The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which
+  the top's run does not draw, while each partition's own run passes drc. It stands in
+  `signoff/pending` as a fault of the sign-off tool, tried again in this pass with the same result;
+  `scripts/physical/drc_sram_markers.py` stands in and passes.
+- The closing figures come from make's incremental rebuild of the previous closing build, and
+  the top's run was started by hand with the command that `make signoff` uses, after the
+  partitions' runs; one `make signoff` from an empty build folder has not been run on this flow.
+- The top's own scan chains cross the die center 16 times, since the stitching orders a strip's
+  flops by height across both halves of the die (`runs/top_crossing.rst`).
+- `make power-ratio-test` fails: its bad case (the engines' clock gates tied on) is now caught by
+  the workload run's own clock-edge count, so the ratio check stops on the failed bench instead of
+  reporting the ratio that the test looks for. The check still fails on that input; the case
+  needs a bad input that the bench lets through.
 - The four-state Icarus run reads a rewritten copy of `rtl/mlsd_lms.sv` (one-row accesses to
   `distance_q`), since Icarus 13 cannot compile two variable indices into a packed array.
+- Mutant survivors: the resets of `backward_valid` and `warmup_done` (self-emptying within six
+  clocks of a reset shorter than the specified 16 cycles) and one equivalent reset value
+  (`runs/bench_mutants.rst`).
 - R13: the first symbol of every window carries a weaker LLR because the forward recursion starts
   from equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). It stays
   open for release 1.0 and is planned as a functional change after it.
