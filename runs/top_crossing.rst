@@ -252,5 +252,8 @@ setup +14.6 ps at SS and hold -11.9 ps at FF, in func and shift alike. The three
 of the top, to ``u_status_sender.status_data``. The launching flop is clocked at 319 ps and the
 capturing one at 410 ps at FF, and the path takes 83 ps. The top's own sign-off, which times the
 distributor through its timing view, reads +7.4 ps at worst, so the view's clock-to-output at FF
-is longer than the flat path's. No repair was run for these paths; they stand in
-``signoff/pending``.
+is longer than the flat path's. The distributor's FF view gives 212.7 ps from its ``clk`` pin to
+``status_windows_dropped[7]`` at its smallest load, where the flat path takes 178.7 ps from the
+pin (arrival 198.6 ps) to the port: the view is about 34 ps slow for hold, and the top's repair
+trusted it. No repair was run for these paths; they stand in ``signoff/pending``. The view's
+arcs (``flow/views.tcl``) are the next thing to read.
