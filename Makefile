@@ -82,7 +82,7 @@ $(call input_hash,$(1),pdn,$(BUILD)/$(1)/scan.odb flow/$(1).tcl flow/liberty.tcl
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
 	$(call stage,$(1),flow/pdn_$(4).tcl,pdn)
 
-$(call input_hash,$(1),place,$(BUILD)/$(1)/pdn.odb flow/$(1).tcl flow/liberty.tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc)
+$(call input_hash,$(1),place,$(BUILD)/$(1)/pdn.odb flow/$(1).tcl flow/liberty.tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc $(3))
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.hash
 	$(call stage,$(1),flow/place.tcl,place)
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/placed.odb ;
@@ -98,7 +98,7 @@ endef
 
 # PARTITION VIEWS FOR THE TOP
 # Abstract, netlist, SPEF and a timing view at each corner of each routed partition. Every
-# timing view is written in a session with its own corner alone.
+# timing view is written in a session with its own corner alone, before any other timing report.
 define view_rules
 $(call input_hash,$(1),views_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl flow/views.tcl constraints/$(1)_func.sdc)
 $(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/views_$(2).hash
@@ -294,11 +294,23 @@ sensor-timing-test:
 power-ratio:
 	python3 scripts/power_ratio/power_ratio.py --level mlsd_top $(foreach level,mlsd_top mlsd_engine_partition mlsd_distributor,\
 	  --netlist $(RUNS)/$(level)/layout/final.v --spef $(RUNS)/$(level)/parasitics/TT.spef)
+# Two bad inputs: the engines' clock gates tied on, which the workload run itself stops on (its
+# clock-edge count), and a tree ahead of the gates with a thousand times its capacitance, which the
+# run passes and the ratio fails.
 power-ratio-test:
-	@mkdir -p $(CASES)/power_ratio
-	python3 tests/cases/power_ratio/gates_on.py $(RUNS)/mlsd_engine_partition/layout/final.v $(CASES)/power_ratio/final.v
-	! python3 scripts/power_ratio/power_ratio.py --level mlsd_engine_partition --netlist $(CASES)/power_ratio/final.v \
-	  --spef $(RUNS)/mlsd_engine_partition/parasitics/TT.spef --work $(CASES)/power_ratio | tee $(CASES)/power_ratio/run.log
+	@mkdir -p $(CASES)/power_ratio $(CASES)/power_ratio_gates_on
+	python3 tests/cases/power_ratio/gates_on.py $(RUNS)/mlsd_engine_partition/layout/final.v \
+	  $(CASES)/power_ratio_gates_on/final.v
+	! python3 scripts/power_ratio/power_ratio.py --level mlsd_engine_partition \
+	  --netlist $(CASES)/power_ratio_gates_on/final.v --spef $(RUNS)/mlsd_engine_partition/parasitics/TT.spef \
+	  --work $(CASES)/power_ratio_gates_on | tee $(CASES)/power_ratio_gates_on/run.log
+	grep -q "^POWER RATIO FAIL: CheckError: the workload run failed on the netlist" \
+	  $(CASES)/power_ratio_gates_on/run.log
+	python3 tests/cases/power_ratio/heavy_free_clock.py $(RUNS)/mlsd_engine_partition/parasitics/TT.spef \
+	  $(CASES)/power_ratio/heavy_free_clock.spef
+	! python3 scripts/power_ratio/power_ratio.py --level mlsd_engine_partition \
+	  --netlist $(RUNS)/mlsd_engine_partition/layout/final.v --spef $(CASES)/power_ratio/heavy_free_clock.spef \
+	  --work $(CASES)/power_ratio | tee $(CASES)/power_ratio/run.log
 	grep -q "^POWER RATIO FAIL mlsd_engine_partition:" $(CASES)/power_ratio/run.log
 sensor-supply:
 	SENSOR_ODB=$(BUILD)/mlsd_top/final.odb SENSOR_IR=$(RUNS)/mlsd_top/ir/VDD_SENSOR.voltage.csv \

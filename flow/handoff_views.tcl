@@ -46,8 +46,13 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $build/final.spef
 
-report_checks -path_delay max -format slack_only
-report_checks -path_delay min -format slack_only
+# The model is written before any other timing report. After a report_checks in the same
+# session, write_timing_model gave the distributor's clock-to-output arcs 17 ps more at FF
+# (212.7 ps to status_windows_dropped[7] at its smallest load, against 195.7 ps in a fresh session
+# and 195.7 ps in report_checks itself), which made the top read its hold from the partition
+# too optimistic: flat timing missed hold by 11.9 ps where the top's own sign-off read +7.4 ps.
+# The level's derates do not enter the model (the same arcs with and without them); the parent
+# applies its own to the arcs.
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$suffix $handoff/${level}_$suffix.lib
