@@ -158,11 +158,12 @@ domain runs unreset from its start state while the other is reset.
 
 Two runs hold the reset cases. ``resets`` takes each kind of reset (core, APB, both) 0 to 15
 apb_clk cycles into a configuration transfer and into a status transfer, 96 resets at the minimum
-lengths. ``reset_phases`` moves a core reset over every clk cycle of a configuration transfer, 57
-resets, and holds a ``CTRL`` write through four APB resets. In every run the bench checks
-``apb_pready`` in each apb_clk cycle around a reset, and drives window beats through each core
-reset. signoff's gatesim repeats every run on the synthesized and final netlists from three random
-starts and from all ones.
+lengths. ``reset_phases`` moves a core reset over every clk cycle of a configuration transfer (57
+resets), over 18 consecutive clk cycles of a continuous burst and over 48 consecutive clk cycles of
+the status snapshots, and holds a ``CTRL`` write through four APB resets. In every run the bench
+checks ``apb_pready`` in each apb_clk cycle around a reset, and drives window beats through each
+core reset. signoff's gatesim repeats every run on the synthesized and final netlists from three
+random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ starts and from all ones.
      - ``resets``, ``reset_phases``, power-on of ``reset_phases`` and ``registers``
      - ``rst_n`` for 16 clk cycles and ``apb_rst_n`` for 4 apb_clk cycles, 32 times each in the
        ``resets`` sweep, then the configuration is read back, ``TARGET`` checked and traffic
-       compared bit-exact. 57 more core resets in ``reset_phases``, 4 more APB resets with a write
+       compared bit-exact. 171 more core resets in ``reset_phases``, 4 more APB resets with a write
        held through them. At power-on each alone in turn in two runs.
      - covered
    * - both resets together at the minimum length
@@ -197,7 +198,10 @@ starts and from all ones.
      - Every reset of the sweep follows a burst of windows sent just before its transfer, LMS
        windows for half of the APB resets, so windows are in flight at most offsets. 16 more core
        resets (60 clk cycles each) fall under back-to-back ``WINDOWS`` reads. Window beats run
-       through every core reset.
+       through every core reset. In ``reset_phases`` a core reset falls 200 to 217 clk cycles into
+       a continuous burst. Slots of consecutive engines lie 2 or 18 cycles apart, so these 18 resets
+       meet every step of a window (forward, warm-up, backward, max-log) in some engine. The next
+       eight windows, one per engine and all but the last with warm-up, must be bit-exact.
      - covered
    * - in each cycle of a transfer between the clocks
      - ``resets``, ``reset_phases``
@@ -207,10 +211,15 @@ starts and from all ones.
        core reset falls in each clk cycle from 16 before to 40 after the apb_clk edge that
        completes a ``CTRL`` write. Its fall and its release thus meet every clk cycle of the
        transfer, from the write through the core's copy (about 13 clk cycles after it) to the
-       acknowledge's return (40 clk cycles after it).
-     - Covered for the configuration transfer. Partial for the status transfer: a core reset meets
-       it at 16 apb_clk offsets and two phases within the apb_clk cycle, not in each clk cycle of
-       its handshake. The bench runs the two clocks at a fixed ratio and phase.
+       acknowledge's return (40 clk cycles after it). Status snapshots follow each other every 40
+       clk cycles at the bench's clock ratio. ``reset_phases`` fixes their phase with a first core
+       reset at a fixed apb_clk phase and asserts a second one 500 to 547 clk cycles after its
+       release, so the second falls in each clk cycle of a snapshot's handshake. Reads that
+       complete while ``rst_n`` is low must show the count from before, ``WINDOWS`` must return to
+       zero, and two more windows must be counted.
+     - Covered for the core reset in both transfers. The APB reset and both resets together meet
+       them at 16 apb_clk offsets, with the offset within the apb_clk cycle moving by 3 ns, and
+       not in each clk cycle. The bench runs the two clocks at a fixed ratio and phase.
    * - an access in the first cycle after each reset
      - every run, ``resets``, ``reset_phases``
      - Every run reads ``ID`` in the first apb_clk cycle after the power-on reset. After each reset

@@ -2056,6 +2056,104 @@ module mlsd_tb;
     else check_target(fixed_target(ctrl_value, 32'h0), preset_estimate(ctrl_value[13:12]), {what, ": TARGET"});
   endtask
 
+  // A core reset in a continuous burst. Slots of consecutive engines lie 2 or 18 cycles apart, so
+  // resets falling in 18 consecutive clk cycles find every step of a window, forward, warm-up and
+  // backward, in some engine. The burst after the reset gives every engine one window, all with
+  // warm-up but the last, and each must be bit-exact.
+  localparam int BURST_RESET_CYCLE = 200;   // clk cycles after the burst's first beat
+  localparam int BURST_RESET_PHASES = 18;
+
+  task automatic core_reset_in_burst(input int phase, inout int w);
+    longint target;
+    string what;
+
+    what = $sformatf("core reset %0d clk cycles into a burst", BURST_RESET_CYCLE + phase);
+    wait_settled();
+    queue_start_pending = 1'b1;
+    push_windows(CASE_WORKLOAD, w, w + 31);
+    w += 32;
+    if (w + 40 > window_count[CASE_WORKLOAD]) w = 0;
+    while (queue_start_pending) @(posedge clk);
+    target = queue_start_cycle + BURST_RESET_CYCLE + phase;
+    while (cycle < target) @(posedge clk);
+    #(period_ns / 8.0);
+    pulse_reset(RESET_CORE);
+    push_ignored_windows(CORE_QUIET_CYCLES);
+    change_settled_cycle = cycle;
+
+    // the port is open once apb_pready has fallen and returned
+    wait (apb_pready === 1'b0);
+    wait (apb_pready === 1'b1);
+    push_windows(CASE_WORKLOAD, w, w + 7);
+    w += 8;
+    drain(what);
+  endtask
+
+  // A core reset in each clk cycle of a status transfer. Snapshots follow each other at a fixed
+  // period while both sides are alive, so a first core reset at a fixed apb_clk phase fixes their
+  // phase, and the second falls one clk cycle later in each trial. Two windows return between the
+  // two, and reads that complete while rst_n is low must still show them.
+  localparam int STATUS_RESET_DELAY = 500;  // clk cycles from the first reset's release to the second
+  localparam int STATUS_RESET_SHIFTS = 48;  // more than the snapshot period
+  int status_kept_reads = 0;
+
+  task automatic core_reset_in_status(input int shift, inout int w);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    bit stop;
+    bit released;
+    int kept_reads;
+    string what;
+
+    what = $sformatf("core reset %0d clk cycles into the status sweep", shift);
+    @(posedge apb_clk);
+    #1.0;
+    pulse_reset(RESET_CORE);
+    change_settled_cycle = cycle;
+    stop = 1'b0;
+    released = 1'b0;
+    kept_reads = 0;
+    fork
+      begin
+        wait (apb_pready === 1'b0);
+        wait (apb_pready === 1'b1);
+        push_windows(CASE_WORKLOAD, w, w + 1);
+        w += 2;
+        repeat (STATUS_RESET_DELAY - 40 - core_rise_cycles) @(posedge clk);
+        @(posedge apb_clk);
+        #1.0;
+        if (returned_total != 2 || match_pointer != sent_count) bench_fault($sformatf("%s: the two windows have not returned", what));
+        while (!stop) begin
+          apb_transfer(1'b0, ADDRESS_WINDOWS, '0, 1'b1, data, error, completed);
+          if (completed && !released) begin
+            if (apb_sample_core_reset) kept_reads++;
+            if (data !== 32'd2) fail($sformatf("%s: WINDOWS reads %0d in cycle %0d, 2 before the reset", what, data, apb_sample_cycle));
+          end
+        end
+      end
+      begin
+        repeat (STATUS_RESET_DELAY + shift) @(posedge clk);
+        #(period_ns / 8.0);
+        pulse_reset(RESET_CORE);
+        released = 1'b1;
+        wait (apb_pready === 1'b0);
+        wait (apb_pready === 1'b1);
+        repeat (2) @(posedge apb_clk);
+        stop = 1'b1;
+      end
+    join
+    change_settled_cycle = cycle;
+    status_kept_reads += kept_reads;
+
+    // the first snapshot after the reset, then one with traffic
+    poll_read(ADDRESS_WINDOWS, 32'h0, '1, 20, {what, ": WINDOWS"});
+    push_windows(CASE_WORKLOAD, w, w + 1);
+    w += 2;
+    if (w + 40 > window_count[CASE_WORKLOAD]) w = 0;
+    drain(what);
+  endtask
+
   task automatic test_reset_phases();
     int w;
     int transfer_cycles;
@@ -2068,6 +2166,14 @@ module mlsd_tb;
     for (int shift = -CORE_RESET_CYCLES; shift <= transfer_cycles; shift++) core_reset_in_transfer(shift, w);
     $display("CHECK R7 %0d core resets at their minimum length, falling in each clk cycle from %0d before to %0d after the completion of a CTRL write: configuration in force, windows in the first %0d clk cycles after each ignored, traffic bit-exact; %0d accesses in the first apb_clk cycle after",
              reset_count, CORE_RESET_CYCLES, transfer_cycles, CORE_QUIET_CYCLES, first_cycle_accesses);
+
+    write_ctrl(CTRL_FIXED_3_4);
+    for (int phase = 0; phase < BURST_RESET_PHASES; phase++) core_reset_in_burst(phase, w);
+    $display("CHECK R7 %0d core resets in a burst, one clk cycle apart: every engine's next window bit-exact", BURST_RESET_PHASES);
+
+    for (int shift = 0; shift < STATUS_RESET_SHIFTS; shift++) core_reset_in_status(shift, w);
+    $display("CHECK R7 %0d core resets one clk cycle apart over status transfers: %0d reads completed while rst_n was low, each with the count from before, counts from zero after",
+             STATUS_RESET_SHIFTS, status_kept_reads);
 
     for (int start = 0; start < APB_RESET_CYCLES; start++) apb_reset_held_write(start);
     $display("CHECK R7 CTRL writes held through APB resets at their minimum length: undone when complete by edge %0d, in force after it otherwise",
