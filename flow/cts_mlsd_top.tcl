@@ -54,6 +54,7 @@ if {[info exists clock_wire_limit]} {
     }
   }
   set register_middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+  set far_index 0
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
     set net [$iterm getNet]
@@ -78,6 +79,17 @@ if {[info exists clock_wire_limit]} {
         [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$best getName]]
       $iterm disconnect
       $iterm connect $best
+      # Its own buffer beside it, where the new driver is far. The datapath enable flop, east of
+      # the sensor, hung on the register tree's root west of it: the wire buffer that split the
+      # crossing landed in the rows' gap at the sensor and was legalized 100 um south, and the
+      # flop's pin read 63 ps of slew at TT (sign-off allows 60).
+      lassign [[net_driver $best] getAvgXY] found driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_wire_limit * $dbu} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [$best getName] -load_pins [list $pin_name] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_far_[incr far_index]
+        puts "far register $pin_name: buffer beside it"
+      }
     }
   }
   estimate_parasitics -placement
