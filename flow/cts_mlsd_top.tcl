@@ -55,6 +55,7 @@ if {[info exists clock_wire_limit]} {
   }
   set register_middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
   set far_index 0
+  set far_buffers {}
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
     set net [$iterm getNet]
@@ -79,20 +80,27 @@ if {[info exists clock_wire_limit]} {
         [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$best getName]]
       $iterm disconnect
       $iterm connect $best
-      # Its own buffer beside it, where the new driver is far. The datapath enable flop, east of
-      # the sensor, hung on the register tree's root west of it: the wire buffer that split the
-      # crossing landed in the rows' gap at the sensor and was legalized 100 um south, and the
-      # flop's pin read 63 ps of slew at TT (sign-off allows 60).
       lassign [[net_driver $best] getAvgXY] found driver_x driver_y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_wire_limit * $dbu} {
-        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [$best getName] -load_pins [list $pin_name] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_far_[incr far_index]
-        puts "far register $pin_name: buffer beside it"
+        lappend far_buffers [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
     }
   }
   estimate_parasitics -placement
+  # A far register whose new driver is far gets its own buffer beside it. The datapath enable
+  # flop, east of the sensor, hung on the register tree's root west of it: the wire buffer that
+  # split the crossing landed in the rows' gap at the sensor and was legalized 100 um south, and
+  # the flop's pin read 63 ps of slew at TT (sign-off allows 60).
+  foreach item $far_buffers {
+    lassign $item pin_name x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [list $pin_name] -location [list $x $y] \
+      -buffer_name clkbuf_far_[incr far_index]
+    puts "far register $pin_name: buffer beside it"
+  }
+  if {[llength $far_buffers] > 0} {
+    estimate_parasitics -placement
+  }
 }
 
 # LONG CLOCK WIRES
