@@ -174,7 +174,8 @@ if {[info exists clock_leaf_slew]} {
 # buffers of their own, which left their registers later than the top's (about 55 ps at SS before
 # routing). Where partition_balance is set, the top's own branches get buffers ahead of them until
 # the partitions' register mean (clock pin plus the view's max_clock_tree_path) and the top's
-# register mean differ by less than it.
+# register mean differ by less than it, with the top's mean taken top_clock_estimate_late earlier
+# than the placement estimate, as routing put it.
 proc view_insertion {master_name} {
   global macro_libs
   foreach lib $macro_libs {
@@ -227,7 +228,7 @@ if {[info exists partition_balance]} {
   for {set round 0} {$round < 3} {incr round} {
     lassign [level_means] top_mean copy_mean
     puts [format "level balance: top registers %.1f ps, partition registers %.1f ps at the slow corner" $top_mean $copy_mean]
-    if {$copy_mean - $top_mean < $partition_balance} {
+    if {$copy_mean - ($top_mean - $top_clock_estimate_late) < $partition_balance} {
       break
     }
     # Nets on the partitions' way from the clock port

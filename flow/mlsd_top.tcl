@@ -73,5 +73,8 @@ set clock_wire_limit 60
 set clock_leaf_slew 45
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {rst_n apb_rst_n}
-# partitions' registers may be this much later than the top's at most before routing, ps
+# partitions' registers may be this much later than the top's at most after routing, ps
 set partition_balance 20
+# The top's registers came this much earlier after routing than the placement estimate said, ps.
+# With the estimate alone, one build read 53.6 ps between the levels after routing (limit 50).
+set top_clock_estimate_late 33
