@@ -99,8 +99,8 @@ closing build's routed top, from the clock pin to the registers (runs/top_clock_
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     688 ps     506 ps     403 ps
-``apb_clk`` 232 ps     170 ps     136 ps
+``clk``     730 ps     538 ps     428 ps
+``apb_clk`` 235 ps     173 ps     138 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -140,7 +140,12 @@ capture register may take, counted from the same edge. Every minimum is 0, so th
 its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see
 4 fF in the block's own timing.
 
-- Use the Liberty views to time the chip in functional mode.
+- Use the Liberty views to time the chip in functional mode. Their delays carry no on-chip
+  variation, so the chip's own derates apply to them as to any cell. Each output has one arc from
+  ``clk``, the latest of its paths. The top's own timing through its partitions' views read hold on
+  the distributor's status paths about 8 ps better than flat timing of the same layout, so
+  a chip register that captures the block's outputs should keep some hold margin beyond what the
+  views give.
 - The budgets assume that the chip's registers at the other end see the clock edge when the
   block's port registers do. The block's own tree takes about 0.6 ns at SS from ``clk`` to its
   registers (the hand-off SDCs give the mean arrival that the budgets count from), so the chip's

@@ -31,3 +31,6 @@ top_gr_3,mlsd_top,global route (work folder: rows 24 um from the halo),,-941 (fl
 top_gr_4,mlsd_top,global route and repair (work folder: east scan pins; no arm rows; adjustment 0),,31 (flow),0,15 (flow),0,not run,,,,top_crossing.rst
 top_route_3,mlsd_top,GDS (second closing build; far registers at the mean),,24.5 (flow),0,9.7 (flow),0,0 (router),,69,,top_clock_tree.rst
 top_route_4,mlsd_top,sign-off OPEN (second closing build; drc on the 'tool:' row only),9295,39.0,0,7.4,0,0 (router); 2120 M4.W.3 (tool row),1724,69,3.9,top_crossing.rst
+top_route_5,mlsd_top,sign-off FAIL (third pass: partitions' corrected views; clock slew 63.0 ps at TT; mutants void: bench edit in progress),9295,21.8,0,9.3,0,0 (router); 2120 M4.W.3 (tool row),,69,3.9,top_crossing.rst
+top_route_6,mlsd_top,sign-off void (far registers' own buffers; run started before the engine partition's own run ended),9295,27.1,0,2.4,0,0 (router); 2120 M4.W.3 (tool row),1722,69,,top_clock_tree.rst
+top_route_7,mlsd_top,sign-off OPEN (third closing build; drc on the 'tool:' row only; flat hold -17.1 ps on one path),9295,41.7,0,1.7,0,0 (router); 2120 M4.W.3 (tool row),1738,69,3.8,top_crossing.rst

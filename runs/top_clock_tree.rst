@@ -128,3 +128,55 @@ worst partition clock pin slew  31.6 ps      31.4 ps      45 ps
 
 The earliest register is still the datapath enable flop (563.4 ps, 13 ps ahead of the gated
 datapath registers), so the 0.83 ps/um estimate runs long on that wire.
+
+Third closing pass
+------------------
+
+The top was rebuilt on the partitions' corrected timing views (``runs/top_crossing.rst``, Third
+closing pass). Its tree took the same far-register moves, but the sign-off run then failed clock
+slew at one register::
+
+    FAIL  clocks       14 of 16 items passed, 602 s
+            fail slew/func/TT: 63.009 ps (at most 60), u_core_control.datapath_enable$_DFF_P_/CLK; 1 of 2213 pins over
+
+The datapath enable flop (258.7, 105.8 um) stands in the horizontal channel east of the sensor and
+had been moved to the register tree's root net, whose buffer stands west of the sensor at
+(156.5, 97.5 um). The long-wire repair split that wire, and its last buffer fell in the rows' gap
+at the sensor (x 193.6 to 217.6 um). Detailed placement moved it to (213.5, 4.1 um) at the foot of
+the vertical channel, so the flop was fed over 147 um of wire from there. A far register whose
+new driver stands farther than ``clock_wire_limit`` away now gets a buffer of its own beside it
+(five registers in this build), and the long wire ends at that buffer's input instead of the
+flop's clock pin.
+
+With the buffers in place the routed top's levels moved apart. The level balance had stopped at
+17.4 ps between the partitions' register mean and the top's in the placement estimate, but after
+routing the top's registers came 33 ps earlier than estimated::
+
+    TARGET mlsd_top between-level u_engine_partition_0 mean 630.9 ps (pin 290.2 + mlsd_engine_partition 340.7) vs top 577.3 ps: 53.6 ps (at most 50) FAIL
+
+The balance now counts the top's mean 33 ps (``top_clock_estimate_late``) earlier than the
+estimate. It added a third round of branch buffers (top 640.7 ps against partitions 627.8 ps in
+the estimate), and the final top reads::
+
+    TARGET mlsd_top clk mean insertion over 1998 registers: 635.5 ps (at most 700) PASS
+    TARGET mlsd_top clk skew 598.8 to 730.2 ps over 1998 registers: 131.4 ps (at most 150) PASS
+    TARGET mlsd_top between-level u_distributor mean 605.0 ps (pin 352.1 + mlsd_distributor 252.9) vs top 635.5 ps: 30.5 ps (at most 50) PASS
+    TARGET mlsd_top between-level u_engine_partition_0 mean 631.1 ps (pin 290.4 + mlsd_engine_partition 340.7) vs top 635.5 ps: 4.4 ps (at most 50) PASS
+    TARGET mlsd_top partition clock pin u_engine_partition_2/clk slew: 31.4 ps (at most 45) PASS
+
+=============================== ============ ============ ============ ============ ============
+figure at SS                    second pass  new views    far buffers  final        limit
+=============================== ============ ============ ============ ============ ============
+clk skew                        125.1 ps     not run      130.0 ps     131.4 ps     150 ps
+clk mean insertion              599.8 ps     not run      577.3 ps     635.5 ps     700 ps
+worst between-level difference  29.4 ps      not run      53.6 ps      30.5 ps      50 ps
+register clock slew at TT       met          63.0 ps      met          met          60 ps
+=============================== ============ ============ ============ ============ ============
+
+The slew row is from sign-off's clocks check and the other rows from
+``scripts/physical/clock_tree.py``. The far-buffer build's sign-off run is void for the levels check
+(``runs/top_crossing.rst``), but its clocks check stands.
+
+The distributor's registers now run 30.5 ps ahead of the top's, and the engine partitions' 4 to
+8 ps. The 33 ps offset is this build's own measurement. The second pass's build, with the same
+estimate, read 29.4 ps after routing, so the estimate's error changes from build to build.

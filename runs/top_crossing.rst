@@ -255,5 +255,69 @@ distributor through its timing view, reads +7.4 ps at worst, so the view's clock
 is longer than the flat path's. The distributor's FF view gives 212.7 ps from its ``clk`` pin to
 ``status_windows_dropped[7]`` at its smallest load, where the flat path takes 178.7 ps from the
 pin (arrival 198.6 ps) to the port: the view is about 34 ps slow for hold, and the top's repair
-trusted it. No repair was run for these paths; they stand in ``signoff/pending``. The view's
-arcs (``flow/views.tcl``) are the next thing to read.
+trusted it. No repair was run for these paths in that pass.
+
+Third closing pass
+------------------
+
+The distributor's FF view, read again in sessions of our own, gave ``status_windows_dropped[7]``
+195.7 ps at its smallest load when written in a fresh session, and 212.7 ps when a
+``report_checks`` had run before ``write_timing_model`` in the same session, as ``flow/views.tcl``
+did. ``report_checks`` itself read 195.7 ps at that load. The level's derates do not enter the
+model: it came out the same with and without ``set_timing_derate`` in the SDC. Every
+clock-to-output arc of the old views was 6 to 21 ps long (mean 12.1 ps over the distributor's 187
+outputs, 13.5 ps over the engine partition's 38), so the top's repair saw too much hold on every
+path from a partition. Both view scripts now write the model before any other report. The top's
+placement stage now also reruns when the partitions' views change, as a clean build would.
+
+The top was rebuilt from placement on the new views (flow at ``d6507a2``), twice more from its
+tree for the clock findings of ``runs/top_clock_tree.rst``, and each build was judged by a
+sign-off run and flat timing::
+
+    func fast setup 0.3597 ns 0 misses hold 0.0025 ns 0 misses unconstrained 0
+    flat timing mlsd_top: worst setup 0.0218 ns (func slow), worst hold 0.0025 ns (func fast), 0 unconstrained endpoints: PASS
+
+The worst flat hold is still a distributor ``windows_issued`` bit to ``u_status_sender.status_data``,
+while the top's own sign-off read +9.3 ps at worst on the same layout. The gap that remains on
+these paths was not traced further.
+
+===================================== ================ ================ ================ ================
+figure                                second pass      new views        far buffers      final
+===================================== ================ ================ ================ ================
+flow commit                           ``27f4835``      ``d6507a2``      ``5829f2d``      ``cc578e2``
+sign-off                              OPEN (drc tool)  FAIL             void             OPEN (drc tool)
+setup, SS (sign-off)                  +39.0 ps         +21.8 ps         +27.1 ps         +41.7 ps
+hold, FF (sign-off)                   +7.4 ps          +9.3 ps          +2.4 ps          +1.7 ps
+flat timing setup / hold              +14.6 / -11.9 ps +21.8 / +2.5 ps  not run          +23.4 / -17.1 ps
+clock slew at TT                      met              63.0 ps          met              met
+between-level clock means             29.4 ps          not run          53.6 ps          30.5 ps
+router violations                     0                0                0                0
+===================================== ================ ================ ================ ================
+
+The new views' sign-off run also failed mutants: it read the bench while an edit to it was still
+in progress in the same work tree, and its run with no mutant failed. The far-buffer build's run
+was started before the engine partition's own run had finished, so its levels check found no
+run of the engine partition on that GDS and its power counted the engine partitions by their
+Liberty alone (34.7 mW in all); nothing else in it is affected.
+
+The final build's sign-off run::
+
+    OPEN  drc          3 of 4 items passed, 2036 s
+            fail rule/M4.W.3: 2120 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN mlsd_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its flat timing has one hold miss, in func and shift alike::
+
+    func fast setup 0.3286 ns 0 misses hold -0.0171 ns 1 misses unconstrained 0
+    shift fast setup 0.4067 ns 0 misses hold -0.0171 ns 1 misses unconstrained 0
+
+The path runs from the ``scan_in[36]`` port, through seven hold buffers, to the scan input of
+``u_core_control.u_core_reset_sync.reset_stage1``, the first flop of its chain. Its input delay
+counts from the mean clock arrival, which flat timing finds at an engine partition's register
+(324.8 ps at FF), while the flop is clocked at 407.6 ps: it is one of the far registers that the
+top's tree moves ahead of their leaf, and in this build it also got a buffer of its own (18.9 ps).
+The top's own sign-off, whose reference is one of the top's own registers, reads the path as met.
+It was found after the run, and no repair was run for it. On the status paths the views and flat
+timing still differ: ``windows_issued[22]`` to ``status_data[57]`` reads +8.5 ps in the top's own
+sign-off and +0.1 ps flat.

@@ -10,15 +10,15 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 The design is **not signed off**, and release 1.0 has not been made. The closing build ran make
 in the build folder of the previous closing build, which had started empty, with the flow at
-commit `27f4835`. Make rebuilt the stages whose inputs had changed: the engine partition from its
-floorplan, the distributor from its clock tree and the top from its floorplan. `signoff run` then
-judged each level with `--record`. Both partitions read SIGNOFF PASS. The top reads
-SIGNOFF OPEN: every check passes but drc, whose only failing rule (M4.W.3 on the partitions' SRAM
-supply pins) stands in `signoff/pending` as a fault of the sign-off tool, and the project's own
-stand-in check passes. Flat timing across the levels misses hold by 11.9 ps at FF on three paths
-from the distributor to the top's status registers. The RTL is frozen at the RTL of commit
-`0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts (fakeram: estimated
-timing and power, no layout) are estimates.
+commit `cc578e2`. Make rebuilt the stages whose inputs had changed: the partitions' timing views
+and the top from its floorplan. `signoff run` then judged each level with `--record`, the
+partitions through `make` and the top by hand with the same command once both partitions' runs
+had ended. Both partitions read SIGNOFF PASS. The top reads SIGNOFF OPEN: every check passes but
+drc, whose only failing rule (M4.W.3 on the partitions' SRAM supply pins) stands in
+`signoff/pending` as a fault of the sign-off tool, and the project's own stand-in check passes. Flat timing across the
+levels misses hold by 17.1 ps at FF on one path, from the `scan_in[36]` port to the first flop of
+its chain. The RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze). Figures
+that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are estimates.
 
 ## Targets and results
 
@@ -35,24 +35,27 @@ layouts; the others name their run.
 | engine partition, sign-off | SIGNOFF PASS | PASS: setup +29.2 ps SS, hold +3.2 ps FF, IR 0.32% VSS, 24.8 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
 | distributor size | 36,000 cells planned | 9,385 synthesized, 10,425 placed | `runs/signoff.csv` |
 | distributor, sign-off | SIGNOFF PASS | PASS: setup +10.0 ps SS, hold +10.3 ps FF, IR 0.24% VDD, 16.7 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
-| top, sign-off | SIGNOFF PASS | OPEN: 28 checks pass; drc open on the pending 'tool:' row (2,120 M4.W.3 markers, all on SRAM supply pins inside the partitions); setup +39.0 ps SS, hold +7.4 ps FF, IR 1.03% VDD, 133.9 mW (estimates) | `signoff run`, `runs/top_crossing.rst` |
+| top, sign-off | SIGNOFF PASS | OPEN: 28 checks pass; drc open on the pending 'tool:' row (2,120 M4.W.3 markers, all on SRAM supply pins inside the partitions); setup +41.7 ps SS, hold +1.7 ps FF, IR 1.03% VDD, 133.9 mW (estimates) | `signoff run`, `runs/top_crossing.rst` |
 | top's drc markers on SRAM pins | every marker on an SRAM's M4 supply pin, partitions' own drc clean | PASS: 2,120 of 2,120 | `scripts/physical/drc_sram_markers.py` |
-| flat timing across the levels | setup and hold met | setup +14.6 ps SS; hold -11.9 ps FF (miss) | `scripts/flat_timing/` |
+| flat timing across the levels | setup and hold met | setup +23.4 ps SS; hold -17.1 ps FF on one path, func and shift (miss) | `scripts/flat_timing/` |
 | idle power | at most 15% of load | 4.7% (5.5 of 117.8 mW, estimate) | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner and mode (setup slack at least 8.81 ns, hold 18.3 ps); 18 VDD_SENSOR shapes apart from VDD and VSS, IR 0.39% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| sensor crossing (R10) | at most 75% of 187 M6 tracks | 20 nets over the sensor in the routed top (10.7%); 39 over the sensor and its halo in the global route | `scripts/physical/crossing.py`, `flow/route.tcl` CROSSING |
-| SLVT share | at most 35% | 27.4% engine partition, 20.6% distributor, 3.9% top | `scripts/check_slvt.sh` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner and mode (setup slack at least 8.81 ns, hold 23.7 ps); 18 VDD_SENSOR shapes apart from VDD and VSS, IR 0.39% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| sensor crossing (R10) | at most 75% of 187 M6 tracks | 21 nets over the sensor in the routed top (11.2%); 41 over the sensor and its halo in the global route | `scripts/physical/crossing.py`, `flow/route.tcl` CROSSING |
+| SLVT share | at most 35% | 27.4% engine partition, 20.6% distributor, 3.8% top | `scripts/check_slvt.sh` |
 | partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.5% to 56.9%, distributor 55.0% to 57.4% | `scripts/physical/utilization.sh` |
 | scan shift | every chain delivers | PASS: 8, 4 and 40 chains (engine partition, distributor, top) | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 340.7 ps, skew 45.5 ps; distributor 252.9 ps, 49.9 ps; top 599.8 ps, 125.1 ps, levels within 29.4 ps | `scripts/physical/clock_tree.py`, `runs/top_clock_tree.rst` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 340.7 ps, skew 45.5 ps; distributor 252.9 ps, 49.9 ps; top 635.5 ps, 131.4 ps, levels within 30.5 ps | `scripts/physical/clock_tree.py`, `runs/top_clock_tree.rst` |
 
 ## Open items
 
-- Flat hold: three paths from the distributor's `windows_dropped` counter to the top's
-  `status_data` registers read -11.9, -8.2 and -6.9 ps at FF in flat timing (func and shift),
-  while the top's own sign-off, which times the distributor by its timing view, reads +7.4 ps at
-  worst. The top's status registers are clocked about 90 ps after the distributor's launching
-  flop. No repair was run for it in this pass.
+- Flat hold: one path, from the `scan_in[36]` port to the scan input of
+  `u_core_control.u_core_reset_sync.reset_stage1` (the first flop of its chain), reads -17.1 ps at
+  FF in flat timing (func and shift), while the top's own sign-off reads it as met. The flop is
+  one of the registers that the top's tree moves ahead of their leaf, and in the closing build it
+  got a buffer of its own beside it, so it is clocked 83 ps after the flat timing's reference
+  register. The previous misses (the distributor's status paths, -11.9 ps) came from the
+  partitions' timing views, whose clock-to-output arcs were 6 to 21 ps long; the views are fixed
+  and those paths now pass (`runs/top_crossing.rst`). No repair was run for the new path.
 - The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which
   the top's run does not draw, while each partition's own run passes drc. It stands in
   `signoff/pending` as a fault of the sign-off tool, tried again in this pass with the same result;
@@ -62,15 +65,14 @@ layouts; the others name their run.
   partitions' runs; one `make signoff` from an empty build folder has not been run on this flow.
 - The top's own scan chains cross the die center 16 times, since the stitching orders a strip's
   flops by height across both halves of the die (`runs/top_crossing.rst`).
-- `make power-ratio-test` fails: its bad case (the engines' clock gates tied on) is now caught by
-  the workload run's own clock-edge count, so the ratio check stops on the failed bench instead of
-  reporting the ratio that the test looks for. The check still fails on that input; the case
-  needs a bad input that the bench lets through.
+- The level balance of the top's tree counts the top's registers 33 ps earlier than its placement
+  estimate, an offset measured on one build; the build before read 29.4 ps between the levels
+  with no offset (`runs/top_clock_tree.rst`).
 - The four-state Icarus run reads a rewritten copy of `rtl/mlsd_lms.sv` (one-row accesses to
   `distance_q`), since Icarus 13 cannot compile two variable indices into a packed array.
 - Mutant survivors: the resets of `backward_valid` and `warmup_done` (self-emptying within six
   clocks of a reset shorter than the specified 16 cycles) and one equivalent reset value
-  (`runs/bench_mutants.rst`).
+  (`runs/bench_mutants.rst`). The bench's reset sweeps were extended; the survivors remain.
 - R13: the first symbol of every window carries a weaker LLR because the forward recursion starts
   from equal metrics (symbol 0 error rate 5.5% against 3.8e-4, `model/symbol0_study.py`). It stays
   open for release 1.0 and is planned as a functional change after it.
