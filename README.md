@@ -56,6 +56,11 @@ layouts; the others name their run.
   register. The previous misses (the distributor's status paths, -11.9 ps) came from the
   partitions' timing views, whose clock-to-output arcs were 6 to 21 ps long; the views are fixed
   and those paths now pass (`runs/top_crossing.rst`). No repair was run for the new path.
+- The partitions' timing views carry no OCV derate in their setup and hold checks either (the
+  model comes out the same with and without the partition's derates), and the top's SDC derates
+  cell delays but not checks. A hold check at a partition's input is therefore about 5% of the
+  partition's clock and data paths (some 8 ps at FF) more optimistic than flat timing; flat timing
+  is the check that holds it, and it found no miss of that kind in this build.
 - The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which
   the top's run does not draw, while each partition's own run passes drc. It stands in
   `signoff/pending` as a fault of the sign-off tool, tried again in this pass with the same result;
