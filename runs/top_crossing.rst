@@ -317,7 +317,9 @@ The path runs from the ``scan_in[36]`` port, through seven hold buffers, to the 
 counts from the mean clock arrival, which flat timing finds at an engine partition's register
 (324.8 ps at FF), while the flop is clocked at 407.6 ps: it is one of the far registers that the
 top's tree moves ahead of their leaf, and in this build it also got a buffer of its own (18.9 ps).
-The top's own sign-off, whose reference is one of the top's own registers, reads the path as met.
+The top's own sign-off, whose reference is one of the top's own registers (343.6 ps at FF, 18.8 ps
+later than flat timing's), reads the path at +1.7 ps. Every input budget of the top thus counts
+from a later edge in its own timing than in flat timing at FF, and this path had the least margin.
 It was found after the run, and no repair was run for it. On the status paths the views and flat
 timing still differ: ``windows_issued[22]`` to ``status_data[57]`` reads +8.5 ps in the top's own
 sign-off and +0.1 ps flat.
