@@ -126,16 +126,16 @@ CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 PYTHON_EXE ?= python3
 BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
 define backend_rules
-$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(wildcard flow/cts_$(1).tcl) $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2))
+$(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(wildcard flow/cts_$(1).tcl) $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
-$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(4))
+$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(4))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
 	$(if $(4),$(call stage,$(1),$(4),route_eco))
 
-$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(2) $(3) $(if $(3),flow/gds_single_cells.py))
+$(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(3) $(if $(3),flow/gds_single_cells.py))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$(call stage,$(1),flow/finish.tcl,finish)
 	$(if $(3),$(PYTHON_EXE) flow/gds_single_cells.py $(BUILD)/$(1)/final.gds $(CELL_GDS) $(3))
@@ -161,6 +161,8 @@ $(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS
 # reads their runs. A level that fails leaves a mark and the others still run; the target fails
 # at the end if any level or own check failed.
 SIGNOFF_RUN_JOBS ?= 4
+# the top's run comes alone, after the partitions' runs
+SIGNOFF_RUN_JOBS_mlsd_top ?= 10
 # --record renews runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
 define signoff_rules
@@ -168,7 +170,7 @@ define signoff_rules
 signoff-$(1): $(BUILD)/$(1)/final.odb $(2)
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$(1).failed
-	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD) || touch $(BUILD)/signoff/$(1).failed
+	signoff run signoff/$(1).toml -j $(or $(SIGNOFF_RUN_JOBS_$(1)),$(SIGNOFF_RUN_JOBS)) $(SIGNOFF_RECORD) || touch $(BUILD)/signoff/$(1).failed
 endef
 $(eval $(call signoff_rules,mlsd_engine_partition,))
 $(eval $(call signoff_rules,mlsd_distributor,))

@@ -10,3 +10,8 @@ set_input_delay 0 -clock clk [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # scan_in budgets are for the shift clock, so their setup counts in shift only
 set_false_path -setup -from [get_ports scan_in*]
+
+# A level's own additions, where it has a file of them
+if {[file exists flow/repair_constraints_$level.tcl]} {
+  source flow/repair_constraints_$level.tcl
+}
