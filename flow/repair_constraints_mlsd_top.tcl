@@ -15,7 +15,8 @@ set_input_delay {*}$core_clock -min -$input_hold_margin $core_scan_inputs
 set_input_delay {*}$apb_clock -min -$input_hold_margin [get_ports apb_p* -filter "direction == input"]
 set_input_delay {*}$apb_clock -min -$input_hold_margin $apb_scan_input
 
-# The partitions' clock-to-output arcs 10% early instead of 5%. On the status paths from the
-# distributor the views read hold about 8 ps better than flat timing (+8.5 ps against +0.1 ps
-# from windows_issued[22] to status_data[57]), about 4% of their 200 ps arcs at FF.
+# The partitions' clock-to-output arcs 10% early instead of 5%. At FF the distributor's view
+# gives 188.6 ps from its clk pin to status_windows_issued[22], where flat timing reads 181.7 ps
+# over the same registers and buffers, so the status paths met hold by 8.5 ps in the top's
+# sign-off and by 0.1 ps flat.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/mlsd_engine_partition */mlsd_distributor}]
