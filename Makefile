@@ -158,8 +158,8 @@ $(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS
 
 # SIGN-OFF
 # Each level is built to GDS and judged whole, the partitions ahead of the top, whose levels check
-# reads their runs. A level that fails leaves a mark and the others still run; the target fails
-# at the end if any level or own check failed.
+# reads their runs. A level that does not read SIGNOFF PASS (OPEN included) leaves a mark and the
+# others still run; the target fails at the end if any level or own check failed.
 SIGNOFF_RUN_JOBS ?= 4
 # the top's run comes alone, after the partitions' runs
 SIGNOFF_RUN_JOBS_mlsd_top ?= 10
@@ -170,7 +170,9 @@ define signoff_rules
 signoff-$(1): $(BUILD)/$(1)/final.odb $(2)
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$(1).failed
-	signoff run signoff/$(1).toml -j $(or $(SIGNOFF_RUN_JOBS_$(1)),$(SIGNOFF_RUN_JOBS)) $(SIGNOFF_RECORD) || touch $(BUILD)/signoff/$(1).failed
+	signoff run signoff/$(1).toml -j $(or $(SIGNOFF_RUN_JOBS_$(1)),$(SIGNOFF_RUN_JOBS)) $(SIGNOFF_RECORD) \
+	  | tee $(BUILD)/signoff/$(1).log || true
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(1).log || touch $(BUILD)/signoff/$(1).failed
 endef
 $(eval $(call signoff_rules,mlsd_engine_partition,))
 $(eval $(call signoff_rules,mlsd_distributor,))
@@ -190,7 +192,7 @@ power-sources-test: $(BUILD)/mlsd_top/pdn.odb
 signoff: signoff-mlsd_top
 	$(MAKE) -k own-checks
 	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
-	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi
 
 # OWN CHECKS
 # Checks that signoff does not make, each run on the final layouts: scan shift through every

@@ -80,7 +80,7 @@ with the row's number.
      - Crossing use, ``runs/top_crossing.rst``:
 
        * global router's own count over the crossing (``flow/route.tcl``, CROSSING) on the
-         closing build's top: 39 nets on M6 over the sensor and its halo, 20.9% of its 187 tracks
+         closing build's top: 41 nets on M6 over the sensor and its halo, 21.9% of its 187 tracks
        * routed DEF of the same top, ``scripts/physical/crossing.py``: 20 nets on M6 over the
          sensor's middle, 10.7%
 

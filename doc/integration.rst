@@ -99,8 +99,8 @@ closing build's routed top, from the clock pin to the registers (runs/top_clock_
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     730 ps     538 ps     428 ps
-``apb_clk`` 235 ps     173 ps     138 ps
+``clk``     729 ps     537 ps     427 ps
+``apb_clk`` 234 ps     173 ps     138 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -152,10 +152,13 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
   tree must reach the ``clk`` pin about that much earlier than the chip's registers that exchange
   data with the block.
 - Time scan shift from the netlist and the SPEF with the ``shift`` SDC.
+- The three SPEF files of a level hold one extraction, because the kit has one set of RC rules
+  for every corner.
 - Where the chip's paths to the sample, LLR or APB pins need more than the budgets above, the block
   must be timed again with the chip's figures, because its own paths were closed against them.
 - For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC.
-  This check (``scripts/flat_timing``) misses on the current layout (README, open items).
+  This check (``scripts/flat_timing``) passed on the closing build, with at least 6.7 ps of setup
+  slack at SS and 5.3 ps of hold slack at FF.
 
 Resets
 ------
@@ -266,7 +269,7 @@ agree with the following, or the sensor interface must be timed again (``make se
 
 ``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
 passed at every corner and mode on the closing build's routed top, with at least 8.81 ns of setup
-slack and 18.3 ps of hold slack (``scripts/sensor_timing``).
+slack and 21.8 ps of hold slack (``scripts/sensor_timing``).
 
 Estimates
 ---------

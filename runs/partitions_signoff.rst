@@ -103,3 +103,16 @@ are estimates. The figures those runs wrote to ``runs/signoff.csv`` were lost wh
 work tree was reset, so each partition was run once more on the same layout with ``--record`` and
 ``--out`` to a folder of its own (the top's levels check reads the runs under ``build/signoff``,
 which stayed as they were). Both gave the same verdict and figures.
+
+Closing build
+-------------
+
+The closing ``make signoff`` started in an empty build folder of a clean clone (flow at
+``79ca747``). Both partitions were synthesized, placed, routed and finished again, and their final
+databases came out byte for byte those of the builds above. Their runs, with ``--record``::
+
+    SIGNOFF PASS mlsd_distributor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlsd_engine_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone has no lock to compare against, so lock is not applicable there. ``signoff lock`` in the
+project's own checkout passes. The figures in ``runs/signoff.csv`` did not change.

@@ -34,3 +34,6 @@ top_route_4,mlsd_top,sign-off OPEN (second closing build; drc on the 'tool:' row
 top_route_5,mlsd_top,sign-off FAIL (third pass: partitions' corrected views; clock slew 63.0 ps at TT; mutants void: bench edit in progress),9295,21.8,0,9.3,0,0 (router); 2120 M4.W.3 (tool row),,69,3.9,top_crossing.rst
 top_route_6,mlsd_top,sign-off void (far registers' own buffers; run started before the engine partition's own run ended),9295,27.1,0,2.4,0,0 (router); 2120 M4.W.3 (tool row),1722,69,,top_clock_tree.rst
 top_route_7,mlsd_top,sign-off OPEN (third closing build; drc on the 'tool:' row only; flat hold -17.1 ps on one path),9295,41.7,0,1.7,0,0 (router); 2120 M4.W.3 (tool row),1738,69,3.8,top_crossing.rst
+top_route_8,mlsd_top,sign-off OPEN (closing build: make signoff in an empty folder; drc on the 'tool:' row only; flat timing PASS),9295,6.7,0,12.1,0,0 (router); 2120 M4.W.3 (tool row),1747,69,3.7,top_crossing.rst
+engine_route_5,mlsd_engine_partition,sign-off PASS (closing build: make signoff in an empty folder; same databases as engine_route_4),47474,29.2,0,3.2,0,0 (router),6720,59.3,27.4,partitions_signoff.rst
+distributor_route_5,mlsd_distributor,sign-off PASS (closing build: make signoff in an empty folder; same databases as distributor_route_4),9385,10.0,0,10.3,0,0 (router),1400,61.6,20.6,partitions_signoff.rst

@@ -41,16 +41,16 @@ mlsd_top,bench_latency_cycles,178
 mlsd_top,bench_load_end_ns,4828.8
 mlsd_top,bench_load_start_ns,3088
 mlsd_top,bench_symbols_per_cycle,8
-mlsd_top,cell_area_um2,1737.76
+mlsd_top,cell_area_um2,1747.49
 mlsd_top,core_area_um2,83153
 mlsd_top,die_area_um2,84542.7
 mlsd_top,excepted_endpoints,692
 mlsd_top,exceptions,16
-mlsd_top,hold_slack_ns,0.001749
+mlsd_top,hold_slack_ns,0.012142
 mlsd_top,max_delays_ns,1
 mlsd_top,period_ns,1
-mlsd_top,power_mw,133.898
-mlsd_top,setup_slack_ns,0.041702
+mlsd_top,power_mw,133.902
+mlsd_top,setup_slack_ns,0.006689
 mlsd_top,synth_cells,9295
 mlsd_top,timed_endpoints,10312
-mlsd_top,wire_length_um,136754
+mlsd_top,wire_length_um,137011

@@ -323,3 +323,68 @@ from a later edge in its own timing than in flat timing at FF, and this path had
 It was found after the run, and no repair was run for it. On the status paths the views and flat
 timing still differ: ``windows_issued[22]`` to ``status_data[57]`` reads +8.5 ps in the top's own
 sign-off and +0.1 ps flat.
+
+Fourth closing pass
+-------------------
+
+Two kinds of hold path met in the top's own sign-off and read worse in flat timing. An input
+port's budget counts from the mean clock arrival of the registers that the run sees. At FF that is
+one of the top's own registers at 343.6 ps in the top's run and an engine partition's register at
+324.8 ps in flat timing, so every input path reads 18.8 ps later in the top's own run. The second
+kind starts in a partition. On the status paths the distributor's view gives 188.6 ps from its
+``clk`` pin to ``status_windows_issued[22]``, where flat timing reads 181.7 ps through the same
+registers and buffers::
+
+    own  0.2022 ^ u_distributor/clk (mlsd_distributor)
+         0.3908 v u_distributor/status_windows_issued[22] (mlsd_distributor)
+    flat 200.8440 ^ clkbuf_pin_u_distributor2963/Y (BUFx12_ASAP7_75t_R)
+         382.4930 v u_distributor/u_scheduler/_1727_/Y (INVx1_ASAP7_75t_R)
+
+The sign-off constraints stay as they are. The top's repair now reads its own constraints with two
+additions (``flow/repair_constraints_mlsd_top.tcl``, which ``flow/repair_constraints.tcl`` sources
+for the top only): every input port's minimum input delay is -25 ps, and the partitions' views get
+an early cell derate of 0.90 in place of 0.95, about 10 ps on their 190 ps arcs at FF. After the
+tree, repair inserted 1,126 hold buffers (986 before), and 135 more at global route.
+
+The change was first built outside make from the previous build's placement and judged with a
+timing-only sign-off run and flat timing. The closing build then ran ``make signoff`` with
+``SIGNOFF_RECORD=--record`` in an empty build folder of a clean clone (flow at ``79ca747``), so its
+runs found no lock to compare. Its partitions came out
+the same as the previous build's, and its top's tree and routed databases are byte for byte those
+of the trial. Detailed routing ended with 0 violations. The sign-off run::
+
+    PASS  slack        36 of 36 items passed, 285 s
+    OPEN  drc          3 of 4 items passed, 1735 s
+    figures: ... power_mw=133.9 period_ns=1 setup_slack_ns=0.006689 hold_slack_ns=0.012142 ...
+    SIGNOFF OPEN mlsd_top (not signed off): 27 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Flat timing in the same ``make signoff`` (the trial's read the same)::
+
+    func slow setup 0.0067 ns 0 misses hold 0.0227 ns 0 misses unconstrained 0
+    func fast setup 0.3308 ns 0 misses hold 0.0053 ns 0 misses unconstrained 0
+    shift slow setup 0.1812 ns 0 misses hold 0.0227 ns 0 misses unconstrained 0
+    shift fast setup 0.4080 ns 0 misses hold 0.0053 ns 0 misses unconstrained 0
+    flat timing mlsd_top: worst setup 0.0067 ns (func slow), worst hold 0.0053 ns (func fast), 0 unconstrained endpoints: PASS
+
+The worst flat hold is now ``sample_data[63]`` to ``u_distributor/beat_data_q[63]`` (+5.3 ps), a
+path into the distributor that the top's own run reads at +44.9 ps in a session of our own at FF.
+The gap is the input reference above plus the view's hold check, which carries no derate. These
+paths were not printed by earlier flat runs, which show three paths a group, so we cannot say
+whether they moved. The worst setup is now a top path in the reorder buffer
+(``u_reorder.hold_full[0]`` to ``u_reorder.write_data[92]``, +6.7 ps at SS in both the top's own
+run and flat timing). It fans out through a buffer tree of 105 loads, and its slack moved from
+above 41 ps to 6.7 ps with the placement changes that the added hold buffers brought. It was not
+repaired further.
+
+===================================== ================ ================
+figure                                third pass       fourth pass
+===================================== ================ ================
+flow commit                           ``cc578e2``      ``79ca747``
+build                                 incremental      ``make signoff``, empty folder
+sign-off                              OPEN (drc tool)  OPEN (drc tool)
+setup, SS (sign-off)                  +41.7 ps         +6.7 ps
+hold, FF (sign-off)                   +1.7 ps          +12.1 ps
+flat timing setup / hold              +23.4 / -17.1 ps +6.7 / +5.3 ps
+hold buffers after the tree           986              1,126
+router violations                     0                0
+===================================== ================ ================

@@ -8,22 +8,20 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 ![routed top](runs/mlsd_top_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The closing build ran make
-in the build folder of the previous closing build, which had started empty, with the flow at
-commit `cc578e2`. Make rebuilt the stages whose inputs had changed: the partitions' timing views
-and the top from its floorplan. `signoff run` then judged each level with `--record`, the
-partitions through `make` and the top by hand with the same command once both partitions' runs
-had ended. Both partitions read SIGNOFF PASS. The top reads SIGNOFF OPEN: every check passes but
-drc, whose only failing rule (M4.W.3 on the partitions' SRAM supply pins) stands in
-`signoff/pending` as a fault of the sign-off tool, and the project's own stand-in check passes. Flat timing across the
-levels misses hold by 17.1 ps at FF on one path, from the `scan_in[36]` port to the first flop of
-its chain. The RTL is frozen at the RTL of commit `0bcd51b` (specification, RTL freeze). Figures
-that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are estimates.
+The design is **not signed off**. Release 1.0 is made from the closing build's routed databases
+(`runs/release_1_0.rst`). The closing build is one `make signoff SIGNOFF_RECORD=--record` in an
+empty build folder with the flow at commit `79ca747`: every level built to GDS, `signoff run` on
+each, then the own checks. Both partitions read SIGNOFF PASS. The top reads SIGNOFF OPEN: every
+check passes but drc, whose only failing rule (M4.W.3 on the partitions' SRAM supply pins) stands
+in `signoff/pending` as a fault of the sign-off tool, and the project's own stand-in check passes.
+Every own check passes, flat timing across the levels included. The RTL is frozen at the RTL of
+commit `0bcd51b` (specification, RTL freeze). Figures that rest on the SRAM abstracts (fakeram:
+estimated timing and power, no layout) are estimates.
 
 ## Targets and results
 
 Figures are from the closing build's sign-off runs (`runs/signoff.csv`) and own checks on the same
-layouts; the others name their run.
+layouts (`make signoff`, flow at `79ca747`); the others name their run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,27 +33,30 @@ layouts; the others name their run.
 | engine partition, sign-off | SIGNOFF PASS | PASS: setup +29.2 ps SS, hold +3.2 ps FF, IR 0.32% VSS, 24.8 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
 | distributor size | 36,000 cells planned | 9,385 synthesized, 10,425 placed | `runs/signoff.csv` |
 | distributor, sign-off | SIGNOFF PASS | PASS: setup +10.0 ps SS, hold +10.3 ps FF, IR 0.24% VDD, 16.7 mW (estimates) | `signoff run`, `runs/partitions_signoff.rst` |
-| top, sign-off | SIGNOFF PASS | OPEN: 28 checks pass; drc open on the pending 'tool:' row (2,120 M4.W.3 markers, all on SRAM supply pins inside the partitions); setup +41.7 ps SS, hold +1.7 ps FF, IR 1.03% VDD, 133.9 mW (estimates) | `signoff run`, `runs/top_crossing.rst` |
+| top, sign-off | SIGNOFF PASS | OPEN: 27 checks pass (lock not applicable in the build's clean clone); drc open on the pending 'tool:' row (2,120 M4.W.3 markers, all on SRAM supply pins inside the partitions); setup +6.7 ps SS, hold +12.1 ps FF, IR 1.03% VDD, 133.9 mW (estimates) | `signoff run`, `runs/top_crossing.rst` |
 | top's drc markers on SRAM pins | every marker on an SRAM's M4 supply pin, partitions' own drc clean | PASS: 2,120 of 2,120 | `scripts/physical/drc_sram_markers.py` |
-| flat timing across the levels | setup and hold met | setup +23.4 ps SS; hold -17.1 ps FF on one path, func and shift (miss) | `scripts/flat_timing/` |
+| flat timing across the levels | setup and hold met | PASS: setup +6.7 ps SS, hold +5.3 ps FF, func and shift | `scripts/flat_timing/` |
 | idle power | at most 15% of load | 4.7% (5.5 of 117.8 mW, estimate) | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner and mode (setup slack at least 8.81 ns, hold 23.7 ps); 18 VDD_SENSOR shapes apart from VDD and VSS, IR 0.39% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| sensor crossing (R10) | at most 75% of 187 M6 tracks | 21 nets over the sensor in the routed top (11.2%); 41 over the sensor and its halo in the global route | `scripts/physical/crossing.py`, `flow/route.tcl` CROSSING |
-| SLVT share | at most 35% | 27.4% engine partition, 20.6% distributor, 3.8% top | `scripts/check_slvt.sh` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS at every corner and mode (setup slack at least 8.81 ns, hold 21.8 ps); 18 VDD_SENSOR shapes apart from VDD and VSS, IR 0.39% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| sensor crossing (R10) | at most 75% of 187 M6 tracks | 20 nets over the sensor in the routed top (10.7%); 41 over the sensor and its halo in the global route | `scripts/physical/crossing.py`, `flow/route.tcl` CROSSING |
+| SLVT share | at most 35% | 27.4% engine partition, 20.6% distributor, 3.7% top | `scripts/check_slvt.sh` |
 | partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.5% to 56.9%, distributor 55.0% to 57.4% | `scripts/physical/utilization.sh` |
 | scan shift | every chain delivers | PASS: 8, 4 and 40 chains (engine partition, distributor, top) | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 340.7 ps, skew 45.5 ps; distributor 252.9 ps, 49.9 ps; top 635.5 ps, 131.4 ps, levels within 30.5 ps | `scripts/physical/clock_tree.py`, `runs/top_clock_tree.rst` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 340.7 ps, skew 45.5 ps; distributor 252.9 ps, 49.9 ps; top 634.8 ps, 131.3 ps, levels within 30.7 ps | `scripts/physical/clock_tree.py`, `runs/top_clock_tree.rst` |
 
 ## Open items
 
-- Flat hold: one path, from the `scan_in[36]` port to the scan input of
-  `u_core_control.u_core_reset_sync.reset_stage1` (the first flop of its chain), reads -17.1 ps at
-  FF in flat timing (func and shift), while the top's own sign-off reads it as met. The flop is
-  one of the registers that the top's tree moves ahead of their leaf, and in the closing build it
-  got a buffer of its own beside it, so it is clocked 83 ps after the flat timing's reference
-  register. The previous misses (the distributor's status paths, -11.9 ps) came from the
-  partitions' timing views, whose clock-to-output arcs were 6 to 21 ps long; the views are fixed
-  and those paths now pass (`runs/top_crossing.rst`). No repair was run for the new path.
+- Flat timing passes, but only because the top's repair reads two kinds of hold path harder than
+  its own sign-off does (`flow/repair_constraints_mlsd_top.tcl`). Input budgets count from the
+  mean arrival of the registers that a run sees, 18.8 ps later at FF in the top's own run than in
+  flat timing, and the partitions' views give clock-to-output arcs about 7 ps longer than the flat
+  paths at FF. The worst flat hold path (`sample_data[63]` into the distributor, +5.3 ps) reads
+  +44.9 ps in a timing session of our own with the top's SDC and the views at FF
+  (`runs/top_crossing.rst`).
+- The top's worst setup path, in the reorder buffer (`u_reorder.hold_full[0]` to
+  `u_reorder.write_data[92]`, +6.7 ps at SS), lost 35 ps against the previous build when the extra
+  hold buffers moved the placement; it fans out to 105 loads through a buffer tree and was not
+  repaired further.
 - The partitions' timing views carry no OCV derate in their setup and hold checks either (the
   model comes out the same with and without the partition's derates), and the top's SDC derates
   cell delays but not checks. A hold check at a partition's input is therefore about 5% of the
@@ -63,11 +64,10 @@ layouts; the others name their run.
   is the check that holds it, and it found no miss of that kind in this build.
 - The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which
   the top's run does not draw, while each partition's own run passes drc. It stands in
-  `signoff/pending` as a fault of the sign-off tool, tried again in this pass with the same result;
+  `signoff/pending` as a fault of the sign-off tool, tried again in the closing build with the same result;
   `scripts/physical/drc_sram_markers.py` stands in and passes.
-- The closing figures come from make's incremental rebuild of the previous closing build, and
-  the top's run was started by hand with the command that `make signoff` uses, after the
-  partitions' runs; one `make signoff` from an empty build folder has not been run on this flow.
+- `make signoff` now fails when a level reads anything but SIGNOFF PASS, SIGNOFF OPEN included.
+  In the closing build it exited 0 with the top OPEN, since the sign-off command exits 0 on OPEN.
 - The top's own scan chains cross the die center 16 times, since the stitching orders a strip's
   flops by height across both halves of the die (`runs/top_crossing.rst`).
 - The level balance of the top's tree counts the top's registers 33 ps earlier than its placement
