@@ -9,7 +9,8 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 ![routed top](runs/mlsd_top_routed.png)
 
 The design is **not signed off**. Release 1.0 is made from the closing build's routed databases
-(`runs/release_1_0.rst`). The closing build is one `make signoff SIGNOFF_RECORD=--record` in an
+(`runs/release_1_0.rst`), whose release runs pass on both partitions and fail on the top on the
+same drc row as below. The closing build is one `make signoff SIGNOFF_RECORD=--record` in an
 empty build folder with the flow at commit `79ca747`: every level built to GDS, `signoff run` on
 each, then the own checks. Both partitions read SIGNOFF PASS. The top reads SIGNOFF OPEN: every
 check passes but drc, whose only failing rule (M4.W.3 on the partitions' SRAM supply pins) stands
@@ -46,8 +47,8 @@ layouts (`make signoff`, flow at `79ca747`); the others name their run.
 
 ## Open items
 
-- Flat timing passes, but only because the top's repair reads two kinds of hold path harder than
-  its own sign-off does (`flow/repair_constraints_mlsd_top.tcl`). Input budgets count from the
+- Flat timing passes with margins that only the top's repair sees: it reads two kinds of hold path
+  harder than its own sign-off does (`flow/repair_constraints_mlsd_top.tcl`). Input budgets count from the
   mean arrival of the registers that a run sees, 18.8 ps later at FF in the top's own run than in
   flat timing, and the partitions' views give clock-to-output arcs about 7 ps longer than the flat
   paths at FF. The worst flat hold path (`sample_data[63]` into the distributor, +5.3 ps) reads
