@@ -48,7 +48,10 @@ and counted, and return nothing. The LLR of a symbol is ``cost(bit = 1) - cost(b
 (0 = 00, 1 = 01, 2 = 11, 3 = 10).
 
 The last window of a burst, and the window before a dropped window, is processed without warm-up
-samples. Every other window uses the first 16 samples of its successor.
+samples. Every other window uses the first 16 samples of its successor. Likewise the first window of
+a burst, the window after a dropped or partial window and the first window after a core reset start
+their forward recursion from equal metrics, and every other window starts it from the last 16
+samples of its predecessor (from release 1.1).
 
 The sample port accepts beats only from the cycle after the first configuration copy following a core
 reset has landed in the core. Beats before that are ignored and not counted. The copy lands about 90
@@ -108,8 +111,9 @@ APB write while a configuration copy is in      the write completes at once; the
 flight                                          old value, and one more copy follows with the new one
 two writes before a copy starts                 the copy carries the last value
 engine disabled during a window                 windows already issued to it finish and return their LLRs;
-                                                later windows for it are dropped, and the window before the
-                                                first drop is processed as the last of its burst
+                                                later windows for it are dropped, the window before the
+                                                first drop is processed as the last of its burst and the
+                                                window after the last drop as the first of its burst
 engine enabled during a window                  it takes the first window whose slot comes after the
                                                 enable lands in the core
 alarm during a window                           as for disabling every engine; windows in flight drain

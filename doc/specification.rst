@@ -26,7 +26,8 @@ the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9
 211,000 in all. The partition boxes and the die are sized from these figures in
 ``doc/floorplan.rst``.
 
-EP = 1 elaborates and gives half the throughput. EP = 3 stops elaboration with the message
+EP = 1 elaborates and gives half the throughput. Its forward start (release 1.1) follows the rules
+below in rows of 16 samples and is elaborated, not simulated, since the bench runs at EP = 2. EP = 3 stops elaboration with the message
 ``ENGINES_PER_PARTITION=3: 12-sample beats do not divide 64-symbol windows and need 192 bits of
 single-port ring access a cycle against 128``. A beat of 12 samples does not divide a window of 64
 symbols, and the two 256x64 ring SRAMs give 128 bits of single-port access a cycle where 192 would be
@@ -95,14 +96,21 @@ Window processing
 -----------------
 
 The engine processes one window of 64 samples ``y(0..63)`` with the window's target (alpha index a
-and four offsets) and, when the window has a successor in its burst, the successor's first 16 samples
+and four offsets). When the window has a predecessor in its burst (the window before it, contiguous
+and issued), it also takes the predecessor's last 16 samples ``h(0..15) = y_pred(48..63)`` as start
+samples. When it has a successor in its burst, it takes the successor's first 16 samples
 ``t(0..15)`` as warm-up samples. The reference model computes exactly the following.
 
+Forward start
+    With a predecessor: ``V(0, s) = 0`` for every state, then for j = 0 to 15:
+    ``V(j+1, c) = min over p of (V(j, p) + BM(p, c, h(j)))``, and ``A(0, s) = V(16, s)``.
+    Without one (the first window of a burst, or a window whose predecessor was dropped or partial):
+    ``A(0, s) = 0``. The forward start uses the window's own target, like the warm-up: its metrics
+    are compared with the window's own branch metrics in every later step, and the window's engine
+    holds no other target (the predecessor's belongs to another engine).
+
 Forward recursion
-    ``A(0, s) = 0`` for every state, then for k = 0 to 63:
-    ``A(k+1, c) = min over p of (A(k, p) + BM(p, c, y(k)))``.
-    Every window starts from equal metrics, because the preceding window's final metrics belong to
-    another engine and exist only about 55 cycles later.
+    For k = 0 to 63: ``A(k+1, c) = min over p of (A(k, p) + BM(p, c, y(k)))``.
 
 Stored forward word
     For each k the engine stores ``A(k, *)`` with the sample ``y(k)`` at address k of the window's
@@ -126,9 +134,14 @@ Backward recursion and max-log
     T spreads by at most 189 over a step, under half of 512, so the sums are compared and
     subtracted modulo 512 without error.
 
-The first symbol of every window carries a weaker LLR than the others, because the forward
-recursion starts from equal metrics. The reference model does the same. The design review table
-keeps this as an open case with its measured effect.
+Release 1.0 started every window's forward recursion from equal metrics, which left the first
+symbols of every window with weaker LLRs (design review R13). The forward start above replaces it
+from release 1.1.
+
+Each step spreads the four metrics of V by at most 63, as for A, so ``A(0)`` spreads by at most 63
+and its stored word is exact. The start samples are the predecessor's, the levels the window's own:
+where the target changes between two windows (an LMS commit between their first beats), the start
+metrics are formed with the later target.
 
 Framing
 -------
@@ -163,17 +176,31 @@ engine q mod 8, whether or not it is then issued. Let A be the cycle in which a 
 written. The window's slot is the first cycle after A in which its engine reads. In that slot:
 
 - If the engine is free (``config_engine_run`` for it is high) the window is issued: its rows are read
-  in the slot and in the same slot of the next three frames.
+  in the slot and in the same slot of the next three frames, in the order 3, 0, 1, 2. The last row
+  goes first so that it passes the successor's engine as its start row before the successor's own
+  rows arrive (Start rows, below). In general the last R rows go first and the others follow in
+  order, where R = 16 / (8*EP) is the number of rows in 16 samples (1 at EP = 2, 2 at EP = 1).
 - Otherwise the window is dropped and counted (``windows_dropped``).
 
 A window is issued only when all eight beats are in the ring, so a window found partial later cannot
 have started. The slot of window n comes 2 or 18 cycles after the slot of window n-1 when they are
 contiguous, so every successor is decided within 18 cycles of its predecessor's slot.
 
-Warm-up rows and the last flag
-    When window n is issued, is contiguous with window n-1 and n-1 was issued, n's first row is also
-    the warm-up row of n-1's engine. Otherwise n-1 is the last window of its burst. The third row of
-    every window carries the last flag, which by then is always decided.
+Warm-up rows, start rows and the last flag
+    When window n is issued, is contiguous with window n-1 and n-1 was issued, n-1 is n's
+    predecessor and n its successor: n's row 0 (its second row read) is also the warm-up row of
+    n-1's engine, and n-1's row 3 (its first row read) is n's start row. Otherwise n-1 is the last
+    window of its burst and n the first. The read before the last (the third) carries the last
+    flag, which by then is always decided. At EP = 1 the reads R to 2R-1 are the warm-up rows and the
+    first R reads the start rows.
+
+Start rows
+    Every engine captures the first row read of the engine before it in turn, as it passes on the
+    feed bus, whether or not a window of its own follows. The first row read of window n (its row 3)
+    carries ``feed_tail`` high when n has a predecessor, and the engine then starts the forward
+    recursion from the captured row. n-1's first row is read 2 or 18 cycles before n's, and the
+    same engine's next start row comes at least 46 cycles after n's first row, so the captured row is
+    always n-1's when n uses it.
 
 Engine turns
     An engine gets a new window at most once every 64 cycles, since eight windows of eight beats lie
@@ -191,10 +218,12 @@ signal           width meaning in a beat with ``feed_valid``
 ================ ===== =====================================================================
 ``feed_valid``   1     a beat is on the bus
 ``feed_engine``  3     engine that reads the row (``2*partition_index + local engine``)
-``feed_first``   1     first row of the engine's window (both beats)
-``feed_tail``    1     the row is also the warm-up row of engine ``feed_engine - 1`` mod 8
-``feed_side``    13    first row: target bits 12:0 in beat 0 and 25:13 in beat 1;
-                       third row, beat 0: bit 0 is the last flag; zero otherwise
+``feed_first``   1     first row read of the engine's window, its row 3 (both beats)
+``feed_tail``    1     with ``feed_first``: the window has a predecessor, and this row is the start row
+                       of engine ``feed_engine + 1`` mod 8 in either case; without it: the row is
+                       also the warm-up row of engine ``feed_engine - 1`` mod 8
+``feed_side``    13    first row read: target bits 12:0 in beat 0 and 25:13 in beat 1;
+                       third row read, beat 0: bit 0 is the last flag; zero otherwise
 ``feed_data``    64    beat 0: samples 16r to 16r+7 of row r; beat 1: samples 16r+8 to 16r+15;
                        sample i of a beat in bits 8i+7:8i
 ================ ===== =====================================================================
@@ -233,18 +262,42 @@ target is carried with the window through the ring to its engine.
 Engine
 ------
 
-Each engine is a fixed-latency pipeline. It captures its rows from the feed bus into a two-row
-buffer, and the warm-up row into a warm-up buffer. It holds two windows at once, one in its forward and
-one in its backward recursion, in a ping-pong pair of 64x28 SRAMs.
+Each engine is a fixed-latency pipeline. It captures its rows from the feed bus into a three-row
+buffer, the warm-up row into a warm-up buffer and the start row into a start buffer. It holds a
+window in its forward and one in its backward recursion, in a ping-pong pair of 64x28 SRAMs, and
+from t0 + 64 to t0 + 85, when the next window arrives at the earliest, the next window's first rows
+and forward start as well.
 
+Let t0 be the cycle in which beat 0 of a window's first row read reaches the engine. Row r of the
+window reaches it in cycle t0 + 16k (beat 1 one cycle later), where k = (r + 1) mod 4 is its place in
+the read order; the start row came 2 or 18 cycles before t0 and the warm-up row comes 18 or 34
+cycles after it.
+
+- Row buffer: three slots of 16 samples. Row 3 takes the slot of the window's SRAM parity (P), row
+  1 the other parity slot (Q), rows 0 and 2 the third slot (Z). Sample 63 is read from slot P in
+  cycle t0 + 82. The next window's row 3 takes slot Q at t0 + 64 at the earliest, after sample 31 was
+  read (t0 + 50), and its row 0 takes slot Z at t0 + 80 at the earliest, after sample 47 (t0 + 66).
+  Each slot is written only after its last sample has been read. At EP = 1 a slot holds two rows
+  of 8 samples that arrive 8 cycles apart, so the slots follow the same times.
 - Branch metric units compute the 16 branch metrics of a sample one stage ahead of each recursion.
-  The forward and backward recursions take their expected levels from separate registers, loaded from
-  the window's own target when that recursion starts the window. The target stays with the window's
-  SRAM until the backward recursion has formed the branch metrics of symbol 0.
+  The warm-up, forward and backward recursions take their expected levels from three registers. The
+  warm-up levels are loaded from the window's target as it arrives, the forward levels are copied
+  from the warm-up levels when the forward recursion starts the window, and the backward levels are
+  loaded from the target stored with the window's SRAM when the backward recursion starts it. The
+  target stays with the window's SRAM until the backward levels are loaded from it.
+- The warm-up recursion serves both starts. From t0 + 2 it runs the forward start over the start
+  row, sample 0 first, with its branch metrics oriented as the forward recursion's (the 4x4 matrix
+  transposed ahead of the loop), and leaves ``V(16)`` in its metric register in cycle t0 + 21. From
+  the cycle after the warm-up row is captured it runs the warm-up over that row, sample 15 first,
+  and its result is held until the backward recursion starts the window. The warm-up row is
+  complete at t0 + 19 at the earliest, so the warm-up takes its first sample at t0 + 20 and clears
+  the metric register at the end of t0 + 22, one cycle after the forward recursion has loaded
+  ``V(16)`` from it. The next window's forward start comes at t0 + 66 at the earliest, after the
+  warm-up has ended.
 - The forward recursion takes one step a cycle over the window and writes the stored word of each
-  step.
-- The warm-up recursion runs over the warm-up row as soon as it is captured and ends before the
-  forward recursion of the same window ends.
+  step. It loads ``A(0)`` in cycle t0 + 21, from the warm-up recursion's metric register when the
+  window has a predecessor and 0 otherwise, and takes sample 0 in cycle t0 + 22. Every window waits
+  the same, whether or not it has a predecessor.
 - The backward recursion starts when the forward recursion has written the last word. It reads the
   window's SRAM from address 63 down to 0, one word a cycle, in the cycle after the matching write at
   the earliest, and it ends reading before the SRAM's next window writes its address 0. A
@@ -270,7 +323,7 @@ Root clock gates
     Each engine has its own root clock gate at the partition's clock input. Its enable is registered on
     the ungated clock and is high while the engine's ``config_engine_run`` bit is high or the engine is
     busy (from the capture of its first row to its last result), from the cycle before a row reaches
-    the engine, and during reset. Otherwise it is low, so a disabled engine with no window stops its
+    the engine (its own rows, its warm-up row and its start row), and during reset. Otherwise it is low, so a disabled engine with no window stops its
     clock.
 
     Two more root gates serve the rest of the core. The distributor's gate clocks the LMS unit and is
@@ -306,7 +359,9 @@ Latency runs from a sample's arrival at the port to its LLR at the port. Every s
 the same latency as the window's first sample. The first beat enters the input register one cycle
 after arrival, the eighth seven cycles later, and the fourth row is written one or two cycles after
 that. The slot follows within 16 cycles, the first beat reaches the engine 3 cycles later, and the
-engine's latency to its last result (symbol 0) follows. The reorder write waits at most one cycle,
+engine's latency to its last result (symbol 0) follows. From release 1.1 the forward recursion waits
+17 cycles more for the first row read (row 3) and row 0 to arrive and for the forward start to
+run, so the latency grows by 17 cycles. The reorder write waits at most one cycle,
 the window is read once complete, and the output register adds one. The bench measures the largest
 latency and prints it as ``FIGURE latency_cycles``. The limit is 288 cycles.
 
@@ -428,3 +483,8 @@ was taken out again, and the four-state run now reads a copy of that one file re
 way by ``scripts/xcheck/icarus_rows.py``. Line and branch coverage is at least 90% at every level
 and runs in CI. A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit message.
+
+The freeze opened once after release 1.0, for the forward start of release 1.1 alone, with design
+review R13 as its reason. It covers the scheduler's read order, the engine partition's start-row
+decode and the engine's start buffer, row slots, warm-up levels and shared warm-up recursion, and
+it closed again with the change's last RTL commit.

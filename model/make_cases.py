@@ -144,6 +144,9 @@ def case_files(lines, ctrl, level_offset, alternative=None):
         "stimulus.hex": hex_lines(17, [model.stimulus_word(*line) for line in lines]),
         "expected.hex": llr_lines(stream.results),
         "expected_last.hex": llr_lines(stream.last_results),
+        "expected_first.hex": llr_lines(stream.first_results),
+        "expected_single.hex": llr_lines(stream.single_results),
+        "targets.hex": hex_lines(7, [window.target for window in stream.windows]),
     }
 
     alternative_ctrl = 0
@@ -153,6 +156,8 @@ def case_files(lines, ctrl, level_offset, alternative=None):
         final = model.process(lines, alternative_ctrl, alternative_offset)
         files["alt.hex"] = llr_lines(final.results)
         files["alt_last.hex"] = llr_lines(final.last_results)
+        files["alt_first.hex"] = llr_lines(final.first_results)
+        files["alt_single.hex"] = llr_lines(final.single_results)
 
     meta = [
         len(lines),

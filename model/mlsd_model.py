@@ -118,17 +118,34 @@ def stored_words(samples, forward):
 
 # Metrics are kept unwrapped here. The spread checks show that the 9-bit modulo compares of the
 # RTL order every candidate set the same way, so the LLRs and stored words are identical.
-def detect(windows, targets, warmups, with_warmup):
+def detect(windows, targets, warmups, with_warmup, starts=None, with_start=None):
     windows = np.asarray(windows, dtype=np.int64).reshape(-1, WINDOW_SYMBOLS)
     count = windows.shape[0]
     warmups = np.asarray(warmups, dtype=np.int64).reshape(count, WARMUP_SYMBOLS)
     with_warmup = np.asarray(with_warmup, dtype=bool).reshape(count)
+    if starts is None:
+        starts = np.zeros((count, WARMUP_SYMBOLS), dtype=np.int64)
+        with_start = np.zeros(count, dtype=bool)
+    starts = np.asarray(starts, dtype=np.int64).reshape(count, WARMUP_SYMBOLS)
+    with_start = np.asarray(with_start, dtype=bool).reshape(count)
     expected = np.zeros((count, 4, 4), dtype=np.int64)
     for n, target in enumerate(targets):
         expected[n] = expected_levels(int(target))
 
+    # FORWARD START
+    start = np.zeros((count, 4), dtype=np.int64)
+    start_largest = np.zeros(count, dtype=np.int64)
+    for j in range(WARMUP_SYMBOLS):
+        metrics = branch_metrics(starts[:, j], expected)
+        candidates = start[:, :, None] + metrics
+        check_spread(candidates, 1, 2 * BRANCH_MAX, "forward start candidate")
+        start = candidates.min(axis=1)
+        start_largest = np.maximum(start_largest, start.max(axis=1))
+    check_spread(start, 1, METRIC_SPREAD_MAX, "forward start metric")
+
     # FORWARD
     forward = np.zeros((count, WINDOW_SYMBOLS + 1, 4), dtype=np.int64)
+    forward[:, 0] = np.where(with_start[:, None], start, 0)
     for k in range(WINDOW_SYMBOLS):
         metrics = branch_metrics(windows[:, k], expected)
         candidates = forward[:, k, :, None] + metrics
@@ -171,6 +188,7 @@ def detect(windows, targets, warmups, with_warmup):
 
     # largest unwrapped metric of each window, for checking that the vectors wrap the 9-bit metrics
     largest = {
+        "forward start": np.where(with_start, start_largest, 0),
         "forward": forward.max(axis=(1, 2)),
         "warm-up": np.where(with_warmup, warm_largest, 0),
         "backward": backward_largest,
@@ -294,6 +312,7 @@ class Window:
         self.samples = []
         self.issued = False
         self.warmup = None
+        self.start_samples = None
 
 
 def frame(lines, config):
@@ -322,18 +341,24 @@ def frame(lines, config):
 
 
 class StreamResults:
-    def __init__(self, windows, partial, lms, results, last_results):
+    def __init__(self, windows, partial, lms, results, last_results, first_results, single_results):
         self.windows = windows
         self.partial = partial
         self.lms = lms
         self.results = results
         self.last_results = last_results
+        self.first_results = first_results
+        self.single_results = single_results
         self.target_register = target_register(lms.target())
         self.alpha_estimate = lms.alpha_estimate
 
 
-# q-th complete window goes to engine q mod 8; warm-up only from an issued contiguous successor
-def process(lines, ctrl=CTRL_RESET, level_offset=LEVEL_OFFSET_RESET):
+# q-th complete window goes to engine q mod 8. Two issued contiguous windows are predecessor and
+# successor: the successor's first 16 samples are the predecessor's warm-up, and the predecessor's
+# last 16 samples the successor's forward start. The last, first and single results are each
+# window without its warm-up, without its forward start, and without both, for windows whose
+# neighbour is dropped.
+def process(lines, ctrl=CTRL_RESET, level_offset=LEVEL_OFFSET_RESET, start=True):
     config = Config(ctrl, level_offset)
     windows, partial, lms = frame(lines, config)
     for q, window in enumerate(windows):
@@ -343,15 +368,20 @@ def process(lines, ctrl=CTRL_RESET, level_offset=LEVEL_OFFSET_RESET):
         window = windows[n]
         if window.issued and previous.issued and window.start == previous.start + WINDOW_BEATS:
             previous.warmup = window.samples[:WARMUP_SYMBOLS]
+            window.start_samples = previous.samples[WINDOW_SYMBOLS - WARMUP_SYMBOLS:]
     issued = [window for window in windows if window.issued]
     samples = [window.samples for window in issued]
     targets = [window.target for window in issued]
     warmups = [window.warmup or [0] * WARMUP_SYMBOLS for window in issued]
     with_warmup = [window.warmup is not None for window in issued]
-    no_warmup = [False] * len(issued)
-    results = detect(samples, targets, warmups, with_warmup)
-    last_results = detect(samples, targets, warmups, no_warmup)
-    return StreamResults(issued, partial, lms, results, last_results)
+    starts = [window.start_samples or [0] * WARMUP_SYMBOLS for window in issued]
+    with_start = [start and window.start_samples is not None for window in issued]
+    none = [False] * len(issued)
+    results = detect(samples, targets, warmups, with_warmup, starts, with_start)
+    last_results = detect(samples, targets, warmups, none, starts, with_start)
+    first_results = detect(samples, targets, warmups, with_warmup, starts, none)
+    single_results = detect(samples, targets, warmups, none, starts, none)
+    return StreamResults(issued, partial, lms, results, last_results, first_results, single_results)
 
 
 # OUTPUT FORMATS

@@ -22,13 +22,17 @@ def smallest_of(values):
 
 # The backward pass reads the forward metrics back from the stored words. Sums of three terms
 # spread by at most 189, so 9-bit differences order them exactly.
-def modular_detect(window, warmup, target):
+def modular_detect(window, warmup, target, start=None):
     expected = model.expected_levels(target)
 
     def branch(y, p, c):
         return min(model.BRANCH_MAX, abs(y - int(expected[p, c])) >> 1)
 
     metrics = [0, 0, 0, 0]
+    if start is not None:
+        for y in start:
+            metrics = [smallest_of([(metrics[p] + branch(y, p, c)) % 512 for p in range(4)])
+                       for c in range(4)]
     words = []
     for y in window:
         lowest = 0
@@ -111,22 +115,25 @@ def check_modular():
     data = random.randint(0, 4, 24 * 64)
     samples = model.channel(model.precode(data), 0.625, [3, -5, 2, 7], 9.0, random)
     stream = burst(samples, 24, 0x000012FF, make_cases.level_offset_register([3, -5, 2, 7]))
-    cases = [(stream.results, True), (stream.last_results, False)]
     lines, ctrl, level_offset = make_cases.spread()
     spread = model.process(lines, ctrl, level_offset)
-    cases += [(spread.results, True), (spread.last_results, False)]
 
     # metrics of the middle of this case wrap
     lines, ctrl, level_offset = make_cases.bursts()
     bursts = model.process(lines, ctrl, level_offset)
     assert (bursts.results.largest["forward"] >= 1024).any()
     assert (bursts.results.largest["warm-up"] >= 512).any()
-    cases += [(bursts.results, True), (bursts.last_results, False)]
-    streams = [stream, stream, spread, spread, bursts, bursts]
-    for (results, warm), source in zip(cases, streams):
+    assert (bursts.results.largest["forward start"] >= 512).any()
+
+    cases = []
+    for source in (stream, spread, bursts):
+        cases += [(source, source.results, True, True), (source, source.last_results, False, True),
+                  (source, source.first_results, True, False), (source, source.single_results, False, False)]
+    for source, results, warm, started in cases:
         for n, window in enumerate(source.windows):
             warmup = window.warmup if warm else None
-            msb, lsb, words = modular_detect(window.samples, warmup, window.target)
+            start = window.start_samples if started else None
+            msb, lsb, words = modular_detect(window.samples, warmup, window.target, start)
             assert list(results.msb[n]) == msb, n
             assert list(results.lsb[n]) == lsb, n
             assert list(results.words[n]) == words, n
@@ -139,9 +146,16 @@ def check_noise_free():
         data = random.randint(0, 4, 64 * 64)
         samples = model.channel(model.precode(data), alpha, [0, 0, 0, 0], 0.0, random)
         stream = burst(samples, 64, 0x000002FF | alpha_index << 12)
+        sent = data.reshape(64, 64)
+
+        # with the forward start only the burst's first window can miss symbol 0
         for results in (stream.results, stream.last_results):
             decided = model.hard_decisions(results.msb, results.lsb)
-            sent = data.reshape(64, 64)
+            assert (decided[:, 1:] == sent[:, 1:]).all(), alpha_index
+            assert (decided[1:, 0] == sent[1:, 0]).all(), alpha_index
+            assert int(results.forward_spread) <= model.METRIC_SPREAD_MAX
+        for results in (stream.first_results, stream.single_results):
+            decided = model.hard_decisions(results.msb, results.lsb)
             assert (decided[:, 1:] == sent[:, 1:]).all(), alpha_index
             symbol_zero_errors += int((decided[:, 0] != sent[:, 0]).sum())
             assert int(results.forward_spread) <= model.METRIC_SPREAD_MAX
@@ -181,11 +195,16 @@ def check_framer():
     warm = [window.warmup is not None for window in stream.windows]
     assert warm == [True, False, False, False, True, False, False], warm
     assert stream.windows[0].warmup == stream.windows[1].samples[:16]
+    started = [window.start_samples is not None for window in stream.windows]
+    assert started == [False, True, False, False, False, True, False], started
+    assert stream.windows[1].start_samples == stream.windows[0].samples[48:]
+    assert stream.windows[5].start_samples == stream.windows[4].samples[48:]
 
     # engine 1 off: window 1 dropped and window 0 loses its warm-up
     stream = model.process(stimulus.lines, 0x000022FD, 0)
     assert [window.start for window in stream.windows] == [0, 19, 35, 45, 53, 68]
     assert stream.windows[0].warmup is None
+    assert stream.windows[1].start_samples is None
 
 
 def check_lms_timing():
@@ -273,7 +292,7 @@ def main():
     check_spread()
     offsets, alpha_estimate = check_lms_convergence()
     check_case_files()
-    print(f"noise-free symbol 0 errors: {symbol_zero_errors} of 512 windows")
+    print(f"noise-free symbol 0 errors without the forward start: {symbol_zero_errors} of 512 windows")
     print(f"LMS end state: offsets {offsets}, ALPHA_EST {alpha_estimate}")
     print("MODEL PASS")
 
