@@ -1,10 +1,13 @@
 // Branch metrics of one sample and their pairwise differences, two stages ahead of a recursion.
 module mlsd_branch_metric #(
-  parameter bit BACKWARD = 1'b0  // candidates are next states instead of previous states
+  parameter int ORIENTATION = mlsd_pkg::ORIENTATION_FORWARD
 ) (
   input  logic                 clk,
   input  logic [7:0]           sample,
-  input  logic [3:0][3:0][8:0] level,   // expected level [previous][current]
+  input  logic [3:0][3:0][8:0] level,      // expected level [previous][current]
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 transpose,  // ORIENTATION_SELECTED only
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0][3:0][5:0] branch,  // [state][candidate]
   output logic [3:0][5:0][6:0] delta    // [state][pair]
 );
@@ -40,7 +43,15 @@ module mlsd_branch_metric #(
   // ORIENTATION
   for (genvar s = 0; s < 4; s++) begin : g_state
     for (genvar i = 0; i < 4; i++) begin : g_candidate
-      assign oriented[s][i] = BACKWARD ? metric[s][i] : metric[i][s];
+      if (ORIENTATION == mlsd_pkg::ORIENTATION_SELECTED) begin : g_selected
+        assign oriented[s][i] = transpose ? metric[i][s] : metric[s][i];
+      end
+      else if (ORIENTATION == mlsd_pkg::ORIENTATION_BACKWARD) begin : g_backward
+        assign oriented[s][i] = metric[s][i];
+      end
+      else begin : g_forward
+        assign oriented[s][i] = metric[i][s];
+      end
     end
   end
 

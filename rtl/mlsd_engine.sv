@@ -6,7 +6,9 @@ module mlsd_engine #(
   input  logic                               reset_n,
   input  logic                               window_beat,  // a row beat of this engine's window
   input  logic                               tail_beat,    // a beat of this engine's warm-up row
+  input  logic                               start_beat,   // a beat of this engine's start row
   input  logic                               beat_first,
+  input  logic                               beat_tail,
   input  logic [12:0]                        beat_side,
   input  logic [32*ENGINES_PER_PARTITION-1:0] beat_data,
   output logic                               busy,
@@ -18,8 +20,6 @@ module mlsd_engine #(
   import mlsd_pkg::*;
 
   localparam int BEAT_SAMPLES = 4 * ENGINES_PER_PARTITION;
-  localparam int BUFFER_SAMPLES = 4 * BEAT_SAMPLES;  // two rows
-  localparam int BUFFER_INDEX_BITS = $clog2(BUFFER_SAMPLES);
   localparam int TAIL_INDEX_BITS = (ENGINES_PER_PARTITION == 1) ? 2 : 1;  // four or two warm-up beats
 
   // stored word fields back to four metrics relative to the smallest
@@ -42,19 +42,24 @@ module mlsd_engine #(
   endfunction
 
   // CONTROL
-  logic [1:0]                   buffer_beat;
+  logic [1:0]                   buffer_slot;
+  logic [3:0]                   buffer_offset;
   logic                         target_low_load;
   logic                         target_load;
   logic                         target_sram;
   logic [TAIL_INDEX_BITS-1:0]   tail_index;
+  logic [TAIL_INDEX_BITS-1:0]   start_index;
   logic                         level_select;
   logic                         level_select_stored;
   logic                         level_stored_sram;
+  logic                         warmup_level_load;
   logic                         forward_level_load;
   logic                         backward_level_load;
   logic                         forward_sample_load;
-  logic [BUFFER_INDEX_BITS-1:0] forward_sample_index;
+  logic [1:0]                   forward_sample_slot;
+  logic [3:0]                   forward_sample_offset;
   logic                         forward_start;
+  logic                         forward_from_start;
   logic                         forward_advance;
   logic                         store_check;
   logic [1:0]                   ram_enable;
@@ -63,7 +68,9 @@ module mlsd_engine #(
   logic                         read_capture;
   logic                         read_sram;
   logic                         warmup_sample_load;
+  logic                         warmup_sample_forward;
   logic [3:0]                   warmup_sample_index;
+  logic                         warmup_transpose;
   logic                         warmup_start;
   logic                         warmup_advance;
   logic                         warmup_result_load;
@@ -81,21 +88,28 @@ module mlsd_engine #(
     .reset_n             (reset_n),
     .window_beat         (window_beat),
     .tail_beat           (tail_beat),
+    .start_beat          (start_beat),
     .beat_first          (beat_first),
+    .beat_tail           (beat_tail),
     .side_last           (beat_side[0]),
-    .buffer_beat         (buffer_beat),
+    .buffer_slot         (buffer_slot),
+    .buffer_offset       (buffer_offset),
     .target_low_load     (target_low_load),
     .target_load         (target_load),
     .target_sram         (target_sram),
     .tail_index          (tail_index),
+    .start_index         (start_index),
     .level_select        (level_select),
     .level_select_stored (level_select_stored),
     .level_stored_sram   (level_stored_sram),
+    .warmup_level_load   (warmup_level_load),
     .forward_level_load  (forward_level_load),
     .backward_level_load (backward_level_load),
     .forward_sample_load (forward_sample_load),
-    .forward_sample_index(forward_sample_index),
+    .forward_sample_slot (forward_sample_slot),
+    .forward_sample_offset(forward_sample_offset),
     .forward_start       (forward_start),
+    .forward_from_start  (forward_from_start),
     .forward_advance     (forward_advance),
     .store_check         (store_check),
     .ram_enable          (ram_enable),
@@ -104,7 +118,9 @@ module mlsd_engine #(
     .read_capture        (read_capture),
     .read_sram           (read_sram),
     .warmup_sample_load  (warmup_sample_load),
+    .warmup_sample_forward(warmup_sample_forward),
     .warmup_sample_index (warmup_sample_index),
+    .warmup_transpose    (warmup_transpose),
     .warmup_start        (warmup_start),
     .warmup_advance      (warmup_advance),
     .warmup_result_load  (warmup_result_load),
@@ -118,13 +134,22 @@ module mlsd_engine #(
   assign busy = control_busy | max_log_busy;
 
   // INPUT BUFFERS
-  logic [BUFFER_SAMPLES-1:0][7:0] row_buffer;
+  logic [2:0][15:0][7:0]          row_buffer;     // three slots of 16 samples
   logic [WARMUP_SYMBOLS-1:0][7:0] warmup_buffer;
+  logic [WARMUP_SYMBOLS-1:0][7:0] start_buffer;
 
   always_ff @(posedge clk) begin
     if (window_beat) begin
       for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
-        row_buffer[int'(buffer_beat) * BEAT_SAMPLES + lane] <= beat_data[8*lane +: 8];
+        row_buffer[buffer_slot][int'(buffer_offset) + lane] <= beat_data[8*lane +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_beat) begin
+      for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
+        start_buffer[int'(start_index) * BEAT_SAMPLES + lane] <= beat_data[8*lane +: 8];
       end
     end
   end
@@ -159,6 +184,7 @@ module mlsd_engine #(
   logic [3:0][7:0]        level_value;
   logic [3:0][7:0]        level_scaled;
   logic [3:0][3:0][8:0]   level_sum;
+  logic [3:0][3:0][8:0]   warmup_level;
   logic [3:0][3:0][8:0]   forward_level;
   logic [3:0][3:0][8:0]   backward_level;
 
@@ -180,8 +206,11 @@ module mlsd_engine #(
   end
 
   always_ff @(posedge clk) begin
+    if (warmup_level_load) begin
+      warmup_level <= level_sum;
+    end
     if (forward_level_load) begin
-      forward_level <= level_sum;
+      forward_level <= warmup_level;
     end
     if (backward_level_load) begin
       backward_level <= level_sum;
@@ -194,10 +223,11 @@ module mlsd_engine #(
   logic [3:0][3:0][5:0] forward_branch;
   logic [3:0][5:0][6:0] forward_delta;
   logic [3:0][8:0]      forward_metric;
+  logic [3:0][8:0]      warmup_metric;         // V(16) when the forward recursion starts
 
   always_ff @(posedge clk) begin
     if (forward_sample_load) begin
-      forward_sample <= row_buffer[forward_sample_index];
+      forward_sample <= row_buffer[forward_sample_slot][forward_sample_offset];
     end
   end
 
@@ -206,19 +236,20 @@ module mlsd_engine #(
   end
 
   mlsd_branch_metric #(
-    .BACKWARD(1'b0)
+    .ORIENTATION(ORIENTATION_FORWARD)
   ) u_forward_branch (
-    .clk   (clk),
-    .sample(forward_sample),
-    .level (forward_level),
-    .branch(forward_branch),
-    .delta (forward_delta)
+    .clk      (clk),
+    .sample   (forward_sample),
+    .level    (forward_level),
+    .transpose(1'b0),
+    .branch   (forward_branch),
+    .delta    (forward_delta)
   );
 
   mlsd_recursion u_forward (
     .clk         (clk),
     .start       (forward_start),
-    .start_metric('0),
+    .start_metric(forward_from_start ? warmup_metric : '0),
     .advance     (forward_advance),
     .branch      (forward_branch),
     .delta       (forward_delta),
@@ -257,24 +288,24 @@ module mlsd_engine #(
   logic [7:0]           warmup_sample;
   logic [3:0][3:0][5:0] warmup_branch;
   logic [3:0][5:0][6:0] warmup_delta;
-  logic [3:0][8:0]      warmup_metric;
   logic [3:0][8:0]      warmup_result;
 
   always_ff @(posedge clk) begin
     if (warmup_sample_load) begin
-      warmup_sample <= warmup_buffer[warmup_sample_index];
+      warmup_sample <= warmup_sample_forward ? start_buffer[warmup_sample_index] : warmup_buffer[warmup_sample_index];
     end
   end
 
-  // The warm-up uses the forward levels, which belong to the same window.
+  // The forward start is the forward recursion with the branch metrics transposed.
   mlsd_branch_metric #(
-    .BACKWARD(1'b1)
+    .ORIENTATION(ORIENTATION_SELECTED)
   ) u_warmup_branch (
-    .clk   (clk),
-    .sample(warmup_sample),
-    .level (forward_level),
-    .branch(warmup_branch),
-    .delta (warmup_delta)
+    .clk      (clk),
+    .sample   (warmup_sample),
+    .level    (warmup_level),
+    .transpose(warmup_transpose),
+    .branch   (warmup_branch),
+    .delta    (warmup_delta)
   );
 
   mlsd_recursion u_warmup (
@@ -315,13 +346,14 @@ module mlsd_engine #(
   end
 
   mlsd_branch_metric #(
-    .BACKWARD(1'b1)
+    .ORIENTATION(ORIENTATION_BACKWARD)
   ) u_backward_branch (
-    .clk   (clk),
-    .sample(read_word[27:20]),
-    .level (backward_level),
-    .branch(backward_branch),
-    .delta (backward_delta)
+    .clk      (clk),
+    .sample   (read_word[27:20]),
+    .level    (backward_level),
+    .transpose(1'b0),
+    .branch   (backward_branch),
+    .delta    (backward_delta)
   );
 
   mlsd_recursion u_backward (

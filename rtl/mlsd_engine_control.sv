@@ -1,8 +1,7 @@
 // Engine sequencing: row capture, recursion steps, SRAM requests and stage tags.
 module mlsd_engine_control #(
   parameter  int ENGINES_PER_PARTITION = 2,
-  localparam int TAIL_INDEX_BITS = (ENGINES_PER_PARTITION == 1) ? 2 : 1,
-  localparam int BUFFER_INDEX_BITS = $clog2(16 * ENGINES_PER_PARTITION)
+  localparam int TAIL_INDEX_BITS = (ENGINES_PER_PARTITION == 1) ? 2 : 1
 ) (
   input  logic            clk,
   input  logic            reset_n,
@@ -10,27 +9,34 @@ module mlsd_engine_control #(
   // feed beats for this engine
   input  logic            window_beat,
   input  logic            tail_beat,
+  input  logic            start_beat,
   input  logic            beat_first,
+  input  logic            beat_tail,
   input  logic            side_last,
 
   // capture
-  output logic [1:0]      buffer_beat,          // {row parity, beat of the row}
+  output logic [1:0]      buffer_slot,          // P and Q by SRAM parity, 2 for rows 0 and 2
+  output logic [3:0]      buffer_offset,        // first sample of the beat within the slot
   output logic            target_low_load,
   output logic            target_load,
   output logic            target_sram,
   output logic [TAIL_INDEX_BITS-1:0] tail_index,
+  output logic [TAIL_INDEX_BITS-1:0] start_index,
 
-  // expected levels, two stages shared by the forward and backward recursions
+  // expected levels, two stages shared by the warm-up and backward recursions
   output logic            level_select,         // first stage takes a target
   output logic            level_select_stored,  // the target of an SRAM, not the arriving one
   output logic            level_stored_sram,
-  output logic            forward_level_load,
+  output logic            warmup_level_load,
+  output logic            forward_level_load,   // copied from the warm-up levels
   output logic            backward_level_load,
 
   // forward recursion
   output logic            forward_sample_load,
-  output logic [BUFFER_INDEX_BITS-1:0] forward_sample_index,  // sample in the two-row buffer
+  output logic [1:0]      forward_sample_slot,
+  output logic [3:0]      forward_sample_offset,
   output logic            forward_start,
+  output logic            forward_from_start,   // A(0) from the forward start, else zero
   output logic            forward_advance,
   output logic            store_check,
 
@@ -43,7 +49,9 @@ module mlsd_engine_control #(
 
   // warm-up recursion
   output logic            warmup_sample_load,
+  output logic            warmup_sample_forward,  // a start sample, not a warm-up sample
   output logic [3:0]      warmup_sample_index,
+  output logic            warmup_transpose,       // forward orientation at the branch stage
   output logic            warmup_start,
   output logic            warmup_advance,
   output logic            warmup_result_load,
@@ -64,17 +72,21 @@ module mlsd_engine_control #(
   localparam int ROWS = WINDOW_SYMBOLS / ROW_SAMPLES;
   localparam int ROW_INDEX_BITS = $clog2(ROWS);
   localparam int TAIL_BEATS = WARMUP_SYMBOLS / BEAT_SAMPLES;
+  localparam int BLOCK_ROWS = WARMUP_SYMBOLS / ROW_SAMPLES;  // rows of 16 samples
 
   // ROW CAPTURE
-  // Beats of a row come in consecutive cycles, so one bit tells them apart.
+  // Beats of a row come in consecutive cycles, so one bit tells them apart. row counts the reads:
+  // the first carries samples 48 to 63 of the window, the others samples 0 to 47 in order.
   logic                      second_beat;
   logic [ROW_INDEX_BITS-1:0] row;
   logic [ROW_INDEX_BITS-1:0] current_row;
+  logic [1:0]                current_block;
   logic                      start_window;
+  logic                      window_parity;
 
   assign current_row = beat_first ? '0 : row;
+  assign current_block = 2'(int'(current_row) / BLOCK_ROWS);
   assign start_window = window_beat & beat_first & ~second_beat;
-  assign buffer_beat = {current_row[0], second_beat};
   assign target_low_load = start_window;
   assign target_load = window_beat & beat_first & second_beat;
 
@@ -99,13 +111,38 @@ module mlsd_engine_control #(
     end
   end
 
-  // last flag, third row
+  // ROW SLOTS
+  // Samples 48 to 63 stay until the forward pass ends, in the slot of the window's SRAM parity.
+  // Samples 16 to 31 take the other parity slot and samples 0 to 15 and 32 to 47 the third, so that
+  // no slot is written before its last sample has been taken, with windows 64 cycles apart.
+  function automatic logic [1:0] block_slot(input logic [1:0] block, input logic parity);
+    case (block)
+      2'd0:    block_slot = {1'b0, parity};
+      2'd2:    block_slot = {1'b0, ~parity};
+      default: block_slot = 2'd2;
+    endcase
+  endfunction
+
+  assign window_parity = start_window ? ~target_sram : target_sram;
+  assign buffer_slot = block_slot(current_block, window_parity);
+  assign buffer_offset = 4'((int'(current_row) % BLOCK_ROWS) * ROW_SAMPLES + int'(second_beat) * BEAT_SAMPLES);
+
+  // predecessor flag of the window
+  logic has_predecessor;
+
+  always_ff @(posedge clk) begin
+    if (start_window) begin
+      has_predecessor <= beat_tail;
+    end
+  end
+
+  // last flag, third row read at two engines a partition
   logic last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last <= 1'b1;
-    end else if (window_beat && !beat_first && !second_beat && row == ROW_INDEX_BITS'(2)) begin
+    end else if (window_beat && !beat_first && !second_beat && row == ROW_INDEX_BITS'(ROWS - 2)) begin
       last <= side_last;
     end
   end
@@ -123,21 +160,32 @@ module mlsd_engine_control #(
     end
   end
 
+  // START CAPTURE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_index <= '0;
+    end else if (start_beat) begin
+      start_index <= start_index + 1'b1;
+    end
+  end
+
   // FORWARD STEPS
-  // The forward pass starts with the second beat of the first row, once the
-  // whole target is in.
+  // The forward pass starts when the forward start has taken its last sample, 17 cycles after the
+  // target is in and one cycle after rows 0 to 15 are.
+  logic       forward_go;
   logic       forward_active;
   logic [5:0] forward_symbol;
   logic       forward_window_sram;  // the next window toggles target_sram before this one ends
 
   assign forward_sample_load = forward_active;
-  assign forward_sample_index = forward_symbol[BUFFER_INDEX_BITS-1:0];
+  assign forward_sample_slot = block_slot(forward_symbol[5:4] + 2'd1, forward_window_sram);
+  assign forward_sample_offset = forward_symbol[3:0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       forward_active <= 1'b0;
       forward_symbol <= '0;
-    end else if (target_load) begin
+    end else if (forward_go) begin
       forward_active <= 1'b1;
       forward_symbol <= '0;
     end else if (forward_active) begin
@@ -149,7 +197,7 @@ module mlsd_engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (target_load) begin
+    if (forward_go) begin
       forward_window_sram <= target_sram;
     end
   end
@@ -174,6 +222,7 @@ module mlsd_engine_control #(
   end
 
   assign forward_start = forward_valid[1] && forward_step[1] == 6'd0;
+  assign forward_from_start = has_predecessor;
   assign forward_advance = forward_valid[2];
 
   // SRAM REQUESTS
@@ -264,11 +313,11 @@ module mlsd_engine_control #(
   assign read_sram = backward_sram[1];
 
   // EXPECTED LEVELS
-  // The forward levels are loaded just before the window's first branch metrics.
-  // The backward levels change at the end of the cycle in which the previous
-  // window's symbol 0 has its branch metrics formed. The first rows of an engine's
-  // windows lie a multiple of 8 cycles apart, and the two loads of one window 71,
-  // so they never want the shared stage in the same cycle.
+  // The warm-up levels are loaded just before the forward start's first branch metrics, and the
+  // forward levels are copied from them just before the window's first. The backward levels change
+  // at the end of the cycle in which the previous window's symbol 0 has its branch metrics formed.
+  // The first rows of an engine's windows lie a multiple of 16 cycles apart (its slot in the frame),
+  // and the two loads of one window 88, so they never want the shared stage in the same cycle.
   // The stored target is selected while the read of address 63 is at the SRAM.
   logic level_backward_select;
 
@@ -278,11 +327,13 @@ module mlsd_engine_control #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      warmup_level_load <= 1'b0;
       forward_level_load <= 1'b0;
       level_backward_select <= 1'b0;
       backward_level_load <= 1'b0;
     end else begin
-      forward_level_load <= target_load;
+      warmup_level_load <= target_load;
+      forward_level_load <= forward_go;
       level_backward_select <= written_last;
       backward_level_load <= level_backward_select;
     end
@@ -295,23 +346,36 @@ module mlsd_engine_control #(
   assign backward_first = backward_step[4] == 6'd63;
 
   // WARM-UP STEPS
-  logic       warmup_active;
-  logic [2:0] warmup_valid;
+  // The warm-up recursion runs the forward start over the start row, sample 0 first, as soon as the
+  // window's target is in, and the warm-up over the warm-up row, sample 15 first, once that row is in.
+  logic            warmup_active;
+  logic            warmup_forward;
+  logic [2:0]      warmup_valid;
+  logic [2:0]      warmup_forward_stage;
   logic [2:0][3:0] warmup_step;
-  logic       warmup_done;
+  logic            warmup_done;
+  logic            warmup_final;
 
   assign warmup_sample_load = warmup_active;
+  assign warmup_sample_forward = warmup_forward;
+  assign warmup_final = warmup_forward ? (warmup_sample_index == 4'd15) : (warmup_sample_index == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       warmup_active <= 1'b0;
+      warmup_forward <= 1'b0;
       warmup_sample_index <= '0;
+    end else if (target_load) begin
+      warmup_active <= 1'b1;
+      warmup_forward <= 1'b1;
+      warmup_sample_index <= 4'd0;
     end else if (tail_complete) begin
       warmup_active <= 1'b1;
+      warmup_forward <= 1'b0;
       warmup_sample_index <= 4'd15;
     end else if (warmup_active) begin
-      warmup_sample_index <= warmup_sample_index - 1'b1;
-      if (warmup_sample_index == 4'd0) begin
+      warmup_sample_index <= warmup_forward ? warmup_sample_index + 1'b1 : warmup_sample_index - 1'b1;
+      if (warmup_final) begin
         warmup_active <= 1'b0;
       end
     end
@@ -319,25 +383,29 @@ module mlsd_engine_control #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      forward_go <= 1'b0;
       warmup_valid <= '0;
       warmup_done <= 1'b0;
     end else begin
+      forward_go <= warmup_active && warmup_forward && warmup_final;
       warmup_valid <= {warmup_valid[1:0], warmup_active};
-      warmup_done <= warmup_valid[2] && warmup_step[2] == 4'd0;
+      warmup_done <= warmup_valid[2] && !warmup_forward_stage[2] && warmup_step[2] == 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     warmup_step <= {warmup_step[1:0], warmup_sample_index};
+    warmup_forward_stage <= {warmup_forward_stage[1:0], warmup_forward};
   end
 
-  assign warmup_start = warmup_valid[1] && warmup_step[1] == 4'd15;
+  assign warmup_transpose = warmup_forward_stage[1];
+  assign warmup_start = warmup_valid[1] && warmup_step[1] == (warmup_forward_stage[1] ? 4'd0 : 4'd15);
   assign warmup_advance = warmup_valid[2];
   assign warmup_result_load = warmup_done;
 
   // BUSY
-  assign busy = second_beat | (tail_index != '0) | forward_active | (|forward_valid)
-              | (|ram_enable) | written_last | read_active | (|backward_valid)
+  assign busy = second_beat | (tail_index != '0) | (start_index != '0) | forward_go | forward_active
+              | (|forward_valid) | (|ram_enable) | written_last | read_active | (|backward_valid)
               | warmup_active | (|warmup_valid) | warmup_done;
 
   // CHECKS
@@ -364,8 +432,11 @@ module mlsd_engine_control #(
       assert (row == '0);
     end
     if (checking && target_load) begin
-      assert (!forward_active || forward_symbol == 6'd63);
+      assert (!warmup_active);
       assert (!level_backward_select);
+    end
+    if (checking && forward_go) begin
+      assert (!forward_active || forward_symbol == 6'd63);
     end
     if (checking && written_last) begin
       assert (!read_active);

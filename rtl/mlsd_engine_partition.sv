@@ -26,6 +26,7 @@ module mlsd_engine_partition #(
   localparam int ENGINES = ENGINES_PER_PARTITION;
   localparam int ALL_ENGINES = 4 * ENGINES_PER_PARTITION;
   localparam int BEAT_BITS = 32 * ENGINES_PER_PARTITION;
+  localparam int START_BEATS = mlsd_pkg::WARMUP_SYMBOLS / (4 * ENGINES_PER_PARTITION);
 
   // SIZE CHECK
   if (ENGINES_PER_PARTITION == 3) begin : g_size_rejected
@@ -58,19 +59,52 @@ module mlsd_engine_partition #(
   end
 
   // ENGINE DECODE
-  // A row of engine g is also the warm-up row of engine g - 1.
-  logic [ENGINES-1:0] window_beat_next;
-  logic [ENGINES-1:0] tail_beat_next;
+  // The warm-up rows of engine g - 1 are rows of engine g, marked by feed_tail after the first
+  // row. The start rows of engine g + 1 are the first rows read of engine g, 16 samples from the
+  // first beat on.
+  logic [ENGINES-1:0]      window_beat_next;
+  logic [ENGINES-1:0]      tail_beat_next;
+  logic [ENGINES-1:0]      start_beat_next;
+  logic [ENGINES-1:0]      predecessor_beat;
+  logic [ENGINES-1:0]      start_open;
   logic [ENGINES-1:0][2:0] engine_number;
   logic [ENGINES-1:0][2:0] successor_number;
+  logic [ENGINES-1:0][2:0] predecessor_number;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       engine_number[e] = 3'(ENGINES * int'(edge_partition_index) + e);
       successor_number[e] = 3'((ENGINES * int'(edge_partition_index) + e + 1) % ALL_ENGINES);
+      predecessor_number[e] = 3'((ENGINES * int'(edge_partition_index) + e + ALL_ENGINES - 1) % ALL_ENGINES);
+      predecessor_beat[e] = edge_reset_n & edge_valid & (edge_engine == predecessor_number[e]);
       window_beat_next[e] = edge_reset_n & edge_valid & (edge_engine == engine_number[e]);
-      tail_beat_next[e] = edge_reset_n & edge_valid & edge_tail & (edge_engine == successor_number[e]);
+      tail_beat_next[e] = edge_reset_n & edge_valid & edge_tail & ~edge_first & (edge_engine == successor_number[e]);
+      start_beat_next[e] = predecessor_beat[e] & (edge_first | start_open[e]);
     end
+  end
+
+  // With four engines the start rows are two rows, and the second is not marked.
+  if (START_BEATS > 2) begin : g_start_rows
+    logic [ENGINES-1:0][$clog2(START_BEATS)-1:0] start_left;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!edge_reset_n) begin
+          start_left[e] <= '0;
+        end else if (predecessor_beat[e] && edge_first) begin
+          start_left[e] <= $clog2(START_BEATS)'(START_BEATS - 2);
+        end else if (predecessor_beat[e] && start_left[e] != '0) begin
+          start_left[e] <= start_left[e] - 1'b1;
+        end
+      end
+    end
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_open
+      assign start_open[e] = (start_left[e] != '0);
+    end
+  end
+  else begin : g_start_row
+    assign start_open = '0;
   end
 
   // BEAT HOLD
@@ -78,7 +112,9 @@ module mlsd_engine_partition #(
   // the engine takes the beat.
   logic [ENGINES-1:0]   window_beat;
   logic [ENGINES-1:0]   tail_beat;
+  logic [ENGINES-1:0]   start_beat;
   logic                 beat_first;
+  logic                 beat_tail;
   logic [12:0]          beat_side;
   logic [BEAT_BITS-1:0] beat_data;
 
@@ -86,15 +122,18 @@ module mlsd_engine_partition #(
     if (!edge_reset_n) begin
       window_beat <= '0;
       tail_beat <= '0;
+      start_beat <= '0;
     end else begin
       window_beat <= window_beat_next;
       tail_beat <= tail_beat_next;
+      start_beat <= start_beat_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((|window_beat_next) || (|tail_beat_next)) begin
+    if ((|window_beat_next) || (|tail_beat_next) || (|start_beat_next)) begin
       beat_first <= edge_first;
+      beat_tail <= edge_tail;
       beat_side <= edge_side;
       beat_data <= edge_data;
     end
@@ -108,7 +147,8 @@ module mlsd_engine_partition #(
   // Open during reset, while enabled, while busy, and from the cycle before a
   // beat reaches the engine.
   always_ff @(posedge clk) begin
-    gate_enable <= ~{ENGINES{edge_reset_n}} | edge_run | engine_busy | window_beat_next | tail_beat_next;
+    gate_enable <= ~{ENGINES{edge_reset_n}} | edge_run | engine_busy | window_beat_next | tail_beat_next
+                   | start_beat_next;
   end
 
   always_ff @(posedge clk) begin
@@ -134,7 +174,9 @@ module mlsd_engine_partition #(
       .reset_n     (edge_reset_n),
       .window_beat (window_beat[e]),
       .tail_beat   (tail_beat[e]),
+      .start_beat  (start_beat[e]),
       .beat_first  (beat_first),
+      .beat_tail   (beat_tail),
       .beat_side   (beat_side),
       .beat_data   (beat_data),
       .busy        (engine_busy[e]),

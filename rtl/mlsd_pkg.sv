@@ -13,6 +13,11 @@ package mlsd_pkg;
   localparam int BRANCH_MAX     = 63;
   localparam int LLR_MAX        = 31;
 
+  // BRANCH METRIC ORIENTATION
+  localparam int ORIENTATION_FORWARD  = 0;  // candidates are previous states
+  localparam int ORIENTATION_BACKWARD = 1;  // candidates are next states
+  localparam int ORIENTATION_SELECTED = 2;  // forward while transpose is high
+
   // LEVELS
   function automatic logic signed [7:0] nominal_level(input logic [1:0] symbol);
     case (symbol)

@@ -35,6 +35,7 @@ module mlsd_scheduler #(
   localparam int QUEUE_BITS = 2;
   localparam logic [ROW_BITS-1:0] FINAL_ROW = ROW_BITS'(ROWS_PER_WINDOW - 1);
   localparam logic [ROW_BITS-1:0] LAST_FLAG_ROW = ROW_BITS'(ROWS_PER_WINDOW - 2);
+  localparam logic [ROW_BITS-1:0] START_ROW = ROW_BITS'(ROWS_PER_WINDOW - WARMUP_ROWS);
 
   // FRAME COUNTER
   // Engine e reads in odd cycle 2e+1, and the even cycles belong to the ring's writes.
@@ -73,7 +74,10 @@ module mlsd_scheduler #(
   logic [ENGINES-1:0]     engine_last_q;
 
   // DUE READS
+  // engine_row_q counts the reads of a window. The rows go in the order of the reads rotated by the
+  // warm-up rows, so that the window's last rows pass the successor's engine first.
   logic head_ready;
+  logic [ROW_BITS-1:0] continue_row;
   logic due_first;
   logic due_continue;
   logic due_first_q;
@@ -84,9 +88,10 @@ module mlsd_scheduler #(
   assign due_first = ~frame_odd & head_ready & (head_engine_q == slot_engine);
   assign due_continue = ~frame_odd & active_q[slot_engine];
 
+  assign continue_row = engine_row_q[slot_engine] + START_ROW;
   assign read_request = due_first | due_continue;
-  assign read_address = due_continue ? {engine_slot_q[slot_engine], engine_row_q[slot_engine]}
-                                     : {queue_slot_q[queue_read_q], ROW_BITS'(0)};
+  assign read_address = due_continue ? {engine_slot_q[slot_engine], continue_row}
+                                     : {queue_slot_q[queue_read_q], START_ROW};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,24 +197,20 @@ module mlsd_scheduler #(
   end
 
   // WARM-UP ROWS
-  // A warm-up of more than one row (four engines) marks the following rows from the slot table.
-  logic continue_tail;
+  // The first read tells the window's engine that it has a predecessor. The reads that carry rows
+  // 0 to WARMUP_ROWS-1 are the predecessor's warm-up rows.
+  logic               continue_tail;
+  logic [ENGINES-1:0] engine_tail_q;
 
-  if (WARMUP_ROWS > 1) begin : g_warmup_rows
-    logic [ENGINES-1:0] engine_tail_q;
-
-    always_ff @(posedge clk) begin
-      if (issue) begin
-        engine_tail_q[slot_engine] <= tail;
-      end
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      engine_tail_q[slot_engine] <= tail;
     end
+  end
 
-    assign continue_tail = engine_tail_q[slot_engine]
-                           & (engine_row_q[slot_engine] < ROW_BITS'(WARMUP_ROWS));
-  end
-  else begin : g_warmup_row
-    assign continue_tail = 1'b0;
-  end
+  assign continue_tail = engine_tail_q[slot_engine]
+                         & (engine_row_q[slot_engine] >= ROW_BITS'(WARMUP_ROWS))
+                         & (engine_row_q[slot_engine] < ROW_BITS'(2 * WARMUP_ROWS));
 
   // READ STAGE
   logic                   row_valid_q;
