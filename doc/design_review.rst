@@ -28,7 +28,9 @@ with the row's number.
      - Only a burst's first window started from equal forward metrics; later windows waited for
        metrics that another engine produces 55 cycles later.
      - breaks function or latency
-     - Every window starts its forward recursion from equal metrics.
+     - Release 1.0: every window starts its forward recursion from equal metrics. Release 1.1
+       starts it from the predecessor's last 16 samples, which pass the window's engine on the
+       feed bus (R13).
      - ``workload``, bit-exact on every window head.
    * - R3
      - Forward metrics stored relative to state 0 in 5 bits clip at -16 and flip LLR signs.
@@ -116,13 +118,12 @@ with the row's number.
        symbol 0 of each window is decided wrongly 5.5% of the time against 3.8e-4 for the others,
        and symbol 1 2.0% (``model/symbol0_study.py``, 20,000 windows).
      - degrades error rate
-     - Open for release 1.0. A start state carried from the preceding window's last samples needs
-       another 8-bit feed lane over the sensor or a fourth recursion per engine. The routed top
-       carries 20 nets over the sensor's middle (10.7% of its tracks), but every net that passes
-       the center also uses the strips beside the sensor, where the global route once overflowed
-       (R10), so a lane needs a new global route to judge. The change alters the engine, the feed
-       bus, the reference model and every bit-exact result, so it is planned after the release.
-     - Measured by ``model/symbol0_study.py``; listed as open in the README.
+     - Open for release 1.0. Release 1.1 starts every window with a predecessor from a forward
+       recursion over the predecessor's last 16 samples. Rows are read last row first, so the
+       predecessor's row 3 passes the window's engine before the window's own rows, and the
+       warm-up recursion runs the forward start (Release 1.1, below).
+     - ``model/symbol0_study.py`` (release 1.1 RTL function; the layout is not yet rebuilt, see
+       the README).
    * - R14
      - A core reset during a configuration transfer leaves the APB side waiting for an acknowledge
        that never comes, and ``apb_pready`` stays low.
@@ -145,6 +146,161 @@ with the row's number.
      - A window is issued only in its engine's first slot after all four rows are written, and the
        preceding window's warm-up row is marked only then.
      - ``bursts`` (partial windows ended at each beat position return nothing).
+   * - R17
+     - Release 1.1 at EP = 1: a window is eight rows of 8 samples, so "rows 3, 0, 1, 2" reads half a
+       window, one start row of 8 samples is marked where 16 are needed, and the engine took the
+       last flag from its third read although the distributor sends it with read ROWS-2.
+     - breaks function at EP = 1
+     - The rules are stated in rows of 16 samples: the last R rows are read first, the engine before
+       takes the first R reads as start rows (the partition counts the unmarked second row), reads
+       R to 2R-1 are the warm-up rows, and the last flag goes with read ROWS-2 at both ends.
+     - ``scripts/elaborate_check.sh`` elaborates EP = 1. Not simulated: the bench runs at EP = 2.
+   * - R18
+     - "It holds two windows at once" no longer holds: at minimum spacing the next window's rows and
+       forward start arrive from t0 + 64 while the forward recursion runs to t0 + 85, and a forward
+       pass started by a row's arrival would restart one that is running.
+     - breaks function if built from the old text
+     - The forward recursion starts at a fixed time after the forward start (t0 + 19), not on the
+       first row's arrival, and the specification states the overlap.
+     - ``workload`` (windows 64 cycles apart on every engine), engine assertion that a forward pass
+       starts only after the last one took sample 63.
+   * - R19
+     - Row 3's release time was given as 83 cycles after t0; sample 63 is read at t0 + 82 and taken
+       by the recursion at t0 + 85.
+     - documentation only
+     - The specification gives each slot's last read and next write.
+     - none needed
+   * - R20
+     - "The target stays with the window's SRAM until symbol 0's branch metrics are formed" was
+       false in release 1.0 too: the window 16 later writes the same target register at t0 + 129,
+       before symbol 0 (about t0 + 154).
+     - documentation only
+     - The target stays until the backward levels are loaded from it, which the RTL asserts.
+     - engine assertion on the target register's pending flag
+   * - R21
+     - Candidate C's latency assumed the predecessor's final metrics from an equal start; exact
+       metrics chain through the whole burst.
+     - documentation only
+     - Candidate table corrected; C stays rejected.
+     - none needed
+   * - R22
+     - The interface specification and the review table still described the release 1.0 start:
+       the rule that a window after a dropped or absent predecessor starts from equal metrics, which
+       changes the LLRs at the port, was missing.
+     - documentation only
+     - The interface specification (Samples and LLRs, requests table) states the forward start, and
+       R2 and R13 say what release 1.1 changed.
+     - ``enable``, ``alarm``, ``bursts``, ``reset_phases`` (the first, last and single variants)
+
+Release 1.1: a forward start for every window (R13)
+----------------------------------------------------
+
+Release 1.0 starts the forward recursion of every window from equal metrics (R13). Release 1.1
+starts it from the predecessor's last 16 samples (specification, Window processing, Forward start).
+The RTL freeze opened for this change alone, with R13 as its reason.
+
+Candidates
+    Figures per engine, from the synthesis of release 1.0 (``synth_stat.txt`` of the engine
+    partition: a branch-metric unit 354 um2 with 360 flops, a recursion 255 um2, a scan flop
+    0.365 um2) and from the slot table.
+
+    .. list-table::
+       :header-rows: 1
+       :widths: 22 26 26 26
+
+       * - candidate
+         - latency
+         - storage and logic
+         - wires over the die center
+       * - A. capture the predecessor's row 3 as it passes, rows read in order 0 to 3
+         - the predecessor's row 3 passes up to 46 cycles after the window's first row, so the
+           forward recursion waits about 66 cycles: about 244
+         - six row slots instead of two (+512 flops), a start row (+128), warm-up levels (+144)
+         - none
+       * - B. read each window's rows in the order 3, 0, 1, 2 and capture the predecessor's first
+           row read (chosen)
+         - the forward recursion waits for row 0, 16 cycles after row 3, and the forward start:
+           +17 cycles, 195
+         - three row slots instead of two (+128 flops), a start row (+128), warm-up levels (+144);
+           the distributor's read address rotates by one row
+         - none; the feed bus keeps its width
+       * - C. pass ``A(64)`` from engine to engine
+         - the predecessor's final metrics exist 51 to 67 cycles after the window's first row, and
+           each depends on the one before, so the forward recursions of a burst run one after
+           another: far beyond 288
+         - 36 bits a step between engines
+         - a 36-bit bus between the partitions across the center in both directions
+       * - D. an extra 8-bit feed lane for the start samples
+         - +16 cycles
+         - a start row
+         - eight more feed nets past the sensor
+
+    The forward start either takes a fourth recursion with its own branch-metric unit (about
+    610 um2 an engine) or shares the warm-up recursion, which is busy 16 cycles of every 64 and
+    whose loop is the forward one with the 4x4 branch metrics transposed ahead of it. B shares it:
+    96 two-input multiplexers before the branch registers, outside the loop. No loop gains a stage;
+    the forward recursion's start value becomes a register instead of a constant, in the load path
+    beside the loop. With about 400 flops and their multiplexers an engine grows by about 200 um2,
+    the partition by about 400 um2, so the partition's start utilization leaves the floorplan's 1.5
+    points around 54% and its box is derived anew (floorplan, Partition sizes).
+
+Target of the forward start
+    The window's own, as for the warm-up: the start metrics are compared with the window's branch
+    metrics in every later step, the window's engine holds no other target, and the first row read
+    of a window carries its target, so the forward start can run as soon as that row is in.
+
+Start cases in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case file holds four results for every window: with the forward start and warm-up (full), the
+forward start only (last), warm-up only (first) and neither (single). The bench matches every
+returned window against all four and holds it to the one that its neighbours decide. The forward
+start must be used exactly when the contiguous predecessor was issued, and the warm-up exactly when
+the contiguous successor was. A successor lost to a core reset allows either. Every run prints its
+count of windows per result (``windows checked: full N, last N, first N, single N``) and of the
+cases behind them, and fails when a case that the table gives it does not occur. The counts below
+are from the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - case
+     - bench run
+     - what the bench asserts
+   * - first window of a burst
+     - ``workload``, ``bursts``, ``spread``
+     - Starts from equal metrics (first or single). ``bursts`` has 140 such windows.
+   * - partial predecessor
+     - ``bursts``
+     - A window whose start ends a partial window starts from equal metrics (10 windows).
+   * - dropped predecessor, its engine disabled at its slot
+     - ``enable``
+     - The window after a dropped one starts from equal metrics (100 windows), and the window before
+       it has no warm-up (107).
+   * - engines forced idle by the alarm between two windows
+     - ``alarm``
+     - Raised in mid-burst, the last window issued has no warm-up. Cleared in mid-burst, the first
+       window issued after the dropped ones starts from equal metrics.
+   * - core reset in mid-burst
+     - ``reset_phases``, ``resets``
+     - The first window after a core reset that lost windows in flight starts from equal metrics (18
+       and 61 windows). The first window after every other core reset does too (153 and 18 more).
+   * - LMS commit between windows n-1 and n
+     - ``lms``
+     - A window whose target differs from its issued predecessor's (``targets.hex`` of the case) is
+       bit-exact with the forward start formed with its own target: 165 windows (153 of case
+       ``lms``, 12 of ``lms_gaps``).
+   * - ``CTRL`` changed between windows n-1 and n
+     - ``preset``
+     - The first window with the new target follows one with the old and is bit-exact with the
+       forward start formed with the new target.
+   * - last window of a burst
+     - ``workload``, ``bursts``, ``spread``
+     - Has no warm-up (last or single).
+   * - issued predecessor
+     - every run
+     - Full or last, bit-exact (254 windows in ``workload``).
 
 Reset tests
 -----------

@@ -68,6 +68,28 @@ module mlsd_tb;
   localparam int STATE_SKIPPED  = 2;
   localparam int STATE_LOST     = 3;
 
+  // processing variants of a window, as in the case files
+  localparam int VARIANTS       = 4;
+  localparam int VARIANT_FULL   = 0;  // forward start and warm-up
+  localparam int VARIANT_LAST   = 1;  // forward start only
+  localparam int VARIANT_FIRST  = 2;  // warm-up only
+  localparam int VARIANT_SINGLE = 3;  // neither
+
+  // why a window has its forward start or not
+  localparam int STARTS        = 5;
+  localparam int START_ISSUED  = 0;
+  localparam int START_GAP     = 1;
+  localparam int START_PARTIAL = 2;
+  localparam int START_DROPPED = 3;
+  localparam int START_RESET   = 4;
+
+  // why a window has its warm-up or not
+  localparam int WARMUPS        = 4;
+  localparam int WARMUP_ISSUED  = 0;
+  localparam int WARMUP_NONE    = 1;
+  localparam int WARMUP_DROPPED = 2;
+  localparam int WARMUP_LOST    = 3;
+
   // reset kinds and the transfers that the reset sweep meets
   localparam int RESET_CORE = 0;
   localparam int RESET_APB  = 1;
@@ -207,17 +229,18 @@ module mlsd_tb;
   bit     sent_old_run [MAX_SENT];
   bit     sent_contiguity_known [MAX_SENT];
   bit     sent_contiguous [MAX_SENT];
-  bit     sent_warmup_known [MAX_SENT];  // the contiguous successor is the one the model used
-  bit     sent_full [MAX_SENT];          // matched the warm-up result
-  bit     sent_last [MAX_SENT];          // matched the last-of-burst result
-  bit     sent_pair_checked [MAX_SENT];
+  bit     sent_after_partial [MAX_SENT];  // its window start ended a partial window
+  bit     sent_after_loss [MAX_SENT];     // first since a core reset that lost windows in flight
+  bit     sent_warmup_known [MAX_SENT];   // the contiguous successor is the one the model used
+  logic [VARIANTS-1:0] sent_matched [MAX_SENT];
+  bit     sent_alternative [MAX_SENT];    // matched with the alternative target
+  bit     sent_checked [MAX_SENT];
 
   // CASE DATA
   logic [67:0] stimulus [CASES][MAX_LINES];
-  logic [95:0] expected [CASES][MAX_WINDOWS*8];
-  logic [95:0] expected_last [CASES][MAX_WINDOWS*8];
-  logic [95:0] alternative [MAX_WINDOWS*8];
-  logic [95:0] alternative_last [MAX_WINDOWS*8];
+  logic [95:0] expected [CASES][VARIANTS][MAX_WINDOWS*8];
+  logic [95:0] alternative [VARIANTS][MAX_WINDOWS*8];
+  logic [25:0] window_target [CASES][MAX_WINDOWS];
   logic [31:0] meta [CASES][16];
   int          window_line [CASES][MAX_WINDOWS];
   bit          window_contiguous [CASES][MAX_WINDOWS];
@@ -228,6 +251,7 @@ module mlsd_tb;
 
   logic [67:0] stimulus_file [MAX_LINES];
   logic [95:0] llr_file [MAX_WINDOWS*8];
+  logic [25:0] target_file [MAX_WINDOWS];
   logic [31:0] meta_file [16];
 
   function automatic string case_name(input int source);
@@ -239,6 +263,37 @@ module mlsd_tb;
       CASE_PRESET:   return "preset";
       default:       return "lms_gaps";
     endcase
+  endfunction
+
+  function automatic string variant_name(input int variant);
+    case (variant)
+      VARIANT_FULL:  return "full";
+      VARIANT_LAST:  return "last";
+      VARIANT_FIRST: return "first";
+      default:       return "single";
+    endcase
+  endfunction
+
+  function automatic string variant_suffix(input int variant);
+    case (variant)
+      VARIANT_FULL:  return "";
+      VARIANT_LAST:  return "_last";
+      VARIANT_FIRST: return "_first";
+      default:       return "_single";
+    endcase
+  endfunction
+
+  function automatic int variant_of(input bit start, input bit warmup);
+    if (start) return warmup ? VARIANT_FULL : VARIANT_LAST;
+    return warmup ? VARIANT_FIRST : VARIANT_SINGLE;
+  endfunction
+
+  function automatic bit variant_start(input int variant);
+    return variant == VARIANT_FULL || variant == VARIANT_LAST;
+  endfunction
+
+  function automatic bit variant_warmup(input int variant);
+    return variant == VARIANT_FULL || variant == VARIANT_FIRST;
   endfunction
 
   task automatic load_llr(input string path, input int lines);
@@ -312,16 +367,22 @@ module mlsd_tb;
       window_contiguous[source][w] = (w + 1 < windows) && (window_line[source][w + 1] == window_line[source][w] + 8);
     end
 
-    // expected LLR beats
-    load_llr({folder, "expected.hex"}, windows * 8);
-    for (int i = 0; i < windows * 8; i++) expected[source][i] = llr_file[i];
-    load_llr({folder, "expected_last.hex"}, windows * 8);
-    for (int i = 0; i < windows * 8; i++) expected_last[source][i] = llr_file[i];
-    if (source == CASE_PRESET) begin
-      load_llr({folder, "alt.hex"}, windows * 8);
-      for (int i = 0; i < windows * 8; i++) alternative[i] = llr_file[i];
-      load_llr({folder, "alt_last.hex"}, windows * 8);
-      for (int i = 0; i < windows * 8; i++) alternative_last[i] = llr_file[i];
+    // expected LLR beats of each variant
+    for (int v = 0; v < VARIANTS; v++) begin
+      load_llr({folder, "expected", variant_suffix(v), ".hex"}, windows * 8);
+      for (int i = 0; i < windows * 8; i++) expected[source][v][i] = llr_file[i];
+      if (source == CASE_PRESET) begin
+        load_llr({folder, "alt", variant_suffix(v), ".hex"}, windows * 8);
+        for (int i = 0; i < windows * 8; i++) alternative[v][i] = llr_file[i];
+      end
+    end
+
+    // each window's target
+    for (int w = 0; w < windows; w++) target_file[w] = 'x;
+    $readmemh({folder, "targets.hex"}, target_file, 0, windows - 1);
+    for (int w = 0; w < windows; w++) begin
+      if ($isunknown(target_file[w])) bench_fault($sformatf("%stargets.hex holds fewer than %0d lines", folder, windows));
+      window_target[source][w] = target_file[w];
     end
     loaded[source] = 1'b1;
     $display("case %s: %0d lines, %0d complete windows, %0d partial", case_name(source), lines, windows, partials);
@@ -510,6 +571,8 @@ module mlsd_tb;
   bit     framer_known = 1'b0;
   int     framer_source = 0;
   int     framer_window = 0;
+  bit     framer_after_partial = 1'b0;
+  bit     reset_lost_windows = 1'b0;      // the last core reset lost windows in flight
   int     last_complete = -1;
   longint last_complete_end = 0;
   bit     contiguity_candidate = 1'b0;
@@ -526,7 +589,6 @@ module mlsd_tb;
     end
     last_complete = -1;
     contiguity_candidate = 1'b0;
-    check_pair(k);
   endfunction
 
   function automatic void close_partial(input longint now);
@@ -551,10 +613,12 @@ module mlsd_tb;
     sent_old_run[k] = 1'b0;
     sent_contiguity_known[k] = 1'b0;
     sent_contiguous[k] = 1'b0;
+    sent_after_partial[k] = framer_after_partial;
+    sent_after_loss[k] = reset_lost_windows && (k == 0 || sent_epoch[k - 1] != epoch);
     sent_warmup_known[k] = 1'b0;
-    sent_full[k] = 1'b0;
-    sent_last[k] = 1'b0;
-    sent_pair_checked[k] = 1'b0;
+    sent_matched[k] = '0;
+    sent_alternative[k] = 1'b0;
+    sent_checked[k] = 1'b0;
     sent_fate[k] = fate_of(framer_first_cycle, sent_engine[k]);
     if (sent_fate[k] == FATE_EITHER) begin
       sent_change[k] = change_single ? change_id : -1;
@@ -574,6 +638,7 @@ module mlsd_tb;
       else decide_contiguity(1'b0);
     end
     if (beat.valid && beat.start) begin
+      framer_after_partial = framer_open;
       if (framer_open) close_partial(now);
       framer_open = 1'b1;
       framer_count = 1;
@@ -598,8 +663,12 @@ module mlsd_tb;
 
   // Everything sent before a core reset is lost, and the core counts from zero again.
   function automatic void core_reset_bookkeeping();
+    reset_lost_windows = 1'b0;
     for (int k = match_pointer; k < sent_count; k++) begin
-      if (sent_state[k] == STATE_PENDING) sent_state[k] = STATE_LOST;
+      if (sent_state[k] == STATE_PENDING) begin
+        sent_state[k] = STATE_LOST;
+        reset_lost_windows = 1'b1;
+      end
     end
     match_pointer = sent_count;
     epoch++;
@@ -610,6 +679,7 @@ module mlsd_tb;
     returned_total = 0;
     skipped_total = 0;
     partial_total = 0;
+    check_neighbours();
   endfunction
 
   // BUSY INTERVALS
@@ -661,32 +731,58 @@ module mlsd_tb;
   longint      output_first_cycle [MAX_OUTPUT];
   real         output_first_time [MAX_OUTPUT];
 
-  function automatic bit window_equals(input int source, input int window, input int set);
-    logic [95:0] want;
-    for (int j = 0; j < 8; j++) begin
-      case (set)
-        0:       want = expected[source][window * 8 + j];
-        1:       want = expected_last[source][window * 8 + j];
-        2:       want = alternative[window * 8 + j];
-        default: want = alternative_last[window * 8 + j];
-      endcase
-      if (output_beats[j] !== want) return 1'b0;
+  // windows checked against their neighbours, by the variant and the cases that decided it
+  int variant_count [VARIANTS] = '{default: 0};
+  int start_count [STARTS] = '{default: 0};
+  int warmup_count [WARMUPS] = '{default: 0};
+  int target_change_count = 0;           // forward start with a target other than the predecessor's
+  int reset_loss_count = 0;              // first window after a core reset that lost windows in flight
+
+  function automatic logic [95:0] expected_beat(input int source, input int window, input bit other_target, input int variant,
+                                                input int beat);
+    if (other_target) return alternative[variant][window * 8 + beat];
+    return expected[source][variant][window * 8 + beat];
+  endfunction
+
+  function automatic logic [VARIANTS-1:0] variants_matched(input int source, input int window, input bit other_target);
+    logic [VARIANTS-1:0] matched;
+    for (int v = 0; v < VARIANTS; v++) begin
+      matched[v] = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        if (output_beats[j] !== expected_beat(source, window, other_target, v, j)) matched[v] = 1'b0;
+      end
     end
-    return 1'b1;
+    return matched;
+  endfunction
+
+  function automatic string variants_text(input logic [VARIANTS-1:0] variants);
+    string text;
+    text = "";
+    for (int v = 0; v < VARIANTS; v++) begin
+      if (!variants[v]) continue;
+      if (text != "") text = {text, " and "};
+      text = {text, variant_name(v)};
+    end
+    if (text == "") return "none";
+    return text;
   endfunction
 
   function automatic string difference(input int k);
     int source;
     int window;
+    bit found;
     source = sent_source[k];
     window = sent_window[k];
     for (int j = 0; j < 8; j++) begin
-      if (output_beats[j] !== expected[source][window * 8 + j] && output_beats[j] !== expected_last[source][window * 8 + j]) begin
-        return $sformatf("beat %0d is %h, expected %h or (last of burst) %h", j, output_beats[j],
-                         expected[source][window * 8 + j], expected_last[source][window * 8 + j]);
+      found = 1'b0;
+      for (int v = 0; v < VARIANTS; v++) found |= output_beats[j] === expected[source][v][window * 8 + j];
+      if (!found) begin
+        return $sformatf("beat %0d is %h, expected %h (full), %h (last), %h (first) or %h (single)", j, output_beats[j],
+                         expected[source][VARIANT_FULL][window * 8 + j], expected[source][VARIANT_LAST][window * 8 + j],
+                         expected[source][VARIANT_FIRST][window * 8 + j], expected[source][VARIANT_SINGLE][window * 8 + j]);
       end
     end
-    return "the beats match expected and expected_last in turn, never one of them whole";
+    return "every beat matches one of the four variants, but no variant matches whole";
   endfunction
 
   function automatic string window_text(input int k);
@@ -694,31 +790,117 @@ module mlsd_tb;
                      sent_window[k], sent_engine[k], sent_cycle[k]);
   endfunction
 
-  // A returned window must match with warm-up exactly when its contiguous successor was issued.
-  function automatic void check_pair(input int k);
-    int successor;
-    if (k < 0 || k >= sent_count || sent_pair_checked[k] || sent_state[k] != STATE_RETURNED) return;
-    if (!sent_contiguity_known[k]) return;
-    if (!sent_contiguous[k]) begin
-      sent_pair_checked[k] = 1'b1;
-      if (!sent_last[k]) fail($sformatf("%s ends its burst but was not processed as the last of its burst", window_text(k)));
+  function automatic string start_reason_text(input int reason);
+    case (reason)
+      START_ISSUED:  return "has its predecessor issued";
+      START_GAP:     return "starts its burst";
+      START_PARTIAL: return "follows a partial window";
+      START_DROPPED: return "has its predecessor dropped";
+      default:       return "is the first window after a core reset";
+    endcase
+  endfunction
+
+  function automatic string start_state_text(input bit start);
+    return start ? "V(16) over its predecessor's last 16 samples" : "equal metrics";
+  endfunction
+
+  // The variant must be the one that both neighbours decide. A successor lost to a core reset allows either warm-up.
+  function automatic void check_variant(input int k, input int start_reason, input int warmup_reason);
+    bit start;
+    bit warmup;
+    logic [VARIANTS-1:0] allowed;
+    logic [VARIANTS-1:0] matched;
+    logic [VARIANTS-1:0] start_right;
+    int variant;
+
+    start = start_reason == START_ISSUED;
+    warmup = warmup_reason == WARMUP_ISSUED;
+    matched = sent_matched[k];
+    for (int v = 0; v < VARIANTS; v++) begin
+      start_right[v] = variant_start(v) == start;
+      allowed[v] = start_right[v] && (variant_warmup(v) == warmup || warmup_reason == WARMUP_LOST);
+    end
+    variant = variant_of(start, warmup);
+
+    if ((matched & allowed) == '0) begin
+      if ((matched & start_right) == '0) begin
+        fail($sformatf("%s %s, so its forward recursion must start from %s, but it was processed from %s (matches %s, expected %s)",
+                       window_text(k), start_reason_text(start_reason), start_state_text(start), start_state_text(!start),
+                       variants_text(matched), variant_name(variant)));
+      end else if (warmup_reason == WARMUP_ISSUED) begin
+        fail($sformatf("%s has its successor issued but was not processed with warm-up (matches %s, expected %s)",
+                       window_text(k), variants_text(matched), variant_name(variant)));
+      end else begin
+        fail($sformatf("%s %s but was not processed as the last of its burst (matches %s, expected %s)", window_text(k),
+                       choose(warmup_reason == WARMUP_DROPPED, "has its successor dropped", "ends its burst"),
+                       variants_text(matched), variant_name(variant)));
+      end
       return;
     end
-    successor = k + 1;
-    if (successor >= sent_count || sent_epoch[successor] != sent_epoch[k]) return;
-    case (sent_state[successor])
-      STATE_RETURNED: begin
-        sent_pair_checked[k] = 1'b1;
-        if (!sent_warmup_known[k]) bench_fault($sformatf("%s is followed by a window the model did not use as warm-up", window_text(k)));
-        if (!sent_full[k]) fail($sformatf("%s has its successor issued but was not processed with warm-up", window_text(k)));
+
+    if (!matched[variant]) variant = variant_of(start, !warmup);
+    variant_count[variant]++;
+    start_count[start_reason]++;
+    warmup_count[warmup_reason]++;
+    if (start_reason == START_RESET && sent_after_loss[k]) reset_loss_count++;
+    if (start && (window_target[sent_source[k]][sent_window[k]] != window_target[sent_source[k - 1]][sent_window[k - 1]]
+                  || sent_alternative[k] != sent_alternative[k - 1])) begin
+      target_change_count++;
+    end
+  endfunction
+
+  // Returned windows are held to their neighbours in order, each once both neighbours are decided. A
+  // window takes the forward start exactly when its contiguous predecessor was issued, and warm-up
+  // exactly when its contiguous successor was.
+  int check_pointer = 0;
+
+  function automatic void check_neighbours();
+    int k;
+    int start_reason;
+    int warmup_reason;
+    while (check_pointer < sent_count) begin
+      k = check_pointer;
+      if (sent_state[k] == STATE_PENDING) return;
+      if (sent_state[k] == STATE_RETURNED && !sent_checked[k]) begin
+
+        // successor
+        if (!sent_contiguity_known[k]) begin
+          if (sent_epoch[k] == epoch) return;
+          warmup_reason = WARMUP_LOST;
+        end else if (!sent_contiguous[k]) begin
+          warmup_reason = WARMUP_NONE;
+        end else begin
+          case (sent_state[k + 1])
+            STATE_PENDING:  return;
+            STATE_RETURNED: warmup_reason = WARMUP_ISSUED;
+            STATE_SKIPPED:  warmup_reason = WARMUP_DROPPED;
+            default:        warmup_reason = WARMUP_LOST;
+          endcase
+          if (warmup_reason == WARMUP_ISSUED && !sent_warmup_known[k]) begin
+            bench_fault($sformatf("%s is followed by a window the model did not use as warm-up", window_text(k)));
+          end
+        end
+
+        // predecessor
+        if (k == 0 || sent_epoch[k - 1] != sent_epoch[k]) begin
+          start_reason = (sent_epoch[k] > 0) ? START_RESET : START_GAP;
+        end else if (!sent_contiguity_known[k - 1]) begin
+          bench_fault($sformatf("%s returned before the bench framed what follows its predecessor", window_text(k)));
+        end else if (!sent_contiguous[k - 1]) begin
+          start_reason = sent_after_partial[k] ? START_PARTIAL : START_GAP;
+        end else begin
+          start_reason = (sent_state[k - 1] == STATE_RETURNED) ? START_ISSUED : START_DROPPED;
+          if (start_reason == START_ISSUED && !(sent_source[k - 1] == sent_source[k] && sent_window[k - 1] + 1 == sent_window[k]
+                                                && window_contiguous[sent_source[k]][sent_window[k - 1]])) begin
+            bench_fault($sformatf("%s follows a window the model did not use as its forward start", window_text(k)));
+          end
+        end
+
+        sent_checked[k] = 1'b1;
+        check_variant(k, start_reason, warmup_reason);
       end
-      STATE_SKIPPED: begin
-        sent_pair_checked[k] = 1'b1;
-        if (!sent_last[k]) fail($sformatf("%s has its successor dropped but was not processed as the last of its burst", window_text(k)));
-      end
-      STATE_LOST: sent_pair_checked[k] = 1'b1;
-      default: ;
-    endcase
+      check_pointer++;
+    end
   endfunction
 
   function automatic void decide(input int k, input int state);
@@ -737,16 +919,13 @@ module mlsd_tb;
         fail($sformatf("%s follows the run state from before a change that earlier windows already followed", window_text(k)));
       end
     end
-    check_pair(k - 1);
-    check_pair(k);
   endfunction
 
   task automatic take_output_window(input longint first_cycle);
     int found;
-    bit match_full;
-    bit match_last;
-    bit match_alternative_full;
-    bit match_alternative_last;
+    logic [VARIANTS-1:0] matched;
+    logic [VARIANTS-1:0] matched_alternative;
+    bit other_target;
     int latency;
 
     if (output_windows < MAX_OUTPUT) begin
@@ -755,32 +934,30 @@ module mlsd_tb;
     end
     output_windows++;
     found = -1;
-    match_full = 1'b0;
-    match_last = 1'b0;
+    matched = '0;
+    other_target = 1'b0;
     for (int k = match_pointer; k < sent_count && k < match_pointer + 96; k++) begin
       if (sent_state[k] != STATE_PENDING || sent_fate[k] == FATE_DROP) continue;
-      match_full = window_equals(sent_source[k], sent_window[k], 0);
-      match_last = window_equals(sent_source[k], sent_window[k], 1);
+      matched = variants_matched(sent_source[k], sent_window[k], 1'b0);
       if (check_alternative) begin
-        match_alternative_full = window_equals(sent_source[k], sent_window[k], 2);
-        match_alternative_last = window_equals(sent_source[k], sent_window[k], 3);
+        matched_alternative = variants_matched(sent_source[k], sent_window[k], 1'b1);
         if (alternative_seen) begin
-          if ((match_full || match_last) && !(match_alternative_full || match_alternative_last)) begin
+          if (matched != '0 && matched_alternative == '0) begin
             fail($sformatf("%s uses the old target after an earlier window used the new one", window_text(k)));
           end
-          match_full = match_alternative_full;
-          match_last = match_alternative_last;
-          if (match_full || match_last) new_target_windows++;
-        end else if (match_full || match_last) begin
+          matched = matched_alternative;
+          other_target = 1'b1;
+          if (matched != '0) new_target_windows++;
+        end else if (matched != '0) begin
           old_target_windows++;
-        end else if (match_alternative_full || match_alternative_last) begin
+        end else if (matched_alternative != '0) begin
           alternative_seen = 1'b1;
-          match_full = match_alternative_full;
-          match_last = match_alternative_last;
+          matched = matched_alternative;
+          other_target = 1'b1;
           new_target_windows++;
         end
       end
-      if (match_full || match_last) begin
+      if (matched != '0) begin
         found = k;
         break;
       end
@@ -789,8 +966,7 @@ module mlsd_tb;
 
     if (found < 0) begin
       for (int k = match_pointer; k < sent_count && k < match_pointer + 96; k++) begin
-        if (sent_state[k] == STATE_PENDING && sent_fate[k] == FATE_DROP
-            && (window_equals(sent_source[k], sent_window[k], 0) || window_equals(sent_source[k], sent_window[k], 1))) begin
+        if (sent_state[k] == STATE_PENDING && sent_fate[k] == FATE_DROP && variants_matched(sent_source[k], sent_window[k], 1'b0) != '0) begin
           fail($sformatf("output window in cycle %0d is %s, which was issued although its engine was disabled", first_cycle, window_text(k)));
           break;
         end
@@ -799,7 +975,7 @@ module mlsd_tb;
         fail($sformatf("output window in cycle %0d does not match %s: %s", first_cycle, window_text(match_pointer),
                        difference(match_pointer)));
         sent_state[match_pointer] = STATE_RETURNED;
-        sent_pair_checked[match_pointer] = 1'b1;
+        sent_checked[match_pointer] = 1'b1;
         returned_total++;
         match_pointer++;
       end else begin
@@ -811,8 +987,8 @@ module mlsd_tb;
     for (int k = match_pointer; k < found; k++) begin
       if (sent_state[k] == STATE_PENDING) decide(k, STATE_SKIPPED);
     end
-    sent_full[found] = match_full;
-    sent_last[found] = match_last;
+    sent_matched[found] = matched;
+    sent_alternative[found] = other_target;
     decide(found, STATE_RETURNED);
     add_busy_interval(sent_cycle[found] + BUSY_LEAD, cycle - BUSY_TAIL);
     match_pointer = found + 1;
@@ -828,6 +1004,7 @@ module mlsd_tb;
       if (sent_state[k] == STATE_PENDING) decide(k, STATE_SKIPPED);
     end
     match_pointer = sent_count;
+    check_neighbours();
   endfunction
 
   // OUTPUT MONITOR
@@ -862,6 +1039,7 @@ module mlsd_tb;
         if (output_beat == 8) begin
           output_beat = 0;
           take_output_window(output_start);
+          check_neighbours();
         end
       end else begin
         if (llr_valid !== 1'b0) fail($sformatf("llr_valid is %b in cycle %0d", llr_valid, cycle));
@@ -1211,6 +1389,57 @@ module mlsd_tb;
     if (largest_latency >= 0) $display("FIGURE latency_cycles %0d", largest_latency);
   endfunction
 
+  // START CASES
+  function automatic void require_case(input int count, input string what);
+    if (count == 0) fail($sformatf("run %s: no %s, which the run is meant to make", test_name, what));
+  endfunction
+
+  // Every returned window has been held to its neighbours, and the run's own start cases occurred.
+  function automatic void check_start_cases();
+    check_neighbours();
+    for (int k = 0; k < sent_count; k++) begin
+      if (sent_state[k] == STATE_RETURNED && !sent_checked[k]) fail($sformatf("%s returned but was never checked against its neighbours", window_text(k)));
+    end
+    $display("windows checked: full %0d, last %0d, first %0d, single %0d", variant_count[VARIANT_FULL], variant_count[VARIANT_LAST],
+             variant_count[VARIANT_FIRST], variant_count[VARIANT_SINGLE]);
+    $display("forward start: predecessor issued %0d (target changed %0d), first of a burst %0d, after a partial window %0d, after a dropped window %0d, first after a core reset %0d (%0d after one that lost windows in flight)",
+             start_count[START_ISSUED], target_change_count, start_count[START_GAP], start_count[START_PARTIAL],
+             start_count[START_DROPPED], start_count[START_RESET], reset_loss_count);
+    $display("warm-up: successor issued %0d, last of a burst %0d, successor dropped %0d, successor lost to a core reset %0d",
+             warmup_count[WARMUP_ISSUED], warmup_count[WARMUP_NONE], warmup_count[WARMUP_DROPPED], warmup_count[WARMUP_LOST]);
+
+    case (test_name)
+      "workload", "spread": begin
+        require_case(variant_count[VARIANT_FULL], "window with forward start and warm-up");
+        require_case(start_count[START_GAP], "first window of a burst");
+        require_case(warmup_count[WARMUP_NONE], "last window of a burst");
+      end
+      "bursts": begin
+        require_case(variant_count[VARIANT_FULL], "window with forward start and warm-up");
+        require_case(variant_count[VARIANT_SINGLE], "single window");
+        require_case(start_count[START_GAP], "first window of a burst");
+        require_case(start_count[START_PARTIAL], "window after a partial window");
+        require_case(warmup_count[WARMUP_NONE], "last window of a burst");
+      end
+      "lms": begin
+        require_case(target_change_count, "window whose target differs from its issued predecessor's");
+        require_case(variant_count[VARIANT_SINGLE], "single window");
+      end
+      "preset": begin
+        require_case(target_change_count, "window with the new target after one with the old");
+        require_case(variant_count[VARIANT_FULL], "window with forward start and warm-up");
+      end
+      "enable", "alarm": begin
+        require_case(start_count[START_DROPPED], "window after a dropped window");
+        require_case(warmup_count[WARMUP_DROPPED], "window before a dropped window");
+      end
+      "resets", "reset_phases": require_case(reset_loss_count, "first window after a core reset that lost windows in flight");
+      default: ;
+    endcase
+    $display("CHECK R13 %0d returned windows, each with the forward start exactly when its contiguous predecessor was issued",
+             variant_count.sum());
+  endfunction
+
   // TEST: WORKLOAD
   // Idle phase with every engine disabled, then the workload case bit-exact, for throughput, latency and power.
   task automatic test_workload();
@@ -1275,7 +1504,7 @@ module mlsd_tb;
       $display("CHECK R9 steady-state output %0.3f symbols per cycle over %0d windows", symbols_per_cycle, windows - 16);
       if (symbols_per_cycle < 8.0) fail($sformatf("steady-state output is %0.3f symbols per cycle, under 8", symbols_per_cycle));
     end
-    $display("CHECK R2 %0d back-to-back windows bit-exact, every window's forward recursion from equal metrics", windows);
+    $display("CHECK R2 %0d back-to-back windows bit-exact, each after the first with its forward start from the window before", windows);
     $display("CHECK R1 sustained full-rate burst of %0d windows bit-exact", windows);
   endtask
 
@@ -1599,16 +1828,17 @@ module mlsd_tb;
     push_windows(CASE_WORKLOAD, 110, 114);
     drain("traffic with the alarm latched");
 
-    // cleared by W1C, traffic resumes bit-exact
+    // alarm cleared by W1C in mid-burst
+    push_windows(CASE_WORKLOAD, 120, 199);
+    wait_cycles(200);
     alarm_latched = 1'b0;
     begin_change();
     apb_write(ADDRESS_STATUS, 32'h0000_0001);
     end_change();
+    poll_read(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0001, 1, "STATUS.ALARM after clearing the alarm");
+    drain("alarm cleared mid-burst");
     expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after clearing the alarm");
-    wait_settled();
-    push_windows(CASE_WORKLOAD, 120, 159);
-    drain("traffic after the alarm is cleared");
-    $display("CHECK R5 alarm mid-window: windows in flight drained, later ones dropped and counted, cleared by W1C, traffic resumed");
+    $display("CHECK R5 alarm mid-window: windows in flight drained, later ones dropped and counted, cleared by W1C mid-burst, traffic resumed");
   endtask
 
   // TEST: RESETS
@@ -2344,6 +2574,7 @@ module mlsd_tb;
       default:     bench_fault($sformatf("unknown test %s", name));
     endcase
     check_idle_reads(name);
+    check_start_cases();
     print_latency();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", name, error_count);
