@@ -17,12 +17,12 @@ over the partition's box, after the scan swap (an SDFHx1 is 0.0729 um2 larger th
 ================== ======== ========== ========== ========== ==============
 level              cells    cells um2  macros um2 box um     utilization
 ================== ======== ========== ========== ========== ==============
-engine partition   47,478   6,017      301        136.08 x   55.2% placed
-                                                  91.80
+engine partition   52,002   6,551      301        143.964 x  see below
+                                                  93.96
 distributor        9,371    1,175      1,376      44.00 x    55.5% placed
                                                   112.05
-top                9,303    1,278      646        411.2 x    channels only
-                                                  205.6
+top                9,303    1,278      646        419.84 x   channels only
+                                                  209.92
 ================== ======== ========== ========== ========== ==============
 
 The flow then adds cells, and the utilization check (``scripts/physical/utilization.sh``) holds each
@@ -39,10 +39,19 @@ distributor's SRAMs one buffer ahead of their leaf took its hold buffers at the 
 These are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
 2:1 with 44 um side columns: with channels of 12 um between the engine copies, 10 um to the side
 columns and 5 um margins top and bottom, the die is ``W = 2w + 12 + 2*10 + 2*44 + margins`` wide
-and ``H = 2h + 12 + 10`` tall. Setting ``W = 2H`` and ``w*h`` to the area at 54% gives ``w = 2h - 44``
-and h = 91.8 um, w = 136.08 um (both on the site grid), so H = 205.6 um and W = 411.2 um with
-9.52 um side margins. The distributor keeps its 44 um width and is only as tall as 54% needs,
-centered on the horizontal channel.
+and ``H = 2h + 12 + 10`` tall. ``W = 2H`` leaves side margins of ``(4h + 44 - 2w - 120) / 2``, so
+w can be at most ``2h - 38``.
+
+Release 1.0 had h = 91.8 um and w = 136.08 um (H = 205.6 um, W = 411.2 um). Release 1.1's forward
+start adds about 400 flops an engine (a row slot, the start row and the warm-up levels), and the
+synthesized partition grew from 47,478 cells and 6,017 um2 to 52,002 cells and 6,551 um2 with 6,205
+flops. In the old box it would start at about 59%, outside the 1.5 points, so the box was derived
+anew: 6,551 um2 of cells, 452 um2 for the scan swap and 301 um2 of SRAMs need 13,526 um2 at 54%.
+With h = 93.96 um (348 rows) and w = 143.964 um (2,666 sites) the box is 13,527 um2, the die is
+H = 209.92 um and W = 419.84 um (88,133 um2), and the side margins are 5.96 um. The locked outline
+goals of release 1.0 (12,500 um2 for the partition, 84,600 um2 for the die) no longer fit and stand
+as open items in ``signoff/pending``. The distributor keeps its 44 um width and is only as tall as
+54% needs, centered on the horizontal channel.
 
 Placement
 ---------
@@ -127,8 +136,8 @@ mV at 0.7 V) at the top.
   straps that cross them.
 - Top: the same rails and M5/M6 straps in the channels, M7 straps (0.544 um, 5.4 um per rail pair)
   across the die that meet the partitions' M6 pins, and an M8/M9 mesh. The M5 and M6 straps stop
-  at the sensor crossing (x 193.6 to 217.5 um at the channel's height), where no cell stands.
-- Bumps: an 11 x 5 array at 37.4 x 41.1 um, VDD and VSS alternating, so that the middle site sits
+  at the sensor crossing (x 197.9 to 221.9 um at the channel's height), where no cell stands.
+- Bumps: an 11 x 5 array at 38.2 x 42.0 um, VDD and VSS alternating, so that the middle site sits
   on the sensor and carries VDD_SENSOR. Each bump feeds the mesh at points along the M9 straps under
   its 16 um pad. The power grid stage writes them as sign-off's ``power.sources``, and sign-off
   reads the committed copy ``signoff/mlsd_top.power.toml``, which make compares with the stage's
@@ -144,7 +153,9 @@ partition pins within the top's 1.5%. A stock mesh (0.4 um at 20 um, f = 0.02) w
 27 mV, 3.8%. The figure is an estimate until signoff's ir check runs on the routed top.
 
 Sensor supply. VDD_SENSOR has its own M8 and M9 straps over the sensor, on the mesh's tracks, and
-meets the sensor's M7 pins through V7. The VDD mesh stops 1 um short of the sensor. The sensor
+meets the sensor's M7 pins through V7. The mesh's M9 straps are placed so that one VDD_SENSOR and
+VSS pair (5.6 um) lies centered on the 8 um sensor, since a fixed offset from the core left no
+room for the pair when the die grew. The VDD mesh stops 1 um short of the sensor. The sensor
 grid's VSS strap lies on a mesh VSS track and is joined to the mesh on M8 on both sides. At 2 mA
 through about 1 ohm of M9 and M8 between the feed points above the sensor and its pins, the
 sensor rail drops about 2 mV (0.3%).

@@ -5,8 +5,8 @@ set macro_lefs [list $platform/lef/fakeram7_64x28.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram7_64x28.lib]
 
 # FLOORPLAN
-set die_width 136.08
-set die_height 91.8
+set die_width 143.964
+set die_height 93.96
 set core_margin 1.08
 set utilization_range {0.50 0.62}
 set macro_halo {fakeram7_64x28 2.0}

@@ -17,8 +17,8 @@ set macro_libs [list \
 set black_boxes {fakeregfile_128x64 tv_sensor fakeram7_64x28 fakeram_256x64}
 
 # FLOORPLAN
-set die_width 411.2
-set die_height 205.6
+set die_width 419.84
+set die_height 209.92
 set core_margin 1.08
 set utilization_range {0.30 0.70}
 set macro_halo {fakeregfile_128x64 2.0 tv_sensor 2.0 mlsd_engine_partition 0.0 mlsd_distributor 0.0}
@@ -36,6 +36,8 @@ set pin_edge bottom
 # scan_in and scan_out bits for the chains of each clock domain
 set scan_ports {clk {36 37 38} apb_clk {39}}
 set scan_chain_limit 1000
+# a strip of flops on both sides of the die center turns there
+set scan_turn_at_center 1
 
 # PLACEMENT
 set place_density 0.60

@@ -44,6 +44,12 @@ for {set column 0} {$column < $columns} {incr column} {
 # from the drop budget of the top.
 set mesh_width 1.6
 set mesh_pitch 8.0
+# The M9 straps are placed so that a VDD_SENSOR and VSS pair lies centered on the 8 um wide sensor,
+# whatever the die's width. The M8 straps start 2 um from the core.
+set dbu [$block getDbUnitsPerMicron]
+set sensor_box [[$block findInst $sensor] getBBox]
+set sensor_center_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2.0 / $dbu}]
+set mesh_offset_x [expr {fmod($sensor_center_x - $mesh_pitch / 4 - $mesh_width / 2 - $core_margin, $mesh_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -51,7 +57,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset $mesh_offset_x -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -80,11 +86,10 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 # sit on the mesh's tracks, so that its VSS straps line up with the mesh's and can be joined to
 # them below. The mesh stops 1 um short of the sensor, which keeps it clear of VDD_SENSOR.
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells tv_sensor -halo {1 1 1 1}
-set sensor_box [[$block findInst $sensor] getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set mesh_origin [expr {$core_margin + 2.0}]
-set sensor_x_offset [expr {fmod(fmod($mesh_origin - [$sensor_box xMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
-set sensor_y_offset [expr {fmod(fmod($mesh_origin - [$sensor_box yMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+set mesh_origin_x [expr {$core_margin + $mesh_offset_x}]
+set mesh_origin_y [expr {$core_margin + 2.0}]
+set sensor_x_offset [expr {fmod(fmod($mesh_origin_x - [$sensor_box xMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+set sensor_y_offset [expr {fmod(fmod($mesh_origin_y - [$sensor_box yMin] / double($dbu), $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
 add_pdn_stripe -grid sensor -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset $sensor_y_offset -nets {VDD_SENSOR VSS}
 add_pdn_stripe -grid sensor -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset $sensor_x_offset -nets {VDD_SENSOR VSS}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078

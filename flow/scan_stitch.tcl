@@ -88,6 +88,15 @@ dict for {root bits} $scan_ports {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
+
+    # At the top a strip that spans the die center turns there, so that its chain crosses the
+    # center once instead of at every change of side between flops of similar height.
+    if {[info exists scan_turn_at_center] && $scan_turn_at_center} {
+      set center [lindex [edge_position [expr {$die_width / 2}] [expr {$die_height / 2}]] 0]
+      if {[lindex $strip 0 0] < $center && [lindex $strip end 0] >= $center} {
+        set middle $center
+      }
+    }
     set inner {}
     set outer {}
     foreach flop $strip {
@@ -118,7 +127,9 @@ dict for {root bits} $scan_ports {
       $scan_in connect $previous
     }
     set length 0
+    set crossings 0
     lassign {} last_x last_y
+    set side [expr {[$scan_in getBBox] ne "NULL" && [[$scan_in getBBox] xMin] < $die_width / 2}]
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
@@ -132,6 +143,10 @@ dict for {root bits} $scan_ports {
         incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
       }
       lassign [list $x $y] last_x last_y
+      if {($x < $die_width / 2) != $side} {
+        incr crossings
+        set side [expr {!$side}]
+      }
     }
 
     # scan_out is tied low in the RTL. A port on a shared constant net gets a net of its own, and a
@@ -166,7 +181,11 @@ dict for {root bits} $scan_ports {
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
 
-    puts [format "scan chain %2d: %s, %d flops, %.0f um" $bit $root [llength $order] [expr {$length / 1000.0}]]
+    set scan_out_west [expr {[[$block findBTerm "scan_out\[$bit\]"] getBBox] ne "NULL" && [[[$block findBTerm "scan_out\[$bit\]"] getBBox] xMin] < $die_width / 2}]
+    if {$scan_out_west != $side} {
+      incr crossings
+    }
+    puts [format "scan chain %2d: %s, %d flops, %.0f um, %d crossings of the die center" $bit $root [llength $order] [expr {$length / 1000.0}] $crossings]
     puts $chain_file "chain $bit $root [llength $order]"
     foreach flop $order {
       puts $chain_file [$flop getName]

@@ -36,7 +36,7 @@ proc um {value} {
 # own frame.
 switch $level {
   mlsd_engine_partition {
-    set plan_box {136.08 91.8}
+    set plan_box {143.964 93.96}
     set plan_top_layer M6
     set plan_pin_sides {* bottom}
     set plan_macros {fakeram7_64x28 4}
