@@ -379,7 +379,26 @@ $(eval $(call signoff_ci_rules,mlsd_engine_partition,$(BUILD)/mlsd_engine_partit
 $(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/placed.odb))
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
-ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+# DIRECTED MUTANTS
+# Faults in the forward start's logic, each of which the top-level bench must catch. All of them
+# share one Verilator build and are selected at run time.
+START_MUTANT_JOBS ?= $(NUM_CORES)
+.PHONY: start-mutants start-mutants-test
+start-mutants:
+	scripts/start_mutants/run.py --jobs $(START_MUTANT_JOBS)
+
+# The runner must stop on an original text that is not in the RTL and report an entry that changes
+# nothing as a survivor.
+start-mutants-test:
+	@mkdir -p $(CASES)/start_mutants
+	! scripts/start_mutants/run.py --list tests/cases/start_mutants/missing_original.py --work $(CASES)/start_mutants/work \
+	  | tee $(CASES)/start_mutants/missing_original.log
+	grep -q "^START MUTANTS FAIL: missing_original: original text .* not found" $(CASES)/start_mutants/missing_original.log
+	! scripts/start_mutants/run.py --list tests/cases/start_mutants/unchanged.py --work $(CASES)/start_mutants/work \
+	  | tee $(CASES)/start_mutants/unchanged.log
+	grep -q "^SURVIVED  unchanged" $(CASES)/start_mutants/unchanged.log
+
+ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, netlist, parasitics, a timing model at each corner and an SDC of

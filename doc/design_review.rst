@@ -259,7 +259,7 @@ start must be used exactly when the contiguous predecessor was issued, and the w
 the contiguous successor was. A successor lost to a core reset allows either. Every run prints its
 count of windows per result (``windows checked: full N, last N, first N, single N``) and of the
 cases behind them, and fails when a case that the table gives it does not occur. The counts below
-are from the release 1.1 RTL.
+are from the release 1.1 RTL (``signoff run signoff/mlsd_top.toml --only design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +276,17 @@ are from the release 1.1 RTL.
      - A window whose start ends a partial window starts from equal metrics (10 windows).
    * - dropped predecessor, its engine disabled at its slot
      - ``enable``
-     - The window after a dropped one starts from equal metrics (100 windows), and the window before
-       it has no warm-up (107).
+     - The window after a dropped one starts from equal metrics (929 windows), and the window before
+       it has no warm-up (937).
+   * - engine re-enabled after its predecessor's first row passed, before its own slot
+     - ``enable``
+     - The engine was disabled and idle, so only the start row opened its clock gate. In a
+       continuous stream the four engines of one parity are disabled and re-enabled 32 times, and
+       the enable lands in every other clk cycle of the 64-cycle engine period. The first window of
+       each after every re-enable has its predecessor issued and is bit-exact with the forward
+       start (128 windows). The run fails when the enables miss an offset or no such window
+       occurs. With the start row taken out of the gate enable (``make start-mutants``, mutant
+       ``gate_ignores_start_row``), 14 of these windows fail.
    * - engines forced idle by the alarm between two windows
      - ``alarm``
      - Raised in mid-burst, the last window issued has no warm-up. Cleared in mid-burst, the first
@@ -300,7 +309,7 @@ are from the release 1.1 RTL.
      - Has no warm-up (last or single).
    * - issued predecessor
      - every run
-     - Full or last, bit-exact (254 windows in ``workload``).
+     - Full or last, bit-exact (255 windows in ``workload``).
 
 Reset tests
 -----------

@@ -737,6 +737,7 @@ module mlsd_tb;
   int warmup_count [WARMUPS] = '{default: 0};
   int target_change_count = 0;           // forward start with a target other than the predecessor's
   int reset_loss_count = 0;              // first window after a core reset that lost windows in flight
+  int reenable_start_count = 0;          // first window of an engine after its re-enable, predecessor issued
 
   function automatic logic [95:0] expected_beat(input int source, input int window, input bit other_target, input int variant,
                                                 input int beat);
@@ -1429,7 +1430,12 @@ module mlsd_tb;
         require_case(target_change_count, "window with the new target after one with the old");
         require_case(variant_count[VARIANT_FULL], "window with forward start and warm-up");
       end
-      "enable", "alarm": begin
+      "enable": begin
+        require_case(start_count[START_DROPPED], "window after a dropped window");
+        require_case(warmup_count[WARMUP_DROPPED], "window before a dropped window");
+        require_case(reenable_start_count, "first window of a re-enabled engine with its predecessor issued");
+      end
+      "alarm": begin
         require_case(start_count[START_DROPPED], "window after a dropped window");
         require_case(warmup_count[WARMUP_DROPPED], "window before a dropped window");
       end
@@ -1725,6 +1731,17 @@ module mlsd_tb;
     logic [7:0] mask;
     logic [31:0] status;
     int busy_reads;
+    int sweep_first;
+    longint position;
+    int first;
+    bit dropped;
+    longint disable_cycle [32];
+    longint enable_cycle [32];
+    longint offsets [$];
+    longint smallest;
+    longint largest;
+    logic [63:0] offsets_seen;
+    string engines_text;
 
     load_case(CASE_WORKLOAD);
     write_ctrl(CTRL_FIXED_3_4);
@@ -1769,6 +1786,77 @@ module mlsd_tb;
     end
     if (phases_seen != 8'hFF) bench_fault($sformatf("single-engine writes met beat phases %b, not all eight", phases_seen[7:0]));
     $display("CHECK R5 engines disabled and re-enabled mid-burst at 8 phases: issued windows return in order, drops counted");
+
+    // re-enable at every offset of the engine period
+    // A disabled, idle engine opens its clock gate for its start row alone. That is tested only when
+    // the enable lands after the predecessor's first row has passed and before the engine's own
+    // slot, which needs a slot 18 cycles after the predecessor's. Each parity holds such an engine,
+    // so the engines of the parity that does not start a pass are swept together. apb_clk edges
+    // meet every other clk cycle of the 64-cycle engine period, and a step of 43 apb_clk cycles
+    // moves the enable by 46 clk cycles modulo 64, through all 32 of them in 32 steps.
+    sweep_first = sent_count;
+    mask = (complete_total % 2 == 0) ? 8'h55 : 8'hAA;
+    for (int step = 0; step < 32; step++) begin
+      if (step > 0 && beat_queue.size() == 0) bench_fault("the stream ran dry during the re-enable sweep");
+      while (beat_queue.size() < 1024) push_windows(CASE_WORKLOAD, 0, window_count[CASE_WORKLOAD] - 1);
+      write_ctrl({CTRL_FIXED_3_4[31:8], mask});
+      disable_cycle[step] = apb_setup_cycle;
+      repeat (24) @(posedge apb_clk);
+
+      // Passes of the case follow each other without a gap, so the last window of a pass must find
+      // its engine disabled. Where its slot could fall between this enable and the next disable, the
+      // enable waits 32 apb_clk cycles more, which is 5 engine periods.
+      position = (cycle - sent_cycle[sweep_first]) % (8 * window_count[CASE_WORKLOAD]);
+      if (position >= 8 * window_count[CASE_WORKLOAD] - 248 || position < 40) repeat (32) @(posedge apb_clk);
+      write_ctrl(CTRL_FIXED_3_4);
+      enable_cycle[step] = apb_setup_cycle;
+      repeat (13) @(posedge apb_clk);
+    end
+    write_ctrl({CTRL_FIXED_3_4[31:8], mask});
+    drain("half the engines re-enabled 32 times in a continuous stream");
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+
+    // first window of each engine after each re-enable
+    engines_text = "";
+    for (int e = 0; e < 8; e++) begin
+      if (mask[e]) continue;
+      engines_text = {engines_text, (engines_text == "") ? "" : ", ", $sformatf("%0d", e)};
+      offsets.delete();
+      for (int step = 0; step < 32; step++) begin
+        first = -1;
+        dropped = 1'b0;
+        for (int k = sweep_first; k < sent_count && first < 0; k++) begin
+          if (sent_engine[k] != e || sent_cycle[k] <= disable_cycle[step]) continue;
+          if (sent_state[k] == STATE_SKIPPED) dropped = 1'b1;
+          else if (dropped) first = k;
+        end
+        if (first < 0) begin
+          fail($sformatf("engine %0d took no window after its re-enable in step %0d, written in cycle %0d", e, step,
+                         enable_cycle[step]));
+          continue;
+        end
+        offsets.push_back(sent_cycle[first] - enable_cycle[step]);
+        if (sent_state[first - 1] == STATE_RETURNED && sent_contiguous[first - 1]) reenable_start_count++;
+      end
+      if (offsets.size() == 0) continue;
+      smallest = offsets[0];
+      largest = offsets[0];
+      foreach (offsets[i]) begin
+        if (offsets[i] < smallest) smallest = offsets[i];
+        if (offsets[i] > largest) largest = offsets[i];
+      end
+      offsets_seen = '0;
+      foreach (offsets[i]) begin
+        if (offsets[i] - smallest < 64) offsets_seen[offsets[i] - smallest] = 1'b1;
+      end
+      if (largest - smallest != 62 || $countones(offsets_seen) != 32) begin
+        bench_fault($sformatf("re-enables of engine %0d met %0d offsets over %0d cycles of its period, not 32 over 62", e,
+                              $countones(offsets_seen), largest - smallest));
+      end
+    end
+    $display("CHECK R13 engines %s disabled and re-enabled 32 times in a continuous stream, the enable landing in every other clk cycle of the engine period: %0d first windows after a re-enable had their predecessor issued, bit-exact with the forward start",
+             engines_text, reenable_start_count);
 
     // seven of eight engines at full rate for 512 windows; the pass boundary falls on the disabled engine
     engine = int'(complete_total % 8);
