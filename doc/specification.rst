@@ -487,4 +487,6 @@ failing test, named in its commit message.
 The freeze opened once after release 1.0, for the forward start of release 1.1 alone, with design
 review R13 as its reason. It covers the scheduler's read order, the engine partition's start-row
 decode and the engine's start buffer, row slots, warm-up levels and shared warm-up recursion, and
-it closed again with the change's last RTL commit.
+it closed again with the change's last RTL commit. The engine's row buffer is indexed by slot and
+sample, two variable indices into a packed array, so the four-state run reads a copy of
+``rtl/mlsd_engine.sv`` rewritten by the same script as the LMS.

@@ -17,17 +17,19 @@ cd "$root"
 out=build/xcheck
 mkdir -p "$out"
 
-# Icarus cannot compile two variable indices into a packed array: the LMS is read from a copy
-# with one-row accesses (scripts/xcheck/icarus_rows.py), the rest of the RTL as it stands.
-scripts/xcheck/icarus_rows.py rtl/mlsd_lms.sv "$out/mlsd_lms.sv" || {
-  echo "XCHECK FAIL: no copy of the LMS for Icarus"
-  exit 1
-}
+# Icarus cannot compile two variable indices into a packed array: the LMS and the engine are read
+# from copies with one-row accesses (scripts/xcheck/icarus_rows.py), the rest of the RTL as it stands.
+for file in mlsd_lms.sv mlsd_engine.sv; do
+  scripts/xcheck/icarus_rows.py "rtl/$file" "$out/$file" || {
+    echo "XCHECK FAIL: no copy of rtl/$file for Icarus"
+    exit 1
+  }
+done
 sources=(rtl/mlsd_pkg.sv)
 for file in rtl/*.sv; do
   case "$file" in
     rtl/mlsd_pkg.sv) ;;
-    rtl/mlsd_lms.sv) sources+=("$out/mlsd_lms.sv") ;;
+    rtl/mlsd_lms.sv|rtl/mlsd_engine.sv) sources+=("$out/$(basename "$file")") ;;
     *) sources+=("$file") ;;
   esac
 done
