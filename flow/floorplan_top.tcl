@@ -106,46 +106,6 @@ foreach name $engine_partitions place [list \
   fix $name {*}$place
 }
 
-# A copy's abstract blocks M1 to M6 over its cells only, 0.46 to 1.22 um inside its box. The
-# sensor's obstruction, widened to whole global-routing cells, ended 0.12 um from the west copies'
-# blocked area, and detailed routing left 32 violations in that gap beside the sensor. The top
-# blocks every copy's edge strips on the abstract's layers, so no wire runs between a copy's
-# blocked area and its box.
-set tech [[ord::get_db] getTech]
-foreach name $engine_partitions {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx1 by1 bx2 by2
-  set orient [$inst getOrient]
-  foreach obstruction [[$inst getMaster] getObstructions] {
-    set layer [$obstruction getTechLayer]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set ox1 [$obstruction xMin]
-    set oy1 [$obstruction yMin]
-    set ox2 [$obstruction xMax]
-    set oy2 [$obstruction yMax]
-    if {$orient eq "MY" || $orient eq "R180"} {
-      lassign [list [expr {$bx2 - $bx1 - $ox2}] [expr {$bx2 - $bx1 - $ox1}]] ox1 ox2
-    }
-    if {$orient eq "MX" || $orient eq "R180"} {
-      lassign [list [expr {$by2 - $by1 - $oy2}] [expr {$by2 - $by1 - $oy1}]] oy1 oy2
-    }
-    set ox1 [expr {$bx1 + $ox1}]
-    set ox2 [expr {$bx1 + $ox2}]
-    set oy1 [expr {$by1 + $oy1}]
-    set oy2 [expr {$by1 + $oy2}]
-    foreach strip [list [list $bx1 $by1 $ox1 $by2] [list $ox2 $by1 $bx2 $by2] \
-                        [list $bx1 $by1 $bx2 $oy1] [list $bx1 $oy2 $bx2 $by2]] {
-      lassign $strip x1 y1 x2 y2
-      if {$x2 > $x1 && $y2 > $y1} {
-        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-      }
-    }
-  }
-}
-
 # DISTRIBUTOR
 # West of the engines, one side channel away, centered on the horizontal channel so that its
 # sample and feed pins line up with it.
