@@ -122,8 +122,10 @@ with the row's number.
        recursion over the predecessor's last 16 samples. Rows are read last row first, so the
        predecessor's row 3 passes the window's engine before the window's own rows, and the
        warm-up recursion runs the forward start (Release 1.1, below).
-     - ``model/symbol0_study.py`` (release 1.1 RTL function; the layout is not yet rebuilt, see
-       the README).
+     - ``model/symbol0_study.py``, 2.55 million windows at the same point: symbol 0 3.1e-5 and
+       symbol 1 3.7e-5, 0.87 and 1.03 times the mean of symbols 2 to 61 (release 1.0: 5.3e-2 and
+       1.9e-2), overall 3.6e-5 against 1.2e-3. Every bench run bit-exact with the model's forward
+       start at RTL and gate level (release 1.1 build, ``runs/release_1_1.rst``).
    * - R14
      - A core reset during a configuration transfer leaves the APB side waiting for an acknowledge
        that never comes, and ``apb_pready`` stays low.

@@ -37,3 +37,8 @@ top_route_7,mlsd_top,sign-off OPEN (third closing build; drc on the 'tool:' row 
 top_route_8,mlsd_top,sign-off OPEN (closing build: make signoff in an empty folder; drc on the 'tool:' row only; flat timing PASS),9295,6.7,0,12.1,0,0 (router); 2120 M4.W.3 (tool row),1747,69,3.7,top_crossing.rst
 engine_route_5,mlsd_engine_partition,sign-off PASS (closing build: make signoff in an empty folder; same databases as engine_route_4),47474,29.2,0,3.2,0,0 (router),6720,59.3,27.4,partitions_signoff.rst
 distributor_route_5,mlsd_distributor,sign-off PASS (closing build: make signoff in an empty folder; same databases as distributor_route_4),9385,10.0,0,10.3,0,0 (router),1400,61.6,20.6,partitions_signoff.rst
+engine_route_6,mlsd_engine_partition,sign-off OPEN on the die area goal only (release 1.1 clean build at b7e462c),51998,28.1,0,4.1,0,0 (router),7319,57.0,28.8,release_1_1.rst
+distributor_route_6,mlsd_distributor,sign-off PASS (release 1.1 clean build at b7e462c),9217,7.8,0,11.7,0,0 (router),1381,57.0,24.5,release_1_1.rst
+top_route_9,mlsd_top,detailed routing stopped after 22 iterations at 8 violations beside the sensor (release 1.1 clean build at b7e462c),,,,,0,8 (router),,,,release_1_1.rst
+top_route_10,mlsd_top,detailed routing stopped after 9 iterations at 135 violations beside the sensor (copies' edge strips blocked; rebuilt on the release 1.1 build's partitions),,,,,0,135 (router),,,,release_1_1.rst
+top_route_11,mlsd_top,routed and finished; sign-off timing groups only (sensor obstruction rounded inward; rebuilt on the release 1.1 build's partitions),12008,-14.9,-124,10.3,0,0 (router),,,3.8,release_1_1.rst
