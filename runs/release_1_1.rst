@@ -77,7 +77,8 @@ top                              routed with 0 violations; sign-off's timing   r
                                  over the 320 ps slew limit (333 ps); SLVT
                                  3.8%; clock tree 641.5 ps, skew 142.9 ps,
                                  levels within 31.4 ps, partition pin slew at
-                                 most 31.5 ps, all PASS
+                                 most 31.5 ps; scan shift of 40 chains and
+                                 28,448 flops; all PASS
 ================================ ============================================= =================
 
 The rebuilt top's timing run (``signoff run signoff/mlsd_top.toml --only timing`` in a clone at
@@ -91,8 +92,8 @@ The setup misses are release 1.0's worst path, the reorder buffer's write arbitr
 there). The lowest full holding register is found by an 8-bit add, and its grant selects 96 data
 bits and the write register's load in the same cycle, so one ``hold_full`` bit reaches about 105
 loads through a buffer tree. The top's other sign-off groups and the own checks that read a
-routed top (flat timing, sensor timing and supply, idle power, drc markers, scan shift of the top,
-hand-off views) were not run on it before the session's end.
+routed top (flat timing, sensor timing and supply, idle power, drc markers, hand-off views) were not run on it before the
+session's end.
 
 Open before release 1.1
 -----------------------

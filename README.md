@@ -43,7 +43,7 @@ closing build at `79ca747` (`runs/signoff.csv` of that build, `runs/release_1_0.
 | sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | not run | PASS | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
 | SLVT share | at most 35% | 28.8% engine partition, 24.5% distributor, 3.8% rebuilt top | 27.4%, 20.6%, 3.7% top | `scripts/check_slvt.sh` |
 | partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.7% to 57.0%, distributor 54.7% to 57.0% | 54.5% to 56.9%, 55.0% to 57.4% | `scripts/physical/utilization.sh` |
-| scan shift | every chain delivers | PASS: 8 and 4 chains (partitions) | PASS: 8, 4 and 40 chains | `scripts/scan_shift/` |
+| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (40 on the rebuilt top) | PASS: 8, 4 and 40 chains | `scripts/scan_shift/` |
 | clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | engine partition 350.3 ps, skew 39.9 ps PASS; distributor 231.3 ps, skew **62.3 ps MISS**; rebuilt top 641.5 ps, skew 142.9 ps, levels within 31.4 ps PASS | PASS (49.9 ps distributor skew) | `scripts/physical/clock_tree.py` |
 | four-state run | no unknown control output | PASS (after the engine's Icarus copy, commit `c7671dc`) | PASS | `scripts/xcheck/` |
 
@@ -53,11 +53,11 @@ closing build at `79ca747` (`runs/signoff.csv` of that build, `runs/release_1_0.
   a 0.12 um gap between the west engine copies' blocked area and the sensor's obstruction.
   Blocking the copies' edge strips made it worse (135 violations, reverted); rounding the sensor's
   obstruction inward across the vertical channel (`408658d`) routes the top with 0 violations. That
-  top was built outside `make`, and only sign-off's timing groups and the top's SLVT and clock-tree
-  checks ran on it: setup misses by 14.9 ps at 12 endpoints of the reorder buffer's write
+  top was built outside `make`, and only sign-off's timing groups and the top's SLVT, clock-tree
+  and scan-shift checks ran on it (all three pass): setup misses by 14.9 ps at 12 endpoints of the reorder buffer's write
   arbitration, and 6 pins exceed the 320 ps slew limit by 13 ps. The top's full sign-off, flat
-  timing, sensor timing and supply, idle power, drc markers, the top's scan shift and the hand-off
-  views have not run on the release 1.1 RTL (`runs/release_1_1.rst`).
+  timing, sensor timing and supply, idle power, drc markers and the hand-off views have not run on
+  the release 1.1 RTL (`runs/release_1_1.rst`).
 - The distributor's clock skew is 62.3 ps against 60 ps in the release 1.1 build (49.9 ps in
   release 1.0).
 - The engine partition's box and the die grew with the forward start's storage (about 400 flops
