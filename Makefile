@@ -11,6 +11,9 @@ VIEWS := views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_tt.lib views
 .PHONY: all ci-flow check-floorplan-test FORCE
 all: $(addprefix place-,$(LEVELS))
 FORCE:
+# A stage that fails leaves no target behind, so that the next make runs it again: the top's
+# routing stage writes its database before the timing repair that follows it.
+.DELETE_ON_ERROR:
 
 # STAGE INPUT HASHES
 # A stage reruns only when the content of its inputs changes. Its .hash file lists the inputs'
@@ -130,10 +133,10 @@ $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
-$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(4))
+$(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(4) $(if $(4),flow/extract.tcl))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
-	$(if $(4),$(call stage,$(1),$(4),route_eco))
+	$(if $(4),$(call stage,$(1),$(4),$(basename $(notdir $(4)))))
 
 $(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(3) $(if $(3),flow/gds_single_cells.py))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
@@ -154,7 +157,9 @@ $(eval $(call backend_rules,mlsd_distributor))
 # flow/route_eco.tcl, a repair of violations left on a routed database, is not part of the build.
 # On a top whose detailed routing was stopped at 24 iterations it raised 10 violations to 164 in
 # its first iteration and was stopped.
-$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS)))
+# The top's routing stage ends with a timing repair on the extracted routed database
+# (flow/timing_eco.tcl).
+$(eval $(call backend_rules,mlsd_top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PARTITION_GDS),flow/timing_eco.tcl))
 
 # SIGN-OFF
 # Each level is built to GDS and judged whole, the partitions ahead of the top, whose levels check

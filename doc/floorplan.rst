@@ -34,7 +34,10 @@ placement repair, 0.7 for the clock tree, 0.2 for input port buffers and tie cel
 repair and 1.2 for hold repair, which stands at the SRAM write pins (the SRAM view asks 50 ps of
 hold), at the input ports (every port minimum is 0 ps) and on scan shift paths. Clocking the
 distributor's SRAMs one buffer ahead of their leaf took its hold buffers at the tree stage from
-727 to 489.
+727 to 489. In release 1.1 that buffer is a BUFx4f, not a BUFx12: with the BUFx12 the SRAMs'
+clock pins came 26 ps ahead of the earliest flop and the distributor's skew over all registers
+was 62.3 ps at SS against 60 ps; with the BUFx4f it was 48.7 ps in the release 1.1 build
+(``flow/cts_mlsd_distributor.tcl``).
 
 These are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
 2:1 with 44 um side columns: with channels of 12 um between the engine copies, 10 um to the side

@@ -1,0 +1,130 @@
+# TIMING REPAIR ON THE ROUTED DATABASE
+# After detailed routing, the level is extracted with the kit's rules and via resistances, and slew,
+# capacitance, setup and hold are repaired against those parasitics. Only new and resized cells
+# are legalized, every net whose pins changed or moved loses its wires, and those nets are routed
+# again, global routing first, with the rest of the routing in place. The database is rewritten
+# in place; with nothing to repair it is left as it was.
+#
+# Why: the global route's estimate and extraction disagree on the top's long nets. On the top of
+# the release 1.1 build's partitions, the reorder buffer's write arbitration met setup by 9.7 ps
+# at global routing and missed it by 14.9 ps extracted (12 endpoints), and six pins on the
+# engine copies' result nets and the datapath gate's enable came out at 327 to 333 ps of slew
+# against 320, where repair at global routing had held them under 288.
+set level $::env(LEVEL)
+set build $::env(BUILD)/$level
+source flow/$level.tcl
+# EXTRACTION
+# One SPEF, from a session of its own (flow/extract.tcl), serves both corners and is read for each.
+set ::env(ODB) $build/routed.odb
+set ::env(SPEF) $build/timing_eco.spef
+exec openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stdout
+read_db $build/routed.odb
+source flow/corners.tcl
+source $platform/setRC.tcl
+source flow/corner_reports.tcl
+set block [ord::get_db_block]
+read_spef -corner slow $build/timing_eco.spef
+read_spef -corner fast $build/timing_eco.spef
+
+# The constraints as the stages from the clock tree on read them, budgets from the extracted
+# clock arrivals.
+set ::clock_tree_built 1
+source flow/repair_constraints.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The global router's adjustments as flow/route.tcl sets them
+set layer_adjustment 0.25
+set route_options {}
+if {[info exists sensor_crossing_adjustment]} {
+  set layer_adjustment $sensor_crossing_adjustment
+  set route_options -allow_congestion
+}
+set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+report_corners
+report_check_types -max_slew -max_capacitance -violators
+
+# Each net's pins, with their cells' masters, positions and orientations, so that a net whose
+# pins changed or moved can be found afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew and capacitance with the margins of the global route's repair, setup with 10 ps and hold
+# with 10 ps: the parasitics are the finish stage's own.
+global_route -start_incremental {*}$route_options
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# Cells that were there before with their master unchanged stay where they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added
+  }
+}
+puts "timing repair: $added cells added, wires of $changed nets removed"
+if {$changed == 0} {
+  puts "timing repair: nothing to repair"
+  exit
+}
+global_route -end_incremental {*}$route_options -congestion_report_file $build/logs/congestion_timing_eco.rpt
+global_connect
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/logs/timing_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+report_wire_length -summary -detailed_route
+report_design_area
+write_db $build/routed.odb
