@@ -77,6 +77,55 @@ foreach inst [$block getInsts] {
 # Slew and capacitance with the margins of the global route's repair, setup with 10 ps and hold
 # with 10 ps: the parasitics are the finish stage's own.
 global_route -start_incremental {*}$route_options
+
+# PARTITION OUTPUTS
+# A partition's timing view may give an output the partition's own net as pin capacitance, and
+# the engine partition drives its outputs at about 14 ps/fF at SS (result_llr[7]: 13.75 fF of
+# pin), so the slew at the top rests mostly on the wire up to the first load. repair_design left
+# result_llr[7] of engine copy 0 at 331 ps against the cells' 320 ps limit (release 1.1 build: a
+# BUFx3 32 um from the pin, 7.6 fF of wire). Each net driven by a partition's output whose loads
+# see more than 288 ps gets a buffer just outside the pin, which then drives the net's loads.
+set partition_output_slew 288
+set partition_output_buffer BUFx4f_ASAP7_75t_R
+set partition_output_offset [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach master {mlsd_engine_partition mlsd_distributor} {
+  foreach cell [get_cells -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set worst 0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set worst [expr {max($worst, [get_property $load $property])}]
+        }
+      }
+      if {$worst <= $partition_output_slew} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      set box [$inst getBBox]
+      set offset $partition_output_offset
+      if {min(abs($y - [$box yMin]), abs($y - [$box yMax])) < min(abs($x - [$box xMin]), abs($x - [$box xMax]))} {
+        set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? $y - $offset : $y + $offset}]
+      } else {
+        set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - $offset : $x + $offset}]
+      }
+      insert_buffer -net [get_full_name $net] -buffer_cell $partition_output_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name partition_output_$index
+      puts [format "partition output %s: %.1f ps at its loads, buffered at the pin" [get_full_name $pin] $worst]
+      incr index
+    }
+  }
+}
+puts "partition outputs buffered: $index"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
