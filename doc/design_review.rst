@@ -118,10 +118,10 @@ with the row's number.
        symbol 0 of each window is decided wrongly 5.5% of the time against 3.8e-4 for the others,
        and symbol 1 2.0% (``model/symbol0_study.py``, 20,000 windows).
      - degrades error rate
-     - Open for release 1.0. Release 1.1 starts every window with a predecessor from a forward
-       recursion over the predecessor's last 16 samples. Rows are read last row first, so the
-       predecessor's row 3 passes the window's engine before the window's own rows, and the
-       warm-up recursion runs the forward start (Release 1.1, below).
+     - Closed in release 1.1 (open in release 1.0). Release 1.1 starts every window with a
+       predecessor from a forward recursion over the predecessor's last 16 samples. Rows are read
+       last row first, so the predecessor's row 3 passes the window's engine before the window's
+       own rows, and the warm-up recursion runs the forward start (Release 1.1, below).
      - ``model/symbol0_study.py``, 2.55 million windows at the same point: symbol 0 3.1e-5 and
        symbol 1 3.7e-5, 0.87 and 1.03 times the mean of symbols 2 to 61 (release 1.0: 5.3e-2 and
        1.9e-2), overall 3.6e-5 against 1.2e-3. Every bench run bit-exact with the model's forward

@@ -1,19 +1,20 @@
 Arkose-MLSD integration notes
 =============================
 
-``mlsd_top`` is a hard block of 411.2 x 205.6 um in ASAP7. It takes eight equalized samples a cycle
-on its west edge at 1.0 GHz and returns two LLRs for each of them on its east edge, with an APB3
-slave on its north edge. Inside it stand four copies of the engine partition, the distributor, the
-reorder buffer and another team's temperature and voltage sensor ``tv_sensor``, which sits at the
-die center on its own supply ``VDD_SENSOR``. These notes give the chip team what it needs to place,
-supply, clock, reset, test and time the block. What the ports and registers do is in the interface
-specification, and the processing behind them in the specification.
+``mlsd_top`` is a hard block in ASAP7, 419.84 x 209.92 um in the release 1.1 build. It takes eight
+equalized samples a cycle on its west edge at 1.0 GHz and returns two LLRs for each of them on its
+east edge, with an APB3 slave on its north edge. Inside it stand four copies of the engine
+partition, the distributor, the reorder buffer and another team's temperature and voltage sensor
+``tv_sensor``, which sits at the die center on its own supply ``VDD_SENSOR``. These notes give the
+chip team what it needs to place, supply, clock, reset, test and time the block. What the ports and
+registers do is in the interface specification, and the processing behind them in the specification.
 
-The design is not signed off yet. Both partitions pass their sign-off runs, and the top's run is
-open on one drc rule that stands as a fault of the sign-off tool (the SRAM pins inside the
-partitions, which its drc does not draw). Flat timing across the levels misses hold by 11.9 ps on
-three paths. The README's table of targets and its open items give the status, and each figure
-there names its run.
+The design is not signed off. In release 1.1's build the distributor passes its sign-off run. The
+engine partition's run is open on its die area against release 1.0's locked goal, which its new
+box exceeds. The top's run is open on the same goal for the die, on one drc rule that stands as a
+fault of the sign-off tool (the SRAM pins inside the partitions, which its drc does not draw), and
+on the engine partition's open verdict. Flat timing across the levels passes. The README's table
+of targets and its open items give the status, and each figure there names its run.
 
 Hand-off views
 --------------
@@ -43,26 +44,28 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle with its origin at the south-west corner, and the core sits 1.08 um
-inside it. Signal pins are 0.024 um wide and 0.24 um deep, one on every fourth routing track
-(0.192 um). They follow the order of the table, by name and with bit 0 first within a bus, from the
-south on the west and east edges and from the west on the north and south edges.
+inside it. Release 1.1 widened the engine partition's box to 143.964 x 93.96 um, which took the die
+from 411.2 x 205.6 um to 419.84 x 209.92 um (Arkose-MLSD floorplan, Partition sizes). Signal pins
+are 0.024 um wide and 0.24 um deep, one on every fourth routing track (0.192 um). They follow the
+order of the table, by name and with bit 0 first within a bus, from the south on the west and east
+edges and from the west on the north and south edges.
 
 ============================================= ======= ===== ==============================
 pins                                          edge    layer position along the edge
 ============================================= ======= ===== ==============================
-``sample_window_start``, ``sample_valid``,    west    M4    y 96.5 to 109.0 um
+``sample_window_start``, ``sample_valid``,    west    M4    y 98.7 to 111.1 um
 ``sample_data[63:0]``
-``llr_valid``, ``llr_data[95:0]``             east    M4    y 93.5 to 111.9 um
-``apb_clk``, ``apb_rst_n``, ``apb_paddr``,    north   M5    x 51.5 to 67.3 um
+``llr_valid``, ``llr_data[95:0]``             east    M4    y 95.7 to 114.1 um
+``apb_clk``, ``apb_rst_n``, ``apb_paddr``,    north   M5    x 48.0 to 63.7 um
 ``apb_penable``, ``apb_prdata``,
 ``apb_pready``, ``apb_psel``,
 ``apb_pslverr``, ``apb_pwdata``,
 ``apb_pwrite``
-``clk``                                       south   M5    x 58.5 um
-``rst_n``, ``scan_en``, ``scan_in[15:0]``,    south   M5    x 59.5 to 68.9 um
+``clk``                                       south   M5    x 55.0 um
+``rst_n``, ``scan_en``, ``scan_in[15:0]``,    south   M5    x 55.9 to 65.3 um
 ``scan_in[39:32]``, ``scan_out[15:0]``,
 ``scan_out[39:32]``
-``scan_in[31:16]``, ``scan_out[31:16]``       south   M5    x 352.7 to 358.6 um
+``scan_in[31:16]``, ``scan_out[31:16]``       south   M5    x 364.9 to 370.9 um
 ``VDD``, ``VSS``                              face    M9    mesh straps over the whole die
 ``VDD_SENSOR``                                face    M9    straps over the sensor at the
                                                             die center
@@ -70,8 +73,10 @@ pins                                          edge    layer position along the e
 
 Signals route on M1 to M7 inside the outline, and M8 and M9 carry the power mesh. The LEF abstract
 blocks M1 to M8 over the whole outline, since the M8 power straps are not pins, and leaves M9 to
-the supply pins. The chip must route no signal across the block. The pin positions are set by ``flow/floorplan_top.tcl``. The APB, clock,
-reset and scan positions were read back from a placed top, and the others from the routed top.
+the supply pins. The chip must route no signal across the block. The pin positions are set by
+``flow/floorplan_top.tcl``. Those in the table are the positions that it gives on the release 1.1
+build's die with that build's engine partition, computed from the script with the same inputs as
+the build's floorplan stage and not read back from its layout.
 
 Clocks
 ------
@@ -93,14 +98,14 @@ Clocks, resets and modes). The SDCs bound each such path to one core period with
 hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF with 5% OCV on cells
 and nets.
 
-The clock-tree check (``scripts/physical/clock_tree.py``) measured these insertion delays on the
-closing build's routed top, from the clock pin to the registers (runs/top_clock_tree.rst):
+The clock-tree check (``scripts/physical/clock_tree.py``) measured these insertion delays, the
+latest from the clock pin to a register, on release 1.1's routed top:
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     729 ps     537 ps     427 ps
-``apb_clk`` 234 ps     173 ps     138 ps
+``clk``     756 ps     557 ps     443 ps
+``apb_clk`` 241 ps     179 ps     144 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -142,10 +147,10 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
 
 - Use the Liberty views to time the chip in functional mode. Their delays carry no on-chip
   variation, so the chip's own derates apply to them as to any cell. Each output has one arc from
-  ``clk``, the latest of its paths. The top's own timing through its partitions' views read hold on
-  the distributor's status paths about 8 ps better than flat timing of the same layout, so
-  a chip register that captures the block's outputs should keep some hold margin beyond what the
-  views give.
+  ``clk``, the latest of its paths. In release 1.0's closing build the top's own timing through its
+  partitions' views read hold on the distributor's status paths about 8 ps better than flat timing
+  of the same layout, so a chip register that captures the block's outputs should keep some hold
+  margin beyond what the views give.
 - The budgets assume that the chip's registers at the other end see the clock edge when the
   block's port registers do. The block's own tree takes about 0.6 ns at SS from ``clk`` to its
   registers (the hand-off SDCs give the mean arrival that the budgets count from), so the chip's
@@ -157,8 +162,8 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
 - Where the chip's paths to the sample, LLR or APB pins need more than the budgets above, the block
   must be timed again with the chip's figures, because its own paths were closed against them.
 - For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC.
-  This check (``scripts/flat_timing``) passed on the closing build, with at least 6.7 ps of setup
-  slack at SS and 5.3 ps of hold slack at FF.
+  This check (``scripts/flat_timing``) passed on release 1.1's build in both modes, with at least
+  5.7 ps of setup slack at SS and 7.4 ps of hold slack at FF.
 
 Resets
 ------
@@ -188,7 +193,9 @@ Scan
 
 The block is full scan, and every clock gate's test enable is ``scan_en``. In shift both clocks run
 at 100 MHz and the tester drives ``scan_in`` and samples ``scan_out`` with 2.0 ns each way. Each
-chain holds one clock domain and at most 1,000 flops.
+chain holds one clock domain and at most 1,000 flops. In the release 1.1 build the chains hold
+28,448 flops: 6,205 in each engine partition, 1,415 in the distributor and 2,213 in the top (217
+of them on chain 39), and the longest chain holds 776.
 
 =========== ========================== ==========
 chains      flops of                   clock
@@ -199,9 +206,9 @@ chains      flops of                   clock
 39          top, APB domain            ``apb_clk``
 =========== ========================== ==========
 
-The shift simulation (``scripts/scan_shift``) passed through all 40 chains of the routed top,
-25,172 flops, on the closing build's routed top. The block is timed in the two modes above only, and no
-capture mode has an SDC of its own.
+The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,448 flops of
+release 1.1's routed top. The block is timed in the two modes above only, and no capture mode has
+an SDC of its own.
 
 Power and bumps
 ---------------
@@ -213,31 +220,32 @@ level shifters.
 
 - Mesh. M8 and M9 straps of 1.6 um at 8 um per rail pair over the whole die, M7 straps that meet
   the partitions' M6 supply pins, and M5 and M6 straps in the channels (``flow/pdn_top.tcl``).
-- Bumps. The power analysis assumes an 11 x 5 array at 37.4 x 41.1 um with VDD and VSS alternating
-  and its first site (VDD) at the south-west, 28 sites of VDD and 26 of VSS. Each bump feeds the
-  M9 straps of its net under a 16 um pad. The chip's bump map must keep these sites and nets, or
-  the IR analysis must be run again with its own.
-- ``VDD_SENSOR``. The middle site of the array, over the sensor at the die center (205.6, 102.8 um),
-  carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps reach the sensor's M7 pins,
-  and the VDD mesh stops 1 um short of them. The sensor draws 2 mA (1.4 mW in the power analysis).
+- Bumps. In the release 1.1 build the feed points (``signoff/mlsd_top.power.toml``) form an 11 x 5
+  array at 38.2 x 42.0 um with VDD and VSS alternating and its first site (VDD) at the south-west,
+  28 sites of VDD and 26 of VSS. Each bump feeds the M9 straps of its net under a 16 um pad. The
+  chip's bump map must keep these sites and nets, or the IR analysis must be run again with its own.
+- ``VDD_SENSOR``. The middle site of the array, over the sensor at the die center (209.92, 104.96 um
+  in the release 1.1 build), carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps
+  reach the sensor's M7 pins, and the VDD mesh stops 1 um short of them. The sensor draws 2 mA
+  (1.4 mW in the power analysis).
 - Separation. ``VDD_SENSOR`` must stay a separate net through LVS at the chip. The own check
   ``scripts/sensor_supply`` holds its shapes apart from VDD and VSS on the routed top, and the
-  top's LVS passes in its sign-off run.
+  top's LVS passes in its sign-off run (both in release 1.1's build).
 
 The static IR limit of 2% per rail is shared between the levels, since their drops add: 1.5% at
 the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
 supplies at its own supply pins, the partitions at their M6 pins and the top at the feed points
 under its bump pads (``signoff/mlsd_top.power.toml``, compared with the list that the power grid
-stage writes). The figures are from signoff's ``ir`` check in the closing build's sign-off runs,
+stage writes). The figures are from signoff's ``ir`` check in release 1.1's sign-off runs,
 and they are estimates because the SRAM power is the figure given for analysis (1.5 mW per 64x28,
 4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
 
 =================== ========== ========== ========== =============
 level               share      VDD        VSS        VDD_SENSOR
 =================== ========== ========== ========== =============
-top                 1.5%       1.03%      1.02%      0.39%
+top                 1.5%       0.94%      1.09%      0.17%
 engine partition    0.5%       0.27%      0.32%
-distributor         0.5%       0.24%      0.19%
+distributor         0.5%       0.20%      0.21%
 =================== ========== ========== ========== =============
 
 The sensor rail's figure is measured at the sensor's pins and leaves out the drop inside the
@@ -247,11 +255,12 @@ the chip's.
 Sensor macro
 ------------
 
-``tv_sensor`` stands upright (R0) at the die center, x 201.6 to 209.6 um and y 96.8 to 108.8 um,
-where the package thermal model puts the hot spot. It is clocked by ``apb_clk``. A 2 um halo around
-it holds no cells, and an M1 to M4 obstruction over the sensor and its halo keeps signal routing off
-those layers. M6 stays open over it for the nets that pass the die center. If the chip's thermal
-model moves the hot spot, the sensor cannot follow without a new floorplan of the top.
+``tv_sensor`` stands upright (R0) at the die center, where the package thermal model puts the hot
+spot. In the release 1.1 build it covers x 205.92 to 213.92 um and y 98.96 to 110.96 um. It is
+clocked by ``apb_clk``. A 2 um halo around it holds no cells, and an M1 to M4 obstruction over the
+sensor and its halo keeps signal routing off those layers. M6 stays open over it for the nets that
+pass the die center. If the chip's thermal model moves the hot spot, the sensor cannot follow
+without a new floorplan of the top.
 
 We wrote the sensor's LEF and Liberty views ourselves, from the figures of the requirement and not
 from a layout, and the block was built and timed against them. The sensor team's own views must
@@ -268,8 +277,8 @@ agree with the following, or the sensor interface must be timed again (``make se
 - Inputs with 200 ps of setup and 60 ps of hold at every corner, 0.6 fF each, and 0.8 fF on ``clk``.
 
 ``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
-passed at every corner and mode on the closing build's routed top, with at least 8.81 ns of setup
-slack and 21.8 ps of hold slack (``scripts/sensor_timing``).
+passed at every corner and mode on release 1.1's routed top, with at least 8.805 ns of setup
+slack and 19.3 ps of hold slack (``scripts/sensor_timing``).
 
 Estimates
 ---------
@@ -287,8 +296,12 @@ The sensor figures rest on our own views in the same way, until the sensor team'
 What was run
 ------------
 
-The figures above come from the full sign-off runs of the three levels and the project's own
-checks on the closing build's routed layouts (runs/partitions_signoff.rst, runs/top_crossing.rst,
-runs/top_clock_tree.rst). The hand-off views themselves have not been
-read into a chip-level flow, no chip-level IR analysis with a real bump map has been run, and no
-silicon exists.
+The outline, pin positions, bump sites, sensor placement and scan chains are those of the release
+1.1 build, a ``make signoff`` in an empty build folder of a clean clone. They were read from its
+floorplan log, its bump feed points and the scan chain lists of its three levels, and the pin
+positions were computed from the flow's pin placement with its die size. The timing, clock, IR
+and sensor figures come from the full sign-off runs of the three levels and the project's own
+checks on the routed layouts of the same build (runs/release_1_1.rst); the one figure taken from
+release 1.0's closing build says so where it stands. The
+hand-off views themselves have not been read into a chip-level flow, no chip-level IR analysis with
+a real bump map has been run, and no silicon exists.

@@ -1,107 +1,162 @@
-Release 1.1 build
-=================
+Release 1.1
+===========
 
-Release 1.1 adds the forward start of every window (design review R13). Its build is not a release
-yet: the clean build stopped in the top's detailed routing, the top was then rebuilt with a fix to
-its floorplan outside ``make``, and two own checks and two locked goals are missed. This record
-holds what ran, what it gave and what still holds the release. Release 1.0 stays as recorded at
-commit ``1b4bc36`` (``runs/release_1_0.rst``).
+Release 1.1 adds the forward start of every window (design review R13): each window with a
+predecessor starts its forward recursion from a recursion over the predecessor's last 16 samples.
+This record holds the release build, the sign-off runs on it, the release runs and what stays
+open. Release 1.0 stays as recorded at commit ``1b4bc36`` (``runs/release_1_0.rst``).
 
 The build
 ---------
 
-One ``make -j3 signoff SIGNOFF_RECORD=--record`` ran in an empty build folder of a clean clone at
-commit ``b7e462c``, which holds the release 1.1 RTL, model, bench and floorplan. It synthesized and
-built both partitions to GDS and ran ``signoff run`` on each, then built the top up to detailed
-routing. Later commits change the bench (a re-enable sweep), CI's directed mutants, the four-state
-run's Icarus copy and the top's floorplan, and none of them changes a partition's layout inputs.
+The release build ran in an empty build folder of a clean clone. The folder was empty when the
+first stage started, and every stage ran in it by ``make``, with the thread count that the Makefile
+pins for each level. It ran in steps, with the clone moved forward between them:
 
-Detailed routing of the top did not converge. It left violations in a 0.12 um gap between the west
-engine copies' blocked area and the sensor's obstruction, which is rounded out to whole
-global-routing cells::
+================ ================================================ =================================
+commit           ``make`` target                                  what it built
+================ ================================================ =================================
+``8d23cd8``      ``views-mlsd_engine_partition``                  the engine partition, RTL to GDS
+                                                                  and its timing views
+``4f8909c``      ``views-mlsd_distributor``                       the distributor, RTL to GDS and
+                                                                  its timing views
+``784a79b``      ``signoff SIGNOFF_RECORD=--record`` (``-j3``)    the top, sign-off runs of all
+                                                                  three levels; stopped in the own
+                                                                  checks after the top's run
+``293caf0``      ``signoff SIGNOFF_RECORD=--record`` (``-j3``)    the top's routing stage again,
+                                                                  then every sign-off run and own
+                                                                  check
+================ ================================================ =================================
 
-    violations per iteration: 4353 608 402 49 45 45 32 32 20 20 16 16 11 11 9 9 9 9 9 9 9 8
-    violation type: Metal Spacing  srcs: inst:u_engine_partition_0 net:sensor_select\[1\]
-            bbox = (203.3750, 110.9550) - (203.4240, 110.9600) on Layer M5
+A stage runs again only when the content of one of its inputs changes (the Makefile's input
+hashes). The commits after ``8d23cd8`` change no input of the engine partition's stages, and those
+after ``4f8909c`` none of the distributor's, so every level's layout is the one that ``make`` builds
+at ``293caf0``. The engine partition's final netlist came out identical to that of the earlier
+clean build at ``b7e462c``, at the same thread count.
 
-The copy's abstract blocks M1 to M6 only up to 143.375 um of its 143.964 um width, and the routes
-to the sensor's west pins run on M1 to M4 in the strip between that edge and the sensor's
-obstruction. On release 1.0's die that strip was 0.81 um wide; on the wider die the obstruction,
-rounded out to the global router's 0.57 um cells, left 0.12 um of it. We stopped the run after 22
-iterations and tried two fixes on the clean build's partitions, each a rebuild of the top from its
-synthesized netlist by the flow's own scripts at the Makefile's 10 threads, outside ``make``:
+Changes since the first release 1.1 build
+-----------------------------------------
 
-================================== ================ ===================================================
-top floorplan                      M1 to M4 west of violations per iteration of detailed routing
-                                   the sensor
-================================== ================ ===================================================
-obstruction rounded outward        0.12 um          4353 608 402 49 45 45 32 32 20 20 16 16 11 11 9 9
-(clean build, ``b7e462c``)                          9 9 9 9 9 8, stopped
-copies' edge strips blocked on M1  none             4577 703 465 173 162 154 143 136 135, stopped
-to M6 (``17f6e60``, reverted)
-obstruction rounded inward across  0.69 um          4325 496 363 2 0
-the vertical channel
-================================== ================ ===================================================
+The first clean build at ``b7e462c`` (previous version of this record) signed off both partitions
+but stopped in the top's detailed routing, with the distributor's clock skew at 62.3 ps. Four
+changes came after it:
 
-Blocking the strips took the routes' only M1 to M4 way to the sensor's west pins, and their
-violations moved onto M5 and M6 over the halo. The floorplan now rounds the obstruction inward
-across the vertical channel, which leaves 0.69 um west and 1.09 um east of it.
+- Top floorplan (``408658d``): the sensor's routing obstruction is rounded inward across the
+  vertical channel. Rounded outward to whole global-routing cells it left 0.12 um of M1 to M4
+  between the west engine copies' blocked area and the sensor, and detailed routing stopped at 8
+  violations after 22 iterations; blocking the copies' edge strips instead made it worse (135
+  violations after 9 iterations, reverted in ``01ca832``).
+- Distributor clock tree (``4f8909c``, ``flow/cts_mlsd_distributor.tcl``): the ring's SRAMs are
+  clocked ahead of their leaves from a BUFx4f instead of a BUFx12. With the BUFx12 their clock pins
+  came at 187.1 and 189.3 ps at SS against flops at 213.0 to 249.4 ps, a skew of 62.3 ps over all
+  registers against the specification's 60 ps.
+- Top timing repair (``784a79b``, ``flow/timing_eco.tcl``): the top's routing stage ends with a
+  repair on the extracted routed database. On the top rebuilt on the first build's partitions, the
+  reorder buffer's write arbitration met setup by 9.7 ps at global routing and missed it by
+  14.9 ps extracted, at 12 endpoints, and six pins were 7 to 13 ps over the 320 ps slew limit.
+  Extraction runs in a session of its own (``flow/extract.tcl``): in the same session it dropped
+  the router's patches, and in a trial the rerouted database held 151,340 violations 30% into the
+  first iteration.
+- Partition outputs (``293caf0``): the timing repair buffers each net driven by a partition's output
+  whose loads see more than 288 ps of slew, just outside the pin. The top's first sign-off run in
+  this build failed on one pin alone: ``place1855/A`` at 331 ps, a BUFx3 32 um from engine copy
+  0's ``result_llr[7]``, whose timing view gives the pin 13.75 fF of its own and drives it at about
+  14 ps/fF at SS, so that repair_design could not bring it under the limit.
 
 Results
 -------
 
+Sign-off runs of the build's last step (``signoff run ... --record``, ``runs/signoff.csv``):
+
 ================================ ============================================= =================
-item                             result                                        run
+item                             result                                        limit
 ================================ ============================================= =================
-engine partition sign-off        OPEN, 26 passed; only goals open              clean build
-                                 (die_area_um2 13,527 against 12,500, pending);
-                                 setup +28.1 ps SS, hold +4.1 ps FF, IR 0.32%,
-                                 26.5 mW (estimate), 51,998 cells synthesized,
-                                 53,941 placed
-distributor sign-off             PASS, 27 passed; setup +7.8 ps SS, hold       clean build
-                                 +11.7 ps FF, IR 0.23%, 16.7 mW (estimate)
-bench (every level)              10 runs pass bit-exact, latency 195 cycles    clean build
-                                 (193 to 195), 8.000 symbols a cycle
-partition own checks             scan shift, SLVT (28.8%, 24.5%), utilization  partitions of the
-                                 (54.7% to 57.0% in both) pass; engine clock   clean build
-                                 tree 350.3 ps, skew 39.9 ps, PASS;
-                                 distributor clock tree 231.3 ps PASS, skew
-                                 62.3 ps against 60 ps, MISS
-four-state run                   failed to compile in the clean build (Icarus  clean build, then
-                                 takes one variable index into a packed        commit c7671dc
-                                 array); PASS once the engine is read from a
-                                 rewritten copy, as the LMS is
-top                              routed with 0 violations; sign-off's timing   rebuilt top
-                                 groups only: setup -14.9 ps SS (12 endpoints,
-                                 -124 ps in all), hold +10.3 ps FF, 6 pins
-                                 over the 320 ps slew limit (333 ps); SLVT
-                                 3.8%; clock tree 641.5 ps, skew 142.9 ps,
-                                 levels within 31.4 ps, partition pin slew at
-                                 most 31.5 ps; scan shift of 40 chains and
-                                 28,448 flops; all PASS
+engine partition sign-off        OPEN, 26 passed; open: goals (die_area_um2    SIGNOFF PASS
+                                 13,527 against 12,500, pending); setup
+                                 +28.1 ps SS, hold +4.1 ps TT (+5.2 ps FF), IR
+                                 0.32%, 26.5 mW (estimate), 51,998 cells
+                                 synthesized, 53,941 placed
+distributor sign-off             PASS, 27 passed; setup +15.8 ps SS, hold      SIGNOFF PASS
+                                 +10.6 ps FF, IR 0.21%, 16.7 mW (estimate),
+                                 9,217 cells synthesized, 10,225 placed
+top sign-off                     OPEN, 25 passed; open: drc (the 'tool:' row,  SIGNOFF PASS
+                                 2,487 M4.W.3 markers), levels (the engine
+                                 partition's OPEN), goals (die_area_um2 88,133
+                                 against 84,600, pending); setup +13.7 ps SS,
+                                 hold +11.7 ps FF, IR 1.09%, 140.6 mW
+                                 (estimate), 0 router violations
+bench (every level)              10 runs pass bit-exact at RTL and gate        all pass
+                                 level, latency 195 cycles (193 to 195), 8.000
+                                 symbols a cycle
+flat timing                      PASS: func setup +5.7 ps SS, hold +7.4 ps FF; setup and hold met
+                                 shift setup +166.7 ps SS, hold +7.4 ps FF
+sensor interface                 PASS: setup 8.805 ns, hold 19.3 ps            ``signoff`` views
+sensor supply                    PASS: 18 VDD_SENSOR shapes, none meeting VDD  apart from VDD
+                                 or VSS, IR 0.17%
+idle power                       PASS: 4.3% (idle 5.6 mW against full load     at most 15%
+                                 131.7 mW; estimate)
+scan shift                       PASS: 8, 4 and 40 chains; the top's 40 hold   every chain
+                                 28,448 flops
+SLVT share                       28.8% engine partition, 24.4% distributor,    at most 35%
+                                 3.9% top
+partition utilization            54.7% to 57.0% in both                        54% (1.5), 58%
+clock trees, SS                  engine partition 350.3 ps, skew 39.9 ps;      400/300/700 ps;
+                                 distributor 231.3 ps, skew 48.7 ps;           60/60/150 ps
+                                 top 650.0 ps, skew 136.5 ps, levels within
+                                 33.7 ps, partition clock pins at most
+                                 31.5 ps of slew; all PASS
+drc markers on SRAM pins         PASS: 2,487 of 2,487 M4.W.3 markers on the    every marker
+                                 M4 supply pins of SRAMs inside the partitions
+four-state run                   PASS                                          no unknown
+hand-off views                   PASS: every view of the three levels read     read back
+                                 back (``make handoff-check``)
 ================================ ============================================= =================
 
-The rebuilt top's timing run (``signoff run signoff/mlsd_top.toml --only timing`` in a clone at
-``408658d``, with the build folder's partitions from the clean build and its top from the rebuild)
-reads::
+The top's scan chains turn at the die center: 2 crossings each of the three clk chains (665 to
+666 flops) and none of the apb_clk chain (placement log of the build). The picture
+``runs/mlsd_top_routed_1_1.png`` is drawn by ``scripts/physical/layout_window.py`` from this build's
+top GDS.
 
-    fail setup/func/SS: -0.014855 ns (at least 0), u_reorder.hold_full[1]$_SDFF_PN0_/QN to u_reorder.write_data[75]$_DFFE_PP_/D; 12 of 5003 endpoints miss, by 0.1242 ns in all
-    fail slew/func/SS: 6 pins over; worst _11204_/A2 0.3329 ns (at most 0.32), _14681_/A1 0.3329 ns (at most 0.32)
+Release runs
+------------
 
-The setup misses are release 1.0's worst path, the reorder buffer's write arbitration (+6.7 ps
-there). The lowest full holding register is found by an 8-bit add, and its grant selects 96 data
-bits and the write register's load in the same cycle, so one ``hold_full`` bit reaches about 105
-loads through a buffer tree. The top's other sign-off groups and the own checks that read a
-routed top (flat timing, sensor timing and supply, idle power, drc markers, hand-off views) were not run on it before the
-session's end.
+After the sign-off runs of the last step, ``signoff run --release`` ran once on each level in the
+same clone, on the same databases, each with ``--out`` to a folder of its own, the partitions'
+while the top's run and own checks went on::
 
-Open before release 1.1
------------------------
+    SIGNOFF PASS mlsd_distributor: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_engine_partition (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_top (not signed off): 26 passed; failed: drc, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
 
-- The top's layout and sign-off from one ``make signoff`` in an empty build folder, with the
-  floorplan fix in, and its setup misses in the reorder buffer's write arbitration and the six slew
-  misses repaired.
-- The distributor's clock skew, 62.3 ps against the specification's 60 ps (49.9 ps in release
-  1.0); the scheduler's change moved its placement and tree.
-- The locked outline goals of release 1.0 (engine partition 12,500 um2, die 84,600 um2), which the
-  new box exceeds; they stand in ``signoff/pending``.
+A release run allows nothing open, so the pending rows count as failures there. Each release run
+compared its figures with ``runs/signoff.csv`` (``record``: 20, 20 and 21 items passed). The clone
+holds no lock to compare against, so lock is not applicable in these runs; ``signoff run
+signoff/NAME.toml --only lock`` in the project's checkout passes for each level.
+
+The top's first run
+-------------------
+
+The top's first sign-off run in this build, at ``784a79b`` before the partition output buffers,
+read 24 passed; failed: electrical; open: drc, levels, goals. Its one failure::
+
+    fail slew/func/SS: 1 pins over; worst place1855/A 0.3311 ns (at most 0.32)
+
+Its setup slack was +13.3 ps at SS and hold +11.7 ps at FF. Before it, the timing repair had found
+4 endpoints under setup by up to 13.4 ps on the extracted routed top (the status sender's
+``status_data`` and the reorder buffer's ``write_data``), and met them by five threshold swaps, one
+upsize and one pin swap, with 9 buffers for slew. Its own checks were stopped when the routing
+stage was run again.
+
+Open in this release
+--------------------
+
+- The engine partition's die area (13,527 um2) and the die's (88,133 um2) against release 1.0's
+  locked goals (12,500 and 84,600 um2), pending in ``signoff/pending`` with their reason
+  (floorplan, Partition sizes).
+- The top's drc 'tool:' row: 2,487 M4.W.3 markers, every one on the M4 supply pins of an SRAM
+  inside a partition, which the top's run does not draw; each partition's own run passes drc, and
+  ``scripts/physical/drc_sram_markers.py`` stands in and passes.
+- The top's levels item, open while the engine partition's verdict is OPEN.
+- EP = 1's forward start is elaborated, not simulated (design review R17).
+- Engine partition mutant survivor 98 (the warm-up sample register's load enable stuck at 1),
+  held equivalent.

@@ -42,3 +42,7 @@ distributor_route_6,mlsd_distributor,sign-off PASS (release 1.1 clean build at b
 top_route_9,mlsd_top,detailed routing stopped after 22 iterations at 8 violations beside the sensor (release 1.1 clean build at b7e462c),,,,,0,8 (router),,,,release_1_1.rst
 top_route_10,mlsd_top,detailed routing stopped after 9 iterations at 135 violations beside the sensor (copies' edge strips blocked; rebuilt on the release 1.1 build's partitions),,,,,0,135 (router),,,,release_1_1.rst
 top_route_11,mlsd_top,routed and finished; sign-off timing groups only (sensor obstruction rounded inward; rebuilt on the release 1.1 build's partitions),12008,-14.9,-124,10.3,0,0 (router),,,3.8,release_1_1.rst
+engine_route_7,mlsd_engine_partition,sign-off OPEN on the die area goal only (release 1.1 build; netlist identical to engine_route_6),51998,28.1,0,4.1,0,0 (router),7319,57.0,28.8,release_1_1.rst
+distributor_route_7,mlsd_distributor,sign-off PASS (release 1.1 build; SRAM clock buffers BUFx4f; clock skew 48.7 ps),9217,15.8,0,10.6,0,0 (router),1383,57.0,24.4,release_1_1.rst
+top_route_12,mlsd_top,sign-off FAIL on one slew pin at 331 ps (release 1.1 build at 784a79b; timing repair without partition output buffers),,13.3,0,11.7,0,0 (router),1737,,,release_1_1.rst
+top_route_13,mlsd_top,sign-off OPEN on the drc 'tool:' row; levels and the die area goal (release 1.1 build at 293caf0),11830,13.7,0,11.7,0,0 (router),1738,,3.9,release_1_1.rst
