@@ -24,7 +24,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Box at RTL freeze: 136.08 x 91.8 um, 54% utilization at the start
+# Box of release 1.1: 143.964 x 93.96 um, 54% utilization at the start with the forward start's
+# storage (release 1.0's box at RTL freeze was 136.08 x 91.8 um)
 [[goal]]
 figure = "die_area_um2"
-max = 12500
+max = 13530

@@ -61,7 +61,8 @@ min = 8.0
 figure = "bench_latency_cycles"
 max = 288
 
-# Outline at RTL freeze: 411.2 x 205.6 um, 2:1, with every partition starting at 54% utilization
+# Outline of release 1.1: 419.84 x 209.92 um, 2:1, with every partition starting at 54% utilization
+# (release 1.0's outline at RTL freeze was 411.2 x 205.6 um)
 [[goal]]
 figure = "die_area_um2"
-max = 84600
+max = 88140
