@@ -313,6 +313,65 @@ are from the release 1.1 RTL (``signoff run signoff/mlsd_top.toml --only design,
      - every run
      - Full or last, bit-exact (255 windows in ``workload``).
 
+Release 1.2: a registered write grant in the reorder buffer
+-----------------------------------------------------------
+
+On release 1.1's routed top the worst setup path ran from ``u_reorder.hold_full[0]`` through the
+8-bit priority chain to the 96 bits of ``write_data`` and the write register's load, about 105
+loads (-13.4 ps extracted, before the routed timing repair). The RTL freeze opened for this change
+alone, with that path as its reason. The grant and the write request are now registers loaded from
+the next cycle's holding set (specification, Reorder buffer), so they equal the decode that they
+replace in every cycle from a core reset on, and the write order and the latency do not change.
+
+The change was read at its limits before the build. A testbench outside the repository ran the
+release 1.1 module and the changed one side by side on the same inputs and compared the outputs,
+the holding flags, the grant, the write port and the completion flags in every cycle: 96 windows at
+the design's engine phases, 96 windows with all eight engines in one phase, and 200,000 random
+cycles with a core reset in about one cycle of 200. None differed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - All eight engines complete a beat in the same cycle (each starts windows 8 cycles after the
+       one below). The holding set fills and drains one beat a cycle, and a beat waits up to eight
+       cycles against the specification's one. The design's phases never do this (engine e reads
+       in frame cycle 2e+1, so only e and e+4 share a phase), but no check would see it.
+     - none in function; a missing check
+     - An assertion in the reorder buffer that no holding register stays full and ungranted for
+       two cycles in a row.
+     - every top bench run on RTL
+   * - R24
+     - A core reset while a beat is held or between its grant and its write. The holding flags,
+       the grant and the request share one synchronous reset and clear together. A held beat is
+       dropped, as in release 1.1, and the window's slot is not marked complete.
+     - none
+     - none
+     - ``resets``, ``reset_phases``; the assertions that the grant is the lowest full holding
+       register and the request their OR
+   * - R25
+     - The priority chain now sits between the engine partitions' ``result_valid`` and
+       ``result_first`` pins and the grant register, about four more logic levels on a path that
+       crosses about 150 um of top wire from the die center to the reorder column.
+     - timing risk
+     - The path is read in the routed top before its timing repair (runs of release 1.2). If it
+       were short, ``beat_done`` would be registered first, one cycle more of latency.
+     - release 1.2's top route and sign-off
+   * - R26
+     - After a scan load without a reset the nine new flops can hold a state that the decode could
+       not (a grant of two bits, or a request with no full holding register), which writes one
+       corrupt or spurious beat before the state corrects itself.
+     - none in function; scan already needs a core reset before function, since ``hold_full`` is
+       scannable
+     - none
+     - interface specification, Resets
+
 Reset tests
 -----------
 

@@ -347,6 +347,13 @@ of eight cycles, because their slots are eight cycles apart, so each engine has 
 register and the write port serves one beat a cycle. The other engines' phases differ, so no beat
 waits more than one cycle.
 
+The write grant and the write request are registers. Each cycle they are loaded from the holding
+set of the next cycle (the beats completing now and the full registers that were not granted), the
+grant with its lowest full register. From a core reset on they therefore name the lowest full
+holding register in every cycle,
+as a decode of the holding flags would, and the write order and timing do not change. The select of
+the 96 data bits and the load of the write register come straight from these flops.
+
 A window is read when all eight of its beats are written, beat 0 first, one beat a cycle, and drives
 ``llr_data`` and ``llr_valid`` from registers at the east edge. Slots come 2 or 18 cycles apart
 with an average of 8, so the output of a burst can pause only before its first windows. In steady

@@ -77,13 +77,29 @@ module mlsd_reorder #(
   // WRITE ARBITRATION
   // Two engines whose slots are eight cycles apart complete beats in the same cycle, and the
   // other pairs in other phases, so the lowest full holding register wins and no beat waits
-  // more than one cycle
+  // more than one cycle. The grant and the request are registered from the next holding set, so
+  // they always name the lowest full holding register, and the write port's select and load
+  // come from flops rather than through the priority chain.
+  logic [ENGINES-1:0]      hold_next;
+  logic [ENGINES-1:0]      grant_next;
   logic [BEAT_BITS-1:0]    granted_data;
   logic [ADDRESS_BITS-1:0] granted_address;
   logic                    write_request;
 
-  assign write_request = |hold_full;
-  assign grant = hold_full & (~hold_full + 1'b1);
+  assign hold_next = beat_done | (hold_full & ~grant);
+  assign grant_next = hold_next & (~hold_next + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_full <= '0;
+      grant <= '0;
+      write_request <= 1'b0;
+    end else begin
+      hold_full <= hold_next;
+      grant <= grant_next;
+      write_request <= |hold_next;
+    end
+  end
 
   always_comb begin
     granted_data = '0;
@@ -91,14 +107,6 @@ module mlsd_reorder #(
     for (int e = 0; e < ENGINES; e++) begin
       granted_data = granted_data | (hold_data[e] & {BEAT_BITS{grant[e]}});
       granted_address = granted_address | (hold_address[e] & {ADDRESS_BITS{grant[e]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_full <= '0;
-    end else begin
-      hold_full <= beat_done | (hold_full & ~grant);
     end
   end
 
@@ -227,13 +235,14 @@ module mlsd_reorder #(
   // ASSERTIONS
   // The flops start from any value, so the checks wait until reset has been seen in three cycles of
   // this clock. The random start of the reset synchronizer alone gives at most two, which need not
-  // reach the engines' gated flops that drive the results. Only the checks read the count and the
-  // beat counts, and synthesis removes them.
+  // reach the engines' gated flops that drive the results. Only the checks read the count, the
+  // beat counts and the waits, and synthesis removes them.
   // verilator lint_off PROCASSINIT
   logic [1:0]               reset_cycles = '0;
   // verilator lint_on PROCASSINIT
   logic                     reset_seen;
   logic [BEAT_INDEX_BITS:0] beats_written [SLOTS];
+  logic [ENGINES-1:0]       hold_waited;
 
   always_ff @(posedge clk) begin
     if (!rst_n && !reset_seen) begin
@@ -259,6 +268,14 @@ module mlsd_reorder #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_waited <= '0;
+    end else begin
+      hold_waited <= hold_full & ~grant;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset_seen && rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -267,6 +284,12 @@ module mlsd_reorder #(
       end
       assert ((grant & (grant - 1'b1)) == '0)
         else $error("reorder write port granted two beats in one cycle");
+      assert (grant == (hold_full & (~hold_full + 1'b1)))
+        else $error("reorder grant %b is not the lowest full holding register of %b", grant, hold_full);
+      assert ((hold_waited & hold_full & ~grant) == '0)
+        else $error("reorder holding register %b waited more than one cycle for the write port", hold_waited & hold_full & ~grant);
+      assert (write_request == (|hold_full))
+        else $error("reorder write request %b disagrees with the holding registers %b", write_request, hold_full);
       assert ((result_valid & result_first & ((result_valid & result_first) - 1'b1)) == '0)
         else $error("two windows arrive in one cycle");
       assert (!(window_arrives && (complete[write_slot] || beats_written[write_slot] != '0)))
