@@ -138,6 +138,51 @@ if {[catch {
   # CONSTRAINTS
   # The SDC measures the tree's arrivals as the flow does after the tree, so it is read after the
   # parasitics. A constraint that matches nothing fails.
+  # Port budgets count from the register that the top's own sign-off took as its clocks' mean
+  # arrival (its effective SDC). Measured here, the mean would also take in the partitions'
+  # registers, which the top's sign-off sees only through their views, and the budgets would
+  # shift: at FF in release 1.1 the mean moved from 343.6 ps to 324.8 ps.
+  set effective_sdc [lindex $levels 1]/timing/$mode/$process/effective.sdc
+  if {![file readable $effective_sdc]} {
+    error "cannot read the top's effective constraints $effective_sdc"
+  }
+  set file [open $effective_sdc]
+  set effective_text [read $file]
+  close $file
+  set references {}
+  foreach {- clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} $effective_text] {
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      error "$effective_sdc names two reference pins for $clock"
+    }
+    dict set references $clock $pin
+  }
+  # The design is timed here once, as at_mean_arrival does, so that reading the parasitics again
+  # below replaces the reduced load models. Read twice without a timing update between, they
+  # added up (u_distributor/u_lms/_06113_ at SS: 82.3 ps against 60.0 ps).
+  proc top_reference {clock} {
+    sta::worst_slack_cmd max
+    if {![dict exists $::references $clock]} {
+      error "the top's effective constraints name no reference pin for $clock"
+    }
+    set pin [sta::find_pin [dict get $::references $clock]]
+    if {$pin eq "NULL"} {
+      error "reference pin [dict get $::references $clock] of $clock is not in the flat netlist"
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  set file [open $sdc]
+  set sdc_text [read $file]
+  close $file
+  set rewritten [regsub -all {\[at_mean_arrival (\S+)\]} $sdc_text {[top_reference \1]} sdc_text]
+  if {$rewritten == 0} {
+    error "$sdc takes no budget from at_mean_arrival"
+  }
+  set sdc [file rootname [file tail $sdc]]_flat_$corner.sdc
+  set file [open $::env(FLAT_OUTPUT)/$sdc w]
+  puts $file $sdc_text
+  close $file
+  set sdc $::env(FLAT_OUTPUT)/$sdc
+
   set ::clock_tree_built 1
   set messages [captured {source $sdc}]
   if {[regexp -line {^.*not found.*$} $messages unmatched]} {

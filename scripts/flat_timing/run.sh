@@ -64,7 +64,7 @@ scripts/flat_timing/seq_liberty.sh "$seq_dir" SS FF || {
 run_session() {
   local mode=$1 corner=$2
   FLAT_TOP=$top FLAT_LEVELS=$levels FLAT_CORNER=$corner FLAT_MODE=${mode%%=*} FLAT_SDC=${mode#*=} \
-    FLAT_ASYNCHRONOUS_INPUTS=$asynchronous_inputs FLAT_SEQ_DIR=$seq_dir \
+    FLAT_ASYNCHRONOUS_INPUTS=$asynchronous_inputs FLAT_SEQ_DIR=$seq_dir FLAT_OUTPUT=$output \
     timeout "$limit" sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl \
     > "$output/${mode%%=*}_$corner.log" 2>&1
   echo $? > "$output/${mode%%=*}_$corner.status"
