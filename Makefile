@@ -215,13 +215,23 @@ clock-tree-$(1): $(BUILD)/$(1)/final.odb
 	  --work $(CHECKS)/clock_tree/$(1)
 endef
 define partition_check_rules
-.PHONY: scan-shift-$(1) utilization-$(1)
+.PHONY: scan-shift-$(1) utilization-$(1) port-buffers-$(1)
+port-buffers-$(1): $(BUILD)/$(1)/final.odb
+	PORT_ODB=$$< PORT_CLOCKS=clk $(OPENROAD) scripts/port_buffers/check.tcl
 scan-shift-$(1): $(BUILD)/$(1)/final.odb
 	$(SCAN_SHIFT) --top $(1) --netlist $(BUILD)/$(1)/final.v --chains $(1)=$(BUILD)/$(1)/scan_chains.txt \
 	  --sdc constraints/$(1)_shift.sdc --work $(CHECKS)/scan_shift/$(1)
 utilization-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/scan.odb
 	scripts/physical/utilization.sh $(1) $$^
 endef
+# The drive and pin loads that each partition's views give the top, a report and no check
+define view_ports_rules
+.PHONY: view-ports-$(1)
+view-ports-$(1): $(addprefix $(BUILD)/$(1)/views/$(1)_,ss.lib tt.lib ff.lib)
+	@mkdir -p $(CHECKS)
+	for view in $$^; do scripts/port_buffers/view_ports.py $$$$view clk || exit 1; done | tee $(CHECKS)/view_ports_$(1).txt
+endef
+$(foreach level,mlsd_engine_partition mlsd_distributor,$(eval $(call view_ports_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call physical_check_rules,$(level))))
 $(foreach level,mlsd_engine_partition mlsd_distributor,$(eval $(call partition_check_rules,$(level))))
 
@@ -231,11 +241,15 @@ scan-shift-mlsd_top: $(addprefix $(BUILD)/,$(addsuffix /final.odb,$(LEVELS)))
 	  --netlist $(BUILD)/$(level)/final.v --chains $(level)=$(BUILD)/$(level)/scan_chains.txt) \
 	  --sdc constraints/mlsd_top_shift.sdc --work $(CHECKS)/scan_shift/mlsd_top
 
-# Each own check fails on a bad input made from the engine partition's layout.
+# Each own check fails on a bad input made from the engine partition's layout. The placed
+# database has no port buffers yet.
 CASES := $(CHECKS)/cases
 .PHONY: own-checks-test
 own-checks-test: $(BUILD)/mlsd_engine_partition/final.odb
 	@mkdir -p $(CASES)
+	! PORT_ODB=$(BUILD)/mlsd_engine_partition/placed.odb PORT_CLOCKS=clk $(OPENROAD) scripts/port_buffers/check.tcl \
+	  | tee $(CASES)/port_buffers.log
+	grep -q "^PORT BUFFERS FAIL" $(CASES)/port_buffers.log
 	tests/cases/scan_shift/swap_flops.py $(BUILD)/mlsd_engine_partition/final.v \
 	  $(BUILD)/mlsd_engine_partition/scan_chains.txt 3 100 $(CASES)/swapped_flops.v
 	! $(SCAN_SHIFT) --top mlsd_engine_partition --netlist $(CASES)/swapped_flops.v \
@@ -333,7 +347,8 @@ sensor-supply-test:
 	grep -q "MISS sensor pin VDD_SENSOR is on VDD" $(CASES)/sensor_supply/run.log
 
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
-  $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level)) own-checks-test \
+  $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level) port-buffers-$(level) view-ports-$(level)) \
+  own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
   power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
   handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test

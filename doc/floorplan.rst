@@ -121,6 +121,24 @@ reaches about 200 um of buffered M5 or M7 at SS, which covers the feed bus from 
 east edge (x = 53.5 um) to the engine pins at the die center (x = 200 to 212 um) and the returns
 from there to the reorder column (x = 358 um) without repeater flops.
 
+Port buffers
+------------
+
+From release 1.2 every data and control port of a partition meets exactly one buffer at its pin.
+An input loads one BUFx2 and nothing else, and an output is driven by one BUFx4f and loads nothing
+else. The flow inserts them ahead of the clock tree and keeps repair from sizing, merging or
+removing them, so that each view gives the top a known drive and a pin load of one small buffer.
+The output buffer is sized for the top's wires of up to 200 um rather than for the 4 fF that the
+partition's SDC sets. The clock port (``clk``) is the only exception, since the clock tree drives
+it. ``scripts/port_buffers/check.tcl`` holds every routed partition to this, and
+``scripts/port_buffers/view_ports.py`` reads the drive and the pin loads from the views
+(integration notes, Partition ports).
+
+In release 1.1 repair had left 30 of the engine partition's 38 outputs driven by INVx1 cells that
+also fed logic inside, so the view gave them up to 14 fF of pin load and 14 ps/fF of transition
+at SS, and the top buffered them once more after routing. The distributor had 183 outputs out of
+187 either driven by an INVx1 or loading logic inside.
+
 Top scan ports
 --------------
 

@@ -13,23 +13,44 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Each input port gets a buffer of its own, which sign-off asks for, and behind which hold repair
-# can add delay. Outputs get buffers too where any is driven by other logic, a macro or a flop,
-# as at the top.
-buffer_ports -inputs
-set unbuffered_outputs 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      incr unbuffered_outputs
+# can add delay. At the top, outputs get buffers too where any is driven by other logic, a macro or
+# a flop.
+# A partition's every data and control port meets one buffer at its pin, so that its views give
+# the parent a known drive and a small pin load. Output buffers are BUFx4f, sized for the top's
+# wires rather than the 4 fF of the partition's SDC. Repair removed or merged such buffers where
+# it could (release 1.1's engine partition drove 30 outputs from INVx1 cells with internal loads),
+# so the buffers and their port nets are kept from it. repair_design still buffers the net behind
+# an input buffer.
+if {[info exists port_buffer_cell]} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $port_buffer_cell
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] eq "clk"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
     }
   }
-}
-if {$unbuffered_outputs > 0} {
-  puts "$unbuffered_outputs outputs are driven by other logic than a buffer"
-  buffer_ports -outputs
+} else {
+  buffer_ports -inputs
+  set unbuffered_outputs 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        incr unbuffered_outputs
+      }
+    }
+  }
+  if {$unbuffered_outputs > 0} {
+    puts "$unbuffered_outputs outputs are driven by other logic than a buffer"
+    buffer_ports -outputs
+  }
 }
 
 # TIE CELLS

@@ -23,6 +23,9 @@ set supply_pin_layer M6
 set scan_ports {clk {0 1 2 3 4 5 6 7}}
 set scan_chain_limit 1000
 
+# PORTS
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+
 # PLACEMENT
 set place_density 0.64
 set signal_layers M2-M6
