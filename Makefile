@@ -103,7 +103,7 @@ endef
 # Abstract, netlist, SPEF and a timing view at each corner of each routed partition. Every
 # timing view is written in a session with its own corner alone, before any other timing report.
 define view_rules
-$(call input_hash,$(1),views_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl flow/views.tcl constraints/$(1)_func.sdc)
+$(call input_hash,$(1),views_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl flow/views.tcl flow/view_derate.tcl constraints/$(1)_func.sdc)
 $(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/views_$(2).hash
 	@mkdir -p $(BUILD)/$(1)/logs
 	CORNER=$(2) LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_$(2).log
@@ -432,7 +432,7 @@ SENSOR_HANDOFF := $(addprefix $(HANDOFF)/tv_sensor/,$(notdir $(VIEWS)) tv_sensor
 
 define handoff_model_rules
 $(call input_hash,handoff/work/$(1),model_$(2),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl \
-  flow/handoff_views.tcl constraints/$(1)_func.sdc $(HANDOFF_MACROS_$(1)))
+  flow/handoff_views.tcl flow/view_derate.tcl constraints/$(1)_func.sdc $(HANDOFF_MACROS_$(1)))
 $(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF_WORK)/$(1)/model_$(2).hash
 	CORNER=$(2) LEVEL=$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_views.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/$(1)/model_$(2).log

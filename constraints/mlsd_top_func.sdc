@@ -12,6 +12,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The partitions' views carry their own derates in their setup and hold arcs, so these lines
+# derate only the views' delay arcs (clock to output), which no view derates
 # The 128x64 two-port SRAM has only a typical view, so it gets 10% each way
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]

@@ -51,11 +51,16 @@ read_spef $build/final.spef
 # (212.7 ps to status_windows_dropped[7] at its smallest load, against 195.7 ps in a fresh session
 # and 195.7 ps in report_checks itself), which made the top read its hold from the partition
 # too optimistic: flat timing missed hold by 11.9 ps where the top's own sign-off read +7.4 ps.
-# The level's derates do not enter the model (the same arcs with and without them); the parent
-# applies its own to the arcs.
+# The model takes none of the level's derates (the same file with none, with 5% and with 50%),
+# so flow/view_derate.tcl moves its check arcs by them, and the parent derates the delay arcs.
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$suffix $handoff/${level}_$suffix.lib
+set view_lib $handoff/${level}_$suffix.lib
+# At the top no check is found from the APB inputs in this session, so their 50 check tables stay
+# underated in its hand-off view (about 5% of their paths, optimistic).
+set underated_allowed [expr {$level eq "mlsd_top"}]
+source flow/view_derate.tcl
 
 # ABSTRACT
 # The tool blocks every occupied layer, the threshold-voltage layers too, over the extent of

@@ -43,13 +43,15 @@ read_spef $build/final.spef
 # (212.7 ps to status_windows_dropped[7] at its smallest load, against 195.7 ps in a fresh session
 # and 195.7 ps in report_checks itself), which made the top read its hold from the partition
 # too optimistic: flat timing missed hold by 11.9 ps where the top's own sign-off read +7.4 ps.
-# The level's derates do not enter the model (the same arcs with and without them); the parent
-# applies its own to the arcs.
+# The model takes none of the level's derates (the same file with none, with 5% and with 50%),
+# so flow/view_derate.tcl moves its check arcs by them, and the parent derates the delay arcs.
 
 # VIEWS
 # The abstract blocks M1 to M6 over the whole box, and is written once, with the slow view.
 set view ${level}_[string tolower $process]
 write_timing_model -library_name $view $build/views/$view.lib
+set view_lib $build/views/$view.lib
+source flow/view_derate.tcl
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
