@@ -400,12 +400,17 @@ $(eval $(call signoff_ci_rules,mlsd_distributor,$(BUILD)/mlsd_distributor/placed
 $(eval $(call signoff_ci_rules,mlsd_top,$(BUILD)/mlsd_top/synth.v))
 
 # DIRECTED MUTANTS
-# Faults in the forward start's logic, each of which the top-level bench must catch. All of them
-# share one Verilator build and are selected at run time.
+# Faults in the forward start's logic and in the reorder buffer's write arbitration, each of which
+# the top-level bench must catch. The mutants of one list share one Verilator build and are selected
+# at run time.
 START_MUTANT_JOBS ?= $(NUM_CORES)
-.PHONY: start-mutants start-mutants-test
+.PHONY: start-mutants reorder-mutants start-mutants-test
 start-mutants:
 	scripts/start_mutants/run.py --jobs $(START_MUTANT_JOBS)
+
+reorder-mutants:
+	scripts/start_mutants/run.py --list scripts/start_mutants/reorder_mutants.py \
+	  --work $(BUILD)/reorder_mutants --jobs $(START_MUTANT_JOBS)
 
 # The runner must stop on an original text that is not in the RTL and report an entry that changes
 # nothing as a survivor.
@@ -418,7 +423,7 @@ start-mutants-test:
 	  | tee $(CASES)/start_mutants/unchanged.log
 	grep -q "^SURVIVED  unchanged" $(CASES)/start_mutants/unchanged.log
 
-ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants reorder-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, netlist, parasitics, a timing model at each corner and an SDC of

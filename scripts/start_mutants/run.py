@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 WORK = ROOT / "build" / "start_mutants"
 SELECT_PLUSARG = "start_mutant"
+TITLE = "START MUTANTS"  # a list can name itself
 TOKEN_CHARACTERS = re.compile(r"[A-Za-z0-9_'$]")
 OPERATOR_CHARACTERS = set("+-*/%&|^~!<>=?:")
 OPENING = {"(": ")", "[": "]", "{": "}"}
@@ -33,6 +34,8 @@ def load_mutants(path):
     mutants = scope.get("MUTANTS")
     if not isinstance(mutants, list) or not mutants:
         raise CheckError(f"{path} defines no MUTANTS list")
+    global TITLE
+    TITLE = str(scope.get("TITLE", TITLE)).upper()
     return mutants
 
 
@@ -145,14 +148,22 @@ def write_shared_copy(directory, mutants, rtl_files):
             start += mutant["position"]
             end += mutant["position"]
             edits.append((start, end, new, mutant))
-        edits.sort(key=lambda edit: edit[0])
-        for first, second in zip(edits, edits[1:]):
-            if first[1] > second[0]:
-                raise CheckError(f"{first[3]['name']} and {second[3]['name']} change overlapping text "
-                                 f"(use --separate)")
-        for start, end, new, mutant in reversed(edits):
-            old = text[start:end]
-            guard = f"(({SELECT_PLUSARG}::number == {mutant['number']}) ? ({new}) : ({old}))"
+        edits.sort(key=lambda edit: (edit[0], edit[1], edit[3]["number"]))
+        sites = []
+        for edit in edits:
+            if sites and sites[-1][0] == edit[0] and sites[-1][1] == edit[1]:
+                sites[-1][2].append(edit)
+            elif sites and sites[-1][1] > edit[0]:
+                raise CheckError(f"{sites[-1][2][-1][3]['name']} and {edit[3]['name']} change overlapping "
+                                 f"text (use --separate)")
+            else:
+                sites.append((edit[0], edit[1], [edit]))
+
+        # Mutants that replace the same operand are chained in one guard
+        for start, end, site in reversed(sites):
+            guard = text[start:end]
+            for _, _, new, mutant in reversed(site):
+                guard = f"(({SELECT_PLUSARG}::number == {mutant['number']}) ? ({new}) : ({guard}))"
             text = text[:start] + guard + text[end:]
         (directory / file).parent.mkdir(parents=True, exist_ok=True)
         (directory / file).write_text(text)
@@ -284,7 +295,7 @@ def try_mutant(mutant, executable, select, runs, timeout):
 
 # MAIN
 def main():
-    parser = argparse.ArgumentParser(description="Directed mutants of the forward start.")
+    parser = argparse.ArgumentParser(description="Directed mutants from a list.")
     parser.add_argument("--list", type=Path, default=Path(__file__).with_name("mutants.py"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="+", default=[])
@@ -379,7 +390,7 @@ def main():
     caught = len(outcomes) - survivors
     minutes = (time.time() - started) / 60
     verdict = "PASS" if survivors == 0 else "FAIL"
-    print(f"START MUTANTS {verdict}: {caught} of {len(outcomes)} caught, {minutes:.1f} min")
+    print(f"{TITLE} {verdict}: {caught} of {len(outcomes)} caught, {minutes:.1f} min")
     return 0 if survivors == 0 else 1
 
 
@@ -387,5 +398,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except CheckError as error:
-        print(f"START MUTANTS FAIL: {error}")
+        print(f"{TITLE} FAIL: {error}")
         sys.exit(1)

@@ -1,0 +1,73 @@
+TITLE = "reorder mutants"
+
+# Only the RTL assertions catch grant_highest, grant_reset_engine_zero and hold_forgets_waiting. The
+# write order of two beats of one cycle is free at the ports, the grant is unused while the request
+# is low, and the grant register alone keeps a beat through its one cycle of waiting.
+
+MUTANTS = [
+    # GRANT REGISTER
+    dict(name="grant_stuck",
+         file="rtl/mlsd_reorder.sv",
+         original="grant <= grant_next;",
+         replacement="grant <= grant;",
+         description="the grant register keeps its reset value",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="grant_stale",
+         file="rtl/mlsd_reorder.sv",
+         original="grant <= grant_next;",
+         replacement="grant <= (hold_full & (~hold_full + 1'b1));",
+         description="the grant is taken from the holding set of the cycle before",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="grant_highest",
+         file="rtl/mlsd_reorder.sv",
+         original="grant <= grant_next;",
+         replacement="grant <= ({<<{({<<{hold_next}} & (~{<<{hold_next}} + 1'b1))}});",
+         description="the highest full holding register wins instead of the lowest",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="grant_reset_engine_zero",
+         file="rtl/mlsd_reorder.sv",
+         original="grant <= '0;",
+         replacement="grant <= ENGINES'(1);",
+         description="the grant leaves reset naming engine 0's holding register",
+         runs=["+test=spread", "+test=resets"]),
+
+    # WRITE REQUEST
+    dict(name="request_stale",
+         file="rtl/mlsd_reorder.sv",
+         original="write_request <= |hold_next;",
+         replacement="write_request <= |hold_full;",
+         description="the write request is taken from the holding set of the cycle before",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="request_ignores_waiting",
+         file="rtl/mlsd_reorder.sv",
+         original="write_request <= |hold_next;",
+         replacement="write_request <= |beat_done;",
+         description="a beat that waits a cycle for the write port is granted without a write",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="request_reset_high",
+         file="rtl/mlsd_reorder.sv",
+         original="write_request <= 1'b0;",
+         replacement="write_request <= 1'b1;",
+         description="the write request leaves reset asserted, so slot 0 is completed and read out empty",
+         runs=["+test=spread", "+test=resets"]),
+
+    # HOLDING SET
+    dict(name="hold_keeps_granted",
+         file="rtl/mlsd_reorder.sv",
+         original="(hold_full & ~grant);",
+         replacement="(hold_full & ~'0);",
+         description="a holding register stays full after its beat is written",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="hold_drops_beat",
+         file="rtl/mlsd_reorder.sv",
+         original="hold_next = beat_done |",
+         replacement="hold_next = '0 |",
+         description="a completed beat never fills its holding register",
+         runs=["+test=spread", "+test=workload"]),
+    dict(name="hold_forgets_waiting",
+         file="rtl/mlsd_reorder.sv",
+         original="hold_full <= hold_next;",
+         replacement="hold_full <= beat_done;",
+         description="a holding register is full only in the cycle after its beat completes",
+         runs=["+test=spread", "+test=workload"]),
+]
