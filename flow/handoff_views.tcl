@@ -57,9 +57,6 @@ read_spef $build/final.spef
 # TIMING MODEL
 write_timing_model -library_name ${level}_$suffix $handoff/${level}_$suffix.lib
 set view_lib $handoff/${level}_$suffix.lib
-# At the top no check is found from the APB inputs in this session, so their 50 check tables stay
-# underated in its hand-off view (about 5% of their paths, optimistic).
-set underated_allowed [expr {$level eq "mlsd_top"}]
 source flow/view_derate.tcl
 
 # ABSTRACT

@@ -18,7 +18,9 @@ foreach line $lines {
 }
 
 # PORT ARRIVALS AT THE CLOCK EDGE
-# Outputs are left unconstrained, so that a port's worst path in its clock's group is a check.
+# Outputs are left unconstrained. At the top that leaves the APB outputs' delays in place, which
+# reference a register, so the worst paths from the APB inputs end at outputs: each port's worst
+# check is taken from its 100 worst paths.
 unset_output_delay [all_outputs]
 set clock_of_pin {}
 foreach clock [all_clocks] {
@@ -47,15 +49,23 @@ foreach derated {1 0} {
   foreach port $checked {
     foreach edge {rise fall} {
       foreach side {max min} {
-        foreach path [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 1] {
-          if {![$path is_check]} {
-            continue
-          }
+        # A port with no check at all (the top's raw resets) takes its worst bound instead
+        set key [list [get_name $port] $edge $side $derated]
+        set bound ""
+        foreach path [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 100] {
           set slack [get_property $path slack]
-          set key [list [get_name $port] $edge $side $derated]
-          if {![dict exists $slacks {*}$key] || $slack < [dict get $slacks {*}$key]} {
-            dict set slacks {*}$key $slack
+          if {[$path is_path_delay]} {
+            if {$bound eq "" || $slack < $bound} {
+              set bound $slack
+            }
+          } elseif {[$path is_check]} {
+            if {![dict exists $slacks {*}$key] || $slack < [dict get $slacks {*}$key]} {
+              dict set slacks {*}$key $slack
+            }
           }
+        }
+        if {![dict exists $slacks {*}$key] && $bound ne ""} {
+          dict set slacks {*}$key $bound
         }
       }
     }
@@ -108,12 +118,7 @@ foreach line $lines {
   lappend result $line
 }
 if {[llength $missing]} {
-  set message "$view_lib: [llength $missing] check tables left underated, no check found from their port ([lrange $missing 0 3])"
-  if {[info exists underated_allowed] && $underated_allowed} {
-    puts "Warning: $message"
-  } else {
-    error $message
-  }
+  error "$view_lib: [llength $missing] check tables left underated, no check found from their port ([lrange $missing 0 3])"
 }
 set lib_file [open $view_lib w]
 puts -nonewline $lib_file [join $result "\n"]
