@@ -13,7 +13,22 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# SUPPLY PINS
+# global_connect skips cells marked do-not-touch, so the partitions' port buffers are released for
+# it and marked again. Release 1.2's first sign-off runs found all 295 of the distributor's on no
+# supply net.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
