@@ -17,6 +17,8 @@ source flow/$level.tcl
 # One SPEF, from a session of its own (flow/extract.tcl), serves both corners and is read for each.
 set ::env(ODB) $build/routed.odb
 set ::env(SPEF) $build/timing_eco.spef
+# A copy of the routed database before the repair, kept for a repair that fails
+file copy -force $build/routed.odb $build/routed_before_repair.odb
 exec openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stdout
 read_db $build/routed.odb
 source flow/corners.tcl
@@ -130,14 +132,23 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
-# Cells that were there before with their master unchanged stay where they are.
+# Cells that were there before with their master unchanged stay where they are. New and resized
+# cells keep two sites clear on each side: in release 1.2's first build a new buffer placed against
+# the locked cells left the flop beside it with no pin access point (DRT-1231 on
+# u_reorder.hold_data[0][57]/D), and detailed routing stopped.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    set sta_inst [sta::find_instance $name]
+    if {$sta_inst ne "NULL"} {
+      set_placement_padding -instances $sta_inst -left 2 -right 2
+    }
   }
 }
 detailed_placement
