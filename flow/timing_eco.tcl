@@ -133,9 +133,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Cells that were there before with their master unchanged stay where they are. New and resized
-# cells keep two sites clear on each side: in release 1.2's first build a new buffer placed against
-# the locked cells left the flop beside it with no pin access point (DRT-1231 on
-# u_reorder.hold_data[0][57]/D), and detailed routing stopped.
+# cells keep two sites clear on each side, so that no locked cell meets a new neighbour.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -177,6 +175,10 @@ if {$changed == 0} {
   puts "timing repair: nothing to repair"
   exit
 }
+# Pin access is found again, as ahead of the first global route. Without it detailed routing
+# stopped twice in release 1.2's build on DRT-1231 (u_reorder.hold_data[0][57]/D, far from every
+# changed cell), and a run with it on the same database got past the router's setup.
+pin_access
 global_route -end_incremental {*}$route_options -congestion_report_file $build/logs/congestion_timing_eco.rpt
 global_connect
 
