@@ -360,9 +360,11 @@ cycles with a core reset in about one cycle of 200. None differed.
        ``result_first`` pins and the grant register, about four more logic levels on a path that
        crosses about 150 um of top wire from the die center to the reorder column.
      - timing risk
-     - The path is read in the routed top before its timing repair (runs of release 1.2). If it
-       were short, ``beat_done`` would be registered first, one cycle more of latency.
-     - release 1.2's top route and sign-off
+     - The path is read in the routed top. If it were short, ``beat_done`` would be registered
+       first, one cycle more of latency. In release 1.2's build it meets setup by 74.5 ps at SS
+       (``grant[7]``, the flow's extraction), the write request by 156.8 ps and ``write_data`` by
+       313.2 ps, so nothing was changed.
+     - release 1.2's routed top (Release 1.2, The top's routed timing repair)
    * - R26
      - After a scan load without a reset the nine new flops can hold a state that the decode could
        not (a grant of two bits, or a request with no full holding register), which writes one

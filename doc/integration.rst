@@ -1,20 +1,20 @@
 Arkose-MLSD integration notes
 =============================
 
-``mlsd_top`` is a hard block in ASAP7, 419.84 x 209.92 um in the release 1.1 build. It takes eight
-equalized samples a cycle on its west edge at 1.0 GHz and returns two LLRs for each of them on its
-east edge, with an APB3 slave on its north edge. Inside it stand four copies of the engine
-partition, the distributor, the reorder buffer and another team's temperature and voltage sensor
-``tv_sensor``, which sits at the die center on its own supply ``VDD_SENSOR``. These notes give the
-chip team what it needs to place, supply, clock, reset, test and time the block. What the ports and
-registers do is in the interface specification, and the processing behind them in the specification.
+``mlsd_top`` is a hard block in ASAP7, 419.84 x 209.92 um in the release 1.1 and 1.2 builds. It
+takes eight equalized samples a cycle on its west edge at 1.0 GHz and returns two LLRs for each of
+them on its east edge, with an APB3 slave on its north edge. Inside it stand four copies of the
+engine partition, the distributor, the reorder buffer and another team's temperature and voltage
+sensor ``tv_sensor``, which sits at the die center on its own supply ``VDD_SENSOR``. These notes
+give the chip team what it needs to place, supply, clock, reset, test and time the block. What the
+ports and registers do is in the interface specification, and the processing behind them in the
+specification.
 
-The design is not signed off. In release 1.1's build the distributor passes its sign-off run. The
-engine partition's run is open on its die area against release 1.0's locked goal, which its new
-box exceeds. The top's run is open on the same goal for the die, on one drc rule that stands as a
-fault of the sign-off tool (the SRAM pins inside the partitions, which its drc does not draw), and
-on the engine partition's open verdict. Flat timing across the levels passes. The README's table
-of targets and its open items give the status, and each figure there names its run.
+The design is not signed off. In release 1.2's build both partitions pass their sign-off runs and
+their release runs. The top's run is open on one drc rule alone, which stands as a fault of the
+sign-off tool (the SRAM pins inside the partitions, which its drc does not draw). Flat timing
+across the levels passes. The README's table of targets and its open items give the status, and
+each figure there names its run.
 
 Hand-off views
 --------------
@@ -99,13 +99,13 @@ hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF wit
 and nets.
 
 The clock-tree check (``scripts/physical/clock_tree.py``) measured these insertion delays, the
-latest from the clock pin to a register, on release 1.1's routed top:
+latest from the clock pin to a register, on release 1.2's routed top:
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     756 ps     557 ps     443 ps
-``apb_clk`` 241 ps     179 ps     144 ps
+``clk``     739 ps     543 ps     431 ps
+``apb_clk`` 243 ps     180 ps     145 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -145,12 +145,16 @@ capture register may take, counted from the same edge. Every minimum is 0, so th
 its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see
 4 fF in the block's own timing.
 
-- Use the Liberty views to time the chip in functional mode. Their delays carry no on-chip
-  variation, so the chip's own derates apply to them as to any cell. Each output has one arc from
-  ``clk``, the latest of its paths. In release 1.0's closing build the top's own timing through its
-  partitions' views read hold on the distributor's status paths about 8 ps better than flat timing
-  of the same layout, so a chip register that captures the block's outputs should keep some hold
-  margin beyond what the views give.
+- Use the Liberty views to time the chip in functional mode. From release 1.2 their setup and
+  hold arcs carry the block's own 5% on-chip variation, data late against clock early for setup
+  and the reverse for hold, since the timer writes the model without derates and
+  ``flow/view_derate.tcl`` moves each check table by what the derates change in its port's worst
+  check. Their delay arcs carry none, so the chip's own derates apply to them as to any cell.
+  Each output has one arc from ``clk``, the latest of its paths, so a hold check at the chip that
+  captures an output reads it late. At FF the distributor's ``status_windows_issued[7]`` comes 10 ps
+  earlier on its earliest path than its view gives, and the block's own repair reads every
+  partition's arcs 10% early instead of 5% for this reason. A chip register that captures the
+  block's outputs should keep similar hold margin beyond what the views give.
 - The budgets assume that the chip's registers at the other end see the clock edge when the
   block's port registers do. The block's own tree takes about 0.6 ns at SS from ``clk`` to its
   registers (the hand-off SDCs give the mean arrival that the budgets count from), so the chip's
@@ -161,9 +165,84 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
   for every corner.
 - Where the chip's paths to the sample, LLR or APB pins need more than the budgets above, the block
   must be timed again with the chip's figures, because its own paths were closed against them.
-- For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC.
-  This check (``scripts/flat_timing``) passed on release 1.1's build in both modes, with at least
-  5.7 ps of setup slack at SS and 7.4 ps of hold slack at FF.
+- For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC,
+  with every port budget counted from the register that the top's own timing takes as its mean
+  clock arrival (the hand-off SDC's ``-reference_pin``). Over every level's registers the mean
+  comes about 19 ps earlier at FF, which moves the budgets. This check (``scripts/flat_timing``)
+  passed on release 1.2's build in both modes, with at least 16.9 ps of setup slack at SS and
+  8.0 ps of hold slack at FF.
+
+Partition ports
+---------------
+
+From release 1.2 every data and control port of both partitions meets one buffer at its pin
+(Arkose-MLSD floorplan, Port buffers). In release 1.2's build the buffers stand within 8.6 um
+(engine partition) and 9.4 um (distributor) of their pins, and ``scripts/port_buffers/check.tcl``
+passes on both routed partitions. The views give the top the drive and pin loads below, read by
+``scripts/port_buffers/view_ports.py``. The drive is the slope of the clock-to-output transition
+between the two largest loads of the table, the worst over all outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 24 18 18
+
+   * - partition
+     - view
+     - build
+     - worst output drive
+     - largest output pin load
+     - largest input pin load
+   * - engine partition
+     - SS
+     - release 1.1
+     - 14.10 ps/fF (``result_llr[19]``)
+     - 14.02 fF (``result_llr[2]``)
+     - 2.55 fF (``scan_en``)
+   * - engine partition
+     - SS
+     - release 1.2
+     - 3.58 ps/fF (``status_busy[1]``)
+     - 0.44 fF (``result_valid[0]``)
+     - 2.46 fF (``scan_en``)
+   * - engine partition
+     - FF
+     - release 1.1
+     - 5.90 ps/fF
+     - 14.02 fF
+     - 2.97 fF
+   * - engine partition
+     - FF
+     - release 1.2
+     - 1.53 ps/fF
+     - 0.44 fF
+     - 2.88 fF
+   * - distributor
+     - SS
+     - release 1.1
+     - 14.10 ps/fF (``feed_data[48]``)
+     - 8.55 fF (``scan_out[0]``)
+     - 1.94 fF (``sample_data[1]``)
+   * - distributor
+     - SS
+     - release 1.2
+     - 3.58 ps/fF (``status_target[11]``)
+     - 0.54 fF (``feed_engine[1]``)
+     - 2.28 fF (``sample_data[4]``)
+   * - distributor
+     - FF
+     - release 1.1
+     - 5.90 ps/fF
+     - 8.55 fF
+     - 2.01 fF
+   * - distributor
+     - FF
+     - release 1.2
+     - 1.53 ps/fF
+     - 0.54 fF
+     - 2.35 fF
+
+In release 1.1 the worst outputs were INVx1 cells that also drove logic inside the partition. The
+input pin loads are the BUFx2 and up to about 9 um of wire to it, so they did not shrink.
 
 Resets
 ------
@@ -193,8 +272,8 @@ Scan
 
 The block is full scan, and every clock gate's test enable is ``scan_en``. In shift both clocks run
 at 100 MHz and the tester drives ``scan_in`` and samples ``scan_out`` with 2.0 ns each way. Each
-chain holds one clock domain and at most 1,000 flops. In the release 1.1 build the chains hold
-28,448 flops: 6,205 in each engine partition, 1,415 in the distributor and 2,213 in the top (217
+chain holds one clock domain and at most 1,000 flops. In the release 1.2 build the chains hold
+28,456 flops: 6,205 in each engine partition, 1,415 in the distributor and 2,221 in the top (217
 of them on chain 39), and the longest chain holds 776.
 
 =========== ========================== ==========
@@ -206,8 +285,8 @@ chains      flops of                   clock
 39          top, APB domain            ``apb_clk``
 =========== ========================== ==========
 
-The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,448 flops of
-release 1.1's routed top. The block is timed in the two modes above only, and no capture mode has
+The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,456 flops of
+release 1.2's routed top. The block is timed in the two modes above only, and no capture mode has
 an SDC of its own.
 
 Power and bumps
@@ -236,8 +315,8 @@ The static IR limit of 2% per rail is shared between the levels, since their dro
 the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
 supplies at its own supply pins, the partitions at their M6 pins and the top at the feed points
 under its bump pads (``signoff/mlsd_top.power.toml``, compared with the list that the power grid
-stage writes). The figures are from signoff's ``ir`` check in release 1.1's sign-off runs,
-and they are estimates because the SRAM power is the figure given for analysis (1.5 mW per 64x28,
+stage writes). The figures are from signoff's ``ir`` check in release 1.1's sign-off runs (release
+1.2's runs read the same worst drop of each level: 1.09%, 0.32% and 0.21%), and they are estimates because the SRAM power is the figure given for analysis (1.5 mW per 64x28,
 4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
 
 =================== ========== ========== ========== =============
@@ -277,8 +356,8 @@ agree with the following, or the sensor interface must be timed again (``make se
 - Inputs with 200 ps of setup and 60 ps of hold at every corner, 0.6 fF each, and 0.8 fF on ``clk``.
 
 ``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
-passed at every corner and mode on release 1.1's routed top, with at least 8.805 ns of setup
-slack and 19.3 ps of hold slack (``scripts/sensor_timing``).
+passed at every corner and mode on release 1.2's routed top, with at least 8.796 ns of setup
+slack and 15.4 ps of hold slack (``scripts/sensor_timing``).
 
 Estimates
 ---------
@@ -296,12 +375,12 @@ The sensor figures rest on our own views in the same way, until the sensor team'
 What was run
 ------------
 
-The outline, pin positions, bump sites, sensor placement and scan chains are those of the release
-1.1 build, a ``make signoff`` in an empty build folder of a clean clone. They were read from its
-floorplan log, its bump feed points and the scan chain lists of its three levels, and the pin
-positions were computed from the flow's pin placement with its die size. The timing, clock, IR
-and sensor figures come from the full sign-off runs of the three levels and the project's own
-checks on the routed layouts of the same build (runs/release_1_1.rst); the one figure taken from
-release 1.0's closing build says so where it stands. The
-hand-off views themselves have not been read into a chip-level flow, no chip-level IR analysis with
-a real bump map has been run, and no silicon exists.
+The outline, pin positions, bump sites and sensor placement are those of the release 1.1 build,
+read from its floorplan log and its bump feed points, and the pin positions were computed from the
+flow's pin placement with its die size. Release 1.2 changed none of the floorplan's inputs, and
+its power grid stage wrote the same feed points. The scan chains and the timing, clock, sensor and
+partition port figures come from release 1.2's build, from the sign-off runs of the three levels
+and the project's own checks on the routed layouts (Release 1.2, Results), and the IR table from
+release 1.1's runs, as it says. The hand-off views themselves have not been read into a
+chip-level flow, no chip-level IR analysis with a real bump map has been run, and no silicon
+exists.

@@ -46,3 +46,7 @@ engine_route_7,mlsd_engine_partition,sign-off OPEN on the die area goal only (re
 distributor_route_7,mlsd_distributor,sign-off PASS (release 1.1 build; SRAM clock buffers BUFx4f; clock skew 48.7 ps),9217,15.8,0,10.6,0,0 (router),1383,57.0,24.4,release_1_1.rst
 top_route_12,mlsd_top,sign-off FAIL on one slew pin at 331 ps (release 1.1 build at 784a79b; timing repair without partition output buffers),,13.3,0,11.7,0,0 (router),1737,,,release_1_1.rst
 top_route_13,mlsd_top,sign-off OPEN on the drc 'tool:' row; levels and the die area goal (release 1.1 build at 293caf0),11830,13.7,0,11.7,0,0 (router),1738,,3.9,release_1_1.rst
+engine_route_8,mlsd_engine_partition,sign-off PASS (release 1.2 build; port buffers),51998,21.0,0,3.9,0,0 (router),7323,57.1,28.8,release_1_2.rst
+distributor_route_8,mlsd_distributor,sign-off PASS (release 1.2 build; port buffers; second finish and sign-off at 58715bc),9217,10.2,0,11.4,0,0 (router),1406,57.5,24.0,release_1_2.rst
+top_route_14,mlsd_top,timing repair stopped on DRT-1231 (release 1.2 build at 9170c0c and efd7693),,,,,,,,,,release_1_2.rst
+top_route_15,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.2 build at daa1823; registered reorder grant),11431,25.1,0,10.0,0,0 (router),1710,,5.9,release_1_2.rst
