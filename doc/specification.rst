@@ -497,3 +497,8 @@ decode and the engine's start buffer, row slots, warm-up levels and shared warm-
 it closed again with the change's last RTL commit. The engine's row buffer is indexed by slot and
 sample, two variable indices into a packed array, so the four-state run reads a copy of
 ``rtl/mlsd_engine.sv`` rewritten by the same script as the LMS.
+
+It opened a second time for release 1.2, for the reorder buffer's registered write grant alone
+(Reorder buffer), with the top's worst setup path of release 1.1 as its reason: ``hold_full[0]``
+to ``write_data`` in the reorder buffer, 13.4 ps short on the extracted routed top before its
+timing repair (design review, Release 1.2). It closed again with that change's commit.
