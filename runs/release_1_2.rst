@@ -65,7 +65,8 @@ Changes
 - Reorder write grant (``c55d515``): the grant and the request are registers. The top's worst
   setup path of release 1.1 (``u_reorder.hold_full[0]`` to ``write_data``) is gone: in this build
   ``write_data`` meets setup by 313.2 ps at SS, the grant by 74.5 ps and the request by 156.8 ps
-  (the flow's extraction of the routed top).
+  (the flow's extraction of the routed top). The reference model is unchanged, since the block's
+  outputs keep their order and timing; the top bench passed bit-exact at RTL and gate level.
 - Supply pins of do-not-touch cells (``58715bc``) and the top's timing repair (``efd7693``,
   ``daa1823``), the fixes of the build's faults above.
 
