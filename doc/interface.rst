@@ -85,6 +85,7 @@ address name              access fields (reset value)
 0x020   ``SENSOR_CTRL``   RW     0 ``ENABLE`` (0), 3:1 ``SELECT`` (0), 4 ``START``: write 1 to start a
                                  conversion, reads 0
 0x024   ``SENSOR_DATA``   RO     9:0 ``CODE``, 16 ``DONE``, 17 ``ALARM`` as last sampled from the sensor (0)
+0x028   ``REVISION``      RO     3:0 ``METAL``: metal revision of the layout (0 in release 1.3)
 ======= ================= ====== ===========================================================================
 
 ``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. ``TARGET``, ``ALPHA_EST``,
@@ -93,6 +94,10 @@ at most 80 clk cycles old. A new snapshot is taken as soon as the last one is ac
 every 40 clk cycles, and lands 30 to 50 clk cycles after it is taken, so a register shows a change
 in the core no sooner than 30 clk cycles after it. A snapshot is copied whole in one apb_clk cycle, so one read never
 mixes two snapshots, and two reads can.
+
+``REVISION.METAL`` is fixed by the layout and has no reset. Each bit is driven by its own tie cell,
+with a tie cell of the other value placed beside it, so a metal-only change flips a bit by moving one
+connection (integration notes, Metal-only changes). The first layout of a base revision reads 0.
 
 ``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. A disabled engine is given no
 window, so its bit of ``STATUS[15:8]`` reads 0 once the windows issued to it before have returned.

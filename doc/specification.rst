@@ -502,3 +502,9 @@ It opened a second time for release 1.2, for the reorder buffer's registered wri
 (Reorder buffer), with the top's worst setup path of release 1.1 as its reason: ``hold_full[0]``
 to ``write_data`` in the reorder buffer, 13.4 ps short on the extracted routed top before its
 timing repair (design review, Release 1.2). It closed again with that change's commit.
+
+It opened a third time for release 1.3, for the metal revision field alone (interface, Registers),
+because a block with no revision field cannot tell its metal revisions apart. The field's value is
+the package constant ``METAL_REVISION``, and ``mlsd_revision`` drives each bit from a tie cell of
+the kit with the opposite tie cell beside it. A metal-only change that flips a bit carries a patch of
+that constant and of the testbench's expected value, so that the RTL, the bench and the layout agree.

@@ -35,7 +35,8 @@ module mlsd_apb_slave #(
   input  logic               sensor_done,
   input  logic               sensor_alarm,
   input  logic               alarm_latched,
-  output logic               alarm_clear
+  output logic               alarm_clear,
+  input  logic [3:0]         metal_revision
 );
 
   // REGISTER MAP
@@ -49,6 +50,7 @@ module mlsd_apb_slave #(
   localparam logic [9:0] STATUS_INDEX       = 10'd7;
   localparam logic [9:0] SENSOR_CTRL_INDEX  = 10'd8;
   localparam logic [9:0] SENSOR_DATA_INDEX  = 10'd9;
+  localparam logic [9:0] REVISION_INDEX     = 10'd10;
   localparam logic [31:0] IDENTIFICATION    = 32'h4D4C_5344;
 
   logic [9:0] word_index;
@@ -56,7 +58,7 @@ module mlsd_apb_slave #(
   logic       write;
 
   assign word_index = paddr[11:2];
-  assign mapped = (word_index <= SENSOR_DATA_INDEX);
+  assign mapped = (word_index <= REVISION_INDEX);
 
   // Writes take effect on the edge that completes the access phase
   assign write = psel & penable & pready & pwrite & mapped;
@@ -136,6 +138,9 @@ module mlsd_apb_slave #(
         read_value[9:0] = sensor_code;
         read_value[16] = sensor_done;
         read_value[17] = sensor_alarm;
+      end
+      REVISION_INDEX: begin
+        read_value[3:0] = metal_revision;
       end
       default: begin
         read_value = 32'd0;

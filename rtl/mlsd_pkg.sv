@@ -13,6 +13,9 @@ package mlsd_pkg;
   localparam int BRANCH_MAX     = 63;
   localparam int LLR_MAX        = 31;
 
+  // metal revision of the layout, REVISION.METAL
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+
   // BRANCH METRIC ORIENTATION
   localparam int ORIENTATION_FORWARD  = 0;  // candidates are previous states
   localparam int ORIENTATION_BACKWARD = 1;  // candidates are next states

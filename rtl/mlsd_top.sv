@@ -306,6 +306,15 @@ module mlsd_top #(
     .status_word       (status_word)
   );
 
+  // METAL REVISION
+  logic [3:0] metal_revision;
+
+  mlsd_revision #(
+    .VALUE(mlsd_pkg::METAL_REVISION)
+  ) u_revision (
+    .revision(metal_revision)
+  );
+
   // APB REGISTERS
   logic       sensor_control_write;
   logic       alarm_clear;
@@ -353,7 +362,8 @@ module mlsd_top #(
     .sensor_done          (sampled_done),
     .sensor_alarm         (sampled_alarm),
     .alarm_latched        (alarm_latched),
-    .alarm_clear          (alarm_clear)
+    .alarm_clear          (alarm_clear),
+    .metal_revision       (metal_revision)
   );
 
   // SENSOR

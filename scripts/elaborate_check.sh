@@ -12,6 +12,8 @@ cat > build/elaborate/macro_stubs.sv <<'STUBS'
 (* blackbox *) module tv_sensor (input clk, input enable, input [2:0] select, input start,
                                  output [9:0] code, output done, output alarm); endmodule
 (* blackbox *) module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); endmodule
+(* blackbox *) module TIEHIx1_ASAP7_75t_R (output H); endmodule
+(* blackbox *) module TIELOx1_ASAP7_75t_R (output L); endmodule
 STUBS
 reason="12-sample beats do not divide 64-symbol windows"
 status=0

@@ -48,6 +48,7 @@ module mlsd_tb;
   localparam logic [11:0] ADDRESS_STATUS       = 12'h01C;
   localparam logic [11:0] ADDRESS_SENSOR_CTRL  = 12'h020;
   localparam logic [11:0] ADDRESS_SENSOR_DATA  = 12'h024;
+  localparam logic [11:0] ADDRESS_REVISION     = 12'h028;
 
   localparam logic [31:0] ID_VALUE          = 32'h4D4C_5344;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_21FF;
@@ -2503,7 +2504,16 @@ module mlsd_tb;
     logic [31:0] data;
     bit error;
     bit completed;
-    logic [11:0] unmapped [8] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h02C, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    int metal_revision;
+    bit revision_given;
+    logic [31:0] revision;
+
+    // The run gives the expected metal revision, because a metal-only change moves it.
+    revision_given = $value$plusargs("metal_revision=%d", metal_revision);
+    if (!revision_given) fail("registers: no +metal_revision given, so REVISION cannot be checked");
+    else if (metal_revision < 0 || metal_revision > 15) fail($sformatf("registers: +metal_revision=%0d does not fit REVISION.METAL", metal_revision));
+    revision = {28'd0, 4'(metal_revision)};
 
     // reset values
     expect_read(ADDRESS_ID, ID_VALUE, "ID");
@@ -2516,6 +2526,7 @@ module mlsd_tb;
     expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS reset value");
     expect_read(ADDRESS_SENSOR_CTRL, 32'h0, "SENSOR_CTRL reset value");
     expect_read(ADDRESS_SENSOR_DATA, 32'h0, "SENSOR_DATA reset value");
+    if (revision_given) expect_read(ADDRESS_REVISION, revision, "REVISION after reset");
 
     // address bits 1:0 are ignored
     expect_read(12'h003, ID_VALUE, "ID at byte address 3");
@@ -2580,6 +2591,12 @@ module mlsd_tb;
     expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after writing every bit but ALARM");
     apb_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
     expect_read(ADDRESS_STATUS, 32'h0000_0002, "STATUS after writing ones without an alarm");
+    if (revision_given) begin
+      apb_write(ADDRESS_REVISION, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_REVISION, revision, "REVISION after writing ones");
+      apb_write(ADDRESS_REVISION, 32'h0);
+      expect_read(ADDRESS_REVISION, revision, "REVISION after writing zeros");
+    end
 
     // unmapped addresses
     for (int i = 0; i < 8; i++) begin
