@@ -259,6 +259,10 @@ own-checks-test: $(BUILD)/mlsd_engine_partition/final.odb
 	! scripts/check_slvt.sh $(CASES)/slvt_heavy.odb
 	SOURCE_ODB=$< CHECK_ODB=$(CASES)/crowded.odb $(OPENROAD) tests/cases/physical/add_cells.tcl
 	! scripts/physical/utilization.sh mlsd_engine_partition $(CASES)/crowded.odb $(BUILD)/mlsd_engine_partition/scan.odb
+	SOURCE_ODB=$< CHECK_ODB=$(CASES)/short_cluster.odb $(OPENROAD) tests/cases/spares/remove_spare.tcl
+	! LEVEL=mlsd_engine_partition SPARE_ODB=$(CASES)/short_cluster.odb SPARE_LIST=$(CASES)/short_cluster.csv \
+	  $(OPENROAD) scripts/spares/list.tcl | tee $(CASES)/short_cluster.log
+	grep -q "^MISS cluster 0 holds 1 of 2 inv cells" $(CASES)/short_cluster.log
 	tests/cases/physical/strip_clock_parasitics.py $(BUILD)/mlsd_engine_partition/final.spef $(CASES)/no_clock.spef
 	! scripts/physical/clock_tree.py mlsd_engine_partition --odb $< --spef $(CASES)/no_clock.spef \
 	  --build $(BUILD) --work $(CASES)/clock_tree
@@ -351,7 +355,8 @@ own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tr
   own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
   power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
-  handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test
+  handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test \
+  $(foreach level,$(LEVELS),spares-$(level))
 
 # CI
 # The engine partition through global placement. The placement stage fails on an unconstrained
@@ -463,9 +468,18 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.spef $$@
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_ss.lib
+# The list of spare cells, written by their check
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/final.odb flow/$(1).tcl scripts/spares/list.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD=$(BUILD) SPARE_ODB=$$< SPARE_LIST=$$@ $(OPENROAD) scripts/spares/list.tcl
 
-.PHONY: handoff-$(1) handoff-check-$(1)
-handoff-$(1): $(call HANDOFF_VIEWS,$(1))
+.PHONY: handoff-$(1) handoff-check-$(1) spares-$(1) spares-image-$(1)
+handoff-$(1): $(call HANDOFF_VIEWS,$(1)) $(HANDOFF)/$(1)/$(1)_spares.csv
+spares-$(1): $(HANDOFF)/$(1)/$(1)_spares.csv
+# the final layout with its spare cells and revision ties marked
+spares-image-$(1): $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) BUILD=$(BUILD) ODB=$$< IMAGE=$(BUILD)/$(1)/final.svg $(OPENROAD) scripts/layout_image.tcl
+	convert $(BUILD)/$(1)/final.svg -resize 400x -colors 32 PNG8:runs/$(1)_spares.png
 handoff-check-$(1): handoff
 	LEVEL=$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff/check_views.tcl
 endef
@@ -494,3 +508,59 @@ handoff-check-test: handoff
 	! LEVEL=mlsd_top BUILD=$(BUILD) HANDOFF=$(HANDOFF_CASE) $(OPENROAD) scripts/handoff/check_views.tcl \
 	  | tee $(HANDOFF_CASE)/check.log
 	grep -q "^FAIL mlsd_top mlsd_top_ss.lib: 2 pins differ from the netlist: llr_valid missing" $(HANDOFF_CASE)/check.log
+
+# METAL-ONLY CHANGE
+# Metal revision 1 of the top, the metal-only procedure tried on a copy of the top's final
+# database: bit 0 of REVISION.METAL flipped by metal alone. It is not part of a release and not of
+# make signoff. The RTL and bench changes are a patch applied to a copy of the sources, whose
+# synthesis gives the change's equivalence reference.
+ECO := revision_1
+ECO_BUILD := $(BUILD)/eco/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_RTL := $(addprefix $(PROJECT)/$(ECO_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
+
+$(eval $(call input_hash,eco/$(ECO),source,design.json $(RTL_FILES) eco/$(ECO)/source.patch))
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.hash
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl design.json $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/$(ECO)/source.patch
+	for file in $$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/$(ECO)/source.patch); do \
+	  sed -i "s|\"$$file\"|\"$(ECO_SOURCE)/$$file\"|" $@ || exit 1; done
+
+$(ECO_BUILD)/mlsd_top/synth.v: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/mlsd_top.mk \
+	  WORK_HOME=$(PROJECT)/$(ECO_BUILD)/flow/mlsd_top PROJECT=$(PROJECT) VERILOG_FILES="$(ECO_RTL)" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(PROJECT)/$(ECO_BUILD)/flow/mlsd_top/results/asap7/mlsd_top/base/1_2_yosys.v
+	cp $(ECO_BUILD)/flow/mlsd_top/results/asap7/mlsd_top/base/1_2_yosys.v $@
+
+# The partitions' folders are links to the release build's, whose views and layouts the top reads.
+$(eval $(call input_hash,eco/$(ECO)/mlsd_top,metal_eco,$(BUILD)/mlsd_top/final.odb flow/mlsd_top.tcl flow/metal_eco.tcl eco/$(ECO)/changes.txt))
+$(ECO_BUILD)/mlsd_top/routed.odb: $(ECO_BUILD)/mlsd_top/metal_eco.hash
+	@mkdir -p $(ECO_BUILD)/mlsd_top/logs
+	for level in mlsd_engine_partition mlsd_distributor; do ln -sfn $(abspath $(BUILD))/$$level $(ECO_BUILD)/$$level; done
+	START=$(BUILD)/mlsd_top/final.odb CHANGES=eco/$(ECO)/changes.txt LEVEL=mlsd_top BUILD=$(ECO_BUILD) \
+	  openroad -no_init -exit -threads $(THREADS_mlsd_top) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/mlsd_top/logs/metal_eco.log
+
+$(ECO_BUILD)/mlsd_top/final.odb: $(ECO_BUILD)/mlsd_top/routed.odb flow/finish.tcl
+	LEVEL=mlsd_top BUILD=$(ECO_BUILD) openroad -no_init -exit -threads $(THREADS_mlsd_top) flow/finish.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/mlsd_top/logs/finish.log
+	$(PYTHON_EXE) flow/gds_single_cells.py $(ECO_BUILD)/mlsd_top/final.gds $(CELL_GDS) $(PARTITION_GDS)
+
+.PHONY: metal-eco signoff-metal-eco metal-eco-test
+metal-eco: $(ECO_BUILD)/mlsd_top/final.odb $(ECO_BUILD)/mlsd_top/synth.v
+signoff-metal-eco: metal-eco
+	signoff run signoff/mlsd_top_$(ECO).toml -j $(SIGNOFF_RUN_JOBS_mlsd_top) --out $(ECO_BUILD)/signoff \
+	  | tee $(ECO_BUILD)/signoff.log
+
+# [frozen] must refuse a change list that also resizes one cell, on base_layers.
+ECO_CASE := $(BUILD)/eco/resized
+metal-eco-test: $(BUILD)/mlsd_top/final.odb
+	@mkdir -p $(ECO_CASE)/mlsd_top/logs
+	for level in mlsd_engine_partition mlsd_distributor; do ln -sfn $(abspath $(BUILD))/$$level $(ECO_CASE)/$$level; done
+	cat eco/$(ECO)/changes.txt tests/cases/metal_eco/resize.txt > $(ECO_CASE)/changes.txt
+	START=$(BUILD)/mlsd_top/final.odb CHANGES=$(ECO_CASE)/changes.txt LEVEL=mlsd_top BUILD=$(ECO_CASE) \
+	  openroad -no_init -exit -threads $(THREADS_mlsd_top) flow/metal_eco.tcl 2>&1 | tee $(ECO_CASE)/mlsd_top/logs/metal_eco.log
+	! signoff run tests/cases/metal_eco/mlsd_top_resized.toml --only frozen --out $(ECO_CASE)/signoff \
+	  | tee $(ECO_CASE)/signoff.log
+	grep -q "base_layers" $(ECO_CASE)/signoff.log

@@ -139,6 +139,66 @@ also fed logic inside, so the view gave them up to 14 fF of pin load and 14 ps/f
 at SS, and the top buffered them once more after routing. The distributor had 183 outputs out of
 187 either driven by an INVx1 or loading logic inside.
 
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells for metal-only fixes. They are grouped in
+clusters of 17 cells, a mix taken from the cells that this design's own logic is built of (XNOR2,
+AO21, NAND2, NOR2 and inverters lead the engine partition's netlist):
+
+============ ===== ==================================================================
+cell         count use in a fix
+============ ===== ==================================================================
+INVx2        2     inversion, a small delay or a weak buffer
+BUFx2        1     a buffer on a longer wire
+NAND2x1      2     AND, OR with inverted inputs, a gated enable
+NOR2x1       2     OR, AND with inverted inputs
+AOI21x1      1     AND-OR, as the AO21 and OA21 of the netlist with an inverter
+OAI21x1      1     OR-AND
+AOI22x1      1     a two-input select with an inverter
+OAI22x1      1     a two-input select with an inverter
+AO22x1       1     a two-input select (MUX2), since the kit has no MUX2 cell
+XOR2x1       1     a compare or a parity term
+XNOR2x1      1     a compare, the engine's commonest gate
+SDFHx1       2     a register, on the clock tree and the scan chain
+TIELOx1      1     the low tie of every input of the cluster
+============ ===== ==================================================================
+
+A cluster's area is 2.32 um2. The flow places one cluster in each square of the level's spare
+pitch that holds registers of the level, at the centroid of those registers, right after global
+placement, and the legalizer then spreads it along its row. The pitch gives about 1.2 to 1.7% of a
+level's instances, and every register has a cluster within the reach below.
+
+====================== ========= ========= ==================================================
+level                  pitch um  reach um  where the clusters stand
+====================== ========= ========= ==================================================
+engine partition       20        20        over the whole partition, in all four copies
+distributor            28        28        over the whole partition
+top                    24        24        where the top's registers stand: the reorder buffer,
+                                           the APB registers, the crossings and the sensor
+                                           interface, and the channels' pipeline registers
+====================== ========= ========= ==================================================
+
+Every input of a spare gate is tied to its cluster's TIELO and every output is open. The gates and
+their tie nets are marked do-not-touch, so that repair, the tie-cell split ahead of the clock tree
+and scan stitching leave them alone. Their supply pins are joined before that mark is set, since
+``global_connect`` skips do-not-touch cells.
+
+The spare flops take the clock of the register nearest their cluster's centre, on the branch that
+it is on, gated or not, and they join that domain's scan chain. A flop that a fix uses then needs
+no clock wire and no change to the tree, whose balance already counts its pin, and it is shifted
+and tested with the rest. The cost is one clock pin per flop (2 of about 40 registers around each
+cluster), and on gated branches nothing while the engines are idle. A spare clock gate is not
+provided. A fix that needs a new gated branch cannot keep the tree balanced with metal alone, and
+the existing gates' enables can be changed with spare gates. The flops are left free of the
+do-not-touch mark, because the clock tree builder stops on a do-not-touch sink.
+
+The two tie cells of each metal revision bit (interface, Registers) are placed side by side at the
+centroid of the bit's loads and kept do-not-touch as well. ``scripts/spares/list.tcl`` writes the
+list of spares into the hand-off views and fails when a cluster is incomplete, a spare input is
+not on its tie, a spare output drives anything but its scan chain, a supply pin is open, a register
+has no cluster within the reach, or a revision bit's tie cells stand more than 1 um apart.
+
 Top scan ports
 --------------
 

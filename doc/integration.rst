@@ -34,6 +34,7 @@ Verilog netlist                 chip netlist, LVS, scan shift timing, gate-level
 SPEF, one per corner            parasitics of the netlist, for flat timing
 SDC, ``func`` and ``shift``     the block's own constraints of each mode, standalone
 ``tv_sensor`` LEF and Liberty   the sensor views that the block was built and timed against
+spare cell list                 the spare cells of the level for metal-only changes (below)
 =============================== ===================================================================
 
 Every hand-off view is built from the RTL frozen in the specification (RTL freeze). The GDS holds no
@@ -288,6 +289,39 @@ chains      flops of                   clock
 The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,456 flops of
 release 1.2's routed top. The block is timed in the two modes above only, and no capture mode has
 an SDC of its own.
+
+Metal-only changes
+------------------
+
+Every level carries clusters of spare cells (floorplan notes, Spare cells), and the top's
+``REVISION.METAL`` field tells metal revisions apart (interface, Registers). The hand-off folder of
+each level holds ``LEVEL_spares.csv``, one line per spare cell with its level, instance, master,
+location in um and cluster. A fix after the base layers are made goes as follows:
+
+1. The fix is made in the RTL and synthesized, and the new netlist is compared with the released
+   one to find the gates and registers that change. No tool computes the patch.
+2. Spare cells near the change are taken from the list. A spare gate's input leaves its cluster's
+   tie net (``spare_N_low``) for the net that it must read, and its output joins the net that it
+   must drive. A spare flop keeps its clock, ``SE`` and scan chain connections, and only its ``D``
+   leaves the tie. It is clocked by the branch of the registers around it.
+3. At least one revision bit is flipped: its net leaves one tie cell of the pair for the other one
+   beside it. ``METAL_REVISION`` and the bench's ``+metal_revision`` follow in the change's patch.
+4. The changes are written as a list, one ``disconnect INSTANCE PIN`` or ``connect INSTANCE PIN
+   NET`` a line, and ``flow/metal_eco.tcl`` applies them on the level's final database with every
+   cell locked. It removes the wires of the nets that the list touches and routes those nets again
+   with the rest of the routing kept, and ``flow/finish.tcl`` then writes the GDS, netlist and SPEF
+   into the change's own build folder.
+5. The change has its own sign-off configuration with the level's limits and a ``[frozen]`` table
+   against the released database. The cells and fill (``base_layers``), the pins, the pin order and
+   the outline must stay, and only the routing layers of the level and their vias may differ (M2
+   to M7 and V1 to V6 at the top, M2 to M6 in a partition). RTL and testbench changes are a patch
+   in ``eco/NAME/`` that make applies to a copy of the sources, and the synthesis of that copy is
+   the change's equivalence reference.
+
+A change inside a partition gives the partition a new layout, netlist, SPEF and timing views with
+the same LEF, and it needs a revision bit flipped at the top as well. The procedure was tried on a
+copy of the top (``make signoff-metal-eco``, metal revision 1, runs/ holds its record). It is not a
+release, and the released top reads revision 0.
 
 Power and bumps
 ---------------

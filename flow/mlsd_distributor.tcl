@@ -26,6 +26,10 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.64
+# side of the square that gets one spare cluster, um
+set spare_pitch 28
+# every register has a cluster within this distance, um
+set spare_reach 28
 set signal_layers M2-M6
 set clock_layers M4-M6
 # inputs bounded by set_max_delay, with no input delay

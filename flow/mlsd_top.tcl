@@ -41,6 +41,10 @@ set scan_turn_at_center 1
 
 # PLACEMENT
 set place_density 0.60
+# side of the square that gets one spare cluster, um
+set spare_pitch 24
+# every register has a cluster within this distance, um
+set spare_reach 24
 set timing_driven_placement 1
 # repeater spacing on long nets, um
 set max_wire_length 60

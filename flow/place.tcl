@@ -32,6 +32,7 @@ if {[info exists timing_driven_placement] && $timing_driven_placement} {
   set placement_options -timing_driven
 }
 global_placement -routability_driven -density $place_density {*}$placement_options
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
@@ -46,6 +47,13 @@ repair_design {*}$repair_options
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 detailed_placement
 optimize_mirroring
+# The metal revision's tie pairs stay where legalization put them, side by side, through the later
+# stages' legalization.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_revision.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 global_connect
 

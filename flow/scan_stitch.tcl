@@ -194,9 +194,9 @@ dict for {root bits} $scan_ports {
 }
 close $chain_file
 
-# Tie cells whose last load was a scan_out driver
+# Tie cells whose last load was a scan_out driver. The metal revision's spare ties are kept.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set output [lindex [lmap pin [$inst getITerms] {expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]}}] 0]
     set net [$output getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {

@@ -1,9 +1,9 @@
-# Usage: LEVEL=mlsd_engine_partition IMAGE=runs/x.svg openroad -no_init -exit scripts/layout_image.tcl
-# Draws build/LEVEL/placed.odb as an SVG (convert makes the PNG): standard cells by threshold
-# voltage, macros, placement blockages and pins.
+# Usage: LEVEL=mlsd_engine_partition IMAGE=runs/x.svg [ODB=...] openroad -no_init -exit scripts/layout_image.tcl
+# Draws build/LEVEL/placed.odb, or ODB, as an SVG (convert makes the PNG): standard cells by
+# threshold voltage, macros, placement blockages, pins, and spare cells and revision ties on top.
 set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/$level
-read_db $build/placed.odb
+read_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/placed.odb"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set scale [expr {800.0 / [$die dx]}]
@@ -48,6 +48,22 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     rect [$pin getBBox] "#000000"
   }
+}
+# SPARES AND REVISION TIES
+# drawn six pixels wide with an outline, so that every cluster shows at this scale
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    set color "#d000d0"
+  } elseif {[string match u_revision* $name]} {
+    set color "#00a0a0"
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] - [$die xMin]) * $scale}]
+  set y [expr {([$die yMax] - [$box yMax]) * $scale}]
+  puts $svg [format {<rect x="%.1f" y="%.1f" width="6" height="6" fill="%s" stroke="#000000" stroke-width="0.5"/>} $x $y $color]
 }
 puts $svg "</svg>"
 close $svg

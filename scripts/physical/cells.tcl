@@ -9,7 +9,7 @@ proc area {box} {
 
 # CELLS BY CLASS
 # Fill and decap have no signal pins and count in no share, and taps count as cells, as in
-# sign-off's utilization.
+# sign-off's utilization. Spare cells are counted as cells and also on their own.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set signals 0
@@ -18,7 +18,9 @@ foreach inst [$block getInsts] {
       incr signals
     }
   }
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set class spare
+  } elseif {[$master isBlock]} {
     set class macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set class tap
