@@ -374,6 +374,77 @@ cycles with a core reset in about one cycle of 200. None differed.
      - none
      - interface specification, Resets
 
+Release 1.3: spare cells and the metal revision
+-----------------------------------------------
+
+The spare cells, the revision field and the metal-only change stage were read at their limits on
+trial databases of every level (placed, and after the clock tree), before the release build. The
+reading covered the spare flops in scan shift, the revision's tie cells through synthesis, scan
+stitching, the tie split and legalization, the four-state run, equivalence of the revision with its
+read data, the supply of every spare, keep-outs and utilization. It found no fault in the spares or
+the field. We list what it found in the change stage, and what it checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - Metal revision 1's change list connects the high tie's output to the bit's net, but
+       synthesis leaves that output on a one-pin net of its own, so ``flow/metal_eco.tcl`` stops
+       on its second line (``u_revision.g_bit[0].u_high/H is still on
+       u_revision.g_bit\[0\].high``).
+     - breaks the change stage
+     - The change list disconnects the high tie's output first (integration notes, Metal-only
+       changes, step 3).
+     - ``make signoff-metal-eco``
+   * - R28
+     - With R27 fixed, the emptied net of the high tie is do-not-touch, and removing it stops the
+       stage (ODB-0364).
+     - breaks the change stage
+     - The stage clears the mark of a net left with no pin before it removes it.
+     - ``make signoff-metal-eco``
+   * - R29
+     - The change's ``[frozen]`` table listed M2 to M7 and V1 to V6 as the layers that may change,
+       but sign-off reads ``layers`` as those that must stay, so every metal-only change would fail
+       ``frozen``. On a copy of release 1.2's distributor with one net's wire removed, layers V1 to
+       M6 failed on V1, M2, V2 and M3 while ``base_layers`` passed, and layers M7 alone passed.
+     - breaks the change's sign-off
+     - The table now holds M1 and the supply layers above the top's routing (V7, M8, V8, M9), and
+       the integration notes say so.
+     - ``make signoff-metal-eco``
+   * - R30
+     - The four-state run never read ``REVISION``, so an unknown revision bit would not be seen.
+       Reading it after reset in a copy of the run gave 0, and 5 with the constant at 5.
+     - none in function; a missing check
+     - The four-state run reads 0x028 after reset.
+     - ``scripts/xcheck/``
+   * - R31
+     - ``REVISION`` is read against ``+metal_revision`` in the ``registers`` run alone, not after a
+       reset of one domain. The field has no flop, so a reset cannot reach it.
+     - none
+     - none
+     - ``registers`` (after power-on reset and after writes of ones and zeros)
+
+Checked without a fault, on the trial databases:
+
+- Scan shift through chains that hold spare flops, some of them last on their chain and driving
+  the scan-out buffer, passed in the distributor (1,431 flops) and at the top (28,502 flops). Half
+  the spare flops hang on a clock gate's output, and every gate's test enable is ``scan_en``, so
+  they shift. The worst hold into a spare's scan input was +6.2 ps (placement parasitics, FF).
+- Synthesis keeps all eight revision tie cells, the scan stitch's tie clean-up keeps them, and the
+  tie split ahead of the clock tree leaves them and every spare tie net (36 pins) alone. A proof on
+  the top's synthesized netlist showed each bit of ``apb_prdata[3:0]`` at address 0x028 equal to its
+  tie net and bits 31:4 at 0.
+- Every spare and tie cell is on VDD and VSS, and none stands in a macro halo, a blockage or the
+  sensor's M1 to M4 obstruction.
+- Not read: equivalence, rtl, structure and gate-level simulation with spares, which need a final
+  netlist (release 1.3's sign-off runs them), and coverage.
+
 Reset tests
 -----------
 

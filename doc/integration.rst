@@ -305,7 +305,7 @@ location in um and cluster. A fix after the base layers are made goes as follows
    must drive. A spare flop keeps its clock, ``SE`` and scan chain connections, and only its ``D``
    leaves the tie. It is clocked by the branch of the registers around it.
 3. At least one revision bit is flipped: its net leaves one tie cell of the pair for the other one
-   beside it. ``METAL_REVISION`` and the bench's ``+metal_revision`` follow in the change's patch.
+   beside it, whose own one-pin net is removed. ``METAL_REVISION`` and the bench's ``+metal_revision`` follow in the change's patch.
 4. The changes are written as a list, one ``disconnect INSTANCE PIN`` or ``connect INSTANCE PIN
    NET`` a line, and ``flow/metal_eco.tcl`` applies them on the level's final database with every
    cell locked. It removes the wires of the nets that the list touches and routes those nets again
@@ -313,15 +313,16 @@ location in um and cluster. A fix after the base layers are made goes as follows
    into the change's own build folder.
 5. The change has its own sign-off configuration with the level's limits and a ``[frozen]`` table
    against the released database. The cells and fill (``base_layers``), the pins, the pin order and
-   the outline must stay, and only the routing layers of the level and their vias may differ (M2
-   to M7 and V1 to V6 at the top, M2 to M6 in a partition). RTL and testbench changes are a patch
+   the outline must stay, and so must every wire and via on M1 and on the supply layers above the
+   level's routing. Only the routing layers and their vias may differ (M2 to M7 and V1 to V6 at the
+   top, M2 to M6 and V1 to V5 in a partition). RTL and testbench changes are a patch
    in ``eco/NAME/`` that make applies to a copy of the sources, and the synthesis of that copy is
    the change's equivalence reference.
 
 A change inside a partition gives the partition a new layout, netlist, SPEF and timing views with
 the same LEF, and it needs a revision bit flipped at the top as well. The procedure was tried on a
-copy of the top (``make signoff-metal-eco``, metal revision 1, runs/ holds its record). It is not a
-release, and the released top reads revision 0.
+copy of the top (``make signoff-metal-eco``, metal revision 1). It is not a release, and the
+released top reads revision 0.
 
 Power and bumps
 ---------------

@@ -148,6 +148,7 @@ if {$changes == 0} {
 # Nets left with no pin are removed; every other touched net loses its wires.
 dict for {name net} $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
   } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -183,6 +183,7 @@ module mlsd_xcheck_tb;
 
     // registers, a few windows with partial ones, then idle
     apb(1'b0, 12'h000, 32'd0);
+    apb(1'b0, 12'h028, 32'd0);
     apb(1'b1, 12'h008, 32'd0);
     apb(1'b1, 12'h004, 32'h0000_22FF);
     apb(1'b0, 12'h040, 32'd0);
