@@ -42,6 +42,7 @@
       "rtl/mlsd_recursion.sv",
       "rtl/mlsd_reorder.sv",
       "rtl/mlsd_reset_sync.sv",
+      "rtl/mlsd_revision.sv",
       "rtl/mlsd_sensor_interface.sv",
       "rtl/mlsd_status_receiver.sv",
       "rtl/mlsd_status_sender.sv",
@@ -71,7 +72,7 @@
       "+test=alarm",
       "+test=resets",
       "+test=reset_phases +power_on=core_then_apb",
-      "+test=registers +power_on=apb_then_core"
+      "+test=registers +power_on=apb_then_core +metal_revision=0"
     ],
     "instance": "dut.u_distributor"
   },

@@ -41,6 +41,7 @@
       "rtl/mlsd_ram_256x64.sv",
       "rtl/mlsd_reorder.sv",
       "rtl/mlsd_reset_sync.sv",
+      "rtl/mlsd_revision.sv",
       "rtl/mlsd_ring.sv",
       "rtl/mlsd_scheduler.sv",
       "rtl/mlsd_sensor_interface.sv",
@@ -71,7 +72,7 @@
       "+test=alarm",
       "+test=resets",
       "+test=reset_phases +power_on=core_then_apb",
-      "+test=registers +power_on=apb_then_core"
+      "+test=registers +power_on=apb_then_core +metal_revision=0"
     ],
     "instance": "dut.u_engine_partition_0"
   },
