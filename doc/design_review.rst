@@ -414,8 +414,9 @@ the field. We list what it found in the change stage, and what it checked.
        ``frozen``. On a copy of release 1.2's distributor with one net's wire removed, layers V1 to
        M6 failed on V1, M2, V2 and M3 while ``base_layers`` passed, and layers M7 alone passed.
      - breaks the change's sign-off
-     - The table now holds M1 and the supply layers above the top's routing (V7, M8, V8, M9), and
-       the integration notes say so.
+     - The table now holds the supply layers above the top's routing (V7, M8, V8, M9), and the
+       integration notes say so. M1 is left out, since a new via on a cell pin lands on it (a trial
+       on the distributor failed ``layer/M1`` on such landings).
      - ``make signoff-metal-eco``
    * - R30
      - The four-state run never read ``REVISION``, so an unknown revision bit would not be seen.

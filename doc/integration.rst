@@ -309,13 +309,13 @@ location in um and cluster. A fix after the base layers are made goes as follows
 4. The changes are written as a list, one ``disconnect INSTANCE PIN`` or ``connect INSTANCE PIN
    NET`` a line, and ``flow/metal_eco.tcl`` applies them on the level's final database with every
    cell locked. It removes the wires of the nets that the list touches and routes those nets again
-   with the rest of the routing kept, and ``flow/finish.tcl`` then writes the GDS, netlist and SPEF
+   while every other wire stands in as an obstruction, so that no other net is rerouted, and ``flow/finish.tcl`` then writes the GDS, netlist and SPEF
    into the change's own build folder.
 5. The change has its own sign-off configuration with the level's limits and a ``[frozen]`` table
    against the released database. The cells and fill (``base_layers``), the pins, the pin order and
-   the outline must stay, and so must every wire and via on M1 and on the supply layers above the
-   level's routing. Only the routing layers and their vias may differ (M2 to M7 and V1 to V6 at the
-   top, M2 to M6 and V1 to V5 in a partition). RTL and testbench changes are a patch
+   the outline must stay, and so must every wire and via on the supply layers above the level's
+   routing. Only the routing layers, their vias and the via landings on M1 may differ (M1 to M7 and
+   V1 to V6 at the top, M1 to M6 and V1 to V5 in a partition). RTL and testbench changes are a patch
    in ``eco/NAME/`` that make applies to a copy of the sources, and the synthesis of that copy is
    the change's equivalence reference.
 

@@ -157,10 +157,63 @@ dict for {name net} $touched {
 puts "metal change: $changes changes, [dict size $touched] nets rerouted"
 
 # ROUTING
-# Pin access is found again ahead of the incremental global route, as in flow/timing_eco.tcl.
-pin_access
+# No new pin access ahead of the incremental global route: with it, global routing dropped the
+# wires of every net of a trial on the distributor.
 global_route -end_incremental {*}$route_options
+
+# HELD WIRES
+# The detailed router rips up and routes again every net that has route guides, and drops the
+# wires of every net that has none. So the wires of the untouched nets are detached from them,
+# stand in as obstructions while the touched nets are routed, and are attached again after.
+set held {}
+set obstructions {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  $net clearGuides
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $wire detach
+  lappend held $net $wire
+}
+puts "held wires: [expr {[llength $held] / 2}] nets, [llength $obstructions] obstructions"
+
 detailed_route -output_drc $build/logs/metal_eco_drc.rpt -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach {net wire} $held {
+  if {[$net getWire] ne "NULL"} {
+    error "the router wired the held net [$net getName]"
+  }
+  $wire attach $net
+}
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

@@ -9,10 +9,9 @@ synth = "build/eco/revision_1/mlsd_top/synth.v"
 odb = "build/eco/revision_1/mlsd_top/final.odb"
 gds = "build/eco/revision_1/mlsd_top/final.gds"
 
-# The cells, fill, pins and outline of the released top stay. The layers named here keep every
-# wire and via: M1, which holds the cells' pins and the rails, and the supply mesh above the top's
-# routing. M2 to M7 and V1 to V6 may change.
+# The cells, fill, pins and outline of the released top stay, and so do the supply layers above
+# the top's routing. M1 changes where a new via lands on a cell pin.
 [frozen]
 start = "build/mlsd_top/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
