@@ -529,6 +529,7 @@ $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.hash
 	  sed -i "s|\"$$file\"|\"$(ECO_SOURCE)/$$file\"|" $@ || exit 1; done
 
 $(ECO_BUILD)/mlsd_top/synth.v: $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/mlsd_top.mk \
 	  WORK_HOME=$(PROJECT)/$(ECO_BUILD)/flow/mlsd_top PROJECT=$(PROJECT) VERILOG_FILES="$(ECO_RTL)" \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(PROJECT)/$(ECO_BUILD)/flow/mlsd_top/results/asap7/mlsd_top/base/1_2_yosys.v
@@ -552,6 +553,9 @@ metal-eco: $(ECO_BUILD)/mlsd_top/final.odb $(ECO_BUILD)/mlsd_top/synth.v
 signoff-metal-eco: metal-eco
 	signoff run signoff/mlsd_top_$(ECO).toml -j $(SIGNOFF_RUN_JOBS_mlsd_top) --out $(ECO_BUILD)/signoff \
 	  | tee $(ECO_BUILD)/signoff.log
+	scripts/physical/drc_sram_markers.py --build $(BUILD) --markers $(ECO_BUILD)/signoff/drc/violations.txt \
+	  --report $(ECO_BUILD)/signoff/report.json
+	grep -q '^SIGNOFF OPEN' $(ECO_BUILD)/signoff.log
 
 # [frozen] must refuse a change list that also resizes one cell, on base_layers.
 ECO_CASE := $(BUILD)/eco/resized
@@ -563,4 +567,4 @@ metal-eco-test: $(BUILD)/mlsd_top/final.odb
 	  openroad -no_init -exit -threads $(THREADS_mlsd_top) flow/metal_eco.tcl 2>&1 | tee $(ECO_CASE)/mlsd_top/logs/metal_eco.log
 	! signoff run tests/cases/metal_eco/mlsd_top_resized.toml --only frozen --out $(ECO_CASE)/signoff \
 	  | tee $(ECO_CASE)/signoff.log
-	grep -q "base_layers" $(ECO_CASE)/signoff.log
+	grep -q "fail base_layers" $(ECO_CASE)/signoff.log
