@@ -126,7 +126,10 @@ foreach line [split [read $list] "\n"] {
       if {$inst eq "NULL" || $master eq "NULL"} {
         error "change list: $line"
       }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $master
+      $inst setDoNotTouch $kept
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
           dict set touched [[$iterm getNet] getName] [$iterm getNet]
