@@ -551,7 +551,7 @@ $(ECO_BUILD)/mlsd_top/final.odb: $(ECO_BUILD)/mlsd_top/routed.odb flow/finish.tc
 .PHONY: metal-eco signoff-metal-eco metal-eco-test
 metal-eco: $(ECO_BUILD)/mlsd_top/final.odb $(ECO_BUILD)/mlsd_top/synth.v
 signoff-metal-eco: metal-eco
-	signoff run signoff/mlsd_top_$(ECO).toml -j $(SIGNOFF_RUN_JOBS_mlsd_top) --out $(ECO_BUILD)/signoff \
+	signoff run signoff/mlsd_top_$(ECO).toml -j $(SIGNOFF_RUN_JOBS_mlsd_top) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff \
 	  | tee $(ECO_BUILD)/signoff.log
 	scripts/physical/drc_sram_markers.py --build $(BUILD) --markers $(ECO_BUILD)/signoff/drc/violations.txt \
 	  --report $(ECO_BUILD)/signoff/report.json

@@ -187,8 +187,8 @@ and scan stitching leave them alone. Their supply pins are joined before that ma
 The spare flops take the clock of the register nearest their cluster's centre, on the branch that
 it is on, gated or not, and they join that domain's scan chain. A flop that a fix uses then needs
 no clock wire and no change to the tree, whose balance already counts its pin, and it is shifted
-and tested with the rest. The cost is one clock pin per flop (2 of about 40 registers around each
-cluster), and on gated branches nothing while the engines are idle. A spare clock gate is not
+and tested with the rest. The cost is one clock pin per flop, two for about 150 registers of the
+level, and on gated branches nothing while the engines are idle. A spare clock gate is not
 provided. A fix that needs a new gated branch cannot keep the tree balanced with metal alone, and
 the existing gates' enables can be changed with spare gates. The flops are left free of the
 do-not-touch mark, because the clock tree builder stops on a do-not-touch sink.

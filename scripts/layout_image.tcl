@@ -26,7 +26,9 @@ puts $svg "<rect width=\"$width\" height=\"$height\" fill=\"#ffffff\" stroke=\"#
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match FILLER* $name]} {
+    continue
+  } elseif {[$master isBlock]} {
     rect [$inst getBBox] "#3060b0"
   } elseif {[string match *_SL $name]} {
     rect [$inst getBBox] "#d04040"
