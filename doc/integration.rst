@@ -273,9 +273,9 @@ Scan
 
 The block is full scan, and every clock gate's test enable is ``scan_en``. In shift both clocks run
 at 100 MHz and the tester drives ``scan_in`` and samples ``scan_out`` with 2.0 ns each way. Each
-chain holds one clock domain and at most 1,000 flops. In the release 1.2 build the chains hold
-28,456 flops: 6,205 in each engine partition, 1,415 in the distributor and 2,221 in the top (217
-of them on chain 39), and the longest chain holds 776.
+chain holds one clock domain and at most 1,000 flops. In the release 1.3 build the chains hold
+28,814 flops, spare flops included: 6,283 in each engine partition, 1,431 in the distributor and
+2,251 in the top (221 of them on chain 39), and the longest chain holds 786.
 
 =========== ========================== ==========
 chains      flops of                   clock
@@ -286,8 +286,8 @@ chains      flops of                   clock
 39          top, APB domain            ``apb_clk``
 =========== ========================== ==========
 
-The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,456 flops of
-release 1.2's routed top. The block is timed in the two modes above only, and no capture mode has
+The shift simulation (``scripts/scan_shift``) passed through all 40 chains and 28,814 flops of
+release 1.3's routed top. The block is timed in the two modes above only, and no capture mode has
 an SDC of its own.
 
 Metal-only changes
@@ -413,9 +413,10 @@ What was run
 The outline, pin positions, bump sites and sensor placement are those of the release 1.1 build,
 read from its floorplan log and its bump feed points, and the pin positions were computed from the
 flow's pin placement with its die size. Release 1.2 changed none of the floorplan's inputs, and
-its power grid stage wrote the same feed points. The scan chains and the timing, clock, sensor and
-partition port figures come from release 1.2's build, from the sign-off runs of the three levels
-and the project's own checks on the routed layouts (Release 1.2, Results), and the IR table from
+its power grid stage wrote the same feed points, as did release 1.3's. The scan chains come from
+release 1.3's build, and the timing, clock, sensor and partition port figures from release 1.2's
+build, from the sign-off runs of the three levels and the project's own checks on the routed
+layouts (Release 1.2, Results), and the IR table from
 release 1.1's runs, as it says. The hand-off views themselves have not been read into a
 chip-level flow, no chip-level IR analysis with a real bump map has been run, and no silicon
 exists.

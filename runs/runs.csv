@@ -50,3 +50,8 @@ engine_route_8,mlsd_engine_partition,sign-off PASS (release 1.2 build; port buff
 distributor_route_8,mlsd_distributor,sign-off PASS (release 1.2 build; port buffers; second finish and sign-off at 58715bc),9217,10.2,0,11.4,0,0 (router),1406,57.5,24.0,release_1_2.rst
 top_route_14,mlsd_top,timing repair stopped on DRT-1231 (release 1.2 build at 9170c0c and efd7693),,,,,,,,,,release_1_2.rst
 top_route_15,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.2 build at daa1823; registered reorder grant),11431,25.1,0,10.0,0,0 (router),1710,,5.9,release_1_2.rst
+distributor_release13_1,mlsd_distributor,sign-off FAIL on bench/gatesim/coverage/mutants alone (release 1.3 first attempt at 6bc497d; no +metal_revision in the partition's design file),9217,7.2,0,11.0,0,0 (router),1421,57.8,,release_1_3.rst
+engine_release13,mlsd_engine_partition,sign-off PASS (release 1.3 build at 6d10381; 39 spare clusters),51998,11.9,0,3.6,0,0 (router),7419,57.8,28.8,release_1_3.rst
+distributor_release13,mlsd_distributor,sign-off PASS (release 1.3 build at 6d10381; 8 spare clusters),9217,7.2,0,11.0,0,0 (router),1421,57.8,24.1,release_1_3.rst
+top_release13,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.3 build at 6d10381; 15 spare clusters; metal revision 0),9339,29.6,0,8.7,0,0 (router),1767,,5.5,release_1_3.rst
+top_metal_revision_1,mlsd_top,sign-off FAIL on record alone (no row yet) with drc open; frozen PASS (metal revision 1 on a copy of the release 1.3 top),9339,29.6,0,8.7,0,0 (router),1767,,,metal_revision_1.rst

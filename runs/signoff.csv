@@ -5,52 +5,52 @@ mlsd_distributor,bench_latency_cycles,195
 mlsd_distributor,bench_load_end_ns,4828.8
 mlsd_distributor,bench_load_start_ns,3105
 mlsd_distributor,bench_symbols_per_cycle,8
-mlsd_distributor,cell_area_um2,1405.69
+mlsd_distributor,cell_area_um2,1420.73
 mlsd_distributor,core_area_um2,4592.96
 mlsd_distributor,die_area_um2,4930.2
 mlsd_distributor,excepted_endpoints,8
 mlsd_distributor,exceptions,4
-mlsd_distributor,hold_slack_ns,0.01142
+mlsd_distributor,hold_slack_ns,0.011047
 mlsd_distributor,period_ns,1
-mlsd_distributor,power_mw,16.7329
-mlsd_distributor,setup_slack_ns,0.010235
+mlsd_distributor,power_mw,16.7589
+mlsd_distributor,setup_slack_ns,0.0072
 mlsd_distributor,synth_cells,9217
-mlsd_distributor,timed_endpoints,6324
-mlsd_distributor,wire_length_um,52566.4
+mlsd_distributor,timed_endpoints,6356
+mlsd_distributor,wire_length_um,52567
 mlsd_engine_partition,bench_idle_end_ns,2589.3
 mlsd_engine_partition,bench_idle_start_ns,389.3
 mlsd_engine_partition,bench_latency_cycles,195
 mlsd_engine_partition,bench_load_end_ns,4828.8
 mlsd_engine_partition,bench_load_start_ns,3105
 mlsd_engine_partition,bench_symbols_per_cycle,8
-mlsd_engine_partition,cell_area_um2,7322.98
+mlsd_engine_partition,cell_area_um2,7418.93
 mlsd_engine_partition,core_area_um2,12979.3
 mlsd_engine_partition,die_area_um2,13526.9
 mlsd_engine_partition,excepted_endpoints,16
 mlsd_engine_partition,exceptions,4
-mlsd_engine_partition,hold_slack_ns,0.003907
+mlsd_engine_partition,hold_slack_ns,0.003614
 mlsd_engine_partition,period_ns,1
-mlsd_engine_partition,power_mw,26.4689
-mlsd_engine_partition,setup_slack_ns,0.020966
+mlsd_engine_partition,power_mw,26.5625
+mlsd_engine_partition,setup_slack_ns,0.011918
 mlsd_engine_partition,synth_cells,51998
-mlsd_engine_partition,timed_endpoints,25172
-mlsd_engine_partition,wire_length_um,271966
+mlsd_engine_partition,timed_endpoints,25328
+mlsd_engine_partition,wire_length_um,272934
 mlsd_top,bench_idle_end_ns,2589.3
 mlsd_top,bench_idle_start_ns,389.3
 mlsd_top,bench_latency_cycles,195
 mlsd_top,bench_load_end_ns,4828.8
 mlsd_top,bench_load_start_ns,3105
 mlsd_top,bench_symbols_per_cycle,8
-mlsd_top,cell_area_um2,1709.59
+mlsd_top,cell_area_um2,1767.23
 mlsd_top,core_area_um2,86713.8
 mlsd_top,die_area_um2,88132.8
 mlsd_top,excepted_endpoints,692
 mlsd_top,exceptions,16
-mlsd_top,hold_slack_ns,0.009978
+mlsd_top,hold_slack_ns,0.008737
 mlsd_top,max_delays_ns,1
 mlsd_top,period_ns,1
-mlsd_top,power_mw,140.543
-mlsd_top,setup_slack_ns,0.02508
-mlsd_top,synth_cells,9364
-mlsd_top,timed_endpoints,10344
-mlsd_top,wire_length_um,138824
+mlsd_top,power_mw,141.029
+mlsd_top,setup_slack_ns,0.029575
+mlsd_top,synth_cells,9339
+mlsd_top,timed_endpoints,10404
+mlsd_top,wire_length_um,140676

@@ -1,0 +1,98 @@
+Metal revision 1: a metal-only change tried
+===========================================
+
+Metal revision 1 flips bit 0 of ``REVISION.METAL`` on a copy of release 1.3's final top by metal
+alone: the bit's net leaves the low tie cell of its pair for the high one beside it. It tries the
+metal-only procedure of the integration notes (Metal-only changes) before a fix needs it. It is not
+a release, and the released top reads revision 0.
+
+The stage
+---------
+
+``flow/metal_eco.tcl`` applies a change list with every cell locked, removes the wires of the nets
+that the list touches and routes them again, and ``flow/finish.tcl`` writes the GDS, netlist and
+SPEF into ``build/eco/revision_1/``. ``eco/revision_1/source.patch`` sets ``METAL_REVISION`` to 1
+and the bench's ``+metal_revision`` to 1 in a copy of the sources, whose synthesis is the change's
+equivalence reference. ``signoff/mlsd_top_revision_1.toml`` holds ``[frozen]`` against the released
+``build/mlsd_top/final.odb`` with base layers, pins, pin order and outline kept, and V7 to M9.
+
+Before the top, the stage was tried on a copy of the first release 1.3 build's distributor, with a
+spare NAND2's input moved from its tie to a register output (2 nets touched):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - the router with every guide
+     - untouched wires held
+   * - wires in track assignment
+     - 45,452 vertical, 31,667 horizontal
+     - 27 vertical, 26 horizontal
+   * - violations after iteration 0
+     - 2,911
+     - 0
+   * - ``frozen`` nets_rerouted
+     - 5,236
+     - 2
+   * - ``frozen`` with V6 to M9 kept
+     - PASS
+     - PASS
+
+The first version ran pin access again ahead of the incremental global route, as the top's timing
+repair does. Global routing then dropped the wires of every net (11,200 before, 0 after), and the
+detailed router routed the whole level again. Without it the wires stay, but the detailed router
+still rips up every net that has route guides and drops the wires of every net that has none. The
+stage therefore detaches the untouched nets' wires, puts their shapes in as obstructions (391,132
+in the distributor), routes the touched nets, and attaches the wires again. With the whole level
+rerouted, ``frozen`` also failed M1 on 3,406 via landings, so M1 is not among the kept layers: a new
+connection to a cell pin always lands a via on it.
+
+On the top
+----------
+
+``make signoff-metal-eco`` ran in a clone of ``95bbbf9`` whose build folder linked to release 1.3's
+levels, on a copy of release 1.3's final top (built at ``6d10381``). The stage printed::
+
+    change: disconnect u_revision.g_bit[0].u_low L
+    change: disconnect u_revision.g_bit[0].u_high H
+    change: connect u_revision.g_bit[0].u_high H u_revision.g_bit[0].low
+    metal change: 3 changes, 2 nets rerouted
+    held wires: 12351 nets, 494812 obstructions
+    [INFO DRT-0199]   Number of violations = 0.
+
+The change's sign-off run (``signoff/mlsd_top_revision_1.toml``, ``--out build/eco/revision_1/signoff``)::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    OPEN  drc          3 of 4 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for mlsd_top_revision_1: run once with --record, and commit it
+    SIGNOFF FAIL mlsd_top_revision_1 (not signed off): 29 passed; failed: record; open: drc
+
+- ``frozen``: base layers, pins, pin order, outline and V7 to M9 with 0 changes; figures
+  cells_added 0, cells_resized 0, cells_moved 0, nets_rerouted 1, and cells_removed 1, which we
+  have not traced, since ``base_layers`` found no cell gone.
+- ``equiv`` proved the changed netlist equal to the synthesis of the patched RTL (bit 0 from the
+  high tie): 131 outputs and 2,237 registers.
+- The bench passed on the patched RTL, and ``gatesim`` on both netlists, with ``+metal_revision=1``:
+  the registers run reads ``REVISION`` as 1 at gate level.
+- ``drc`` is open on the top's 'tool:' row (2,487 M4.W.3 markers on the partitions' SRAM pins),
+  listed for this configuration too.
+- ``record`` failed: a first run of a new configuration must write its row with ``--record``. The
+  target now passes ``SIGNOFF_RECORD``; the run was not repeated. Timing and power equal the
+  released top's (setup +29.6 ps, hold +8.7 ps, 141.0 mW).
+
+The bad input
+-------------
+
+``make metal-eco-test`` applies the same list with ``resize spare_0_inv0 INVx3_ASAP7_75t_R`` added.
+The first try stopped in the stage itself (ODB-0368, a do-not-touch cell's master), which
+``f7b246f`` fixed. Then::
+
+    FAIL  frozen       7 of 8 items passed
+            fail base_layers: 2 changes: spare_0_inv0 (INVx2_ASAP7_75t_R gone from 54.594 1.89 MX),
+            spare_0_inv0 (INVx3_ASAP7_75t_R new at 54.594 1.89 MX)
+
+as the target expects.

@@ -6,60 +6,73 @@ four-state trellis in eight engines, and returns two Gray-bit LLRs per symbol in
 built in ASAP7 as a top (`mlsd_top`: reorder buffer, APB3 registers, sensor interface) with two
 hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is placed four times.
 
-![routed top](runs/mlsd_top_routed_1_2.png)
+![final top with its spare cells](runs/mlsd_top_spares.png)
 
-The design is **not signed off**. Release 1.2 is made: both partitions buffer every data and control
-port at its pin, their views carry the partitions' own derates in their setup and hold arcs, flat
-timing counts the port budgets from the top's own reference register, and the reorder buffer
-registers its write grant (`runs/release_1_2.rst`). Both partitions read SIGNOFF PASS, in their
-sign-off runs and in their release runs. The top's run is open on the drc 'tool:' row alone, and
-its release run fails on that row alone. Every
-own check passes. The release build is not one `make signoff` invocation: it started as one at
-`9170c0c` and was carried forward in the same build folder through three fixes to `daa1823`
-(`runs/release_1_2.rst`, The build). Release 1.1 stays recorded at `24d3e3c`
-(`runs/release_1_1.rst`) and release 1.0 at `1b4bc36` (`runs/release_1_0.rst`, built at
-`79ca747`). The picture above is release 1.2's routed top. The figures below name the build they
-come from. Figures that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout)
-are estimates.
+The picture is release 1.3's final top: the four engine partitions, the distributor (west) and the
+reorder buffer's SRAMs (east) in blue, the top's cells by threshold voltage, its spare clusters in
+magenta and the metal revision's tie cells in cyan.
+
+The design is **not signed off**. Release 1.3 is made (`runs/release_1_3.rst`): every level carries
+spare cells for metal-only fixes, the top has a read-only metal revision field (`REVISION.METAL`,
+0 in this release) whose bits come from tie cells, and the metal-only procedure was tried on a copy
+of the final top as metal revision 1 (`runs/metal_revision_1.rst`). The release build is one
+`make -j3 signoff` invocation in an empty folder of a clean clone of `6d10381`, after a first
+attempt at `6bc497d` was stopped on a fault of the partitions' bench settings. Both partitions read
+SIGNOFF PASS in their sign-off runs and in their release runs. The top's run is open on the drc
+'tool:' row alone. Every own check passes but one: the top's clk skew is 159.1 ps against its 150 ps target (124.1 ps in release 1.2). The build's own-checks-test also failed, on a fault of the spare check's bad input, which was fixed and run again on the build's databases. Release 1.2 stays recorded at `9b7eb6f` (`runs/release_1_2.rst`),
+release 1.1 at `24d3e3c` and release 1.0 at `1b4bc36`. The figures below name the build they come
+from. Figures that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are
+estimates.
 
 ## Targets and results
 
-"1.2" is release 1.2's build (`runs/release_1_2.rst`, last step at `daa1823`); "1.1" is release
-1.1's build (`runs/release_1_1.rst`, last step at `293caf0`, recorded at `24d3e3c`).
+"1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `6d10381`); "1.2" is release 1.2's
+build (`runs/release_1_2.rst`, last step at `daa1823`).
 
-| target | limit | release 1.2 | release 1.1 | source |
+| target | limit | release 1.3 | release 1.2 | source |
 | --- | --- | --- | --- | --- |
 | throughput | 8 symbols/cycle | 8.000 | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
-| latency | at most 288 cycles | 195 (193 to 195 over the runs) | 195 | bench, `FIGURE latency_cycles` |
-| symbol 0 and 1 error rate (R13) | within 1.5 times the mean of symbols 2 to 61 | not rerun (no change to the engines) | 0.87 and 1.03 times; overall 3.6e-5 | `model/symbol0_study.py`, 2.55 million windows |
-| bench runs | all pass | all ten on RTL and gate level at every level | all ten on RTL and gate level at every level | `signoff run` bench and gatesim |
-| directed mutants | every one caught | forward start 20 of 20, reorder write arbitration 10 of 10 | forward start 20 of 20 | `make start-mutants`, `make reorder-mutants` |
-| engine partition, sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +3.9 ps TT (+5.0 ps FF), IR 0.32%, 26.5 mW (estimates) | OPEN on the die area goal only; setup +28.1 ps, hold +4.1 ps | `signoff run` |
-| engine partition size | 48,000 cells planned | 51,998 synthesized, 53,976 placed | 51,998, 53,941 | `signoff run` |
-| distributor, sign-off | SIGNOFF PASS | PASS: setup +10.2 ps SS, hold +11.4 ps FF, IR 0.21%, 16.7 mW (estimates) | PASS: setup +15.8 ps, hold +10.6 ps | `signoff run` |
-| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row only (2,487 markers); setup +25.1 ps SS, hold +10.0 ps FF, IR 1.09%, 140.5 mW (estimates), 0 router violations | OPEN on the die area goal, the drc 'tool:' row and the engine partition's OPEN; setup +13.7 ps, hold +11.7 ps | `signoff run` |
-| release runs (`signoff run --release`) | SIGNOFF PASS | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row, which a release run counts as a failure) | distributor PASS; engine partition FAIL on goals; top FAIL on drc, levels and goals | `runs/release_1_2.rst` |
+| latency | at most 288 cycles | 195 | 195 | bench, `FIGURE latency_cycles` |
+| bench runs | all pass | all ten on RTL and gate level at every level, `REVISION` read as 0 | all ten | `signoff run` bench and gatesim |
+| directed mutants | every one caught | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | the same | `make start-mutants`, `make reorder-mutants` |
+| engine partition, sign-off | SIGNOFF PASS | PASS: setup +11.9 ps SS, hold +3.6 ps FF, IR 0.32%, 26.6 mW (estimates) | PASS: +21.0 ps, +5.0 ps FF, 26.5 mW | `signoff run` |
+| distributor, sign-off | SIGNOFF PASS | PASS: setup +7.2 ps SS, hold +11.0 ps FF, IR 0.20%, 16.8 mW (estimates) | PASS: +10.2 ps, +11.4 ps, 16.7 mW | `signoff run` |
+| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row only (2,487 markers); setup +29.6 ps SS, hold +8.7 ps FF, IR 1.10%, 141.0 mW (estimates) | OPEN on the same row; +25.1 ps, +10.0 ps, 140.5 mW | `signoff run` |
+| release runs (`signoff run --release`) | SIGNOFF PASS | distributor PASS, engine partition PASS; top's run not finished when this was written | distributor PASS, engine partition PASS; top FAIL on drc alone | `runs/release_1_3.rst` |
+| spare cells | 1 to 2% of instances, a cluster within reach of every register | PASS: 39, 8 and 15 clusters (1.18%, 1.20% and 1.43% of the instances), farthest register 15.5, 20.9 and 14.2 um (reach 20, 28 and 24 um) | none | `scripts/spares/list.tcl` |
+| metal-only change (revision 1) | `[frozen]` and every other item | frozen PASS (0 base-layer changes, 1 net rerouted), gatesim reads revision 1; OPEN on drc, FAIL on record (no row yet for the new configuration) | not tried | `runs/metal_revision_1.rst` |
 | die | 2:1, partitions at 54% | 419.84 x 209.92 um (88,133 um2, goal 88,140) | the same | `doc/floorplan.rst` |
-| partition ports | one buffer at each data and control pin | PASS: 97 inputs and 38 outputs (engine partition), 108 and 187 (distributor); worst drive 3.58 ps/fF at SS | 30 of the engine partition's 38 outputs driven by INVx1 with internal loads, 14.10 ps/fF | `scripts/port_buffers/` |
-| flat timing across the levels | setup and hold met | PASS without the input margin: func setup +16.9 ps SS, hold +8.0 ps FF; shift setup +132.9 ps, hold +8.0 ps | PASS: func setup +5.7 ps SS, hold +7.4 ps FF | `scripts/flat_timing/` |
-| idle power | at most 15% of load | PASS: 4.2% (idle 5.6 mW, full load 131.8 mW; estimate) | PASS: 4.3% | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.796 ns, hold 15.4 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.805 ns, hold 19.3 ps; IR 0.17% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| SLVT share | at most 35% | 28.8% engine partition, 24.0% distributor, 5.9% top | 28.8%, 24.4%, 3.9% | `scripts/check_slvt.sh` |
-| partition utilization | start 54% (1.5 points), final at most 58% of the box | engine partition 54.7% to 57.1%, distributor 54.7% to 57.5% | 54.7% to 57.0% in both | `scripts/physical/utilization.sh` |
-| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (28,456 flops at the top) | PASS: 8, 4 and 40 chains (28,448 flops at the top) | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps; levels within 50 ps | PASS: engine partition 348.4 ps, skew 39.8 ps; distributor 231.3 ps, skew 47.3 ps; top 636.5 ps, skew 124.1 ps, levels within 18.5 ps | PASS: 350.3 ps, skew 39.9 ps; 231.3 ps, skew 48.7 ps; 650.0 ps, skew 136.5 ps | `scripts/physical/clock_tree.py` |
+| flat timing across the levels | setup and hold met | PASS: func setup +19.0 ps SS, hold +8.7 ps FF | PASS: +16.9 ps, +8.0 ps | `scripts/flat_timing/` |
+| idle power | at most 15% of load | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | PASS: 4.2% | `scripts/power_ratio/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.799 ns, hold 15.4 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.796 ns, hold 15.4 ps | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| SLVT share | at most 35% | 28.8% engine partition, 24.1% distributor, 5.5% top | 28.8%, 24.0%, 5.9% | `scripts/check_slvt.sh` |
+| partition utilization, spares counted | start 54% (1.5 points), final at most 58% of the box | engine partition 55.4% to 57.8%, distributor 55.1% to 57.8% | 54.7% to 57.1%, 54.7% to 57.5% (no spares) | `scripts/physical/utilization.sh` |
+| partition ports | one buffer at each data and control pin | PASS: 97 inputs and 38 outputs (engine partition), 108 and 187 (distributor) | PASS | `scripts/port_buffers/` |
+| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (28,814 flops at the top, spare flops included) | PASS: 28,456 flops at the top | `scripts/scan_shift/` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 653.8 ps, levels within 22.8 ps; **top clk skew 159.1 ps, MISS** | PASS | `scripts/physical/clock_tree.py` |
 | drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | PASS: 2,487 of 2,487 | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
-| four-state run | no unknown control output | PASS | PASS | `scripts/xcheck/` |
+| four-state run | no unknown control output, `REVISION` known | PASS | PASS | `scripts/xcheck/` |
+| own checks' bad inputs | each check fails on its case | the spare check's case stopped before the check in the build (own-checks-test failed); fixed at `d721dca` and run on the build's database: the check fails as intended | PASS | `make own-checks-test` |
 
 ## Open items
 
-- Release 1.2 is not one `make signoff` invocation. The distributor's first sign-off run in the
-  release build failed grid and ir: global_connect skips do-not-touch cells, so its 295 new port
-  buffers were on no supply net. The finish stage was fixed at `58715bc`, the build's clone moved to
-  it before the engine partition's finish stage, and the distributor's finish stage, views and
-  sign-off were run again by hand in the same build folder. The top's routing stage then failed
-  twice in its timing repair (DRT-1231) and was run again by `make` at `efd7693` and `daa1823`
-  (`runs/release_1_2.rst`, The build).
+- The top's clk skew over its registers is 159.1 ps against 150 ps in release 1.3's build (124.1 ps
+  in release 1.2's), from `u_core_control.datapath_enable` at 580.9 ps to the status sender's
+  registers at about 734 ps. It stands in `signoff/pending` and has not been worked on.
+- Metal revision 1's sign-off run passed every item but record, which failed because
+  `runs/signoff.csv` had no row for the new configuration (drc is open on the same 'tool:' row as
+  the top's). The target now passes `SIGNOFF_RECORD`, and the run has not been repeated.
+- The first release 1.3 attempt (`6bc497d`) was stopped: the partitions' own design files gave the
+  registers run no `+metal_revision`, so the distributor's bench, gatesim, coverage and mutants
+  failed. The build was begun again from an empty folder at `6d10381`.
+- Setup slack at the partitions' output ports fell with the spares: the engine partition from
+  +21.0 to +11.9 ps (`result_llr[17]`), the distributor from +10.2 to +7.2 ps (`status_target[11]`).
+  The start utilization of the engine partition is 55.4%, 0.1 point inside its band, and the
+  distributor ends at 57.8% against 58%.
+- The top's timing repair runs pin access again before its incremental global route (release 1.2,
+  DRT-1231). A trial of the metal-only stage showed that this drops every wire of the level, which
+  is why the repair reroutes the whole top. The metal-only stage leaves it out and holds the
+  untouched wires as obstructions instead.
 - The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which the
   top's run does not draw. It stands in `signoff/pending` as a fault of the sign-off tool;
   `scripts/physical/drc_sram_markers.py` stands in and passes.
@@ -112,8 +125,10 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, partition port buffers and the views' port drive, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make handoff`, `make handoff-check` | the hand-off views under `build/handoff/` and their read-back check |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, partition port buffers and the views' port drive, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, spare cells, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make handoff`, `make handoff-check` | the hand-off views under `build/handoff/` and their read-back check, with each level's list of spare cells |
+| `make spares-LEVEL`, `make spares-image-LEVEL` | the spare cell check and list of a level, and its final layout with the spares marked, in `runs/` |
+| `make signoff-metal-eco`, `make metal-eco-test` | metal revision 1 of the top, a metal-only change on a copy of the final top, and its sign-off; the same change with one cell resized, which `[frozen]` must refuse |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
