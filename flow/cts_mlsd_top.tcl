@@ -270,3 +270,51 @@ if {[info exists partition_balance]} {
   }
 }
 
+
+# EARLY REGISTERS
+# A far register moved to the register tree's root above came out ahead of every other register:
+# in release 1.3's first build the datapath gate's enable flop, whose wire from the root the
+# long-wire repair buffered with fast cells, was clocked at 580.9 ps at SS after routing against
+# 617.0 ps for the earliest other register, and set the top's clk skew at 159.1 ps (the
+# specification's Clock tree targets give 150). The placement estimate showed the same gap (649.1
+# against 685.8 ps at the tree stage). Where one of the top's own registers on clk is earlier
+# than the fifth percentile of their arrivals by more than clock_early_limit, it gets a buffer
+# beside its clock pin, one a round, until none is. The tree builder takes no latency on a pin,
+# so the buffers are placed by hand.
+if {[info exists clock_early_limit]} {
+  set ::clock_tree_built 1
+  source flow/repair_constraints.tcl
+  set early_index 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $iterm]
+      }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set floor [expr {[lindex $arrivals [expr {[llength $arrivals] / 20}] 0] - $clock_early_limit}]
+    set early {}
+    foreach item $arrivals {
+      if {[lindex $item 0] < $floor} {
+        lappend early $item
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach item $early {
+      lassign $item arrival iterm
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [list $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_early_[incr early_index]
+      puts [format "early register %s: %.1f ps against a floor of %.1f ps, buffer %d beside it" \
+        $pin_name $arrival $floor $early_index]
+    }
+  }
+  estimate_parasitics -placement
+}

@@ -75,6 +75,8 @@ set partition_clock_offset 3.0
 set sram_clock_stage buffered
 # longest clock wire left unbuffered after the tree, um
 set clock_wire_limit 60
+# a register of the top's own this much earlier than their fifth percentile gets buffers, ps
+set clock_early_limit 15
 # leaves with more slew than this at the slow corner are split, ps
 set clock_leaf_slew 45
 # inputs bounded by set_max_delay, with no input delay
