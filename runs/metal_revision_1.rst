@@ -80,9 +80,27 @@ The change's sign-off run (``signoff/mlsd_top_revision_1.toml``, ``--out build/e
   the registers run reads ``REVISION`` as 1 at gate level.
 - ``drc`` is open on the top's 'tool:' row (2,487 M4.W.3 markers on the partitions' SRAM pins),
   listed for this configuration too.
-- ``record`` failed: a first run of a new configuration must write its row with ``--record``. The
-  target now passes ``SIGNOFF_RECORD``; the run was not repeated. Timing and power equal the
-  released top's (setup +29.6 ps, hold +8.7 ps, 141.0 mW).
+- ``record`` failed: a first run of a new configuration must write its row with ``--record``.
+  Timing and power equalled that top's (setup +29.6 ps, hold +8.7 ps, 141.0 mW).
+
+On release 1.3's third build
+----------------------------
+
+The release was built again at ``430df3b`` (``runs/release_1_3.rst``), and the change was made
+once more on that build's final top, in the same clone, with ``make signoff-metal-eco
+SIGNOFF_RECORD=--record THREADS_mlsd_top=4 SIGNOFF_RUN_JOBS_mlsd_top=4``, beside the top's release
+run. The stage again printed ``3 changes, 2 nets rerouted`` with no violation left, and the run
+read::
+
+    PASS  frozen       8 of 8 items passed
+    OPEN  drc          3 of 4 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mlsd_top_revision_1 (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` gave the same figures as before (nets_rerouted 1, cells_removed 1, every kept layer
+with 0 changes). Setup +23.0 ps, hold +11.4 ps and 141.0 mW equal the third build's top, and
+``scripts/physical/drc_sram_markers.py`` placed all 2,487 drc markers on the partitions' SRAM pins.
+The rows it wrote are in ``runs/signoff.csv``, so that a later run is compared with them.
 
 The bad input
 -------------

@@ -34,12 +34,60 @@ clean clone, with the lock beside the clone, so that every sign-off run compared
        OPEN on the drc 'tool:' row alone. ``own-checks-test`` stopped in the spare check's bad
        input (ODB-0362: the case could not remove a do-not-touch cell), before the check ran;
        ``d721dca`` fixed the case, and ``make own-checks-test`` in a clone of ``d721dca`` on this
-       build's databases then passed. The top's clock tree missed its skew target (below).
+       build's databases then passed. The top's clock tree missed its skew target, 159.1 ps
+       against 150.
+   * - ``430df3b``
+     - the whole invocation, from an empty folder
+     - Ran to its end. Both partitions SIGNOFF PASS, the top OPEN on the drc 'tool:' row alone,
+       and every own check passed, ``own-checks-test`` and the top's clock tree among them. The
+       invocation ends 'not signed off' on the top's mark, since only SIGNOFF PASS counts.
 
 ``6d10381`` changes only the partitions' bench settings (``designs/*.json``), so the layouts of
-both attempts are the same up to where the first one stopped. The commits after ``6d10381`` change
-the metal-only change stage, its sign-off configuration, documents and records, none of which
-the build reads.
+the first two attempts are the same up to where the first one stopped. Between ``6d10381`` and
+``430df3b`` the build reads new files in two places. The spare check's bad input lifts
+do-not-touch before it removes a cell (``d721dca``), and the top's tree stage delays a register
+that comes out far ahead of the others (``430df3b``, below). The rest changed the metal-only stage,
+its sign-off configuration, documents and records. Both partitions came out of the third attempt
+with the figures of the second, to the last digit. The figures below are the third attempt's.
+
+The top's clock skew
+--------------------
+
+In the second attempt the top's clk skew was 159.1 ps at SS, against 150 ps in the specification's
+clock tree targets (124.1 ps in release 1.2). One register set it. The datapath gate's enable flop
+(``u_core_control.datapath_enable``) hung on a leaf 190 um away, so the tree stage moved it to the
+register tree's root as a far register. The long-wire repair then buffered its new wire with fast
+cells, and it was clocked at 580.9 ps, 36 ps ahead of the earliest other register (617.0 ps). The
+placement estimate at the end of the tree stage showed the same gap (649.1 against 685.8 ps).
+
+The tree stage now ends with one more step. A register of the top's own that is more than 15 ps
+earlier than the fifth percentile of their arrivals gets a buffer beside its clock pin, one a
+round. The stage's log of the third attempt::
+
+    early register u_core_control.datapath_enable$_DFF_P_/CLK: 612.1 ps against a floor of 624.5 ps, buffer 1 beside it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top, clk at SS, final layout
+     - second attempt (``6d10381``)
+     - third attempt (``430df3b``)
+   * - earliest register
+     - 580.9 ps (``datapath_enable``)
+     - 611.1 ps
+   * - latest register
+     - 740.0 ps
+     - 744.0 ps
+   * - skew (limit 150 ps)
+     - 159.1 ps, MISS
+     - 132.9 ps, PASS
+   * - mean insertion (limit 700 ps)
+     - 653.8 ps
+     - 657.2 ps
+   * - setup SS, hold FF (sign-off)
+     - +29.6 ps, +8.7 ps
+     - +23.0 ps, +11.4 ps
 
 Changes
 -------
@@ -78,18 +126,18 @@ Sign-off runs of the build (``signoff run ... --record``, ``runs/signoff.csv``):
      - SIGNOFF PASS
    * - top sign-off
      - OPEN, 28 passed; open: drc (the 'tool:' row, 2,487 M4.W.3 markers, tried again, same
-       cause); setup +29.6 ps SS (``u_engine_partition_2/status_busy[1]`` to
-       ``u_status_sender.status_data[99]``), hold +8.7 ps FF, IR 1.10%, 141.0 mW (estimate),
-       9,339 cells synthesized
+       cause); setup +23.0 ps SS (``u_engine_partition_2/status_busy[1]`` to
+       ``u_status_sender.status_data[99]``), hold +11.4 ps FF (``apb_pwdata[1]``), IR 1.10%,
+       141.0 mW (estimate), 9,339 cells synthesized
      - SIGNOFF PASS
    * - bench (every level)
      - 10 runs pass bit-exact at RTL and gate level; ``REVISION`` reads 0
      - all pass
    * - flat timing
-     - PASS: func setup +19.0 ps SS, hold +8.7 ps FF
+     - PASS: func setup +12.4 ps SS, hold +9.0 ps FF
      - setup and hold met
    * - sensor interface and supply
-     - PASS: setup 8.799 ns, hold 15.4 ps; VDD_SENSOR apart, IR 0.17%
+     - PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17%
      - ``signoff`` views
    * - spare cells
      - PASS at every level: 39, 8 and 15 clusters (663, 136 and 255 cells), every register within
@@ -100,9 +148,9 @@ Sign-off runs of the build (``signoff run ... --record``, ``runs/signoff.csv``):
        flops), spare flops included
      - every chain
    * - clock trees, SS
-     - engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 653.8 ps,
-       levels within 22.8 ps, partition clock pins at most 30.7 ps of slew, all PASS; top clk skew
-       159.1 ps (580.9 ps at ``u_core_control.datapath_enable`` to 740.0 ps), MISS
+     - engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps,
+       clk skew 132.9 ps (611.1 to 744.0 ps), levels within 25.9 ps, partition clock pins at most
+       30.7 ps of slew, all PASS
      - 400/300/700 ps; 60/60/150 ps
    * - SLVT share
      - 28.8% engine partition, 24.1% distributor, 5.5% top
@@ -142,11 +190,11 @@ Release 1.2's build (no spares) against this one. Cells are the placed instances
    * - cells with spares (1.3)
      - 56,182
      - 11,367
-     - 17,794
+     - 17,786
    * - cells without spares (1.3, 1.2)
      - 55,519, 55,481
      - 11,231, 11,279
-     - 17,539, 17,268
+     - 17,531, 17,268
    * - utilization, start to final (1.3, 1.2)
      - 55.4% to 57.8%, 54.7% to 57.1%
      - 55.1% to 57.8%, 54.7% to 57.5%
@@ -154,11 +202,11 @@ Release 1.2's build (no spares) against this one. Cells are the placed instances
    * - setup, SS (1.3, 1.2)
      - +11.9 ps, +21.0 ps
      - +7.2 ps, +10.2 ps
-     - +29.6 ps, +25.1 ps
+     - +23.0 ps, +25.1 ps
    * - hold, FF (1.3, 1.2)
      - +3.6 ps, +5.0 ps
      - +11.0 ps, +11.4 ps
-     - +8.7 ps, +10.0 ps
+     - +11.4 ps, +10.0 ps
    * - power, TT workload (1.3, 1.2; estimates)
      - 26.56 mW, 26.5 mW
      - 16.76 mW, 16.7 mW
@@ -183,15 +231,15 @@ same databases, each with ``--out`` to a folder of its own::
 
     SIGNOFF PASS mlsd_distributor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlsd_engine_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run (``--out build/release/mlsd_top``, started after the top's sign-off run) had
-passed every item it had reached, bench, coverage, power, routing and macros among them, and was
-still in drc when this record was written. Its verdict is not recorded here.
+The top's release run failed drc alone, on the same 2,487 M4.W.3 markers, since a release run takes
+no pending row. Every other item passed, record among them.
 
 What was not run or not met
 ---------------------------
 
-- Metal revision 1's run failed record alone, for want of a row in ``runs/signoff.csv``
+- Metal revision 1's run on this build is open on the drc 'tool:' row alone
   (``runs/metal_revision_1.rst``).
 - The top's drc stays on its 'tool:' row, and ``scripts/physical/drc_sram_markers.py`` passes in
   its place.

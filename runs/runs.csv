@@ -55,3 +55,7 @@ engine_release13,mlsd_engine_partition,sign-off PASS (release 1.3 build at 6d103
 distributor_release13,mlsd_distributor,sign-off PASS (release 1.3 build at 6d10381; 8 spare clusters),9217,7.2,0,11.0,0,0 (router),1421,57.8,24.1,release_1_3.rst
 top_release13,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.3 build at 6d10381; 15 spare clusters; metal revision 0),9339,29.6,0,8.7,0,0 (router),1767,,5.5,release_1_3.rst
 top_metal_revision_1,mlsd_top,sign-off FAIL on record alone (no row yet) with drc open; frozen PASS (metal revision 1 on a copy of the release 1.3 top),9339,29.6,0,8.7,0,0 (router),1767,,,metal_revision_1.rst
+engine_release13_3,mlsd_engine_partition,sign-off PASS (release 1.3 third build at 430df3b; the same figures as at 6d10381),51998,11.9,0,3.6,0,0 (router),7419,57.8,28.8,release_1_3.rst
+distributor_release13_3,mlsd_distributor,sign-off PASS (release 1.3 third build at 430df3b; the same figures as at 6d10381),9217,7.2,0,11.0,0,0 (router),1421,57.8,24.1,release_1_3.rst
+top_release13_3,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.3 third build at 430df3b; early register buffered; clk skew 132.9 ps),9339,23.0,0,11.4,0,0 (router),1766,,5.5,release_1_3.rst
+top_metal_revision_1_3,mlsd_top,sign-off OPEN on the drc 'tool:' row only; frozen PASS (metal revision 1 on a copy of the third release 1.3 top; rows recorded),9339,23.0,0,11.4,0,0 (router),1766,,,metal_revision_1.rst

@@ -16,17 +16,18 @@ The design is **not signed off**. Release 1.3 is made (`runs/release_1_3.rst`): 
 spare cells for metal-only fixes, the top has a read-only metal revision field (`REVISION.METAL`,
 0 in this release) whose bits come from tie cells, and the metal-only procedure was tried on a copy
 of the final top as metal revision 1 (`runs/metal_revision_1.rst`). The release build is one
-`make -j3 signoff` invocation in an empty folder of a clean clone of `6d10381`, after a first
-attempt at `6bc497d` was stopped on a fault of the partitions' bench settings. Both partitions read
-SIGNOFF PASS in their sign-off runs and in their release runs. The top's run is open on the drc
-'tool:' row alone. Every own check passes but one: the top's clk skew is 159.1 ps against its 150 ps target (124.1 ps in release 1.2). The build's own-checks-test also failed, on a fault of the spare check's bad input, which was fixed and run again on the build's databases. Release 1.2 stays recorded at `9b7eb6f` (`runs/release_1_2.rst`),
+`make -j3 signoff` invocation in an empty folder of a clean clone of `430df3b`, the third attempt.
+The first (`6bc497d`) was stopped on a fault of the partitions' bench settings, and the second
+(`6d10381`) ran to its end with the top's clk skew at 159.1 ps against 150 and a fault in the spare
+check's bad input. Both partitions read SIGNOFF PASS in their sign-off runs and in their release
+runs. The top's run is open on the drc 'tool:' row alone. The top's release run fails drc alone, since a release run takes no pending row, and every own check passes. Release 1.2 stays recorded at `9b7eb6f` (`runs/release_1_2.rst`),
 release 1.1 at `24d3e3c` and release 1.0 at `1b4bc36`. The figures below name the build they come
 from. Figures that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are
 estimates.
 
 ## Targets and results
 
-"1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `6d10381`); "1.2" is release 1.2's
+"1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `430df3b`); "1.2" is release 1.2's
 build (`runs/release_1_2.rst`, last step at `daa1823`).
 
 | target | limit | release 1.3 | release 1.2 | source |
@@ -37,34 +38,39 @@ build (`runs/release_1_2.rst`, last step at `daa1823`).
 | directed mutants | every one caught | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | the same | `make start-mutants`, `make reorder-mutants` |
 | engine partition, sign-off | SIGNOFF PASS | PASS: setup +11.9 ps SS, hold +3.6 ps FF, IR 0.32%, 26.6 mW (estimates) | PASS: +21.0 ps, +5.0 ps FF, 26.5 mW | `signoff run` |
 | distributor, sign-off | SIGNOFF PASS | PASS: setup +7.2 ps SS, hold +11.0 ps FF, IR 0.20%, 16.8 mW (estimates) | PASS: +10.2 ps, +11.4 ps, 16.7 mW | `signoff run` |
-| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row only (2,487 markers); setup +29.6 ps SS, hold +8.7 ps FF, IR 1.10%, 141.0 mW (estimates) | OPEN on the same row; +25.1 ps, +10.0 ps, 140.5 mW | `signoff run` |
-| release runs (`signoff run --release`) | SIGNOFF PASS | distributor PASS, engine partition PASS; top's run not finished when this was written | distributor PASS, engine partition PASS; top FAIL on drc alone | `runs/release_1_3.rst` |
+| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row only (2,487 markers); setup +23.0 ps SS, hold +11.4 ps FF, IR 1.10%, 141.0 mW (estimates) | OPEN on the same row; +25.1 ps, +10.0 ps, 140.5 mW | `signoff run` |
+| release runs (`signoff run --release`) | SIGNOFF PASS | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row's markers) | distributor PASS, engine partition PASS; top FAIL on drc alone | `runs/release_1_3.rst` |
 | spare cells | 1 to 2% of instances, a cluster within reach of every register | PASS: 39, 8 and 15 clusters (1.18%, 1.20% and 1.43% of the instances), farthest register 15.5, 20.9 and 14.2 um (reach 20, 28 and 24 um) | none | `scripts/spares/list.tcl` |
-| metal-only change (revision 1) | `[frozen]` and every other item | frozen PASS (0 base-layer changes, 1 net rerouted), gatesim reads revision 1; OPEN on drc, FAIL on record (no row yet for the new configuration) | not tried | `runs/metal_revision_1.rst` |
+| metal-only change (revision 1) | `[frozen]` and every other item | OPEN on the drc 'tool:' row alone: frozen PASS (0 base-layer changes, 1 net rerouted), gatesim reads revision 1 | not tried | `runs/metal_revision_1.rst` |
 | die | 2:1, partitions at 54% | 419.84 x 209.92 um (88,133 um2, goal 88,140) | the same | `doc/floorplan.rst` |
-| flat timing across the levels | setup and hold met | PASS: func setup +19.0 ps SS, hold +8.7 ps FF | PASS: +16.9 ps, +8.0 ps | `scripts/flat_timing/` |
+| flat timing across the levels | setup and hold met | PASS: func setup +12.4 ps SS, hold +9.0 ps FF | PASS: +16.9 ps, +8.0 ps | `scripts/flat_timing/` |
 | idle power | at most 15% of load | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | PASS: 4.2% | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.799 ns, hold 15.4 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.796 ns, hold 15.4 ps | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.796 ns, hold 15.4 ps | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
 | SLVT share | at most 35% | 28.8% engine partition, 24.1% distributor, 5.5% top | 28.8%, 24.0%, 5.9% | `scripts/check_slvt.sh` |
 | partition utilization, spares counted | start 54% (1.5 points), final at most 58% of the box | engine partition 55.4% to 57.8%, distributor 55.1% to 57.8% | 54.7% to 57.1%, 54.7% to 57.5% (no spares) | `scripts/physical/utilization.sh` |
 | partition ports | one buffer at each data and control pin | PASS: 97 inputs and 38 outputs (engine partition), 108 and 187 (distributor) | PASS | `scripts/port_buffers/` |
 | scan shift | every chain delivers | PASS: 8, 4 and 40 chains (28,814 flops at the top, spare flops included) | PASS: 28,456 flops at the top | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 653.8 ps, levels within 22.8 ps; **top clk skew 159.1 ps, MISS** | PASS | `scripts/physical/clock_tree.py` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps, clk skew 132.9 ps, levels within 25.9 ps, all PASS | PASS | `scripts/physical/clock_tree.py` |
 | drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | PASS: 2,487 of 2,487 | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
 | four-state run | no unknown control output, `REVISION` known | PASS | PASS | `scripts/xcheck/` |
-| own checks' bad inputs | each check fails on its case | the spare check's case stopped before the check in the build (own-checks-test failed); fixed at `d721dca` and run on the build's database: the check fails as intended | PASS | `make own-checks-test` |
+| own checks' bad inputs | each check fails on its case | PASS | PASS | `make own-checks-test` |
 
 ## Open items
 
-- The top's clk skew over its registers is 159.1 ps against 150 ps in release 1.3's build (124.1 ps
-  in release 1.2's), from `u_core_control.datapath_enable` at 580.9 ps to the status sender's
-  registers at about 734 ps. It stands in `signoff/pending` and has not been worked on.
-- Metal revision 1's sign-off run passed every item but record, which failed because
-  `runs/signoff.csv` had no row for the new configuration (drc is open on the same 'tool:' row as
-  the top's). The target now passes `SIGNOFF_RECORD`, and the run has not been repeated.
+- The top's tree stage moves a far register to the register root by a wire estimate (0.83 ps/um)
+  that the long-wire repair's fast buffers beat, and then gives any register that comes out more
+  than 15 ps ahead of the fifth percentile a buffer beside its clock pin. In the release build this
+  took the datapath gate's enable flop from 580.9 to 611.1 ps at SS, and the top's clk skew from
+  159.1 to 132.9 ps (limit 150). The top's setup fell from +29.6 to +23.0 ps on the same status
+  path, and its hold rose from +8.7 to +11.4 ps.
+- Metal revision 1's sign-off run is open on the top's drc 'tool:' row alone. Its first run, on
+  the second release 1.3 build, failed record for want of a row; the run on the third build wrote
+  the rows with `--record`. `[frozen]` reports cells_removed 1 with every base layer unchanged,
+  which we have not traced.
 - The first release 1.3 attempt (`6bc497d`) was stopped: the partitions' own design files gave the
   registers run no `+metal_revision`, so the distributor's bench, gatesim, coverage and mutants
-  failed. The build was begun again from an empty folder at `6d10381`.
+  failed. The second (`6d10381`) missed the top's clk skew and failed own-checks-test on the spare
+  check's bad input. The third began from an empty folder at `430df3b`.
 - Setup slack at the partitions' output ports fell with the spares: the engine partition from
   +21.0 to +11.9 ps (`result_llr[17]`), the distributor from +10.2 to +7.2 ps (`status_target[11]`).
   The start utilization of the engine partition is 55.4%, 0.1 point inside its band, and the
