@@ -102,6 +102,9 @@ with 0 changes). Setup +23.0 ps, hold +11.4 ps and 141.0 mW equal the third buil
 ``scripts/physical/drc_sram_markers.py`` placed all 2,487 drc markers on the partitions' SRAM pins.
 The rows it wrote are in ``runs/signoff.csv``, so that a later run is compared with them.
 
+``make metal-eco-test`` ran on the same top afterwards and passed, with ``frozen`` failing
+``base_layers`` on the resized inverter (``spare_0_inv0``, INVx2 gone and INVx3 new) as it must.
+
 The bad input
 -------------
 
