@@ -321,6 +321,11 @@ sensor-timing-test:
 power-ratio:
 	python3 scripts/power_ratio/power_ratio.py --level mlsd_top $(foreach level,mlsd_top mlsd_engine_partition mlsd_distributor,\
 	  --netlist $(RUNS)/$(level)/layout/final.v --spef $(RUNS)/$(level)/parasitics/TT.spef)
+# Full-load power by level and group, from the power ratio's load window
+.PHONY: power-breakdown
+power-breakdown: power-ratio
+	python3 scripts/power_breakdown/breakdown.py $(foreach level,mlsd_top mlsd_engine_partition mlsd_distributor,\
+	  --netlist $(RUNS)/$(level)/layout/final.v --spef $(RUNS)/$(level)/parasitics/TT.spef)
 # Two bad inputs: the engines' clock gates tied on, which the workload run itself stops on (its
 # clock-edge count), and a tree ahead of the gates with a thousand times its capacitance, which the
 # run passes and the ratio fails.
@@ -354,7 +359,7 @@ own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tr
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level) port-buffers-$(level) view-ports-$(level)) \
   own-checks-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
-  power-ratio power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
+  power-ratio power-breakdown power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
   handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test \
   $(foreach level,$(LEVELS),spares-$(level))
 

@@ -72,8 +72,8 @@ The change's sign-off run (``signoff/mlsd_top_revision_1.toml``, ``--out build/e
     SIGNOFF FAIL mlsd_top_revision_1 (not signed off): 29 passed; failed: record; open: drc
 
 - ``frozen``: base layers, pins, pin order, outline and V7 to M9 with 0 changes; figures
-  cells_added 0, cells_resized 0, cells_moved 0, nets_rerouted 1, and cells_removed 1, which we
-  have not traced, since ``base_layers`` found no cell gone.
+  cells_added 0, cells_resized 0, cells_moved 0, nets_rerouted 1 and cells_removed 1. We traced
+  the removed cell on the third build's run below. It is the low tie cell, left placed but open.
 - ``equiv`` proved the changed netlist equal to the synthesis of the patched RTL (bit 0 from the
   high tie): 131 outputs and 2,237 registers.
 - The bench passed on the patched RTL, and ``gatesim`` on both netlists, with ``+metal_revision=1``:
@@ -104,6 +104,33 @@ The rows it wrote are in ``runs/signoff.csv``, so that a later run is compared w
 
 ``make metal-eco-test`` ran on the same top afterwards and passed, with ``frozen`` failing
 ``base_layers`` on the resized inverter (``spare_0_inv0``, INVx2 gone and INVx3 new) as it must.
+
+The removed tie cell
+--------------------
+
+We traced ``cells_removed 1`` in the third build's run from the files that ``frozen`` wrote and
+from the two databases. The cell is ``u_revision.g_bit[0].u_low`` (TIELOx1_ASAP7_75t_R), the low
+tie cell of bit 0. Nothing deleted it. The change takes its only signal pin off the bit's net, and
+the netlists that the sign-off command writes from the released and the changed top read::
+
+    TIELOx1_ASAP7_75t_R \u_revision.g_bit[0].u_low  (.L(\u_revision.g_bit[0].low ));
+    TIELOx1_ASAP7_75t_R \u_revision.g_bit[0].u_low  ();
+
+The check reads both netlists with Yosys and counts a cell only when it has a connected signal pin,
+which keeps fill and taps out of the figures. A tie cell with its one pin open drops out of the
+changed side in the same way, so it is counted as removed. No other cell is missing from either
+side.
+
+``base_layers`` compares the master, place and orientation of every instance as OpenROAD reads them
+from the two databases, connected or not. The check's two dumps (744,857 instances each) are
+identical, and both hold the cell at (59.184, 119.88) um, MY. In the changed database its L pin is
+on no net. The open cell is what a metal-only change must leave behind, since its base layers
+cannot change. ``structure`` passed with it in the same run.
+
+The rerouted net is ``u_revision.g_bit[0].low``, now driven by the high tie cell. The high cell's
+old one-pin net is deleted by the change, but it had no wire in the released top, so no shape goes
+with it. A later metal change that leaves a cell with no connected pin will raise
+``cells_removed`` in the same way.
 
 The bad input
 -------------

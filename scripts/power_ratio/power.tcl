@@ -124,3 +124,45 @@ puts $output "macros_left_out [llength $macros] [lsort -unique $macros]"
 puts $output "annotated_pins $annotated"
 puts $output "unannotated_pins $unannotated"
 close $output
+
+# INSTANCE TABLE
+# For the power breakdown: every leaf instance's power, each clock gate's enable, and each
+# register's power with its data, scan and output pins held still, which leaves the clock pin's
+# internal power and the leakage.
+if {[info exists ::env(POWER_INSTANCES)]} {
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  set leaves [sta::network_leaf_instances]
+  foreach inst $leaves {
+    set cell [get_property $inst ref_name]
+    puts $table [join [list [get_full_name $inst] $cell {*}[sta::instance_power $inst $scene]] \t]
+  }
+  close $table
+
+  set gates [open $::env(POWER_INSTANCES).gates w]
+  puts $gates "instance\tcell\tenable_transitions_per_s\tenable_duty"
+  foreach inst $leaves {
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      lassign [get_property [get_pins [get_full_name $inst]/ENA] activity] rate duty origin
+      puts $gates [join [list [get_full_name $inst] $cell $rate $duty] \t]
+    }
+  }
+  close $gates
+
+  set registers [all_registers -edge_triggered -cells]
+  set still [concat [all_registers -edge_triggered -data_pins] [all_registers -edge_triggered -output_pins]]
+  foreach inst $registers {
+    foreach pin [get_pins -quiet [get_full_name $inst]/SE] {
+      lappend still $pin
+    }
+  }
+  set_power_activity -pins $still -activity 0 -duty 0
+  set clock_pins [open $::env(POWER_INSTANCES).clock_pins w]
+  puts $clock_pins "instance\tcell\tclock_pin_internal_w\tleakage_w"
+  foreach inst $registers {
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    puts $clock_pins [join [list [get_full_name $inst] [get_property $inst ref_name] $internal $leakage] \t]
+  }
+  close $clock_pins
+}

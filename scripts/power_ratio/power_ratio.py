@@ -265,7 +265,7 @@ def vcd_span(path):
     return first * units[scale], last * units[scale]
 
 
-def window_power(work, name, setup, level_module, netlists, spefs, vcd):
+def window_power(work, name, setup, level_module, netlists, spefs, vcd, extra_environment=None):
     result = os.path.join(work, f"{name}.power")
     modules = [netlist_modules(path)[0] for path in netlists]
     environment = dict(os.environ)
@@ -279,6 +279,7 @@ def window_power(work, name, setup, level_module, netlists, spefs, vcd):
         "POWER_VCD": vcd,
         "POWER_RESULT": result,
     })
+    environment.update(extra_environment or {})
     if os.path.exists(result):
         os.remove(result)
     run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power.tcl")],

@@ -65,8 +65,9 @@ build (`runs/release_1_2.rst`, last step at `daa1823`).
   path, and its hold rose from +8.7 to +11.4 ps.
 - Metal revision 1's sign-off run is open on the top's drc 'tool:' row alone. Its first run, on
   the second release 1.3 build, failed record for want of a row; the run on the third build wrote
-  the rows with `--record`. `[frozen]` reports cells_removed 1 with every base layer unchanged,
-  which we have not traced.
+  the rows with `--record`. `[frozen]` reports cells_removed 1 with every base layer unchanged:
+  the low tie cell of bit 0 stays placed with its one pin open, and the check counts only cells
+  with a connected signal pin (`runs/metal_revision_1.rst`).
 - The first release 1.3 attempt (`6bc497d`) was stopped: the partitions' own design files gave the
   registers run no `+metal_revision`, so the distributor's bench, gatesim, coverage and mutants
   failed. The second (`6d10381`) missed the top's clk skew and failed own-checks-test on the spare
@@ -135,6 +136,7 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make handoff`, `make handoff-check` | the hand-off views under `build/handoff/` and their read-back check, with each level's list of spare cells |
 | `make spares-LEVEL`, `make spares-image-LEVEL` | the spare cell check and list of a level, and its final layout with the spares marked, in `runs/` |
 | `make signoff-metal-eco`, `make metal-eco-test` | metal revision 1 of the top, a metal-only change on a copy of the final top, and its sign-off; the same change with one cell resized, which `[frozen]` must refuse |
+| `make power-breakdown` | full-load power of every level by group, threshold voltage, engine unit and clock gate, from the power ratio's workload run (`runs/power_breakdown.rst`) |
 | `make image-mlsd_top` | the layout picture in `runs/` |
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports, registers, resets),
