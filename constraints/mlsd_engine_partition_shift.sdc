@@ -24,8 +24,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# feed and config from registers of the distributor and the top
-set edge_inputs [get_ports {feed_* config_* partition_index*}]
+# feed from registers of the distributor, the index from the top
+set edge_inputs [get_ports {feed_* partition_index*}]
 set_input_delay {*}$core_clock -max 700 $edge_inputs
 set_input_delay {*}$core_clock -min 0 $edge_inputs
 

@@ -321,18 +321,47 @@ Result stream
 
 Root clock gates
     Each engine has its own root clock gate at the partition's clock input. Its enable is registered on
-    the ungated clock and is high while the engine's ``config_engine_run`` bit is high or the engine is
-    busy (from the capture of its first row to its last result), from the cycle before a row reaches
-    the engine (its own rows, its warm-up row and its start row), and during reset. Otherwise it is low, so a disabled engine with no window stops its
-    clock.
+    the ungated clock and is high while the engine is busy (from the capture of its first row to its
+    last result), from the cycle before a row reaches the engine (its own rows, its warm-up row and
+    its start row), and during reset. Otherwise it is low, so an engine with no window stops its
+    clock whether it is enabled or not. The scheduler issues no window to a disabled engine, so the
+    partition takes no ``config_engine_run``. Up to release 1.3 the gate also stayed open while the
+    engine was enabled, which kept an enabled engine with no window clocked for 14% of the workload
+    run (``runs/power_breakdown.rst``).
 
     Two more root gates serve the rest of the core. The distributor's gate clocks the LMS unit and is
     open while any engine is enabled, while the distributor reads or feeds a row or the LMS unit is
     slicing, from a window start with ``config_lms_enable`` high, and during reset. The top's gate
     clocks the result capture, the reorder buffer and the output registers and is open while any
-    engine is enabled or busy, while the reorder buffer holds a window, and during reset. With every
-    engine disabled and no window in the block, all ten gates are closed and no gated flop is clocked.
-    The block's idle power rests on this.
+    engine is busy, while the reorder buffer holds a window, while a result is captured, and during
+    reset. With every engine disabled and no window in the block, all ten gates are closed and no
+    gated flop is clocked. The block's idle power rests on this.
+
+Register clock gates
+    Inside an engine the registers that hold a window's data are clocked through gates of their
+    own, so that at full load they take a few clock edges in 64 instead of every one. A gate is open
+    in the cycles when the engine's root gate is open and any register behind it loads, and each
+    register keeps its own load. The gates take the partition's clock beside the root gate, with
+    ``scan_en`` as their test enable, so that each gated group has a tree of the same depth as the
+    engine's. Gated behind the root gate, at the leaves of the engine's tree, the groups took a
+    gate and a tree more, and the tree's balance delayed every other register by as much: 455 ps
+    of mean insertion delay at SS at the tree stage, against 368 ps in release 1.3 and the limit of
+    400 ps.
+
+    ================================ ========== ==================================================
+    registers behind the gate        flops      gate enable
+    ================================ ========== ==================================================
+    row buffer, one gate a slot      128 each   a window beat to that slot
+    start and warm-up buffers        256        a start beat or a tail beat
+    targets                          65         either beat of a window start
+    level stage, the warm-up,        530        ``level_select``, each level load and
+    forward and backward levels,                ``warmup_result_load``
+    the warm-up result
+    ================================ ========== ==================================================
+
+    The flop counts are for ``ENGINES_PER_PARTITION`` = 2. Gates for each beat position and each
+    level set would also drop the registers' load multiplexers, about 520 um2 of an engine
+    partition's 6,852 um2, and would take its start utilization below its band.
 
 Reorder buffer
 --------------
@@ -409,10 +438,11 @@ Reset of one side
     after it is acknowledged.
 
 Clock-gate enables
-    The hazard rules follow the accepted answer of Quadrature decoder races and hazards: an enable is
-    launched by a flop of the ungated clock of the gate's own domain, no combinational path reaches it
-    from another domain, and the ICG latches it while the clock is low. Every gate has a gating check
-    in static timing.
+    The hazard rules follow the accepted answer of Quadrature decoder races and hazards: a root
+    gate's enable is launched by a flop of the ungated clock of the gate's own domain, a register
+    gate's enable by flops of the engine's clock and of the ungated clock of the same domain, no
+    combinational path reaches either from another domain, and the ICG latches it while the clock
+    is low. Every gate has a gating check in static timing.
 
 Sensor interface
 ----------------

@@ -99,6 +99,9 @@ if {[info exists clock_buffer_distance]} {
 # At the top the registers of a port's tree lie along 400 um of channel and margin. Clustered by
 # the buffers' load alone, leaves stood up to 140 um from their sinks (a reset synchronizer was
 # clocked 300 ps late through a long leaf wire): there clusters are bounded in size and diameter.
+# In the engine partition the builder chose clusters of 10 to 20 sinks within 50 um, one BUFx12
+# for every 10 registers, and the tree took a fifth of the partition's standard-cell power at full
+# load: there clusters are bounded too, larger and closer.
 if {[info exists sink_clustering]} {
   lassign $sink_clustering cluster_size cluster_diameter
   lappend tree_options -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter

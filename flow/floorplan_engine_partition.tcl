@@ -44,7 +44,7 @@ set placed [place_pin_row {clk} bottom $field_start -6]
 incr placed [place_pin_row {
   feed_valid feed_engine* feed_first feed_tail feed_side* feed_data*
   result_valid* result_first* result_llr* status_busy*
-  config_engine_run* partition_index* rst_n
+  partition_index* rst_n
   scan_en scan_in* scan_out*
 } bottom [expr {$field_start - 0.288}] -6]
 if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]} {

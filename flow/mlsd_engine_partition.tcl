@@ -36,3 +36,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 # inputs bounded by set_max_delay, with no input delay
 set asynchronous_inputs {}
+
+# CLOCK TREE
+# Clusters of up to 30 registers within 20 um. Clusters of 40 within 25 um behind BUFx8 leaves
+# took 0.5 mW less at full load, but spread the registers' clock arrivals over 64 ps at SS at the
+# tree stage, against 32 ps.
+set sink_clustering {30 20}

@@ -70,15 +70,14 @@ module mlsd_core_control #(
   assign gated_sample_window_start = sample_window_start & samples_open;
 
   // DATAPATH CLOCK GATE
-  // Result capture, reorder and output registers run while any engine may run or hold a window,
-  // while the buffer holds data, and through reset so that the gated flops see it. The distributor's
-  // busy is left out because it is high for every window in the framer, even with every engine
-  // disabled, and an issued window makes its engine busy long before the first result.
+  // Result capture, reorder and output registers run while any engine holds a window, while the
+  // buffer holds data, and through reset so that the gated flops see it. The distributor's busy is
+  // left out because it is high for every window in the framer, even with every engine disabled,
+  // and an issued window makes its engine busy long before the first result.
   logic datapath_enable;
 
   always_ff @(posedge clk) begin
     datapath_enable <= ~core_reset_n
-                       | (|engine_run)
                        | (|engine_busy)
                        | reorder_busy
                        | result_valid;

@@ -3,6 +3,9 @@ module mlsd_engine #(
   parameter int ENGINES_PER_PARTITION = 2
 ) (
   input  logic                               clk,          // the engine's gated clock
+  input  logic                               root_clk,     // the partition's clock, ahead of the root gate
+  input  logic                               root_enable,  // the engine's root gate enable
+  input  logic                               test_enable,  // scan_en
   input  logic                               reset_n,
   input  logic                               window_beat,  // a row beat of this engine's window
   input  logic                               tail_beat,    // a beat of this engine's warm-up row
@@ -134,19 +137,50 @@ module mlsd_engine #(
   assign busy = control_busy | max_log_busy;
 
   // INPUT BUFFERS
+  // The buffers, targets and levels hold a window's data and load a few cycles in 64, so each
+  // group is clocked through a gate of its own that is open in the cycles when any of its
+  // registers loads. The registers keep their own loads. The gates stand beside the root gate,
+  // on the partition's clock with the root gate's enable in theirs: behind it, at the leaves of
+  // the engine's tree, each added a gate and a tree of its own to every gated register's
+  // insertion delay, and the tree's balance then delayed every other register as much.
   logic [2:0][15:0][7:0]          row_buffer;     // three slots of 16 samples
   logic [WARMUP_SYMBOLS-1:0][7:0] warmup_buffer;
   logic [WARMUP_SYMBOLS-1:0][7:0] start_buffer;
+  logic                           start_tail_clock;
 
-  always_ff @(posedge clk) begin
-    if (window_beat) begin
-      for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
-        row_buffer[buffer_slot][int'(buffer_offset) + lane] <= beat_data[8*lane +: 8];
+  for (genvar s = 0; s < 3; s++) begin : g_row_slot
+    logic             slot_load;
+    logic             slot_clock;
+    logic [15:0][7:0] slot_samples;
+
+    assign slot_load = window_beat && buffer_slot == 2'(s);
+
+    mlsd_clock_gate u_gate (
+      .clk        (root_clk),
+      .enable     (root_enable & slot_load),
+      .test_enable(test_enable),
+      .gated_clk  (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (slot_load) begin
+        for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
+          slot_samples[int'(buffer_offset) + lane] <= beat_data[8*lane +: 8];
+        end
       end
     end
+
+    assign row_buffer[s] = slot_samples;
   end
 
-  always_ff @(posedge clk) begin
+  mlsd_clock_gate u_start_tail_gate (
+    .clk        (root_clk),
+    .enable     (root_enable & (start_beat | tail_beat)),
+    .test_enable(test_enable),
+    .gated_clk  (start_tail_clock)
+  );
+
+  always_ff @(posedge start_tail_clock) begin
     if (start_beat) begin
       for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
         start_buffer[int'(start_index) * BEAT_SAMPLES + lane] <= beat_data[8*lane +: 8];
@@ -154,7 +188,7 @@ module mlsd_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_tail_clock) begin
     if (tail_beat) begin
       for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
         warmup_buffer[int'(tail_index) * BEAT_SAMPLES + lane] <= beat_data[8*lane +: 8];
@@ -168,8 +202,16 @@ module mlsd_engine #(
   // later window never replaces levels that a running pass still needs.
   logic [12:0]                 target_low;
   logic [1:0][TARGET_BITS-1:0] target_register;
+  logic                        target_clock;
 
-  always_ff @(posedge clk) begin
+  mlsd_clock_gate u_target_gate (
+    .clk        (root_clk),
+    .enable     (root_enable & (target_low_load | target_load)),
+    .test_enable(test_enable),
+    .gated_clk  (target_clock)
+  );
+
+  always_ff @(posedge target_clock) begin
     if (target_low_load) begin
       target_low <= beat_side;
     end
@@ -190,7 +232,18 @@ module mlsd_engine #(
 
   assign level_target = level_select_stored ? target_register[level_stored_sram] : {beat_side, target_low};
 
-  always_ff @(posedge clk) begin
+  logic level_clock;
+
+  // shared by the level stage, the three level sets and the warm-up result
+  mlsd_clock_gate u_level_gate (
+    .clk        (root_clk),
+    .enable     (root_enable & (level_select | warmup_level_load | forward_level_load | backward_level_load
+                                 | warmup_result_load)),
+    .test_enable(test_enable),
+    .gated_clk  (level_clock)
+  );
+
+  always_ff @(posedge level_clock) begin
     if (level_select) begin
       for (int b = 0; b < 4; b++) begin
         level_value[b] <= level(2'(b), level_target[6*b +: 6]);
@@ -205,7 +258,7 @@ module mlsd_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge level_clock) begin
     if (warmup_level_load) begin
       warmup_level <= level_sum;
     end
@@ -320,7 +373,7 @@ module mlsd_engine #(
 
   // held apart from the loop, because the next window's warm-up can start
   // before this window's backward pass takes it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge level_clock) begin
     if (warmup_result_load) begin
       warmup_result <= warmup_metric;
     end

@@ -10,7 +10,6 @@ module mlsd_engine_partition #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]                          scan_out,
   input  logic [1:0]                          partition_index,
-  input  logic [ENGINES_PER_PARTITION-1:0]    config_engine_run,
   input  logic                                feed_valid,
   input  logic [2:0]                          feed_engine,
   input  logic                                feed_first,
@@ -38,7 +37,6 @@ module mlsd_engine_partition #(
   // EDGE REGISTERS
   logic                 edge_reset_n;
   logic [1:0]           edge_partition_index;
-  logic [ENGINES-1:0]   edge_run;
   logic                 edge_valid;
   logic [2:0]           edge_engine;
   logic                 edge_first;
@@ -49,7 +47,6 @@ module mlsd_engine_partition #(
   always_ff @(posedge clk) begin
     edge_reset_n <= rst_n;
     edge_partition_index <= partition_index;
-    edge_run <= config_engine_run;
     edge_valid <= feed_valid;
     edge_engine <= feed_engine;
     edge_first <= feed_first;
@@ -144,10 +141,11 @@ module mlsd_engine_partition #(
   logic [ENGINES-1:0] engine_clock;
   logic [ENGINES-1:0] engine_busy;
 
-  // Open during reset, while enabled, while busy, and from the cycle before a
-  // beat reaches the engine.
+  // Open during reset, while busy, and from the cycle before a beat reaches the engine. An enabled
+  // engine with no window stops its clock too: the scheduler issues no window to a disabled engine,
+  // and the beat hold stage wakes the gate in time for the first beat.
   always_ff @(posedge clk) begin
-    gate_enable <= ~{ENGINES{edge_reset_n}} | edge_run | engine_busy | window_beat_next | tail_beat_next
+    gate_enable <= ~{ENGINES{edge_reset_n}} | engine_busy | window_beat_next | tail_beat_next
                    | start_beat_next;
   end
 
@@ -171,6 +169,9 @@ module mlsd_engine_partition #(
       .ENGINES_PER_PARTITION(ENGINES_PER_PARTITION)
     ) u_engine (
       .clk         (engine_clock[e]),
+      .root_clk    (clk),
+      .root_enable (gate_enable[e]),
+      .test_enable (scan_en),
       .reset_n     (edge_reset_n),
       .window_beat (window_beat[e]),
       .tail_beat   (tail_beat[e]),

@@ -3,7 +3,7 @@
 
 Icarus 13 takes one variable index into a packed array, not two, so it cannot compile the
 distributor's LMS (rtl/mlsd_lms.sv), whose distance_q[p][c] is indexed by two loop variables, nor
-the engine (rtl/mlsd_engine.sv), whose row_buffer[slot][sample] is indexed by two control values.
+the engine (rtl/mlsd_engine.sv), whose row_buffer[slot][sample] is read with two control values.
 This writes a copy of either file for the four-state run in which every such access goes through
 one row held in a variable of its own: the same registers and the same values. Only the four-state
 run reads the copies; synthesis, the bench and signoff read the RTL. Fails if any two-index access
@@ -33,21 +33,6 @@ LMS_REPLACEMENTS = [
 
 
 ENGINE_REPLACEMENTS = [
-    (
-        "    if (window_beat) begin\n"
-        "      for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin\n"
-        "        row_buffer[buffer_slot][int'(buffer_offset) + lane] <= beat_data[8*lane +: 8];\n"
-        "      end\n"
-        "    end\n",
-        "    logic [15:0][7:0] slot_row;\n\n"
-        "    if (window_beat) begin\n"
-        "      slot_row = row_buffer[buffer_slot];\n"
-        "      for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin\n"
-        "        slot_row[int'(buffer_offset) + lane] = beat_data[8*lane +: 8];\n"
-        "      end\n"
-        "      row_buffer[buffer_slot] <= slot_row;\n"
-        "    end\n",
-    ),
     (
         "  always_ff @(posedge clk) begin\n"
         "    if (forward_sample_load) begin\n"
