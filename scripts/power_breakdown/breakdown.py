@@ -71,8 +71,9 @@ def read_netlist(path):
 
 
 def clock_network(module, ports):
-    """Tree cells, clock gates and, for each register and macro on the clock, its nearest gate."""
-    tree = set()
+    """Tree cells, clock gates and, for each register and macro on the clock, its nearest gate.
+    The tree cells map to the nearest gate ahead of them, the gates to the gate ahead of them."""
+    tree = {}
     gates = {}
     sinks = {}
     other = set()
@@ -88,7 +89,7 @@ def clock_network(module, ports):
             if pin in ("Y", "GCLK"):
                 continue
             if master.startswith(("BUF", "INV", "CKINV", "HB")):
-                tree.add(instance)
+                tree[instance] = gate
                 output = connections.get("Y")
                 if output:
                     pending.append((output, gate))
