@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["feed_*", "config_*", "partition_index*"]
+name = ["feed_*", "partition_index*"]
 input_ns = [0.0, 0.7]
 
 [[timing.port]]
