@@ -185,7 +185,9 @@ and scan stitching leave them alone. Their supply pins are joined before that ma
 ``global_connect`` skips do-not-touch cells.
 
 The spare flops take the clock of the register nearest their cluster's centre, on the branch that
-it is on, gated or not, and they join that domain's scan chain. A flop that a fix uses then needs
+it is on, gated by a root gate or not, and they join that domain's scan chain. Registers behind an
+engine's register gates are passed over, since those branches are clocked only when their group
+loads, and the nearest other register serves. A flop that a fix uses then needs
 no clock wire and no change to the tree, whose balance already counts its pin, and it is shifted
 and tested with the rest. The cost is one clock pin per flop, two for about 150 registers of the
 level, and on gated branches nothing while the engines are idle. A spare clock gate is not

@@ -22,20 +22,71 @@ set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * [$block getDbUnitsPerMicron])}]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
+# REGISTER GATES
+# A root gate's enable comes from a flop, through buffers or inverters at most, a register gate's
+# from the loads of its registers. The nets behind register gates are clocked only when their
+# registers load.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set register_gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [net_driver_inst [[$inst findITerm ENA] getNet]]
+  while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set driver [net_driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+    lappend register_gate_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
 # REGISTERS BY SQUARE
 set squares {}
+set free_registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
   set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
-  dict lappend squares $key [list $x $y [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set free [expr {$clock_net ni $register_gate_nets}]
+  dict lappend squares $key [list $x $y $clock_net $free]
+  if {$free} {
+    lappend free_registers [list $x $y $clock_net $free]
+  }
+}
+
+proc nearest_free {registers x y} {
+  set nearest ""
+  foreach register $registers {
+    if {![lindex $register 3]} {
+      continue
+    }
+    set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
 }
 
 # CLUSTERS
 # A spare flop takes the clock of the register nearest the centroid, so that it stays on a gated
-# branch where the logic around it is gated, and it joins that domain's scan chain.
+# branch where the logic around it is gated, and it joins that domain's scan chain. Registers
+# behind a register gate are passed over, since a spare flop there would be clocked only when
+# that group loads, and equivalence checking could not decide the spare flops' next states (eight
+# of them in the engine partition of ac15dd9's build). Where a square holds no other register,
+# the nearest one outside it serves.
 set cluster 0
 set spares 0
 foreach key [lsort -dictionary [dict keys $squares]] {
@@ -48,13 +99,12 @@ foreach key [lsort -dictionary [dict keys $squares]] {
   }
   set center_x [expr {$sum_x / [llength $registers]}]
   set center_y [expr {$sum_y / [llength $registers]}]
-  set nearest ""
-  foreach register $registers {
-    set distance [expr {abs([lindex $register 0] - $center_x) + abs([lindex $register 1] - $center_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $register
-      set nearest_distance $distance
-    }
+  set nearest [nearest_free $registers $center_x $center_y]
+  if {$nearest eq ""} {
+    set nearest [nearest_free $free_registers $center_x $center_y]
+  }
+  if {$nearest eq ""} {
+    error "no register outside a register gate for spare cluster $cluster"
   }
   set clock_net [lindex $nearest 2]
 
