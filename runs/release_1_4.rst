@@ -130,5 +130,55 @@ clean clone, with the lock beside the clone.
        and the early run of the engine partition's placed database from this attempt then passed
        ``sdc`` (20 of 20). The folder was set aside.
    * - ``ac15dd9``
-     - the whole invocation, from an empty folder, started at 08:21
-     - running
+     - the whole invocation, from an empty folder; both partitions to their sign-off runs, the
+       top on to its routing stage and beyond
+     - Failed on the engine partition: ``ERROR equiv``, 27 items passed. Eight of its spare
+       flops (``spare_10_flop1`` and seven more) took the clock of a row-slot or level gate as
+       the registers nearest their clusters, and the check could not decide their next states
+       (``8 of 6246 registers' next states are undecided``). ``05f08ba`` passes over registers
+       behind register gates when it chooses a spare flop's clock. The distributor read SIGNOFF
+       PASS. The top was still being built when this was written.
+
+The distributor's layout does not depend on anything that changed after ``430df3b``, and it came
+out of the second attempt with release 1.3's figures to the last digit. The engine partition's
+spare flops change with ``05f08ba``, so its figures below from the second attempt are those of
+a layout that the next attempt will not repeat exactly.
+
+First figures
+-------------
+
+From the second attempt's sign-off runs (``ac15dd9``), against release 1.3's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - engine partition, sign-off run
+     - release 1.3 (``430df3b``)
+     - second attempt (``ac15dd9``)
+   * - ``power_mw`` (workload run, typical)
+     - 26.562 mW
+     - 20.787 mW
+   * - clock, sequential, combinational
+     - 3.536, 5.257, 5.301 mW
+     - 1.368, 3.169, 5.233 mW
+   * - macros (SRAMs, with the 1.5 mW each that the analysis adds)
+     - 12.468 mW
+     - 11.018 mW
+   * - internal, switching, leakage
+     - 15.213, 4.659, 0.690 mW
+     - 10.272, 3.829, 0.686 mW
+   * - setup at SS, hold at FF (func)
+     - +11.9 ps, +3.6 ps
+     - +18.5 ps, +4.2 ps
+   * - static IR drop
+     - 0.32%
+     - 0.28%
+   * - clock tree at SS (own check): mean insertion, skew
+     - 345.8 ps, 33.3 ps
+     - 372.8 ps, 40.1 ps (limits 400 and 60 ps)
+
+The distributor read 16.759 mW, setup +7.2 ps and hold +11.0 ps, as in release 1.3. Four engine
+partitions at 20.787 mW instead of 26.562 mW would take the top's ``power_mw`` from 141.0 to about
+117.9 mW before any change at the top itself. That figure is arithmetic on the partitions' runs,
+not a sign-off run of the top.

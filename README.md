@@ -25,6 +25,14 @@ release 1.1 at `24d3e3c` and release 1.0 at `1b4bc36`. The figures below name th
 from. Figures that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are
 estimates.
 
+Release 1.4, which takes power out of release 1.3 (`runs/power_breakdown.rst`, `runs/release_1_4.rst`),
+is not made yet. Its changes are in: the engines' root gates and the top's datapath gate close when
+no window is in flight, six register gates in each engine clock the registers that hold a window's
+data, and the engine partition's tree has larger clusters. Its second build attempt (`ac15dd9`)
+gave an engine partition of 20.8 mW against 26.6 mW, with setup +18.5 ps and hold +4.2 ps, and
+failed that partition's equivalence check on eight spare flops clocked by register gates, which
+`05f08ba` fixes. The table below is still release 1.3's.
+
 ## Targets and results
 
 "1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `430df3b`); "1.2" is release 1.2's
