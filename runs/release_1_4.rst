@@ -137,7 +137,9 @@ clean clone, with the lock beside the clone.
        the registers nearest their clusters, and the check could not decide their next states
        (``8 of 6246 registers' next states are undecided``). ``05f08ba`` passes over registers
        behind register gates when it chooses a spare flop's clock. The distributor read SIGNOFF
-       PASS. The top was still being built when this was written.
+       PASS. The top's sign-off run was still running when this was written, with ``routing``
+       failed on one M2 spacing marker between a top net (``net1562``) and engine partition 1 at
+       (203.568, 97.083) um, and ``power`` and ``ir`` passed.
 
 The distributor's layout does not depend on anything that changed after ``430df3b``, and it came
 out of the second attempt with release 1.3's figures to the last digit. The engine partition's
@@ -181,4 +183,9 @@ From the second attempt's sign-off runs (``ac15dd9``), against release 1.3's bui
 The distributor read 16.759 mW, setup +7.2 ps and hold +11.0 ps, as in release 1.3. Four engine
 partitions at 20.787 mW instead of 26.562 mW would take the top's ``power_mw`` from 141.0 to about
 117.9 mW before any change at the top itself. That figure is arithmetic on the partitions' runs,
-not a sign-off run of the top.
+not a sign-off run of the top. The top's sign-off run of the same attempt, not finished when this
+was written, had written its power table: its own instances draw 8.914 mW (the reorder SRAMs
+4.934 mW of it, against 6.227 mW in release 1.3), and with the partitions at their runs' figures
+and the analysis's additions (3.0 mW for each reorder SRAM, 1.4 mW for the sensor) that table
+sums to 116.2 mW. We read this sum from ``power/instances.tsv``. It is not the run's
+``power_mw``, since the run had not ended.
