@@ -391,6 +391,29 @@ xcheck:
 elaborate-check:
 	scripts/elaborate_check.sh
 
+# The top at ENGINES_PER_PARTITION = 1, which the sign-off bench does not run: single windows, a
+# full-rate burst, and LEVEL_OFFSET changes at an engine spacing of 88 cycles and with gaps. Every
+# run must end in BENCH PASS.
+BENCH_EP1 := $(BUILD)/bench_ep1
+BENCH_EP1_RUNS := single burst spacing gaps
+BENCH_EP1_SOURCES := tb/models/tv_sensor_pkg.sv $(PROJECT)/rtl/mlsd_pkg.sv $(filter-out %/mlsd_pkg.sv,$(RTL_FILES)) \
+  $(filter-out %_pkg.sv,$(wildcard tb/models/*.v tb/models/*.sv)) tb/mlsd_tb_ep1.sv
+
+$(BENCH_EP1)/obj/bench: $(BENCH_EP1_SOURCES)
+	@mkdir -p $(BENCH_EP1)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module mlsd_tb_ep1 -o bench --Mdir $(BENCH_EP1)/obj \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(BENCH_EP1_SOURCES) > $(BENCH_EP1)/build.log 2>&1 || { tail -n 20 $(BENCH_EP1)/build.log; exit 1; }
+
+.PHONY: bench-ep1
+bench-ep1: $(BENCH_EP1)/obj/bench
+	@status=0; for run in $(BENCH_EP1_RUNS); do \
+	  $< +verilator+seed+1 +verilator+rand+reset+2 +test=$$run > $(BENCH_EP1)/$$run.log 2>&1; \
+	  grep -h "^FIGURE\|^ERROR\|%Error" $(BENCH_EP1)/$$run.log | head -n 8; \
+	  if [ "$$(tail -n 1 $(BENCH_EP1)/$$run.log)" = "BENCH PASS" ]; then echo "bench-ep1 $$run: PASS"; \
+	  else echo "bench-ep1 $$run: FAIL (see $(BENCH_EP1)/$$run.log)"; status=1; fi; \
+	done; exit $$status
+
 # SIGN-OFF CHECKS IN CI
 # Every level runs the top's bench; lock, design, bench, coverage and mutants need only the
 # sources. The partitions are judged early on their placed databases, with scan stitched, and the
@@ -433,7 +456,7 @@ start-mutants-test:
 	  | tee $(CASES)/start_mutants/unchanged.log
 	grep -q "^SURVIVED  unchanged" $(CASES)/start_mutants/unchanged.log
 
-ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants reorder-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+ci: model-check xcheck elaborate-check bench-ep1 sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants reorder-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, netlist, parasitics, a timing model at each corner and an SDC of

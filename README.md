@@ -136,8 +136,9 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: model self-check, four-state check, lock, design, bench and mutants at every level, the directed mutants of the forward start and of the reorder buffer's write arbitration, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
+| `make ci` | the CI test: model self-check, four-state check, the testbench at `ENGINES_PER_PARTITION` = 1, lock, design, bench and mutants at every level, the directed mutants of the forward start and of the reorder buffer's write arbitration, the engine partition through global placement with its floorplan checks, and `signoff run --early` at every level |
 | `make model` | regenerates `tests/cases/` from the reference model |
+| `make bench-ep1` | the top at `ENGINES_PER_PARTITION` = 1 in its own testbench (`tb/mlsd_tb_ep1.sv`): single windows, a full-rate burst, and `LEVEL_OFFSET` changes under load, each run bit-exact against the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
 | `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, partition port buffers and the views' port drive, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, spare cells, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
