@@ -393,7 +393,7 @@ elaborate-check:
 
 # The top at ENGINES_PER_PARTITION = 1, which the sign-off bench does not run: single windows, a
 # full-rate burst, and LEVEL_OFFSET changes at an engine spacing of 88 cycles and with gaps. Every
-# run must end in BENCH PASS.
+# run must end in BENCH PASS, Verilator's own report lines (from "- ") aside.
 BENCH_EP1 := $(BUILD)/bench_ep1
 BENCH_EP1_RUNS := single burst spacing gaps
 BENCH_EP1_SOURCES := tb/models/tv_sensor_pkg.sv $(PROJECT)/rtl/mlsd_pkg.sv $(filter-out %/mlsd_pkg.sv,$(RTL_FILES)) \
@@ -410,7 +410,7 @@ bench-ep1: $(BENCH_EP1)/obj/bench
 	@status=0; for run in $(BENCH_EP1_RUNS); do \
 	  $< +verilator+seed+1 +verilator+rand+reset+2 +test=$$run > $(BENCH_EP1)/$$run.log 2>&1; \
 	  grep -h "^FIGURE\|^ERROR\|%Error" $(BENCH_EP1)/$$run.log | head -n 8; \
-	  if [ "$$(tail -n 1 $(BENCH_EP1)/$$run.log)" = "BENCH PASS" ]; then echo "bench-ep1 $$run: PASS"; \
+	  if [ "$$(grep -v '^- ' $(BENCH_EP1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "bench-ep1 $$run: PASS"; \
 	  else echo "bench-ep1 $$run: FAIL (see $(BENCH_EP1)/$$run.log)"; status=1; fi; \
 	done; exit $$status
 
