@@ -26,8 +26,9 @@ the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9
 211,000 in all. The partition boxes and the die are sized from these figures in
 ``doc/floorplan.rst``.
 
-EP = 1 elaborates and gives half the throughput. Its forward start (release 1.1) follows the rules
-below in rows of 16 samples and is elaborated, not simulated, since the bench runs at EP = 2. EP = 3 stops elaboration with the message
+EP = 1 elaborates and gives half the throughput. Its forward start follows the rules below in rows
+of 16 samples, and its own bench (``make bench-ep1``) runs it against the reference model. EP = 3
+stops elaboration with the message
 ``ENGINES_PER_PARTITION=3: 12-sample beats do not divide 64-symbol windows and need 192 bits of
 single-port ring access a cycle against 128``. A beat of 12 samples does not divide a window of 64
 symbols, and the two 256x64 ring SRAMs give 128 bits of single-port access a cycle where 192 would be
@@ -284,7 +285,12 @@ cycles after it.
   warm-up levels are loaded from the window's target as it arrives, the forward levels are copied
   from the warm-up levels when the forward recursion starts the window, and the backward levels are
   loaded from the target stored with the window's SRAM when the backward recursion starts it. The
-  target stays with the window's SRAM until the backward levels are loaded from it.
+  target stays with the window's SRAM until the backward levels are loaded from it. The warm-up and
+  backward levels share one level stage, and a window's two loads lie 88 cycles apart. At EP = 2 an
+  engine's windows arrive a multiple of 16 cycles apart, so two loads never meet. At EP = 1 a window
+  that arrives 88 cycles after the engine's last one takes the stage for its target, and the last
+  window's backward levels are copied from the forward levels, which hold that window's levels until
+  the new window's forward pass starts 17 cycles later.
 - The warm-up recursion serves both starts. From t0 + 2 it runs the forward start over the start
   row, sample 0 first, with its branch metrics oriented as the forward recursion's (the 4x4 matrix
   transposed ahead of the loop), and leaves ``V(16)`` in its metric register in cycle t0 + 21. From
@@ -325,9 +331,9 @@ Root clock gates
     last result), from the cycle before a row reaches the engine (its own rows, its warm-up row and
     its start row), and during reset. Otherwise it is low, so an engine with no window stops its
     clock whether it is enabled or not. The scheduler issues no window to a disabled engine, so the
-    partition takes no ``config_engine_run``. Up to release 1.3 the gate also stayed open while the
-    engine was enabled, which kept an enabled engine with no window clocked for 14% of the workload
-    run (``runs/power_breakdown.rst``).
+    partition takes no ``config_engine_run``. The engine's bit of ``STATUS[15:8]`` is the same busy
+    term, with the beats of its own rows, so the capture of a start row for the next window shows
+    no engine busy.
 
     Two more root gates serve the rest of the core. The distributor's gate clocks the LMS unit and is
     open while any engine is enabled, while the distributor reads or feeds a row or the LMS unit is

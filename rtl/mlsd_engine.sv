@@ -58,6 +58,7 @@ module mlsd_engine #(
   logic                         warmup_level_load;
   logic                         forward_level_load;
   logic                         backward_level_load;
+  logic                         backward_level_copy;
   logic                         forward_sample_load;
   logic [1:0]                   forward_sample_slot;
   logic [3:0]                   forward_sample_offset;
@@ -108,6 +109,7 @@ module mlsd_engine #(
     .warmup_level_load   (warmup_level_load),
     .forward_level_load  (forward_level_load),
     .backward_level_load (backward_level_load),
+    .backward_level_copy (backward_level_copy),
     .forward_sample_load (forward_sample_load),
     .forward_sample_slot (forward_sample_slot),
     .forward_sample_offset(forward_sample_offset),
@@ -266,7 +268,7 @@ module mlsd_engine #(
       forward_level <= warmup_level;
     end
     if (backward_level_load) begin
-      backward_level <= level_sum;
+      backward_level <= backward_level_copy ? forward_level : level_sum;
     end
   end
 

@@ -30,6 +30,7 @@ module mlsd_engine_control #(
   output logic            warmup_level_load,
   output logic            forward_level_load,   // copied from the warm-up levels
   output logic            backward_level_load,
+  output logic            backward_level_copy,  // from the forward levels, not the level stage
 
   // forward recursion
   output logic            forward_sample_load,
@@ -316,13 +317,24 @@ module mlsd_engine_control #(
   // The warm-up levels are loaded just before the forward start's first branch metrics, and the
   // forward levels are copied from them just before the window's first. The backward levels change
   // at the end of the cycle in which the previous window's symbol 0 has its branch metrics formed.
-  // The first rows of an engine's windows lie a multiple of 16 cycles apart (its slot in the frame),
-  // and the two loads of one window 88, so they never want the shared stage in the same cycle.
-  // The stored target is selected while the read of address 63 is at the SRAM.
+  // The stored target is selected while the read of address 63 is at the SRAM. The two loads of one
+  // window lie 88 cycles apart. At EP = 2 the first rows of an engine's windows lie a multiple of 16
+  // cycles apart, so the loads of two windows never meet. At EP = 1 the frame is 8 cycles, and a
+  // window that arrives 88 cycles after the last one takes the shared stage for its target. The last
+  // window's backward levels are then copied from the forward levels, which still hold them because
+  // the new window's forward pass starts 17 cycles later.
   logic level_backward_select;
+  logic level_collision;
+
+  if (ENGINES_PER_PARTITION == 1) begin : g_level_collision
+    assign level_collision = target_load & level_backward_select;
+  end
+  else begin : g_level_apart
+    assign level_collision = 1'b0;
+  end
 
   assign level_select = target_load | level_backward_select;
-  assign level_select_stored = level_backward_select;
+  assign level_select_stored = level_backward_select & ~level_collision;
   assign level_stored_sram = backward_sram[0];
 
   always_ff @(posedge clk) begin
@@ -331,11 +343,13 @@ module mlsd_engine_control #(
       forward_level_load <= 1'b0;
       level_backward_select <= 1'b0;
       backward_level_load <= 1'b0;
+      backward_level_copy <= 1'b0;
     end else begin
       warmup_level_load <= target_load;
       forward_level_load <= forward_go;
       level_backward_select <= written_last;
       backward_level_load <= level_backward_select;
+      backward_level_copy <= level_collision;
     end
   end
 
@@ -404,7 +418,7 @@ module mlsd_engine_control #(
   assign warmup_result_load = warmup_done;
 
   // BUSY
-  assign busy = second_beat | (tail_index != '0) | (start_index != '0) | forward_go | forward_active
+  assign busy = second_beat | (tail_index != '0) | forward_go | forward_active
               | (|forward_valid) | (|ram_enable) | written_last | read_active | (|backward_valid)
               | warmup_active | (|warmup_valid) | warmup_done;
 
@@ -433,7 +447,7 @@ module mlsd_engine_control #(
     end
     if (checking && target_load) begin
       assert (!warmup_active);
-      assert (!level_backward_select);
+      assert (!level_backward_select || level_collision);
     end
     if (checking && forward_go) begin
       assert (!forward_active || forward_symbol == 6'd63);
@@ -443,6 +457,14 @@ module mlsd_engine_control #(
     end
     if (checking && tail_complete) begin
       assert (!warmup_active);
+    end
+  end
+
+  // copied backward levels belong to the window of the stored target
+  always_ff @(posedge clk) begin
+    if (checking && level_collision) begin
+      assert (forward_window_sram == level_stored_sram);
+      assert (!forward_go && !forward_level_load);
     end
   end
 
