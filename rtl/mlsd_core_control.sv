@@ -55,14 +55,21 @@ module mlsd_core_control #(
   end
 
   // SAMPLE GATE
-  // Beats are ignored from a core reset until the first configuration copy after it has landed
+  // Beats are ignored from a core reset until the first configuration copy after it has landed. The
+  // distributor registers the copy once more and the LMS target follows it one edge later, so the
+  // port opens one cycle after the copy to give the first beat the copied target and run mask.
+  logic config_landed;
   logic samples_open;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      config_landed <= 1'b0;
       samples_open <= 1'b0;
-    end else if (config_copied) begin
-      samples_open <= 1'b1;
+    end else begin
+      config_landed <= config_copied;
+      if (config_landed) begin
+        samples_open <= 1'b1;
+      end
     end
   end
 
