@@ -127,7 +127,7 @@ $(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LI
 # placed in them with their own vias renamed (flow/gds_single_cells.py).
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
-BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
+BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl flow/via_resistance.tcl
 define backend_rules
 $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(wildcard flow/cts_$(1).tcl) $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
@@ -355,9 +355,9 @@ sensor-supply-test:
 	  $(OPENROAD) scripts/sensor_supply/check.tcl | tee $(CASES)/sensor_supply/run.log
 	grep -q "MISS sensor pin VDD_SENSOR is on VDD" $(CASES)/sensor_supply/run.log
 
-own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
+own-checks: $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level) port-buffers-$(level) view-ports-$(level)) \
-  own-checks-test \
+  own-checks-test check-floorplan-top-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
   power-ratio power-breakdown power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
   handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test \
@@ -376,6 +376,15 @@ check-floorplan-test: $(BUILD)/mlsd_engine_partition/placed.odb
 	SOURCE_ODB=$< CHECK_ODB=$(BUILD)/flow/broken_floorplan.odb $(OPENROAD) tests/cases/broken_floorplan/break.tcl
 	! LEVEL=mlsd_engine_partition BUILD=$(BUILD) CHECK_ODB=$(BUILD)/flow/broken_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The top's sensor check must fail on obstructions that leave a strip of the halo open.
+.PHONY: check-floorplan-top-test
+check-floorplan-top-test: $(BUILD)/mlsd_top/placed.odb
+	@mkdir -p $(CASES)
+	SOURCE_ODB=$< CHECK_ODB=$(CASES)/narrow_sensor_blockage.odb $(OPENROAD) tests/cases/broken_floorplan/narrow_sensor_blockage.tcl
+	! LEVEL=mlsd_top BUILD=$(BUILD) CHECK_ODB=$(CASES)/narrow_sensor_blockage.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(CASES)/narrow_sensor_blockage.log
+	grep -q "^FAIL  M1 routing blockage over the sensor and its halo" $(CASES)/narrow_sensor_blockage.log
 
 # MODEL AND SIMULATION
 model:

@@ -81,6 +81,7 @@ source flow/corners.tcl
 source flow/corner_reports.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
+source flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef

@@ -39,18 +39,17 @@ place_macro -macro_name $sensor -location [list $sensor_x $sensor_y] -orientatio
 set sensor_halo [dict get $macro_halo tv_sensor]
 set keep_out [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
   [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
-# The obstruction ends on whole global-routing cells. Cut at the halo, it left cells that the halo
-# covered but for a 0.1 um sliver at the end of the channel, beside the partitions' corners, where
-# the global router still counted M2 to M4 tracks and detailed routing could not use them (5 of
-# the last route's 10 violations). Across the vertical channel it is rounded inward, so that the
-# M1 to M4 strips between it and the engine copies' abstracts, which the routes to the sensor's
-# pins take, keep a whole cell. Rounded outward on the wider die of release 1.1, it left a 0.12 um
-# gap on the west, and detailed routing held 8 violations there.
+# Along the vertical channel the obstruction ends on whole global-routing cells, rounded outward.
+# Cut at the halo, it left a 0.1 um sliver at the end of the channel, beside the partitions'
+# corners, where the global router still counted M2 to M4 tracks that detailed routing could not
+# use. Across the channel it covers the halo exactly: the halo fills the channel's 12 um, so the
+# obstruction meets the engine copies' abstracts with no strip between them, and the sensor's pins
+# are on M5, so no route needs M1 to M4 there.
 set dbu [$block getDbUnitsPerMicron]
 lassign $keep_out x1 y1 x2 y2
-set x1 [expr {round(ceil($x1 / $routing_cell) * $routing_cell * $dbu)}]
+set x1 [expr {round($x1 * $dbu)}]
 set y1 [expr {round(floor($y1 / $routing_cell) * $routing_cell * $dbu)}]
-set x2 [expr {round(floor($x2 / $routing_cell) * $routing_cell * $dbu)}]
+set x2 [expr {round($x2 * $dbu)}]
 set y2 [expr {round(ceil($y2 / $routing_cell) * $routing_cell * $dbu)}]
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
