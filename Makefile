@@ -41,8 +41,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 ORFS_REPORTS = $(BUILD)/flow/$(1)/reports/asap7/$(1)/base
 
+# A level's synthesis is redone when a file of its own hierarchy changes.
+hierarchy_files = $(or $(shell scripts/hierarchy/files.py $(1) 2>/dev/null),$(error no RTL hierarchy for $(1)))
 define synth_rules
-$(call input_hash,$(1),synth,$(RTL_FILES) flow/$(1).mk constraints/$(1)_func.sdc $(2))
+$(call input_hash,$(1),synth,$(call hierarchy_files,$(1)) flow/$(1).mk constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$(call ORFS,$(1)) clean_synth
 	$(call ORFS,$(1)) $(PROJECT)/$(call ORFS_RESULTS,$(1))/1_2_yosys.v
