@@ -93,7 +93,8 @@ shift         10 ns         as above                  both clocks in scan shift
 ============= ============= ========================= =============================================
 
 ``clk`` and ``apb_clk`` are asynchronous, and the chip needs no frequency or phase relation between
-them. Every path between them passes a toggle handshake or the alarm synchronizer (specification,
+them. Either clock may stop outside a reset. The crossings then wait, and a snapshot is as old as
+the stop. With apb_clk slower than 25 MHz, hold ``rst_n`` for at least two apb_clk cycles. Every path between them passes a toggle handshake or the alarm synchronizer (specification,
 Clocks, resets and modes). The SDCs bound each such path to one core period with
 ``set_max_delay -ignore_clock_latency`` and check no hold on it. The periods and uncertainties
 hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF with 5% OCV on cells
@@ -263,8 +264,9 @@ reset               minimum length            effect (interface specification, R
 both                the longer of the two     everything to reset values
 =================== ========================= =========================================================
 
-After ``rst_n`` rises the sample port ignores beats until the first configuration copy lands in
-the core, about 90 clk cycles later, and ``apb_pready`` stays low until that copy is acknowledged.
+After ``rst_n`` rises the sample port ignores beats until the second clk cycle after the first
+configuration copy lands in the core. The copy lands at most 70 clk and 3 apb_clk cycles after
+``rst_n`` rises, and ``apb_pready`` goes high at most 5 apb_clk cycles after it lands.
 The chip should therefore send samples only once an APB access started after the reset has
 completed.
 

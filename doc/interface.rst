@@ -2,7 +2,10 @@ Arkose-MLSD interface
 =====================
 
 This is what is seen at the ports and registers of ``mlsd_top`` with ``ENGINES_PER_PARTITION`` = 2.
-The processing behind it is in the specification (``doc/specification.rst``).
+The processing behind it is in the specification (``doc/specification.rst``). At
+``ENGINES_PER_PARTITION`` = 1, ``sample_data`` is 32 bits and ``llr_data`` 48, a window is 16 beats
+of four samples, the engines are 0 to 3, and ``ENGINE_ENABLE`` bits 7:4 and ``STATUS`` bits 15:12
+are reserved (``CTRL`` resets to 0x210F).
 
 Ports
 -----
@@ -53,14 +56,16 @@ a burst, the window after a dropped or partial window and the first window after
 their forward recursion from equal metrics, and every other window starts it from the last 16
 samples of its predecessor (from release 1.1).
 
-The sample port accepts beats only from the cycle after the first configuration copy following a core
-reset has landed in the core. Beats before that are ignored and not counted. The copy lands about 90
-clk cycles after ``rst_n`` rises, and ``apb_pready`` goes high once its acknowledge has returned.
+The sample port accepts beats only from the second clk cycle after the first configuration copy
+following a core reset has landed in the core, so that the first beat meets the copied configuration.
+Beats before that are ignored and not counted. The copy lands at most 70 clk and 3 apb_clk cycles
+after ``rst_n`` rises, and ``apb_pready`` goes high at most 5 apb_clk cycles after it lands.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. ``apb_prdata`` is 0 except while ``apb_psel`` is high
+Registers are 32 bits wide at word addresses. Outside a reset, every transfer completes without
+wait states. ``apb_prdata`` is 0 except while ``apb_psel`` is high
 with ``apb_pwrite`` low, when it shows the addressed register. Reads of unmapped addresses return 0 with
 ``apb_pslverr`` high, and writes there are ignored with ``apb_pslverr`` high. Writes to read-only
 fields are ignored. Reserved bits read 0.
@@ -88,7 +93,9 @@ address name              access fields (reset value)
 0x028   ``REVISION``      RO     3:0 ``METAL``: metal revision of the layout (0 in release 1.3)
 ======= ================= ====== ===========================================================================
 
-``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. ``TARGET``, ``ALPHA_EST``,
+``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. A write to ``CTRL`` or
+``LEVEL_OFFSET`` lands in the core at most 5 apb_clk and 8 clk cycles after it completes, and windows
+whose first beat is on the sample port from the second clk cycle after that take it. ``TARGET``, ``ALPHA_EST``,
 ``WINDOWS``, ``DROPS``, ``STATUS.IDLE`` and ``STATUS[15:8]`` are a status snapshot copied from the core,
 at most 80 clk cycles old. A new snapshot is taken as soon as the last one is acknowledged, about
 every 40 clk cycles, and lands 30 to 50 clk cycles after it is taken, so a register shows a change
@@ -101,7 +108,9 @@ connection (integration notes, Metal-only changes). The first layout of a base r
 
 ``ENGINE_ENABLE`` bit e lets the scheduler issue windows to engine e. A disabled engine is given no
 window, so its bit of ``STATUS[15:8]`` reads 0 once the windows issued to it before have returned.
-While ``STATUS.ALARM`` is set, every engine is forced idle whatever ``ENGINE_ENABLE`` holds.
+While ``STATUS.ALARM`` is set, every engine is forced idle whatever ``ENGINE_ENABLE`` holds. A window
+whose slot comes 2 apb_clk and 5 clk cycles or more after the sensor raises its alarm is dropped, and
+one whose slot comes 5 clk cycles or more after the write of 1 that clears ``ALARM`` is issued.
 ``LMS_ENABLE`` lets the LMS unit adapt, and while it is low the target is ``LEVEL_OFFSET`` with the
 ``ALPHA_PRESET`` estimate. ``ALPHA_FIXED`` makes the engines use ``ALPHA_PRESET`` whatever the
 estimate.
@@ -157,14 +166,17 @@ logic behind it is in reset: the sample port ignores beats, and ``apb_pready`` i
 
 The outputs follow a reset from the third edge of their clock after it is asserted, two for the
 synchronizer and one for the output register. ``llr_valid`` is low from the third clk edge of
-``rst_n``. ``apb_pready`` is low from the third apb_clk edge of ``apb_rst_n``, and from the fourth
-of ``rst_n``, which reaches the APB side through the core's alive flag. A transfer that completes by
+``rst_n``. ``apb_pready`` is low from the third apb_clk edge of ``apb_rst_n``, and at the latest from the
+fourth of ``rst_n``, with clk at its rated frequency, since ``rst_n`` reaches the APB side through
+the core's alive flag. A transfer that completes by
 that edge belongs to the time before the reset: a write is undone by an APB reset and kept through a
 core reset, and a read returns the value from before. A transfer that the master holds through the
 reset completes once ``apb_pready`` rises after it, and a write then takes effect.
 
 After the release each side stays closed for its synchronizer and dwell. ``apb_pready`` stays low
-for at least 10 apb_clk cycles after ``apb_rst_n`` rises and 64 clk cycles after ``rst_n`` rises.
+for at least 10 apb_clk cycles after ``apb_rst_n`` rises and 64 clk cycles after ``rst_n`` rises, and
+goes high at most 17 apb_clk and 4 clk cycles after ``apb_rst_n`` rises. After either reset, the
+first status snapshot lands before ``apb_pready`` rises.
 No configuration copy lands in the core in those 64 cycles, so the sample port ignores every beat
 in them, including one in the first clk cycle after ``rst_n`` rises.
 

@@ -397,7 +397,8 @@ state ``llr_valid`` stays high and the block returns 8 symbols a cycle.
 Latency
 -------
 
-Latency runs from a sample's arrival at the port to its LLR at the port. Every sample of a window has
+Latency runs from a sample's arrival at the port to its LLR at the port, counted from the clk edge
+that samples the beat at the sample port to the edge that samples its LLR beat at the LLR port. Every sample of a window has
 the same latency as the window's first sample. The first beat enters the input register one cycle
 after arrival, the eighth seven cycles later, and the fourth row is written one or two cycles after
 that. The slot follows within 16 cycles, the first beat reaches the engine 3 cycles later, and the

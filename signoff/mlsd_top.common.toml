@@ -56,7 +56,7 @@ reason = "status held in the core's transmit register while its request toggle t
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "apb_rst_n"]
-reason = "each asynchronous reset is asserted at once and released through its own synchronizer in its domain"
+reason = "each raw reset is sampled by a two-flop synchronizer of its own clock, at assertion and at release"
 
 [[crossing]]
 scheme = "static"
