@@ -442,7 +442,9 @@ Reset of one side
     equals the request, the APB side sends the whole configuration. A reset therefore creates no
     handshake event, loses no configuration, and cannot leave a sender waiting for an acknowledge
     that will never come. The APB slave holds ``apb_pready`` low from any reset until the first copy
-    after it is acknowledged.
+    after it is acknowledged. After a core reset the sample port opens in the second cycle after
+    the first copy lands, because the distributor registers the copy once more and the LMS target
+    follows it one edge later, and the first beat must meet the copy on every path that reads it.
 
 Clock-gate enables
     The hazard rules follow the accepted answer of Quadrature decoder races and hazards: a root
