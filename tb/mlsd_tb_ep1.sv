@@ -13,7 +13,7 @@ module mlsd_tb_ep1;
 
   // LIMITS AND MARGINS
   localparam int  LATENCY_LIMIT = 288;
-  localparam int  SETTLE_CYCLES = 100;     // a configuration write has landed in the core by then
+  localparam int  SETTLE_CYCLES = 60;      // 5 apb_clk and 8 clk cycles for a write to land, and 2 more
   localparam int  STATUS_AGE    = 80;      // a status snapshot is at most this old
   localparam int  APB_TIMEOUT   = 400;     // apb_clk cycles
   localparam int  MAX_ERRORS    = 20;
