@@ -413,7 +413,7 @@ BENCH_EP1_SOURCES := tb/models/tv_sensor_pkg.sv $(PROJECT)/rtl/mlsd_pkg.sv $(fil
 $(BENCH_EP1)/obj/bench: $(BENCH_EP1_SOURCES)
 	@mkdir -p $(BENCH_EP1)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --top-module mlsd_tb_ep1 -o bench --Mdir $(BENCH_EP1)/obj \
+	  +define+MLSD_ENGINES_PER_PARTITION=1 --x-initial unique --x-assign unique --top-module mlsd_tb_ep1 -o bench --Mdir $(BENCH_EP1)/obj \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(BENCH_EP1_SOURCES) > $(BENCH_EP1)/build.log 2>&1 || { tail -n 20 $(BENCH_EP1)/build.log; exit 1; }
 
 .PHONY: bench-ep1

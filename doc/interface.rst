@@ -1,7 +1,8 @@
 Arkose-MLSD interface
 =====================
 
-This is what is seen at the ports and registers of ``mlsd_top`` with ``ENGINES_PER_PARTITION`` = 2.
+This is what is seen at the ports and registers of ``mlsd_top`` built with ``ENGINES_PER_PARTITION`` = 2
+(specification, Sizing parameter).
 The processing behind it is in the specification (``doc/specification.rst``). At
 ``ENGINES_PER_PARTITION`` = 1, ``sample_data`` is 32 bits and ``llr_data`` 48, a window is 16 beats
 of four samples, the engines are 0 to 3, and ``ENGINE_ENABLE`` bits 7:4 and ``STATUS`` bits 15:12

@@ -20,6 +20,11 @@ Sizing parameter
 beat of ``4*EP`` samples, so the throughput is ``4*EP`` symbols a cycle. The requirement of 8 symbols
 a cycle fixes EP at 2, which every figure below assumes.
 
+EP is one value for a whole build, a constant of ``mlsd_pkg`` that the define
+``MLSD_ENGINES_PER_PARTITION`` sets (2 when it is not defined). The partitions are hardened at that
+value and their netlists take no parameter, so the top, the distributor and the engine partition
+all read it from the package and none of them can be given another.
+
 The first synthesis corrected the planned sizes. With two engines the engine partition is about
 48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
 the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9,200, about

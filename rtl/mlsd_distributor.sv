@@ -1,6 +1,6 @@
 // Distributor partition: frames the sample beats into windows, buffers them in the ring and feeds the engines.
 module mlsd_distributor #(
-  parameter int ENGINES_PER_PARTITION = 2
+  localparam int ENGINES_PER_PARTITION = mlsd_pkg::ENGINES_PER_PARTITION
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -1,6 +1,6 @@
 // Engine partition: feed capture at the edge, the engines and their root clock gates.
 module mlsd_engine_partition #(
-  parameter int ENGINES_PER_PARTITION = 2
+  localparam int ENGINES_PER_PARTITION = mlsd_pkg::ENGINES_PER_PARTITION
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -58,4 +58,13 @@ package mlsd_pkg;
     expected_level = 9'(level_current) + 9'(scaled(level_previous, target[25:24]));
   endfunction
 
+  // BUILD SIZE
+  // One value for the whole build: the partitions are hardened at it and their netlists take no
+  // parameter, so the top cannot pass it down. Another size is built with the define set.
+`ifdef MLSD_ENGINES_PER_PARTITION
+  localparam int ENGINES_PER_PARTITION = `MLSD_ENGINES_PER_PARTITION;
+`else
+  localparam int ENGINES_PER_PARTITION = 2;
+`endif
+
 endpackage

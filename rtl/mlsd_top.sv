@@ -1,6 +1,6 @@
 // Arkose-MLSD top: distributor, four engine partitions, reorder buffer, APB registers and sensor.
 module mlsd_top #(
-  parameter int ENGINES_PER_PARTITION = 2
+  localparam int ENGINES_PER_PARTITION = mlsd_pkg::ENGINES_PER_PARTITION
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -92,9 +92,7 @@ module mlsd_top #(
   logic [15:0] status_windows_dropped;
   logic [15:0] status_windows_partial;
 
-  mlsd_distributor #(
-    .ENGINES_PER_PARTITION(EP)
-  ) u_distributor (
+  mlsd_distributor u_distributor (
     .clk                   (clk),
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
@@ -126,9 +124,7 @@ module mlsd_top #(
   // The feed bus reaches all four partitions from the distributor's output registers, and the
   // results go to the reorder buffer with no register in between, so every path has the same
   // stages and windows arrive in issue order
-  mlsd_engine_partition #(
-    .ENGINES_PER_PARTITION(EP)
-  ) u_engine_partition_0 (
+  mlsd_engine_partition u_engine_partition_0 (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
@@ -147,9 +143,7 @@ module mlsd_top #(
     .status_busy      (engine_busy[0*EP +: EP])
   );
 
-  mlsd_engine_partition #(
-    .ENGINES_PER_PARTITION(EP)
-  ) u_engine_partition_1 (
+  mlsd_engine_partition u_engine_partition_1 (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
@@ -168,9 +162,7 @@ module mlsd_top #(
     .status_busy      (engine_busy[1*EP +: EP])
   );
 
-  mlsd_engine_partition #(
-    .ENGINES_PER_PARTITION(EP)
-  ) u_engine_partition_2 (
+  mlsd_engine_partition u_engine_partition_2 (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
@@ -189,9 +181,7 @@ module mlsd_top #(
     .status_busy      (engine_busy[2*EP +: EP])
   );
 
-  mlsd_engine_partition #(
-    .ENGINES_PER_PARTITION(EP)
-  ) u_engine_partition_3 (
+  mlsd_engine_partition u_engine_partition_3 (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/elaborate_check.sh
-# Elaborates mlsd_top at each value of ENGINES_PER_PARTITION: 1 and 2 must elaborate, 3 must stop
-# with the specification's reason. Exits 1 on any other outcome.
+# Elaborates mlsd_top at each value of ENGINES_PER_PARTITION, set by the define
+# MLSD_ENGINES_PER_PARTITION: 1 and 2 must elaborate, 3 must stop with the specification's reason. Exits 1 on any other outcome.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -20,7 +20,7 @@ status=0
 
 for engines in 1 2 3; do
   log=build/elaborate/engines_$engines.log
-  yosys -q -l "$log" -p "read_slang -G ENGINES_PER_PARTITION=$engines --top mlsd_top rtl/mlsd_pkg.sv $(ls rtl/*.sv | grep -v mlsd_pkg.sv | tr '\n' ' ') build/elaborate/macro_stubs.sv tb/models/fakeram7_64x28.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v; hierarchy -top mlsd_top" >/dev/null 2>&1
+  yosys -q -l "$log" -p "read_slang -D MLSD_ENGINES_PER_PARTITION=$engines --top mlsd_top rtl/mlsd_pkg.sv $(ls rtl/*.sv | grep -v mlsd_pkg.sv | tr '\n' ' ') build/elaborate/macro_stubs.sv tb/models/fakeram7_64x28.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v; hierarchy -top mlsd_top" >/dev/null 2>&1
   result=$?
   if [ "$engines" = 3 ]; then
     if [ $result -ne 0 ] && grep -q "$reason" "$log"; then

@@ -62,9 +62,11 @@ module mlsd_tb_ep1;
   logic                  apb_pslverr;
   logic [39:0]           scan_out;
 
-  mlsd_top #(
-    .ENGINES_PER_PARTITION(EP)
-  ) dut (
+  if (mlsd_pkg::ENGINES_PER_PARTITION != EP) begin : g_size
+    $error("build the EP = 1 bench with MLSD_ENGINES_PER_PARTITION=1");
+  end
+
+  mlsd_top dut (
     .clk                (clk),
     .rst_n              (rst_n),
     .sample_data        (sample_data),
