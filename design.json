@@ -84,7 +84,9 @@
       "+test=alarm",
       "+test=resets",
       "+test=reset_phases +power_on=core_then_apb",
-      "+test=registers +power_on=apb_then_core +metal_revision=0"
+      "+test=registers +power_on=apb_then_core +metal_revision=0",
+      "+test=reset_target",
+      "+test=lms_lock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 module mlsd_tb;
 
   // SIZES
-  localparam int CASES       = 6;
+  localparam int CASES       = 8;
   localparam int MAX_LINES   = 4096;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_SENT    = 8192;
@@ -14,6 +14,8 @@ module mlsd_tb;
   localparam int CASE_LMS      = 3;
   localparam int CASE_PRESET   = 4;
   localparam int CASE_LMS_GAPS = 5;
+  localparam int CASE_RESET_TARGET = 6;
+  localparam int CASE_RESET_LMS = 7;
 
   // LIMITS AND MARGINS
   localparam int LATENCY_LIMIT = 288;
@@ -262,7 +264,9 @@ module mlsd_tb;
       CASE_SPREAD:   return "spread";
       CASE_LMS:      return "lms";
       CASE_PRESET:   return "preset";
-      default:       return "lms_gaps";
+      CASE_LMS_GAPS: return "lms_gaps";
+      CASE_RESET_TARGET: return "reset_target";
+      default:       return "reset_lms";
     endcase
   endfunction
 
@@ -402,6 +406,7 @@ module mlsd_tb;
   } beat_t;
 
   beat_t  beat_queue [$];
+  longint free_start_cycle [int];       // first beat of each free window at the port, by window
   longint last_valid_cycle = 0;
   real    last_valid_time = 0.0;
   longint queue_start_cycle = 0;
@@ -417,6 +422,7 @@ module mlsd_tb;
       sample_valid = beat.valid;
       sample_window_start = beat.start;
       sample_data = beat.data;
+      if (beat.ignored && beat.known && beat.beat == 0) free_start_cycle[int'(beat.window)] = cycle;
       if (beat.ignored) beat = '0;
       if (beat.valid) begin
         last_valid_cycle = cycle;
@@ -479,6 +485,18 @@ module mlsd_tb;
       beat = line_beat(source, window_line[source][window] + j);
       beat.start = 1'b0;
       beat_queue.push_back(beat);
+    end
+  endfunction
+
+  // Windows of a case that the framer model leaves out. The run matches what returns itself.
+  function automatic void push_free_windows(input int source, input int first, input int last);
+    beat_t beat;
+    for (int w = first; w <= last; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        beat = window_beat(source, w, j);
+        beat.ignored = 1'b1;
+        beat_queue.push_back(beat);
+      end
     end
   endfunction
 
@@ -1018,6 +1036,11 @@ module mlsd_tb;
   longint last_output_cycle = 0;
   event   output_started;
 
+  // windows returned while capture is on, 8 beats each, kept for the run's own checks
+  bit          capture_on = 1'b0;
+  logic [95:0] captured [$];
+  longint      captured_cycle [$];
+
   // llr_valid must be low once three clk edges have seen the core reset, the synchronizer's two and the output register's
   always @(posedge clk) begin
     if (!rst_n) core_reset_edges <= core_reset_edges + 1;
@@ -1040,8 +1063,13 @@ module mlsd_tb;
         last_output_cycle = cycle;
         if (output_beat == 8) begin
           output_beat = 0;
-          take_output_window(output_start);
-          check_neighbours();
+          if (capture_on) begin
+            foreach (output_beats[j]) captured.push_back(output_beats[j]);
+            captured_cycle.push_back(output_start);
+          end else begin
+            take_output_window(output_start);
+            check_neighbours();
+          end
         end
       end else begin
         if (llr_valid !== 1'b0) fail($sformatf("llr_valid is %b in cycle %0d", llr_valid, cycle));
@@ -1064,6 +1092,8 @@ module mlsd_tb;
   always @(posedge apb_rst_n) apb_rise_edges = 0;
   always @(negedge rst_n) core_fall_edges = 0;
   always @(posedge rst_n) core_rise_cycles = 0;
+  longint core_release_cycle = 0;
+  always @(posedge rst_n) core_release_cycle = cycle;
 
   always @(posedge apb_clk) begin
     if (apb_fall_edges < 1000) apb_fall_edges++;
@@ -1693,6 +1723,131 @@ module mlsd_tb;
              window_count[CASE_LMS_GAPS], meta[CASE_LMS_GAPS][3], meta[CASE_LMS_GAPS][4]);
   endtask
 
+  // TEST: LMS LOCK
+  // The LMS adapts from its reset values on an alpha-1 channel with level offsets far from zero. The
+  // stream is made here, so the returned LLRs are held to the data bits rather than to a model.
+  localparam int  LOCK_WINDOWS   = 1200;
+  localparam int  LOCK_CHECKED   = 200;    // the last windows, held to the data bits
+  localparam int  LOCK_TOLERANCE = 3;      // LSB between an adapted offset and the channel's
+  localparam int  LOCK_UNIFORMS  = 12;     // uniform draws summed for each noise sample
+  localparam real LOCK_SIGMA     = 3.0;    // LSB
+  localparam int  LOCK_OFFSETS [4] = '{2, 9, 5, 7};
+  localparam int  NOMINAL_LEVELS [4] = '{-60, -20, 20, 60};
+
+  logic [1:0]  lock_data [LOCK_WINDOWS * 64];
+  int unsigned lock_random = 32'h2545_F491;
+
+  // xorshift32, so that the stream does not depend on the simulator's $urandom
+  function automatic int unsigned lock_next();
+    lock_random ^= lock_random << 13;
+    lock_random ^= lock_random >> 17;
+    lock_random ^= lock_random << 5;
+    return lock_random;
+  endfunction
+
+  // Precoded PAM4 through y(k) = L(b(k)) + L(b(k-1)) + noise, rounded and clipped to 8 bits.
+  function automatic void push_lock_stream();
+    beat_t beat;
+    int previous;
+    int symbol;
+    int precoded;
+    int level [4];
+    longint total;
+    real value;
+    int sample;
+
+    foreach (level[b]) level[b] = NOMINAL_LEVELS[b] + LOCK_OFFSETS[b];
+    previous = 0;
+    for (int w = 0; w < LOCK_WINDOWS; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        beat = '0;
+        beat.valid = 1'b1;
+        beat.start = (j == 0);
+        beat.ignored = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          symbol = int'(lock_next() >> 30);
+          precoded = (symbol - previous + 4) % 4;
+          total = 0;
+          for (int u = 0; u < LOCK_UNIFORMS; u++) total += longint'(lock_next() & 32'hFFFF);
+          value = real'(level[precoded] + level[previous]) + LOCK_SIGMA * (real'(total) / 65536.0 - real'(LOCK_UNIFORMS) / 2.0);
+          sample = int'(value);
+          if (sample > 127) sample = 127;
+          if (sample < -128) sample = -128;
+          beat.data[8 * i +: 8] = 8'(sample);
+          lock_data[w * 64 + j * 8 + i] = 2'(symbol);
+          previous = precoded;
+        end
+        beat_queue.push_back(beat);
+      end
+    end
+  endfunction
+
+  task automatic test_lms_lock();
+    logic [31:0] target;
+    logic [31:0] estimate;
+    logic [31:0] windows;
+    logic [31:0] drops;
+    logic [11:0] symbol;
+    logic [1:0]  data;
+    int offset;
+    int first;
+    int wrong;
+    int undecided;
+    int returned;
+    string offsets_text;
+
+    // reset values, every engine, then one burst
+    expect_read(ADDRESS_CTRL, CTRL_RESET, "LMS lock: CTRL at its reset value");
+    check_target(TARGET_RESET, ALPHA_RESET, "LMS lock: TARGET before the burst");
+    clear_capture();
+    capture_on = 1'b1;
+    push_idle(2);
+    push_lock_stream();
+    wait_captured(LOCK_WINDOWS);
+    capture_on = 1'b0;
+    returned = captured_cycle.size();
+    if (returned != LOCK_WINDOWS) fail($sformatf("LMS lock: %0d windows returned, %0d sent", returned, LOCK_WINDOWS));
+
+    // hard decisions of the last windows against the data bits, Gray coded
+    wrong = 0;
+    undecided = 0;
+    first = returned - LOCK_CHECKED;
+    if (first < 0) first = 0;
+    for (int n = first; n < returned; n++) begin
+      for (int k = 0; k < 64; k++) begin
+        symbol = captured[n * 8 + k / 8][12 * (k % 8) +: 12];
+        data = lock_data[(LOCK_WINDOWS - returned + n) * 64 + k];
+        if (symbol[11:6] == 6'd0) undecided++;
+        else if (symbol[11] != data[1]) wrong++;
+        if (symbol[5:0] == 6'd0) undecided++;
+        else if (symbol[5] != (data[1] ^ data[0])) wrong++;
+      end
+    end
+    if (wrong + undecided > 0) begin
+      fail($sformatf("LMS lock: %0d of %0d hard decisions of the last %0d windows are wrong and %0d undecided (LLR 0)",
+                     wrong, 128 * (returned - first), returned - first, undecided));
+    end
+
+    // the adapted target
+    wait_cycles(2 * STATUS_AGE);
+    apb_read(ADDRESS_TARGET, target);
+    apb_read(ADDRESS_ALPHA_EST, estimate);
+    offsets_text = "";
+    for (int b = 0; b < 4; b++) begin
+      offset = int'($signed(target[8 * b +: 6]));
+      offsets_text = {offsets_text, (b > 0) ? ", " : "", $sformatf("%0d", offset)};
+      if (offset < LOCK_OFFSETS[b] - LOCK_TOLERANCE || offset > LOCK_OFFSETS[b] + LOCK_TOLERANCE) begin
+        fail($sformatf("LMS lock: offset %0d adapted to %0d, the channel's is %0d (TARGET %h)", b, offset, LOCK_OFFSETS[b], target));
+      end
+    end
+    if (target[31:30] != 2'd3) fail($sformatf("LMS lock: alpha index %0d in use, the channel's alpha is 1 (TARGET %h, ALPHA_EST %0d)", target[31:30], target, estimate));
+    apb_read(ADDRESS_WINDOWS, windows);
+    apb_read(ADDRESS_DROPS, drops);
+    if (windows !== 32'(LOCK_WINDOWS) || drops !== 32'h0) fail($sformatf("LMS lock: WINDOWS %0d and DROPS %h after %0d windows", windows, drops, LOCK_WINDOWS));
+    $display("CHECK R1 LMS from its reset values over %0d windows of an alpha-1 channel with offsets 2, 9, 5, 7: alpha index %0d, offsets %s, ALPHA_EST %0d; %0d wrong and %0d undecided hard decisions in the last %0d windows",
+             LOCK_WINDOWS, target[31:30], offsets_text, estimate, wrong, undecided, returned - first);
+  endtask
+
   // TEST: PRESET
   // CTRL changes in mid-burst; every window follows the old or the new target, and switches once.
   task automatic test_preset();
@@ -1877,6 +2032,152 @@ module mlsd_tb;
              2 * window_count[CASE_WORKLOAD], busy_reads);
     write_ctrl(CTRL_FIXED_3_4);
     wait_settled();
+
+    // STATUS[15:8] read back to back under traffic: a bit set for an engine that holds no window
+    status_without_window();
+  endtask
+
+  // STATUS read back to back until stop is set; each read that shows a bit of forbidden is counted.
+  int          busy_violations = 0;
+  logic [31:0] busy_violation_status = '0;
+  longint      busy_violation_cycle = 0;
+  int          busy_reads_done = 0;
+  logic [7:0]  busy_seen = '0;
+
+  task automatic read_busy(ref bit stop, input logic [7:0] forbidden);
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    @(posedge apb_clk);
+    #1.0;
+    while (!stop) begin
+      apb_transfer(1'b0, ADDRESS_STATUS, '0, 1'b1, status, error, completed);
+      if (!completed) continue;
+      busy_reads_done++;
+      busy_seen |= status[15:8];
+      if ((status[15:8] & forbidden) != 8'h00) begin
+        if (busy_violations == 0) begin
+          busy_violation_status = status;
+          busy_violation_cycle = apb_sample_cycle;
+        end
+        busy_violations++;
+      end
+    end
+  endtask
+
+  // Snapshots follow each other at a fixed period from a core reset, and an engine's rows pass at
+  // fixed cycles of the frame, so a short false busy pulse can fall between snapshots in every
+  // window of a run. Each pass is therefore started by a core reset released one clk cycle later
+  // against apb_clk, which moves the snapshots across the frame.
+  localparam int BUSY_PHASES = 10;
+
+  task automatic busy_phase_reset(input int phase);
+    @(posedge apb_clk);
+    repeat (phase) @(posedge clk);
+    #(period_ns / 8.0);
+    pulse_reset(RESET_CORE);
+    change_settled_cycle = cycle;
+    wait (apb_pready === 1'b0);
+    wait (apb_pready === 1'b1);
+  endtask
+
+  task automatic wait_returned();
+    wait_queue_empty();
+    while (match_pointer < sent_count && cycle < last_valid_cycle + LATENCY_LIMIT + 40) @(posedge clk);
+  endtask
+
+  task automatic status_without_window();
+    bit stop;
+    int engine;
+    int w;
+    int violations;
+    int reads;
+    logic [31:0] first_status;
+    string first_text;
+    logic [7:0] mask;
+    logic [7:0] unseen;
+
+    // engine 1 disabled, LMS adapting from its reset state, windows in every cycle
+    load_case(CASE_LMS);
+    mask = 8'hFD;
+    write_level(32'h0);
+    write_ctrl({CTRL_RESET[31:8], mask});
+    wait_settled();
+    violations = 0;
+    reads = 0;
+    first_text = "";
+    for (int phase = 0; phase < BUSY_PHASES; phase++) begin
+      busy_phase_reset(phase);
+      busy_violations = 0;
+      busy_reads_done = 0;
+      stop = 1'b0;
+      fork
+        read_busy(stop, ~mask);
+        begin
+          push_windows(CASE_LMS, 0, 47);
+          wait_returned();
+          stop = 1'b1;
+        end
+      join
+      if (busy_violations > 0 && violations == 0) begin
+        first_text = $sformatf("%h in cycle %0d, pass %0d", busy_violation_status, busy_violation_cycle, phase);
+      end
+      violations += busy_violations;
+      reads += busy_reads_done;
+      drain($sformatf("engine 1 disabled under LMS traffic, pass %0d", phase));
+    end
+    if (violations > 0) begin
+      fail($sformatf("CTRL %h: %0d of %0d back-to-back STATUS reads show the disabled engine 1 busy, the first %s",
+                     {CTRL_RESET[31:8], mask}, violations, reads, first_text));
+    end
+    $display("CHECK R5 engine 1 disabled, LMS adapting, 48 windows in every cycle after each of %0d core resets: %0d of %0d back-to-back STATUS reads show it busy",
+             BUSY_PHASES, violations, reads);
+
+    // single windows, one to each engine after each reset; only the window's own engine may read busy
+    load_case(CASE_WORKLOAD);
+    write_ctrl(CTRL_FIXED_3_4);
+    wait_settled();
+    w = 0;
+    unseen = '0;
+    violations = 0;
+    reads = 0;
+    first_text = "";
+    for (int phase = 0; phase < BUSY_PHASES; phase++) begin
+      busy_phase_reset(phase);
+      for (int i = 0; i < 8; i++) begin
+        engine = int'(complete_total % 8);
+        busy_violations = 0;
+        busy_reads_done = 0;
+        busy_seen = '0;
+        stop = 1'b0;
+        fork
+          read_busy(stop, ~(8'd1 << engine));
+          begin
+            push_windows(CASE_WORKLOAD, w, w);
+            wait_returned();
+            wait_cycles(STATUS_AGE);
+            stop = 1'b1;
+          end
+        join
+        if (busy_violations > 0 && violations == 0) begin
+          first_text = $sformatf("%h in cycle %0d with a window to engine %0d, pass %0d", busy_violation_status, busy_violation_cycle,
+                                 engine, phase);
+        end
+        violations += busy_violations;
+        reads += busy_reads_done;
+        if (!busy_seen[engine]) unseen[engine] = 1'b1;
+        drain($sformatf("single window to engine %0d, pass %0d", engine, phase));
+        w += 2;
+        if (w >= window_count[CASE_WORKLOAD]) w = 0;
+      end
+    end
+    if (violations > 0) begin
+      fail($sformatf("single windows: %0d of %0d back-to-back STATUS reads show an engine busy that was issued no window, the first %s",
+                     violations, reads, first_text));
+    end
+    if (unseen != 8'h00) fail($sformatf("single windows: engines %b never read busy while their window was in flight", unseen));
+    $display("CHECK R5 single windows, one to each engine after each of %0d core resets: %0d of %0d back-to-back STATUS reads show an engine busy that holds no window",
+             BUSY_PHASES, violations, reads);
   endtask
 
   // TEST: ALARM
@@ -2499,6 +2800,170 @@ module mlsd_tb;
              APB_READY_EDGE);
   endtask
 
+  // TEST: RESET TARGET
+  // The port opens in the cycle after the first configuration copy since a core reset has landed,
+  // which the bench cannot see. A burst that starts in the core's dwell is given after each of 8
+  // resets released at one apb_clk phase, its first beat one cycle later each time, so that one
+  // accepted window start falls in the first cycle that the port takes. Every window that returns
+  // must carry the configured target.
+  localparam int PROBE_PHASES = 8;
+  longint probe_lead = 0;                   // clk cycles from the release to a burst pushed at it
+
+  function automatic void clear_capture();
+    captured.delete();
+    captured_cycle.delete();
+    free_start_cycle.delete();
+  endfunction
+
+  task automatic wait_captured(input int windows);
+    longint limit;
+    wait_queue_empty();
+    limit = cycle + LATENCY_LIMIT + 40;
+    while (cycle < limit && captured_cycle.size() < windows) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // A core reset at the minimum length, released at a fixed apb_clk phase.
+  task automatic aligned_core_reset();
+    @(posedge apb_clk);
+    #1.0;
+    pulse_reset(RESET_CORE);
+    change_settled_cycle = cycle;
+  endtask
+
+  function automatic string target_text(input logic [25:0] target);
+    return $sformatf("alpha index %0d, offsets %0d, %0d, %0d, %0d", target[25:24], $signed(target[5:0]), $signed(target[11:6]),
+                     $signed(target[17:12]), $signed(target[23:18]));
+  endfunction
+
+  // Beat j of captured window i against window n of the case in the given variant; the first beat that differs, or -1.
+  function automatic int captured_difference(input int i, input int source, input int n, input int variant);
+    for (int j = 0; j < 8; j++) begin
+      if (captured[i * 8 + j] !== expected[source][variant][n * 8 + j]) return j;
+    end
+    return -1;
+  endfunction
+
+  task automatic reset_probe(input int phase, output longint offset);
+    int windows;
+    int returned;
+    int first;
+    int n;
+    int variant;
+    int beat;
+    string what;
+
+    windows = window_count[CASE_RESET_TARGET];
+    aligned_core_reset();
+    clear_capture();
+    capture_on = 1'b1;
+    push_idle(phase);
+    push_free_windows(CASE_RESET_TARGET, 0, windows - 1);
+    wait_captured(windows);
+    capture_on = 1'b0;
+    if (phase == 0) probe_lead = free_start_cycle[0] - core_release_cycle;
+
+    // the port takes the tail of the burst, from the first window start it accepts
+    returned = captured_cycle.size();
+    first = windows - returned;
+    offset = -1;
+    if (returned == 0) begin
+      fail($sformatf("reset target, phase %0d: no window of a burst of %0d returned after a core reset", phase, windows));
+      return;
+    end
+    if (first == 0) begin
+      fail($sformatf("reset target, phase %0d: the port took a window start %0d clk cycles after rst_n rose, inside the core's dwell",
+                     phase, free_start_cycle[0] - core_release_cycle));
+    end
+    offset = free_start_cycle[first] - core_release_cycle;
+    what = $sformatf("first window after a core reset, first beat %0d clk cycles after rst_n rose", offset);
+    for (int i = 0; i < returned; i++) begin
+      n = first + i;
+      variant = variant_of(i > 0, n < windows - 1);
+      beat = captured_difference(i, CASE_RESET_TARGET, n, variant);
+      if (beat < 0) continue;
+      if (i == 0) begin
+        fail($sformatf("%s: beat %0d is %h, expected %h with the configured target (%s; %s)", what, beat, captured[beat],
+                       expected[CASE_RESET_TARGET][variant][n * 8 + beat], target_text(window_target[CASE_RESET_TARGET][n]),
+                       variant_name(variant)));
+      end else begin
+        fail($sformatf("window %0d after the %s: beat %0d is %h, expected %h (%s)", i, what, beat, captured[i * 8 + beat],
+                       expected[CASE_RESET_TARGET][variant][n * 8 + beat], variant_name(variant)));
+      end
+    end
+
+    // the ignored head counts nowhere
+    poll_read(ADDRESS_WINDOWS, 32'(returned), '1, 20, {what, ": WINDOWS"});
+    expect_read(ADDRESS_DROPS, 32'h0, {what, ": DROPS"});
+  endtask
+
+  task automatic test_reset_target();
+    longint offset [PROBE_PHASES];
+    longint earliest;
+    int windows;
+    int variant;
+    int beat;
+    string what;
+
+    load_case(CASE_RESET_TARGET);
+    load_case(CASE_RESET_LMS);
+    configure_case(CASE_RESET_TARGET);
+
+    for (int phase = 0; phase < PROBE_PHASES; phase++) reset_probe(phase, offset[phase]);
+    earliest = -1;
+    foreach (offset[phase]) begin
+      if (offset[phase] >= 0 && (earliest < 0 || offset[phase] < earliest)) earliest = offset[phase];
+    end
+    if (earliest < 0) begin
+      fail("reset target: no window returned after any core reset");
+      return;
+    end
+
+    // Resets released at one apb_clk phase open the port in the same cycle, so the first accepted
+    // window starts lie in 8 consecutive cycles and the earliest is the first cycle that the port takes.
+    foreach (offset[phase]) begin
+      if (offset[phase] >= 0 && offset[phase] > earliest + PROBE_PHASES - 1) begin
+        bench_fault($sformatf("reset target: the first accepted window start moved between resets (%0d and %0d cycles after rst_n rose)",
+                              earliest, offset[phase]));
+      end
+    end
+    $display("CHECK R7 first window after a core reset, its first beat in the first cycle that the port takes (%0d clk cycles after rst_n rises) and in each of the 7 after it: LLRs with the configured target (%s)",
+             earliest, target_text(window_target[CASE_RESET_TARGET][0]));
+
+    // the LMS slices that first beat with the configured alpha index
+    what = $sformatf("LMS after a core reset, its first beat %0d clk cycles after rst_n rose", earliest);
+    windows = window_count[CASE_RESET_LMS];
+    write_level(meta[CASE_RESET_LMS][6]);
+    write_ctrl(meta[CASE_RESET_LMS][5]);
+    wait_settled();
+    aligned_core_reset();
+    clear_capture();
+    capture_on = 1'b1;
+    push_idle(int'(earliest - probe_lead));
+    push_free_windows(CASE_RESET_LMS, 0, windows - 1);
+    wait_captured(windows);
+    capture_on = 1'b0;
+    if (free_start_cycle[0] - core_release_cycle != earliest) begin
+      bench_fault($sformatf("%s: the window went to the port %0d clk cycles after rst_n rose", what, free_start_cycle[0] - core_release_cycle));
+    end
+    if (captured_cycle.size() != windows) begin
+      fail($sformatf("%s: %0d windows returned, %0d sent", what, captured_cycle.size(), windows));
+    end else begin
+      for (int n = 0; n < windows; n++) begin
+        variant = variant_of(n > 0, n < windows - 1);
+        beat = captured_difference(n, CASE_RESET_LMS, n, variant);
+        if (beat >= 0) begin
+          fail($sformatf("%s: beat %0d of window %0d is %h, expected %h with the target in force (%s)", what, beat, n,
+                         captured[n * 8 + beat], expected[CASE_RESET_LMS][variant][n * 8 + beat],
+                         target_text(window_target[CASE_RESET_LMS][n])));
+        end
+      end
+    end
+    check_target(meta[CASE_RESET_LMS][3], meta[CASE_RESET_LMS][4], {what, ": TARGET and ALPHA_EST after its update"});
+    $display("CHECK R4 %s: sliced with alpha index %0d, TARGET %h ALPHA_EST %0d", what, meta[CASE_RESET_LMS][5][13:12],
+             meta[CASE_RESET_LMS][3], meta[CASE_RESET_LMS][4]);
+  endtask
+
   // TEST: REGISTERS
   task automatic test_registers();
     logic [31:0] data;
@@ -2676,6 +3141,8 @@ module mlsd_tb;
       "resets":    test_resets();
       "reset_phases": test_reset_phases();
       "registers": test_registers();
+      "reset_target": test_reset_target();
+      "lms_lock":  test_lms_lock();
       default:     bench_fault($sformatf("unknown test %s", name));
     endcase
     check_idle_reads(name);
