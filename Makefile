@@ -41,8 +41,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 ORFS_REPORTS = $(BUILD)/flow/$(1)/reports/asap7/$(1)/base
 
+# A level's synthesis is redone when a file of its own hierarchy changes.
+hierarchy_files = $(or $(shell scripts/hierarchy/files.py $(1) 2>/dev/null),$(error no RTL hierarchy for $(1)))
 define synth_rules
-$(call input_hash,$(1),synth,$(RTL_FILES) flow/$(1).mk constraints/$(1)_func.sdc $(2))
+$(call input_hash,$(1),synth,$(call hierarchy_files,$(1)) flow/$(1).mk constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$(call ORFS,$(1)) clean_synth
 	$(call ORFS,$(1)) $(PROJECT)/$(call ORFS_RESULTS,$(1))/1_2_yosys.v
@@ -127,7 +129,7 @@ $(eval $(call place_rules,mlsd_top,top,$(VIEWS) $(PARTITION_LEFS) $(PARTITION_LI
 # placed in them with their own vias renamed (flow/gds_single_cells.py).
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
-BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl
+BACKEND_SCRIPTS := flow/corners.tcl flow/corner_reports.tcl flow/repair_constraints.tcl flow/via_resistance.tcl
 define backend_rules
 $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $(wildcard flow/cts_$(1).tcl) $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
@@ -355,9 +357,9 @@ sensor-supply-test:
 	  $(OPENROAD) scripts/sensor_supply/check.tcl | tee $(CASES)/sensor_supply/run.log
 	grep -q "MISS sensor pin VDD_SENSOR is on VDD" $(CASES)/sensor_supply/run.log
 
-own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
+own-checks: $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level) slvt-$(level) clock-tree-$(level)) \
   $(foreach level,mlsd_engine_partition mlsd_distributor,utilization-$(level) port-buffers-$(level) view-ports-$(level)) \
-  own-checks-test \
+  own-checks-test check-floorplan-top-test \
   flat-timing flat-timing-test sensor-timing sensor-timing-test \
   power-ratio power-breakdown power-ratio-test sensor-supply sensor-supply-test xcheck power-sources-test \
   handoff handoff-check handoff-check-test drc-sram-markers drc-sram-markers-test \
@@ -377,6 +379,15 @@ check-floorplan-test: $(BUILD)/mlsd_engine_partition/placed.odb
 	! LEVEL=mlsd_engine_partition BUILD=$(BUILD) CHECK_ODB=$(BUILD)/flow/broken_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# The top's sensor check must fail on obstructions that leave a strip of the halo open.
+.PHONY: check-floorplan-top-test
+check-floorplan-top-test: $(BUILD)/mlsd_top/placed.odb
+	@mkdir -p $(CASES)
+	SOURCE_ODB=$< CHECK_ODB=$(CASES)/narrow_sensor_blockage.odb $(OPENROAD) tests/cases/broken_floorplan/narrow_sensor_blockage.tcl
+	! LEVEL=mlsd_top BUILD=$(BUILD) CHECK_ODB=$(CASES)/narrow_sensor_blockage.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(CASES)/narrow_sensor_blockage.log
+	grep -q "^FAIL  M1 routing blockage over the sensor and its halo" $(CASES)/narrow_sensor_blockage.log
+
 # MODEL AND SIMULATION
 model:
 	python3 model/make_cases.py
@@ -390,6 +401,29 @@ xcheck:
 
 elaborate-check:
 	scripts/elaborate_check.sh
+
+# The top at ENGINES_PER_PARTITION = 1, which the sign-off bench does not run: single windows, a
+# full-rate burst, and LEVEL_OFFSET changes at an engine spacing of 88 cycles and with gaps. Every
+# run must end in BENCH PASS, Verilator's own report lines (from "- ") aside.
+BENCH_EP1 := $(BUILD)/bench_ep1
+BENCH_EP1_RUNS := single burst spacing gaps
+BENCH_EP1_SOURCES := tb/models/tv_sensor_pkg.sv $(PROJECT)/rtl/mlsd_pkg.sv $(filter-out %/mlsd_pkg.sv,$(RTL_FILES)) \
+  $(filter-out %_pkg.sv,$(wildcard tb/models/*.v tb/models/*.sv)) tb/mlsd_tb_ep1.sv
+
+$(BENCH_EP1)/obj/bench: $(BENCH_EP1_SOURCES)
+	@mkdir -p $(BENCH_EP1)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module mlsd_tb_ep1 -o bench --Mdir $(BENCH_EP1)/obj \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(BENCH_EP1_SOURCES) > $(BENCH_EP1)/build.log 2>&1 || { tail -n 20 $(BENCH_EP1)/build.log; exit 1; }
+
+.PHONY: bench-ep1
+bench-ep1: $(BENCH_EP1)/obj/bench
+	@status=0; for run in $(BENCH_EP1_RUNS); do \
+	  $< +verilator+seed+1 +verilator+rand+reset+2 +test=$$run > $(BENCH_EP1)/$$run.log 2>&1; \
+	  grep -h "^FIGURE\|^ERROR\|%Error" $(BENCH_EP1)/$$run.log | head -n 8; \
+	  if [ "$$(grep -v '^- ' $(BENCH_EP1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "bench-ep1 $$run: PASS"; \
+	  else echo "bench-ep1 $$run: FAIL (see $(BENCH_EP1)/$$run.log)"; status=1; fi; \
+	done; exit $$status
 
 # SIGN-OFF CHECKS IN CI
 # Every level runs the top's bench; lock, design, bench, coverage and mutants need only the
@@ -433,7 +467,7 @@ start-mutants-test:
 	  | tee $(CASES)/start_mutants/unchanged.log
 	grep -q "^SURVIVED  unchanged" $(CASES)/start_mutants/unchanged.log
 
-ci: model-check xcheck elaborate-check sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants reorder-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
+ci: model-check xcheck elaborate-check bench-ep1 sensor-views sensor-views-test $(addprefix bench-,$(LEVELS)) start-mutants reorder-mutants ci-flow check-floorplan-test $(addprefix early-,$(LEVELS))
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, netlist, parasitics, a timing model at each corner and an SDC of
