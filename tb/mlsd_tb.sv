@@ -2900,10 +2900,10 @@ module mlsd_tb;
   task automatic test_reset_target();
     longint offset [PROBE_PHASES];
     longint earliest;
-    int windows;
-    int variant;
-    int beat;
-    string what;
+    logic [31:0] first_target;
+    logic [31:0] first_estimate;
+    logic [31:0] later_target;
+    logic [31:0] later_estimate;
 
     load_case(CASE_RESET_TARGET);
     load_case(CASE_RESET_LMS);
@@ -2930,20 +2930,40 @@ module mlsd_tb;
     $display("CHECK R7 first window after a core reset, its first beat in the first cycle that the port takes (%0d clk cycles after rst_n rises) and in each of the 7 after it: LLRs with the configured target (%s)",
              earliest, target_text(window_target[CASE_RESET_TARGET][0]));
 
-    // the LMS slices that first beat with the configured alpha index
-    what = $sformatf("LMS after a core reset, its first beat %0d clk cycles after rst_n rose", earliest);
-    windows = window_count[CASE_RESET_LMS];
+    // The LMS slices that first beat with the configured alpha index, so its update must equal that
+    // of the same window given 8 cycles later after the same reset. The comparison does not rest on
+    // the update's equations.
     write_level(meta[CASE_RESET_LMS][6]);
     write_ctrl(meta[CASE_RESET_LMS][5]);
     wait_settled();
+    first_lms_window(earliest, first_target, first_estimate);
+    first_lms_window(earliest + PROBE_PHASES, later_target, later_estimate);
+    if (first_target !== later_target || first_estimate !== later_estimate) begin
+      fail($sformatf("LMS after a core reset: a first beat %0d clk cycles after rst_n rose leaves TARGET %h and ALPHA_EST %0d, the same beat %0d cycles later %h and %0d",
+                     earliest, first_target, first_estimate, PROBE_PHASES, later_target, later_estimate));
+    end
+    $display("CHECK R4 LMS after a core reset, CTRL %h: the first beat in the first cycle that the port takes leaves TARGET %h and ALPHA_EST %0d, %s %0d cycles later",
+             meta[CASE_RESET_LMS][5], first_target, first_estimate,
+             choose(first_target === later_target && first_estimate === later_estimate, "as", "unlike"), PROBE_PHASES);
+  endtask
+
+  // The reset_lms window with its first beat offset clk cycles after rst_n rises, its LLRs, then TARGET and ALPHA_EST.
+  task automatic first_lms_window(input longint offset, output logic [31:0] target, output logic [31:0] estimate);
+    int windows;
+    int variant;
+    int beat;
+    string what;
+
+    what = $sformatf("LMS after a core reset, its first beat %0d clk cycles after rst_n rose", offset);
+    windows = window_count[CASE_RESET_LMS];
     aligned_core_reset();
     clear_capture();
     capture_on = 1'b1;
-    push_idle(int'(earliest - probe_lead));
+    push_idle(int'(offset - probe_lead));
     push_free_windows(CASE_RESET_LMS, 0, windows - 1);
     wait_captured(windows);
     capture_on = 1'b0;
-    if (free_start_cycle[0] - core_release_cycle != earliest) begin
+    if (free_start_cycle[0] - core_release_cycle != offset) begin
       bench_fault($sformatf("%s: the window went to the port %0d clk cycles after rst_n rose", what, free_start_cycle[0] - core_release_cycle));
     end
     if (captured_cycle.size() != windows) begin
@@ -2959,9 +2979,15 @@ module mlsd_tb;
         end
       end
     end
-    check_target(meta[CASE_RESET_LMS][3], meta[CASE_RESET_LMS][4], {what, ": TARGET and ALPHA_EST after its update"});
-    $display("CHECK R4 %s: sliced with alpha index %0d, TARGET %h ALPHA_EST %0d", what, meta[CASE_RESET_LMS][5][13:12],
-             meta[CASE_RESET_LMS][3], meta[CASE_RESET_LMS][4]);
+
+    // a snapshot taken after the update has landed
+    wait_cycles(2 * STATUS_AGE);
+    apb_read(ADDRESS_TARGET, target);
+    apb_read(ADDRESS_ALPHA_EST, estimate);
+    if (target[31:30] !== meta[CASE_RESET_LMS][5][13:12]) begin
+      fail($sformatf("%s: TARGET %h shows alpha index %0d, ALPHA_FIXED holds preset %0d", what, target, target[31:30],
+                     meta[CASE_RESET_LMS][5][13:12]));
+    end
   endtask
 
   // TEST: REGISTERS
