@@ -21,8 +21,19 @@ LMS_TAKE_SPACING = 8
 LMS_COMMIT_DELAY = 12
 ACCUMULATOR_MIN = -2048
 ACCUMULATOR_MAX = 2047
-ALPHA_ESTIMATE_MAX = 511
-ALPHA_ESTIMATE_RESET = 192
+CURRENT_STEP = 2
+PREVIOUS_STEP = (1, 1, 1, 2)
+ERROR_CAP = 31
+BLOCK_BEATS = 64
+SWITCH_MARGIN = 32
+CHOICE_RESET = 2
+SAMPLE_RAILS = (-128, 127)
+
+
+# step gain by the number of whole blocks since reset or LMS_ENABLE, 8 in the first block down to 1
+def gain(blocks):
+    return 8 >> blocks
+
 
 # REGISTER RESET VALUES
 CTRL_RESET = 0x000021FF
@@ -215,16 +226,10 @@ class Config:
         self.offsets = [to_signed(level_offset >> (8 * b), 6) for b in range(4)]
 
 
-def alpha_index(alpha_estimate, config):
+def alpha_index(choice, config):
     if config.alpha_fixed:
         return config.alpha_preset
-    if alpha_estimate < 144:
-        return 0
-    if alpha_estimate < 176:
-        return 1
-    if alpha_estimate < 224:
-        return 2
-    return 3
+    return choice
 
 
 def target_register(target):
@@ -240,10 +245,13 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
+# Returns the steps of acc(k, b) in units of the gain and the score gain, for a beat sliced under
+# preset k and its own offsets.
 def slice_beat(samples, target):
+    preset, _ = unpack_target(target)
     expected = expected_levels(target)
     accumulator_step = [0, 0, 0, 0]
-    estimate_step = 0
+    score = 0
     previous = None
     for i, y in enumerate(samples):
         if i == 0:
@@ -255,39 +263,61 @@ def slice_beat(samples, target):
             p = previous
             distance = [abs(y - int(expected[p, c])) for c in range(4)]
             c = distance.index(min(distance))
-        error = sign(y - int(expected[p, c]))
-        accumulator_step[c] += 4 * error
-        estimate_step += error * (-1 if p < 2 else 1)
+        error = y - int(expected[p, c])
+        score += min(abs(error), ERROR_CAP)
+        if y not in SAMPLE_RAILS:
+            accumulator_step[c] += CURRENT_STEP * sign(error)
+            accumulator_step[p] += PREVIOUS_STEP[preset] * sign(error)
         previous = c
-    return accumulator_step, estimate_step
+    return accumulator_step, score
 
 
 class Lms:
     def __init__(self, config):
         self.config = config
-        self.accumulators = [0, 0, 0, 0]
-        self.alpha_estimate = ALPHA_ESTIMATE_RESET
+        self.accumulators = [[0, 0, 0, 0] for _ in range(4)]
+        self.choice = CHOICE_RESET
+        self.scores = [0, 0, 0, 0]
+        self.count = 0
+        self.blocks = 0
         self.pending = []
         self.last_taken = None
 
+    # LMS_ENABLE low: every preset holds LEVEL_OFFSET and the choice is ALPHA_PRESET
+    def force(self):
+        self.accumulators = [[offset << 6 for offset in self.config.offsets] for _ in range(4)]
+        self.choice = self.config.alpha_preset
+        self.scores = [0, 0, 0, 0]
+        self.count = 0
+        self.blocks = 0
+        self.pending = []
+
+    @property
+    def alpha_estimate(self):
+        return ALPHA_PRESET_VALUES[self.choice]
+
+    def preset_target(self, preset):
+        return pack_target(preset, [a >> 6 for a in self.accumulators[preset]])
+
     def target(self):
-        offsets = [a >> 6 for a in self.accumulators]
-        return pack_target(alpha_index(self.alpha_estimate, self.config), offsets)
+        return self.preset_target(alpha_index(self.choice, self.config))
 
     def commit(self):
-        cycle, accumulator_step, estimate_step = self.pending.pop(0)
+        cycle, preset, first, step_gain, accumulator_step, score = self.pending.pop(0)
         for b in range(4):
-            value = self.accumulators[b] + accumulator_step[b]
-            self.accumulators[b] = min(ACCUMULATOR_MAX, max(ACCUMULATOR_MIN, value))
-        value = self.alpha_estimate + estimate_step
-        self.alpha_estimate = min(ALPHA_ESTIMATE_MAX, max(0, value))
+            value = self.accumulators[preset][b] + step_gain * accumulator_step[b]
+            self.accumulators[preset][b] = min(ACCUMULATOR_MAX, max(ACCUMULATOR_MIN, value))
+        if first:
+            best = self.scores.index(min(self.scores))
+            if self.scores[best] + SWITCH_MARGIN <= self.scores[self.choice]:
+                self.choice = best
+            self.scores = [0, 0, 0, 0]
+        self.scores[preset] += score
 
     # cycle is the cycle in which the beat is in the input register; returns the target in force
     def step(self, cycle, valid, start, samples):
         if not self.config.lms_enable:
-            self.accumulators = [offset << 6 for offset in self.config.offsets]
-            self.alpha_estimate = ALPHA_PRESET_VALUES[self.config.alpha_preset]
-            self.pending = []
+            self.force()
         while self.pending and self.pending[0][0] < cycle:
             self.commit()
         target = self.target()
@@ -295,8 +325,13 @@ class Lms:
             if self.last_taken is None or cycle - self.last_taken >= LMS_TAKE_SPACING:
                 self.last_taken = cycle
                 if self.config.lms_enable:
-                    accumulator_step, estimate_step = slice_beat(samples, target)
-                    self.pending.append((cycle + LMS_COMMIT_DELAY, accumulator_step, estimate_step))
+                    preset = self.count % 4
+                    accumulator_step, score = slice_beat(samples, self.preset_target(preset))
+                    self.pending.append((cycle + LMS_COMMIT_DELAY, preset, self.count == 0,
+                                         gain(self.blocks), accumulator_step, score))
+                    self.count = (self.count + 1) % BLOCK_BEATS
+                    if self.count == 0:
+                        self.blocks = min(3, self.blocks + 1)
         return target
 
     def drain(self):
