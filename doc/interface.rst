@@ -74,7 +74,7 @@ address name              access fields (reset value)
 0x008   ``LEVEL_OFFSET``  RW     5:0, 13:8, 21:16, 29:24: offsets of levels 0 to 3, signed (0)
 0x00C   ``TARGET``        RO     5:0, 13:8, 21:16, 29:24: adapted offsets; 31:30 alpha index in use (0, 0, 0,
                                  0, 2)
-0x010   ``ALPHA_EST``     RO     8:0 LMS alpha estimate in units of 1/256 (192)
+0x010   ``ALPHA_EST``     RO     8:0 alpha of the preset chosen by the LMS, in units of 1/256 (192)
 0x014   ``WINDOWS``       RO     31:0 windows issued to engines, modulo 2^32 (0)
 0x018   ``DROPS``         RO     15:0 complete windows dropped at their slot, 31:16 partial windows, each
                                  modulo 2^16 (0)
@@ -103,8 +103,8 @@ connection (integration notes, Metal-only changes). The first layout of a base r
 window, so its bit of ``STATUS[15:8]`` reads 0 once the windows issued to it before have returned.
 While ``STATUS.ALARM`` is set, every engine is forced idle whatever ``ENGINE_ENABLE`` holds.
 ``LMS_ENABLE`` lets the LMS unit adapt, and while it is low the target is ``LEVEL_OFFSET`` with the
-``ALPHA_PRESET`` estimate. ``ALPHA_FIXED`` makes the engines use ``ALPHA_PRESET`` whatever the
-estimate.
+``ALPHA_PRESET`` index. ``ALPHA_FIXED`` makes the engines use ``ALPHA_PRESET`` whatever preset the LMS
+chooses, with the offsets the LMS has adapted for it.
 
 Requests that meet
 ------------------
