@@ -221,13 +221,20 @@ def check_lms_timing():
         if cycle in (7, 12):
             assert lms.last_taken != cycle
 
-    # each taken beat gives acc(3) -32 and aest -8
-    assert model.unpack_target(targets[12]) == (2, [0, 0, 0, 0])
-    assert model.unpack_target(targets[13]) == (2, [0, 0, 0, -1])
-    assert model.unpack_target(targets[28]) == (2, [0, 0, 0, -1])
-    assert model.unpack_target(targets[29]) == (1, [0, 0, 0, -2])
-    assert lms.accumulators == [0, 0, 0, -96]
-    assert lms.alpha_estimate == 192 - 24
+    # beats 0, 1 and 2 go to presets 0, 1 and 2; every sample is (3, 3) with e = 10, 3 and -5, and
+    # moves acc(k, 3) by (2 + 1) * 8 in the first block
+    assert model.unpack_target(targets[28]) == (2, [0, 0, 0, 0])
+    assert model.unpack_target(targets[29]) == (2, [0, 0, 0, -3])
+    assert lms.accumulators == [[0, 0, 0, 192], [0, 0, 0, 192], [0, 0, 0, -192], [0, 0, 0, 0]]
+    assert lms.scores == [80, 24, 40, 0]
+    assert lms.alpha_estimate == 192
+
+    # railed samples add to the score only
+    lms = model.Lms(config)
+    lms.step(0, 1, 1, [127] * 8)
+    lms.drain()
+    assert lms.accumulators[0] == [0, 0, 0, 0]
+    assert lms.scores[0] == 8 * 31
 
     # disabled: forced to the registers in every cycle, taken beats discarded
     lms = model.Lms(model.Config(0x000012FF, 0x3F000105))
@@ -235,8 +242,34 @@ def check_lms_timing():
     assert model.unpack_target(target) == (1, [5, 1, 0, -1])
     for cycle in range(1, 30):
         lms.step(cycle, 0, 0, quiet)
-    assert lms.accumulators == [5 << 6, 1 << 6, 0, -64]
+    assert lms.accumulators == [[5 << 6, 1 << 6, 0, -64]] * 4
     assert lms.alpha_estimate == 160
+
+
+# The choice moves at the commit of the first beat of the second block, seen two windows later, and
+# the gain halves per block.
+def check_lms_choice():
+    random = np.random.RandomState(7)
+    samples = make_cases.random_channel(67 * 8, 0.5, [0, 0, 0, 0], 0.0, random)
+    lms = model.Lms(model.Config(model.CTRL_RESET, 0))
+    targets = []
+    for n in range(67):
+        cycle = 8 * n
+        targets.append(lms.step(cycle, 1, 1, [int(y) for y in samples[8 * n:8 * n + 8]]))
+        assert lms.blocks == min(3, (n + 1) // 64)
+    lms.drain()
+    assert [model.unpack_target(target)[0] for target in targets] == [2] * 66 + [0]
+    assert lms.alpha_estimate == 128
+    assert lms.count == 3 and lms.scores[3] == 0 and lms.scores[0] < lms.scores[1]
+    assert [model.gain(blocks) for blocks in range(4)] == [8, 4, 2, 1]
+
+    # ALPHA_FIXED applies its own preset and leaves the choice to run
+    fixed = model.Lms(model.Config(0x000033FF, 0))
+    for n in range(67):
+        fixed.step(8 * n, 1, 1, [int(y) for y in samples[8 * n:8 * n + 8]])
+    fixed.drain()
+    assert fixed.alpha_estimate == 128
+    assert model.unpack_target(fixed.target()) == (3, [a >> 6 for a in fixed.accumulators[3]])
 
 
 def check_lms_convergence():
@@ -245,11 +278,34 @@ def check_lms_convergence():
     alpha_index, offsets = model.unpack_target(stream.lms.target())
     for offset, channel in zip(offsets, make_cases.LMS_OFFSETS):
         assert abs(offset - channel) <= 1, offsets
-    assert 144 <= stream.alpha_estimate < 176
+    assert stream.alpha_estimate == 160
     assert alpha_index == 1
     targets = {window.target for window in stream.windows}
     assert len(targets) > 10
     return offsets, stream.alpha_estimate
+
+
+# From the reset values (preset 2, offsets 0) every preset is found with the line's offsets.
+PRESET_LINES = ([6, 4, 10, 3], [2, 9, 5, 7], [5, -3, 4, -6], [0, 0, 0, 0])
+
+
+def check_lms_presets():
+    found = []
+    for index, alpha in enumerate(model.ALPHA_FRACTIONS):
+        for line, offsets in enumerate(PRESET_LINES):
+            random = np.random.RandomState(10 * index + line)
+            samples = make_cases.random_channel(1200 * 8, alpha, offsets, 3.0, random)
+            lms = model.Lms(model.Config(model.CTRL_RESET, 0))
+            for n in range(1200):
+                lms.step(8 * n, 1, 1, [int(y) for y in samples[8 * n:8 * n + 8]])
+            lms.drain()
+            final_index, final_offsets = model.unpack_target(lms.target())
+            what = f"alpha {alpha}, offsets {offsets}: index {final_index}, offsets {final_offsets}"
+            assert final_index == index, what
+            assert max(abs(a - b) for a, b in zip(final_offsets, offsets)) <= 1, what
+            assert lms.alpha_estimate == model.ALPHA_PRESET_VALUES[index], what
+            found.append(final_offsets)
+    return found
 
 
 def check_formats():
@@ -287,13 +343,16 @@ def main():
     check_formats()
     check_framer()
     check_lms_timing()
+    check_lms_choice()
     check_modular()
     symbol_zero_errors = check_noise_free()
     check_spread()
     offsets, alpha_estimate = check_lms_convergence()
+    check_lms_presets()
     check_case_files()
     print(f"noise-free symbol 0 errors without the forward start: {symbol_zero_errors} of 512 windows")
     print(f"LMS end state: offsets {offsets}, ALPHA_EST {alpha_estimate}")
+    print("LMS from reset values: every preset found with offsets within 1 LSB on 16 lines")
     print("MODEL PASS")
 
 
