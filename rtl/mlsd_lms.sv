@@ -1,4 +1,4 @@
-// Decision-directed LMS adaptation of the level offsets and the alpha estimate.
+// Decision-directed LMS adaptation of the level offsets of each alpha preset, and the choice of preset.
 module mlsd_lms #(
   parameter int BEAT_SAMPLES = 8
 ) (
@@ -25,8 +25,12 @@ module mlsd_lms #(
   localparam int BEST_STAGE = 2;
   localparam int DECISION_STAGE = 3;
   localparam int COMMIT_STAGE = 11;
-  localparam int SUM_BITS = 5;                  // -8..8
+  localparam int BEAT_STAGE = 3;                // per-beat values copied out of the snapshot
+  localparam int SUM_BITS = 7;                  // -32..32
+  localparam int SCORE_BITS = 12;               // 16 beats of 8 samples of at most 31
+  localparam int BEAT_SCORE_BITS = 8;
   localparam int LATE_SAMPLE = 7;               // read after the next take may reload the snapshot
+  localparam logic [SCORE_BITS-1:0] SWITCH_MARGIN = 12'd32;
 
   // TAKE
   // A window's first beat is taken unless it comes fewer than 8 cycles after the last one taken.
@@ -67,18 +71,40 @@ module mlsd_lms #(
   assign commit = stage_q[COMMIT_STAGE];
   assign processing = slice | (|stage_q);
 
-  // TARGET STATE
-  // The accumulators and the estimate stay on the ungated clock, because while the LMS is off they
-  // follow the configuration in every cycle, also when nothing else runs.
-  logic signed [11:0]         accumulator_q [4];
-  logic [8:0]                 estimate_q;
-  logic [1:0]                 alpha_index_q;
-  logic signed [SUM_BITS-1:0] sum_level_q [4];
-  logic signed [SUM_BITS-1:0] sum_estimate_q;
+  // BEAT COUNT
+  // Beat n of a block of 64 is sliced under preset n mod 4. The block count sets the step gain.
+  logic [5:0] count_q;
+  logic [1:0] blocks_q;
 
-  logic signed [11:0] accumulator_next [4];
-  logic [8:0]         estimate_next;
-  logic [1:0]         nearest_index;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lms_enable) begin
+      count_q <= '0;
+      blocks_q <= '0;
+    end
+    else if (slice) begin
+      count_q <= count_q + 1'b1;
+      if (count_q == '1 && blocks_q != '1) begin
+        blocks_q <= blocks_q + 1'b1;
+      end
+    end
+  end
+
+  // TARGET STATE
+  // The accumulators, scores and choice stay on the ungated clock, because while the LMS is off
+  // they follow the configuration in every cycle, also when nothing else runs.
+  logic signed [11:0]          accumulator_q [4][4];  // [preset][level]
+  logic [SCORE_BITS-1:0]       score_q [4];
+  logic [1:0]                  choice_q;
+  logic [25:0]                 applied_q;
+  logic signed [SUM_BITS-1:0]  sum_level_q [4];
+  logic [BEAT_SCORE_BITS-1:0]  beat_score_q;
+  logic [1:0]                  beat_preset_q;
+  logic                        beat_first_q;
+  logic [1:0]                  beat_blocks_q;
+
+  logic signed [11:0]          committed [4];
+  logic [1:0]                  choice_next;
+  logic [1:0]                  index_next;
 
   function automatic logic [8:0] preset_estimate(input logic [1:0] preset);
     case (preset)
@@ -89,101 +115,142 @@ module mlsd_lms #(
     endcase
   endfunction
 
-  // commit with clamping
+  // commit with clamping, gain 8 >> blocks
   always_comb begin
     logic signed [12:0] level_sum;
-    logic signed [10:0] estimate_sum;
+    logic signed [9:0]  level_step;
 
     for (int b = 0; b < 4; b++) begin
-      level_sum = 13'(accumulator_q[b]) + 13'($signed({sum_level_q[b], 2'b00}));
+      level_step = 10'(sum_level_q[b]) <<< (2'd3 - beat_blocks_q);
+      level_sum = 13'(accumulator_q[beat_preset_q][b]) + 13'(level_step);
 
-      if (!lms_enable) begin
-        accumulator_next[b] = {offset[6*b +: 6], 6'b000000};
-      end
-      else if (!commit) begin
-        accumulator_next[b] = accumulator_q[b];
-      end
-      else if (level_sum > 13'sd2047) begin
-        accumulator_next[b] = 12'sd2047;
+      if (level_sum > 13'sd2047) begin
+        committed[b] = 12'sd2047;
       end
       else if (level_sum < -13'sd2048) begin
-        accumulator_next[b] = -12'sd2048;
+        committed[b] = -12'sd2048;
       end
       else begin
-        accumulator_next[b] = 12'(level_sum);
+        committed[b] = 12'(level_sum);
       end
-    end
-
-    estimate_sum = 11'($signed({2'b00, estimate_q})) + 11'(sum_estimate_q);
-
-    if (!lms_enable) begin
-      estimate_next = preset_estimate(alpha_preset);
-    end
-    else if (!commit) begin
-      estimate_next = estimate_q;
-    end
-    else if (estimate_sum < 11'sd0) begin
-      estimate_next = 9'd0;
-    end
-    else if (estimate_sum > 11'sd511) begin
-      estimate_next = 9'd511;
-    end
-    else begin
-      estimate_next = 9'(estimate_sum);
     end
   end
 
-  // preset nearest the estimate
+  // PRESET CHOICE
+  // The scores only change at commits, which are at least 8 cycles apart, so the comparison is
+  // registered a cycle ahead of the first commit of a block that uses it.
+  logic [1:0] best_q;
+  logic       switch_q;
+
+  always_ff @(posedge clk) begin
+    logic [1:0]            low_preset;
+    logic [1:0]            high_preset;
+    logic [1:0]            best;
+    logic [SCORE_BITS:0]   best_margin;
+
+    low_preset = (score_q[1] < score_q[0]) ? 2'd1 : 2'd0;
+    high_preset = (score_q[3] < score_q[2]) ? 2'd3 : 2'd2;
+    best = (score_q[high_preset] < score_q[low_preset]) ? high_preset : low_preset;
+    best_margin = (SCORE_BITS+1)'(score_q[best]) + (SCORE_BITS+1)'(SWITCH_MARGIN);
+
+    best_q <= best;
+    switch_q <= (best_margin <= (SCORE_BITS+1)'(score_q[choice_q]));
+  end
+
   always_comb begin
-    if (estimate_next < 9'd144) begin
-      nearest_index = 2'd0;
+    if (!lms_enable) begin
+      choice_next = alpha_preset;
     end
-    else if (estimate_next < 9'd176) begin
-      nearest_index = 2'd1;
-    end
-    else if (estimate_next < 9'd224) begin
-      nearest_index = 2'd2;
+    else if (commit && beat_first_q && switch_q) begin
+      choice_next = best_q;
     end
     else begin
-      nearest_index = 2'd3;
+      choice_next = choice_q;
     end
+
+    index_next = alpha_fixed ? alpha_preset : choice_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        accumulator_q[b] <= '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          accumulator_q[k][b] <= '0;
+        end
+        score_q[k] <= '0;
       end
-      estimate_q <= 9'd192;
-      alpha_index_q <= 2'd2;
+      choice_q <= 2'd2;
+      applied_q <= {2'd2, 24'd0};
     end
     else begin
-      for (int b = 0; b < 4; b++) begin
-        accumulator_q[b] <= accumulator_next[b];
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (!lms_enable) begin
+            accumulator_q[k][b] <= {offset[6*b +: 6], 6'b000000};
+          end
+          else if (commit && beat_preset_q == 2'(k)) begin
+            accumulator_q[k][b] <= committed[b];
+          end
+        end
+
+        if (!lms_enable) begin
+          score_q[k] <= '0;
+        end
+        else if (commit) begin
+          score_q[k] <= (beat_first_q ? '0 : score_q[k])
+                        + ((beat_preset_q == 2'(k)) ? SCORE_BITS'(beat_score_q) : '0);
+        end
       end
-      estimate_q <= estimate_next;
-      alpha_index_q <= alpha_fixed ? alpha_preset : nearest_index;
+
+      choice_q <= choice_next;
+
+      // applied target, registered from the next state
+      applied_q[25:24] <= index_next;
+      for (int b = 0; b < 4; b++) begin
+        if (!lms_enable) begin
+          applied_q[6*b +: 6] <= offset[6*b +: 6];
+        end
+        else if (commit && beat_preset_q == index_next) begin
+          applied_q[6*b +: 6] <= committed[b][11:6];
+        end
+        else begin
+          applied_q[6*b +: 6] <= accumulator_q[index_next][b][11:6];
+        end
+      end
     end
   end
 
-  assign target = {alpha_index_q,
-                   accumulator_q[3][11:6],
-                   accumulator_q[2][11:6],
-                   accumulator_q[1][11:6],
-                   accumulator_q[0][11:6]};
-  assign alpha_estimate = estimate_q;
+  assign target = applied_q;
+  assign alpha_estimate = preset_estimate(choice_q);
 
   // SNAPSHOT
   logic [25:0]       target_q;
+  logic              snapshot_first_q;
+  logic [1:0]        snapshot_blocks_q;
   logic signed [7:0] sample_q [BEAT_SAMPLES];
 
   always_ff @(posedge gated_clk) begin
     if (slice) begin
-      target_q <= target;
+      target_q[25:24] <= count_q[1:0];
+      for (int b = 0; b < 4; b++) begin
+        target_q[6*b +: 6] <= accumulator_q[count_q[1:0]][b][11:6];
+      end
+      snapshot_first_q <= count_q == '0;
+      snapshot_blocks_q <= blocks_q;
 
       for (int i = 0; i < BEAT_SAMPLES; i++) begin
         sample_q[i] <= beat_data[8*i +: 8];
       end
+    end
+  end
+
+  // BEAT VALUES
+  // Copied in stage 3, after which the next take may reload the snapshot, and held to the commit.
+  always_ff @(posedge gated_clk) begin
+    if (stage_q[BEAT_STAGE]) begin
+      beat_preset_q <= target_q[25:24];
+      beat_first_q <= snapshot_first_q;
+      beat_blocks_q <= snapshot_blocks_q;
     end
   end
 
@@ -210,6 +277,7 @@ module mlsd_lms #(
   // memory and widened it from 4 words of 36 bits to 2 of 72, which renamed its registers.
   logic [3:0][3:0][8:0] distance_q;
   logic [3:0]        negative_q [4];
+  logic              rail_q;
 
   always_ff @(posedge gated_clk) begin
     delayed_sample_q <= sample_q[BEAT_SAMPLES-1];
@@ -230,6 +298,7 @@ module mlsd_lms #(
     logic signed [9:0] difference;
 
     if (distance_load) begin
+      rail_q <= (sample == 8'sh80) | (sample == 8'sh7F);
       for (int p = 0; p < 4; p++) begin
         for (int c = 0; c < 4; c++) begin
           difference = 10'(sample) - 10'(level_q[p][c]);
@@ -247,6 +316,7 @@ module mlsd_lms #(
   logic [8:0] best_distance_q [4];
   logic [3:0] best_negative_q;
   logic [3:0] best_zero_q;
+  logic       best_rail_q;
 
   assign best_load = |stage_q[BEST_STAGE + BEAT_SAMPLES - 1 : BEST_STAGE];
 
@@ -256,6 +326,7 @@ module mlsd_lms #(
     logic [1:0] symbol;
 
     if (best_load) begin
+      best_rail_q <= rail_q;
       for (int p = 0; p < 4; p++) begin
         low_symbol = (distance_q[p][1] < distance_q[p][0]) ? 2'd1 : 2'd0;
         high_symbol = (distance_q[p][3] < distance_q[p][2]) ? 2'd3 : 2'd2;
@@ -305,49 +376,74 @@ module mlsd_lms #(
   end
 
   // UPDATE SUMS
-  // acc(c) gains sign(e) in units of 4, aest gains sign(e) for p = 2 and 3 and -sign(e) for 0 and 1.
-  // Sample 0's update waits in its own register and joins the sums with sample 1, which keeps the
-  // 16-pair minimum out of the adders.
-  logic signed [SUM_BITS-1:0] first_sign;
-  logic signed [SUM_BITS-1:0] error_sign;
+  // Per level in units of the gain: 2 sign(e) for the current symbol and 1 (2 at preset 3) for the
+  // previous one, none for a railed sample. The score sums min(|e|, 31). Sample 0's update waits in
+  // its own registers and joins the sums with sample 1, which keeps the 16-pair minimum out of the
+  // adders.
+  logic signed [1:0]          first_sign;
+  logic signed [1:0]          error_sign;
+  logic [4:0]                 first_error;
+  logic [4:0]                 error;
   logic [1:0]                 first_symbol_q;
-  logic signed [SUM_BITS-1:0] first_sign_q;
-  logic                       first_high_q;
+  logic [1:0]                 first_previous_q;
+  logic signed [1:0]          first_sign_q;
+  logic [4:0]                 first_error_q;
+  logic signed [2:0]          previous_weight;
 
-  assign first_sign = best_zero_q[first_previous] ? 5'sd0
-                      : (best_negative_q[first_previous] ? -5'sd1 : 5'sd1);
-  assign error_sign = best_zero_q[decision_q] ? 5'sd0 : (best_negative_q[decision_q] ? -5'sd1 : 5'sd1);
+  function automatic logic [4:0] capped(input logic [8:0] distance);
+    capped = (distance > 9'd31) ? 5'd31 : distance[4:0];
+  endfunction
+
+  function automatic logic signed [SUM_BITS-1:0] level_gain(input logic [1:0] level,
+                                                            input logic [1:0] current,
+                                                            input logic [1:0] previous,
+                                                            input logic signed [1:0] sign,
+                                                            input logic signed [2:0] weight);
+    logic signed [SUM_BITS-1:0] gain;
+    gain = '0;
+    if (current == level) begin
+      gain = gain + SUM_BITS'(2 * sign);
+    end
+    if (previous == level) begin
+      gain = gain + SUM_BITS'(weight * sign);
+    end
+    level_gain = gain;
+  endfunction
+
+  assign first_sign = (best_rail_q | best_zero_q[first_previous]) ? 2'sd0
+                      : (best_negative_q[first_previous] ? -2'sd1 : 2'sd1);
+  assign error_sign = (best_rail_q | best_zero_q[decision_q]) ? 2'sd0
+                      : (best_negative_q[decision_q] ? -2'sd1 : 2'sd1);
+  assign first_error = capped(best_distance_q[first_previous]);
+  assign error = capped(best_distance_q[decision_q]);
+  assign previous_weight = (beat_preset_q == 2'd3) ? 3'sd2 : 3'sd1;
 
   always_ff @(posedge gated_clk) begin
     if (decide_first) begin
       first_symbol_q <= first_symbol;
+      first_previous_q <= first_previous;
       first_sign_q <= first_sign;
-      first_high_q <= first_previous[1];
+      first_error_q <= first_error;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     logic signed [SUM_BITS-1:0] level_base;
-    logic signed [SUM_BITS-1:0] estimate_base;
+    logic [BEAT_SCORE_BITS-1:0] score_base;
 
     if (decide && !decide_first) begin
       for (int b = 0; b < 4; b++) begin
         if (decide_second) begin
-          level_base = (first_symbol_q == 2'(b)) ? first_sign_q : 5'sd0;
+          level_base = level_gain(2'(b), first_symbol_q, first_previous_q, first_sign_q, previous_weight);
         end
         else begin
           level_base = sum_level_q[b];
         end
-        sum_level_q[b] <= level_base + ((symbol == 2'(b)) ? error_sign : 5'sd0);
+        sum_level_q[b] <= level_base + level_gain(2'(b), symbol, decision_q, error_sign, previous_weight);
       end
 
-      if (decide_second) begin
-        estimate_base = first_high_q ? first_sign_q : -first_sign_q;
-      end
-      else begin
-        estimate_base = sum_estimate_q;
-      end
-      sum_estimate_q <= estimate_base + (decision_q[1] ? error_sign : -error_sign);
+      score_base = decide_second ? BEAT_SCORE_BITS'(first_error_q) : beat_score_q;
+      beat_score_q <= score_base + BEAT_SCORE_BITS'(error);
     end
   end
 
