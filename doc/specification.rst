@@ -240,7 +240,7 @@ with decision feedback. A first beat that arrives fewer than 8 cycles after the 
 taken.
 
 Each preset k (0 to 3) has its own four 12-bit signed accumulators ``acc(k, b)`` (reset 0), with
-``offset(k, b) = acc(k, b) >>> 6``, and a 12-bit unsigned score ``score(k)`` (reset 0). The 2-bit
+``offset(k, b) = acc(k, b) >>> 6``, and an 8-bit unsigned score ``score(k)`` (reset 0). The 2-bit
 ``choice`` (reset 2) is the preset that fits the line best. Taken beats are counted in blocks of 64
 from reset.
 
@@ -250,15 +250,15 @@ The updates
     - Sample 0: (p, c) is the pair with the smallest ``|y - E(p, c)|``, the lowest ``4p + c`` on a
       tie. Every later sample i: p is the decision of sample i-1, and c the smallest
       ``|y - E(p, c)|``, the lowest c on a tie.
-    - For each sample, ``e = y - E(p, c)`` and ``score(k)`` gains ``min(|e|, 31)``. Unless y is -128
-      or 127, ``acc(k, c)`` gains ``2 * g * sign(e)`` and ``acc(k, p)`` gains ``w * g * sign(e)``,
-      where sign(0) = 0, w is 1 for presets 0 to 2 and 2 for preset 3, and the gain g is 8 in the
-      first block, 4 in the second, 2 in the third and 1 from the fourth on.
+    - For each sample, ``e = y - E(p, c)``, and ``score(k)`` gains 1 if ``|e|`` is 8 or more.
+      Unless y is -128 or 127, ``acc(k, c)`` gains ``2 * g * sign(e)`` and ``acc(k, p)`` gains
+      ``w * g * sign(e)``, where sign(0) = 0, w is 1 for presets 0 to 2 and 2 for preset 3, and the
+      gain g is 8 in the first block, 4 in the second, 2 in the third and 1 from the fourth on.
     - The updates of a beat are summed and committed together, 12 cycles after the beat is in the
       input register, with ``acc`` clamped to -2048..2047.
     - When the committed beat is the first of a block, the scores of the block before it are compared
-      first. If the lowest score (the lowest k on a tie) is at least 32 below ``score(choice)``,
-      ``choice`` becomes that k. Every score is then cleared, and the beat's own gain is added.
+      first. If the lowest score (the lowest k on a tie) is at least 8 below ``score(choice)``,
+      ``choice`` becomes that k. Every score is then cleared, and the beat's own count is added.
     - While ``config_lms_enable`` is low, ``acc(k, b) = config_offset(b) << 6`` for every k,
       ``choice`` is ``config_alpha_preset``, the scores and both counts are 0, in every cycle, and
       taken beats are discarded.
@@ -272,12 +272,15 @@ We choose between the four presets rather than estimate alpha. A decision-direct
 needs mostly correct decisions to find the sign of its step. From the reset values on an alpha-1
 line with positive offsets, the decisions after a previous symbol of 2 or 3 come out one level high,
 and such an estimate steps down and locks on index 0. A score only has to be lower under the right
-preset than under the others. Each preset keeps its own offsets because offsets adapted under one
-preset absorb part of its alpha error and would favour it, and since the choice feeds nothing back
-into the adaptation, no wrong choice can hold itself. The previous-level term removes an offset bias
-of one to two LSB that the current-level term alone leaves at alpha 1. Railed samples are skipped
-because clipping at 127 pulls level 3 in on an alpha-1 line. The early gains let the offsets settle
-in about 100 windows, and the unit steps then hold them within one LSB of the line's.
+preset than under the others. A count of large errors is as selective as their sum on the lines we
+tried and keeps each score to 8 bits.
+
+Each preset keeps its own offsets because offsets adapted under one preset absorb part of its alpha
+error and would favour it. Since the choice feeds nothing back into the adaptation, no wrong choice
+can hold itself. The previous-level term removes an offset bias of one to two LSB that the
+current-level term alone leaves at alpha 1. Railed samples are skipped because clipping at 127 pulls
+level 3 in on an alpha-1 line. The early gains let the offsets settle in about 100 windows, and the
+unit steps then hold them within one LSB of the line's.
 
 A window takes the target as it stands in the cycle in which its first beat is in the input register.
 A commit made at the end of cycle c is seen by windows whose first beat arrives in cycle c+1 or later.

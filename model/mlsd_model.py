@@ -23,9 +23,9 @@ ACCUMULATOR_MIN = -2048
 ACCUMULATOR_MAX = 2047
 CURRENT_STEP = 2
 PREVIOUS_STEP = (1, 1, 1, 2)
-ERROR_CAP = 31
+LARGE_ERROR = 8
 BLOCK_BEATS = 64
-SWITCH_MARGIN = 32
+SWITCH_MARGIN = 8
 CHOICE_RESET = 2
 SAMPLE_RAILS = (-128, 127)
 
@@ -245,8 +245,8 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
-# Returns the steps of acc(k, b) in units of the gain and the score gain, for a beat sliced under
-# preset k and its own offsets.
+# Returns the steps of acc(k, b) in units of the gain and the count of large errors, for a beat
+# sliced under preset k and its own offsets.
 def slice_beat(samples, target):
     preset, _ = unpack_target(target)
     expected = expected_levels(target)
@@ -264,7 +264,7 @@ def slice_beat(samples, target):
             distance = [abs(y - int(expected[p, c])) for c in range(4)]
             c = distance.index(min(distance))
         error = y - int(expected[p, c])
-        score += min(abs(error), ERROR_CAP)
+        score += abs(error) >= LARGE_ERROR
         if y not in SAMPLE_RAILS:
             accumulator_step[c] += CURRENT_STEP * sign(error)
             accumulator_step[p] += PREVIOUS_STEP[preset] * sign(error)

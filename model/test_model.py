@@ -221,12 +221,12 @@ def check_lms_timing():
         if cycle in (7, 12):
             assert lms.last_taken != cycle
 
-    # beats 0, 1 and 2 go to presets 0, 1 and 2; every sample is (3, 3) with e = 10, 3 and -5, and
-    # moves acc(k, 3) by (2 + 1) * 8 in the first block
+    # Beats 0, 1 and 2 go to presets 0, 1 and 2. Every sample is (3, 3) with e = 10, 3 and -5, large
+    # only in beat 0, and moves acc(k, 3) by (2 + 1) * 8 in the first block.
     assert model.unpack_target(targets[28]) == (2, [0, 0, 0, 0])
     assert model.unpack_target(targets[29]) == (2, [0, 0, 0, -3])
     assert lms.accumulators == [[0, 0, 0, 192], [0, 0, 0, 192], [0, 0, 0, -192], [0, 0, 0, 0]]
-    assert lms.scores == [80, 24, 40, 0]
+    assert lms.scores == [8, 0, 0, 0]
     assert lms.alpha_estimate == 192
 
     # railed samples add to the score only
@@ -234,7 +234,7 @@ def check_lms_timing():
     lms.step(0, 1, 1, [127] * 8)
     lms.drain()
     assert lms.accumulators[0] == [0, 0, 0, 0]
-    assert lms.scores[0] == 8 * 31
+    assert lms.scores[0] == 8
 
     # disabled: forced to the registers in every cycle, taken beats discarded
     lms = model.Lms(model.Config(0x000012FF, 0x3F000105))
