@@ -1,4 +1,4 @@
-// Decision-directed LMS adaptation of the level offsets of each alpha preset, and the choice of preset.
+// Decision-directed LMS adaptation of each alpha preset's level offsets, and the choice of preset.
 module mlsd_lms #(
   parameter int BEAT_SAMPLES = 8
 ) (
@@ -27,10 +27,10 @@ module mlsd_lms #(
   localparam int COMMIT_STAGE = 11;
   localparam int BEAT_STAGE = 3;                // per-beat values copied out of the snapshot
   localparam int SUM_BITS = 7;                  // -32..32
-  localparam int SCORE_BITS = 12;               // 16 beats of 8 samples of at most 31
-  localparam int BEAT_SCORE_BITS = 8;
+  localparam int SCORE_BITS = 8;                // 0..128
+  localparam int BEAT_SCORE_BITS = 4;           // 0..8
   localparam int LATE_SAMPLE = 7;               // read after the next take may reload the snapshot
-  localparam logic [SCORE_BITS-1:0] SWITCH_MARGIN = 12'd32;
+  localparam logic [SCORE_BITS-1:0] SWITCH_MARGIN = 8'd8;
 
   // TAKE
   // A window's first beat is taken unless it comes fewer than 8 cycles after the last one taken.
@@ -95,7 +95,7 @@ module mlsd_lms #(
   logic signed [11:0]          accumulator_q [4][4];  // [preset][level]
   logic [SCORE_BITS-1:0]       score_q [4];
   logic [1:0]                  choice_q;
-  logic [25:0]                 applied_q;
+  logic [1:0]                  index_q;
   logic signed [SUM_BITS-1:0]  sum_level_q [4];
   logic [BEAT_SCORE_BITS-1:0]  beat_score_q;
   logic [1:0]                  beat_preset_q;
@@ -103,6 +103,7 @@ module mlsd_lms #(
   logic [1:0]                  beat_blocks_q;
 
   logic signed [11:0]          committed [4];
+  logic [SCORE_BITS-1:0]       score_sum;
   logic [1:0]                  choice_next;
   logic [1:0]                  index_next;
 
@@ -136,24 +137,25 @@ module mlsd_lms #(
     end
   end
 
+  // The first beat of a block is sliced under preset 0 and starts its score afresh.
+  assign score_sum = (beat_first_q ? '0 : score_q[beat_preset_q]) + SCORE_BITS'(beat_score_q);
+
   // PRESET CHOICE
-  // The scores only change at commits, which are at least 8 cycles apart, so the comparison is
-  // registered a cycle ahead of the first commit of a block that uses it.
+  // The scores only change at commits, which are at least 8 cycles apart, so the lowest score and
+  // the switch are found in two registered steps ahead of the first commit of a block.
   logic [1:0] best_q;
   logic       switch_q;
 
   always_ff @(posedge clk) begin
-    logic [1:0]            low_preset;
-    logic [1:0]            high_preset;
-    logic [1:0]            best;
-    logic [SCORE_BITS:0]   best_margin;
+    logic [1:0]          low_preset;
+    logic [1:0]          high_preset;
+    logic [SCORE_BITS:0] best_margin;
 
     low_preset = (score_q[1] < score_q[0]) ? 2'd1 : 2'd0;
     high_preset = (score_q[3] < score_q[2]) ? 2'd3 : 2'd2;
-    best = (score_q[high_preset] < score_q[low_preset]) ? high_preset : low_preset;
-    best_margin = (SCORE_BITS+1)'(score_q[best]) + (SCORE_BITS+1)'(SWITCH_MARGIN);
+    best_q <= (score_q[high_preset] < score_q[low_preset]) ? high_preset : low_preset;
 
-    best_q <= best;
+    best_margin = (SCORE_BITS+1)'(score_q[best_q]) + (SCORE_BITS+1)'(SWITCH_MARGIN);
     switch_q <= (best_margin <= (SCORE_BITS+1)'(score_q[choice_q]));
   end
 
@@ -180,7 +182,7 @@ module mlsd_lms #(
         score_q[k] <= '0;
       end
       choice_q <= 2'd2;
-      applied_q <= {2'd2, 24'd0};
+      index_q <= 2'd2;
     end
     else begin
       for (int k = 0; k < 4; k++) begin
@@ -196,31 +198,24 @@ module mlsd_lms #(
         if (!lms_enable) begin
           score_q[k] <= '0;
         end
-        else if (commit) begin
-          score_q[k] <= (beat_first_q ? '0 : score_q[k])
-                        + ((beat_preset_q == 2'(k)) ? SCORE_BITS'(beat_score_q) : '0);
+        else if (commit && beat_preset_q == 2'(k)) begin
+          score_q[k] <= score_sum;
+        end
+        else if (commit && beat_first_q) begin
+          score_q[k] <= '0;
         end
       end
 
       choice_q <= choice_next;
-
-      // applied target, registered from the next state
-      applied_q[25:24] <= index_next;
-      for (int b = 0; b < 4; b++) begin
-        if (!lms_enable) begin
-          applied_q[6*b +: 6] <= offset[6*b +: 6];
-        end
-        else if (commit && beat_preset_q == index_next) begin
-          applied_q[6*b +: 6] <= committed[b][11:6];
-        end
-        else begin
-          applied_q[6*b +: 6] <= accumulator_q[index_next][b][11:6];
-        end
-      end
+      index_q <= index_next;
     end
   end
 
-  assign target = applied_q;
+  assign target = {index_q,
+                   accumulator_q[index_q][3][11:6],
+                   accumulator_q[index_q][2][11:6],
+                   accumulator_q[index_q][1][11:6],
+                   accumulator_q[index_q][0][11:6]};
   assign alpha_estimate = preset_estimate(choice_q);
 
   // SNAPSHOT
@@ -316,6 +311,7 @@ module mlsd_lms #(
   logic [8:0] best_distance_q [4];
   logic [3:0] best_negative_q;
   logic [3:0] best_zero_q;
+  logic [3:0] best_large_q;                     // |e| of 8 or more
   logic       best_rail_q;
 
   assign best_load = |stage_q[BEST_STAGE + BEAT_SAMPLES - 1 : BEST_STAGE];
@@ -335,6 +331,7 @@ module mlsd_lms #(
         best_symbol_q[p] <= symbol;
         best_distance_q[p] <= distance_q[p][symbol];
         best_negative_q[p] <= negative_q[p][symbol];
+        best_large_q[p] <= |distance_q[p][symbol][8:3];
         best_zero_q[p] <= (distance_q[p][0] == '0) | (distance_q[p][1] == '0)
                           | (distance_q[p][2] == '0) | (distance_q[p][3] == '0);
       end
@@ -377,53 +374,53 @@ module mlsd_lms #(
 
   // UPDATE SUMS
   // Per level in units of the gain: 2 sign(e) for the current symbol and 1 (2 at preset 3) for the
-  // previous one, none for a railed sample. The score sums min(|e|, 31). Sample 0's update waits in
-  // its own registers and joins the sums with sample 1, which keeps the 16-pair minimum out of the
-  // adders.
+  // previous one, none for a railed sample. The score counts errors of 8 or more. Sample 0's
+  // update waits in its own registers and joins the sums with sample 1, which keeps the 16-pair
+  // minimum out of the adders.
   logic signed [1:0]          first_sign;
   logic signed [1:0]          error_sign;
-  logic [4:0]                 first_error;
-  logic [4:0]                 error;
   logic [1:0]                 first_symbol_q;
   logic [1:0]                 first_previous_q;
   logic signed [1:0]          first_sign_q;
-  logic [4:0]                 first_error_q;
-  logic signed [2:0]          previous_weight;
+  logic                       first_large_q;
+  logic                       double_previous;          // previous-level weight 2, at preset 3
 
-  function automatic logic [4:0] capped(input logic [8:0] distance);
-    capped = (distance > 9'd31) ? 5'd31 : distance[4:0];
-  endfunction
-
-  function automatic logic signed [SUM_BITS-1:0] level_gain(input logic [1:0] level,
-                                                            input logic [1:0] current,
-                                                            input logic [1:0] previous,
-                                                            input logic signed [1:0] sign,
-                                                            input logic signed [2:0] weight);
-    logic signed [SUM_BITS-1:0] gain;
-    gain = '0;
-    if (current == level) begin
-      gain = gain + SUM_BITS'(2 * sign);
+  // 2 sign(e) when the level is the current symbol, plus the weight when it is the previous one
+  function automatic logic signed [3:0] level_gain(input logic [1:0] level,
+                                                   input logic [1:0] current,
+                                                   input logic [1:0] previous,
+                                                   input logic signed [1:0] sign,
+                                                   input logic double_weight);
+    logic [2:0] magnitude;
+    case ({current == level, previous == level})
+      2'b11:   magnitude = double_weight ? 3'd4 : 3'd3;
+      2'b10:   magnitude = 3'd2;
+      2'b01:   magnitude = double_weight ? 3'd2 : 3'd1;
+      default: magnitude = 3'd0;
+    endcase
+    if (sign == 2'sd0) begin
+      level_gain = 4'sd0;
     end
-    if (previous == level) begin
-      gain = gain + SUM_BITS'(weight * sign);
+    else if (sign < 2'sd0) begin
+      level_gain = -$signed({1'b0, magnitude});
     end
-    level_gain = gain;
+    else begin
+      level_gain = $signed({1'b0, magnitude});
+    end
   endfunction
 
   assign first_sign = (best_rail_q | best_zero_q[first_previous]) ? 2'sd0
                       : (best_negative_q[first_previous] ? -2'sd1 : 2'sd1);
   assign error_sign = (best_rail_q | best_zero_q[decision_q]) ? 2'sd0
                       : (best_negative_q[decision_q] ? -2'sd1 : 2'sd1);
-  assign first_error = capped(best_distance_q[first_previous]);
-  assign error = capped(best_distance_q[decision_q]);
-  assign previous_weight = (beat_preset_q == 2'd3) ? 3'sd2 : 3'sd1;
+  assign double_previous = beat_preset_q == 2'd3;
 
   always_ff @(posedge gated_clk) begin
     if (decide_first) begin
       first_symbol_q <= first_symbol;
       first_previous_q <= first_previous;
       first_sign_q <= first_sign;
-      first_error_q <= first_error;
+      first_large_q <= best_large_q[first_previous];
     end
   end
 
@@ -434,16 +431,18 @@ module mlsd_lms #(
     if (decide && !decide_first) begin
       for (int b = 0; b < 4; b++) begin
         if (decide_second) begin
-          level_base = level_gain(2'(b), first_symbol_q, first_previous_q, first_sign_q, previous_weight);
+          level_base = SUM_BITS'(level_gain(2'(b), first_symbol_q, first_previous_q, first_sign_q,
+                                            double_previous));
         end
         else begin
           level_base = sum_level_q[b];
         end
-        sum_level_q[b] <= level_base + level_gain(2'(b), symbol, decision_q, error_sign, previous_weight);
+        sum_level_q[b] <= level_base + SUM_BITS'(level_gain(2'(b), symbol, decision_q, error_sign,
+                                                            double_previous));
       end
 
-      score_base = decide_second ? BEAT_SCORE_BITS'(first_error_q) : beat_score_q;
-      beat_score_q <= score_base + BEAT_SCORE_BITS'(error);
+      score_base = decide_second ? BEAT_SCORE_BITS'(first_large_q) : beat_score_q;
+      beat_score_q <= score_base + BEAT_SCORE_BITS'(best_large_q[decision_q]);
     end
   end
 
