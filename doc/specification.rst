@@ -20,6 +20,11 @@ Sizing parameter
 beat of ``4*EP`` samples, so the throughput is ``4*EP`` symbols a cycle. The requirement of 8 symbols
 a cycle fixes EP at 2, which every figure below assumes.
 
+EP is one value for a whole build, a constant of ``mlsd_pkg`` that the define
+``MLSD_ENGINES_PER_PARTITION`` sets (2 when it is not defined). The partitions are hardened at that
+value and their netlists take no parameter, so the top, the distributor and the engine partition
+all read it from the package and none of them can be given another.
+
 The first synthesis corrected the planned sizes. With two engines the engine partition is about
 48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
 the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9,200, about
@@ -424,7 +429,8 @@ state ``llr_valid`` stays high and the block returns 8 symbols a cycle.
 Latency
 -------
 
-Latency runs from a sample's arrival at the port to its LLR at the port. Every sample of a window has
+Latency runs from a sample's arrival at the port to its LLR at the port, counted from the clk edge
+that samples the beat at the sample port to the edge that samples its LLR beat at the LLR port. Every sample of a window has
 the same latency as the window's first sample. The first beat enters the input register one cycle
 after arrival, the eighth seven cycles later, and the fourth row is written one or two cycles after
 that. The slot follows within 16 cycles, the first beat reaches the engine 3 cycles later, and the
@@ -468,7 +474,9 @@ Reset of one side
     equals the request, the APB side sends the whole configuration. A reset therefore creates no
     handshake event, loses no configuration, and cannot leave a sender waiting for an acknowledge
     that will never come. The APB slave holds ``apb_pready`` low from any reset until the first copy
-    after it is acknowledged.
+    after it is acknowledged. After a core reset the sample port opens in the second cycle after
+    the first copy lands, because the distributor registers the copy once more and the LMS target
+    follows it one edge later, and the first beat must meet the copy on every path that reads it.
 
 Clock-gate enables
     The hazard rules follow the accepted answer of Quadrature decoder races and hazards: a root
