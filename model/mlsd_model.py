@@ -226,10 +226,11 @@ class Config:
         self.offsets = [to_signed(level_offset >> (8 * b), 6) for b in range(4)]
 
 
-def alpha_index(choice, config):
+# ALPHA_EST is always one of the preset values
+def alpha_index(alpha_estimate, config):
     if config.alpha_fixed:
         return config.alpha_preset
-    return choice
+    return ALPHA_PRESET_VALUES.index(alpha_estimate)
 
 
 def target_register(target):
@@ -300,7 +301,7 @@ class Lms:
         return pack_target(preset, [a >> 6 for a in self.accumulators[preset]])
 
     def target(self):
-        return self.preset_target(alpha_index(self.choice, self.config))
+        return self.preset_target(alpha_index(self.alpha_estimate, self.config))
 
     def commit(self):
         cycle, preset, first, step_gain, accumulator_step, score = self.pending.pop(0)
