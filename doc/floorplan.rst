@@ -19,8 +19,8 @@ level              cells    cells um2  macros um2 box um     utilization
 ================== ======== ========== ========== ========== ==============
 engine partition   52,002   6,551      301        143.964 x  see below
                                                   93.96
-distributor        9,371    1,175      1,376      44.00 x    55.5% placed
-                                                  112.05
+distributor        11,278   1,386      1,376      44.00 x    54.0% at start
+                                                  124.47
 top                9,303    1,278      646        419.84 x   channels only
                                                   209.92
 ================== ======== ========== ========== ========== ==============
@@ -51,10 +51,11 @@ synthesized partition grew from 47,478 cells and 6,017 um2 to 52,002 cells and 6
 flops. In the old box it would start at about 59%, outside the 1.5 points, so the box was derived
 anew: 6,551 um2 of cells, 452 um2 for the scan swap and 301 um2 of SRAMs need 13,526 um2 at 54%.
 With h = 93.96 um (348 rows) and w = 143.964 um (2,666 sites) the box is 13,527 um2, the die is
-H = 209.92 um and W = 419.84 um (88,133 um2), and the side margins are 5.96 um. The locked outline
-goals of release 1.0 (12,500 um2 for the partition, 84,600 um2 for the die) no longer fit and stand
-as open items in ``signoff/pending``. The distributor keeps its 44 um width and is only as tall as
-54% needs, centered on the horizontal channel.
+H = 209.92 um and W = 419.84 um (88,133 um2), and the side margins are 5.96 um. The distributor keeps its
+44 um width and is only as tall as 54% needs, centered on the horizontal channel. The LMS unit's
+four offset sets took it from 9,371 cells (1,175 um2) to 11,278 (1,386 um2) and its box from
+112.05 to 124.47 um (461 rows). The box is 5,477 um2 against the sign-off goal of 4,940 um2, which
+was set at 112.05 um, so the goal is an open item in ``signoff/pending``.
 
 Placement
 ---------

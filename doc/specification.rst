@@ -27,8 +27,8 @@ all read it from the package and none of them can be given another.
 
 The first synthesis corrected the planned sizes. With two engines the engine partition is about
 48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
-the SRAM pipelines), the distributor about 9,400 and the top's own logic about 9,200, about
-211,000 in all. The partition boxes and the die are sized from these figures in
+the SRAM pipelines), the distributor about 11,300 (7,500 of them in the LMS unit, which keeps four
+offset sets) and the top's own logic about 9,200, about 213,000 in all. The partition boxes and the die are sized from these figures in
 ``doc/floorplan.rst``.
 
 EP = 1 elaborates and gives half the throughput. Its forward start follows the rules below in rows

@@ -6,7 +6,7 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
 
 # FLOORPLAN
 set die_width 44.0
-set die_height 112.05
+set die_height 124.47
 set core_margin 1.08
 set utilization_range {0.50 0.62}
 set macro_halo {fakeram_256x64 2.0}

@@ -42,7 +42,7 @@ switch $level {
     set plan_macros {fakeram7_64x28 4}
   }
   mlsd_distributor {
-    set plan_box {44 112.05}
+    set plan_box {44 124.47}
     set plan_top_layer M6
     set plan_pin_sides {sample_* left * right}
     set plan_macros {fakeram_256x64 2}
