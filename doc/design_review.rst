@@ -446,6 +446,66 @@ Checked without a fault, on the trial databases:
 - Not read: equivalence, rtl, structure and gate-level simulation with spares, which need a final
   netlist (release 1.3's sign-off runs them), and coverage.
 
+Release 1.5: the target adaptation
+----------------------------------
+
+The LMS update was rewritten (specification, Target adaptation), since the sign-sign update of one
+offset set and a continuous alpha estimate locked on alpha index 0 from its reset values on alpha-1
+lines with positive offsets. The new plan was reviewed against the requirements alone, and the cases
+were worked through the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32
+     - From the reset values, alpha-1 lines whose offsets shift alternate levels by about half a
+       level spacing in opposite directions settle on a relabelled level set: (-12, 9, 11, 10) at
+       sigma 2 ends at index 3 with offsets (7, -10, -10, -9) and 46 to 49% of the symbols wrong
+       (model, seeds 1 to 4). The noise-free line (4, -9, -12, -12) ends at index 0.
+     - breaks function for such lines
+     - The specification states the lines that a start from the reset values covers and the start
+       from an estimate for the others. From any estimate within 4 LSB the model settles on the
+       line's target. No rule that leaves the relabelled set was found.
+     - model self-test (four presets, offsets up to 10 LSB), bench ``lms_lock``
+   * - R33
+     - Lines whose clean outer pair lies far past a rail: at alpha 1 with level 3 raised by 25 LSB
+       the railed pair is skipped and its neighbours, sliced as that pair, pull level 3 to -8
+       (23.5% of the symbols wrong against 3.7% with the line's target).
+     - risks function
+     - Stated in the specification with the start from an estimate.
+     - none
+   * - R34
+     - "The LMS unit runs on the distributor's gated clock" let the offsets stop following
+       ``LEVEL_OFFSET`` with every engine disabled and the LMS off, since nothing then opens the
+       gate.
+     - wording (the accumulators, scores and choice are on the ungated clock in the RTL)
+     - The specification names the registers on the ungated clock.
+     - none: no run reads ``TARGET`` with every engine disabled and the LMS off
+   * - R35
+     - "A commit ... is seen by windows whose first beat arrives in cycle c+1" read with the
+       Latency section's arrival is one cycle early, and "up to n-2" holds at EP = 2 only.
+     - wording
+     - Counted from the input register, with n-1 at EP = 1.
+     - model timing check of ``lms`` and ``lms_gaps``
+   * - R36
+     - At EP = 1 a beat holds four samples, and the offsets take about 2,000 windows to settle
+       within one LSB, not 100.
+     - wording
+     - Both figures in the specification.
+     - none at EP = 1
+
+Checked without a fault, in the model: the alpha-1 line (6, 4, 10, 3) and each preset's line of the
+self-test converge from the reset values; 199 of 200 random lines with offsets within 12 LSB settle
+(the miss is R32); the score fits 8 bits; commits land in order; ``LMS_ENABLE`` low forces every
+preset and restarts the gains; ``ALPHA_FIXED`` applies the preset with its own adapted offsets; the
+model matches the specification in every LMS equation.
+
 Reset tests
 -----------
 

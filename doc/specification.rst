@@ -239,10 +239,12 @@ The target is 26 bits: the alpha index in bits 25:24 and offset(b) in bits 6b+5:
 Target adaptation (LMS)
 -----------------------
 
-The LMS unit runs on the distributor's gated clock. It takes the first beat of every window (a valid
-beat with ``sample_window_start``) and slices the samples of the beat (four at EP = 1), one a cycle,
-with decision feedback. A first beat that arrives fewer than 8 cycles after the last beat taken is not
-taken.
+The LMS unit takes the first beat of every window (a valid beat with ``sample_window_start``) and
+slices the samples of the beat (four at EP = 1), one a cycle, with decision feedback. A first beat
+that arrives fewer than 8 cycles after the last beat taken is not taken. The slicing pipeline runs
+on the distributor's gated clock. The take spacing, the accumulators, the scores, the counts and
+``choice`` run on the ungated clock, so that they follow the configuration while the LMS is off and
+every engine is disabled.
 
 Each preset k (0 to 3) has its own four 12-bit signed accumulators ``acc(k, b)`` (reset 0), with
 ``offset(k, b) = acc(k, b) >>> 6``, and an 8-bit unsigned score ``score(k)`` (reset 0). The 2-bit
@@ -284,12 +286,27 @@ Each preset keeps its own offsets because offsets adapted under one preset absor
 error and would favour it. Since the choice feeds nothing back into the adaptation, no wrong choice
 can hold itself. The previous-level term removes an offset bias of one to two LSB that the
 current-level term alone leaves at alpha 1. Railed samples are skipped because clipping at 127 pulls
-level 3 in on an alpha-1 line. The early gains let the offsets settle in about 100 windows, and the
-unit steps then hold them within one LSB of the line's.
+level 3 in on an alpha-1 line. The early gains let the offsets settle in about 100 windows at
+EP = 2 and about 2,000 at EP = 1, where a beat holds half the samples, and the unit steps then hold
+them within one LSB of the line's.
+
+From the reset values the unit finds the preset and the offsets of lines whose offsets lie within
+about 10 LSB of each other in sign and size, as the model's self-test and the bench's ``lms_lock``
+run show. Two kinds of line defeat a start from the reset values and need a start from an estimate
+(``LEVEL_OFFSET`` and ``ALPHA_PRESET`` written with ``LMS_ENABLE`` low, then ``LMS_ENABLE`` raised):
+
+- At alpha 1, offsets that shift alternate levels by about half a level spacing in opposite
+  directions, such as (-12, 9, 11, 10): a relabelled level set then fits every sample but those of
+  the outer levels, and preset 3's own offsets settle on it with a low score. The reference model
+  settles on the line's offsets from every estimate within 4 LSB.
+- Lines whose clean outer pairs lie more than about 30 LSB past a rail, for example level 3 raised
+  by 20 LSB or more at alpha 1: the railed pair is skipped and its neighbours, sliced as that pair,
+  pull the outer level in.
 
 A window takes the target as it stands in the cycle in which its first beat is in the input register.
-A commit made at the end of cycle c is seen by windows whose first beat arrives in cycle c+1 or later.
-In a continuous burst, window n's target therefore holds the updates of windows up to n-2. The
+A commit made at the end of cycle c is seen by windows whose first beat is in the input register in
+cycle c+1 or later. In a continuous burst, window n's target therefore holds the updates of windows
+up to n-2 at EP = 2 and up to n-1 at EP = 1. The
 target is carried with the window through the ring to its engine.
 
 Engine
