@@ -113,6 +113,7 @@ module mlsd_distributor #(
 
   // TARGET ADAPTATION
   logic [25:0] target;
+  logic [8:0]  alpha_estimate;
 
   mlsd_lms #(
     .BEAT_SAMPLES(BEAT_SAMPLES)
@@ -128,11 +129,17 @@ module mlsd_distributor #(
     .alpha_preset  (alpha_preset_q),
     .offset        (offset_q),
     .target        (target),
-    .alpha_estimate(status_alpha_estimate),
+    .alpha_estimate(alpha_estimate),
     .processing    (lms_processing)
   );
 
-  assign status_target = target;
+  // STATUS REGISTERS
+  // The target is a select among the presets' offsets, so its status copy leaves from flops to
+  // meet the output budget.
+  always_ff @(posedge clk) begin
+    status_target <= target;
+    status_alpha_estimate <= alpha_estimate;
+  end
 
   // FRAMING
   logic                   window_beat;

@@ -380,8 +380,10 @@ module mlsd_lms #(
   logic signed [1:0]          first_sign;
   logic signed [1:0]          error_sign;
   logic [1:0]                 first_symbol_q;
-  logic [1:0]                 first_previous_q;
-  logic signed [1:0]          first_sign_q;
+  // Kept in their written encoding: synthesis took both for state machines and recoded them,
+  // which leaves their bits with no partner in the comparison of the netlist with the RTL.
+  (* fsm_encoding = "none" *) logic [1:0]        first_previous_q;
+  (* fsm_encoding = "none" *) logic signed [1:0] first_sign_q;
   logic                       first_large_q;
   logic                       double_previous;          // previous-level weight 2, at preset 3
 
