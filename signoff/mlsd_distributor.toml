@@ -24,12 +24,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# CONSTANT OUTPUTS
-[[allow]]
-what = "constant_output"
-names = ["status_alpha_estimate[0]", "status_alpha_estimate[1]", "status_alpha_estimate[2]", "status_alpha_estimate[3]", "status_alpha_estimate[4]"]
-reason = "ALPHA_EST reads the alpha of the preset that the LMS chooses (128, 160, 192 or 256 in units of 1/256), whose bits 4:0 are 0 (specification, Target adaptation)"
-
 # PORT BUDGETS
 [[timing.port]]
 name = ["*"]
