@@ -20,7 +20,9 @@ set black_boxes {fakeregfile_128x64 tv_sensor fakeram7_64x28 fakeram_256x64}
 set die_width 419.84
 set die_height 209.92
 set core_margin 1.08
-set utilization_range {0.30 0.70}
+# The macros take 68.4% of the die (the engine copies, the distributor, the reorder SRAMs and the
+# sensor) and the top's own cells about 2% after placement.
+set utilization_range {0.30 0.75}
 set macro_halo {fakeregfile_128x64 2.0 tv_sensor 2.0 mlsd_engine_partition 0.0 mlsd_distributor 0.0}
 set channel 12.0
 set side_channel 10.0
