@@ -2,7 +2,7 @@
 module mlsd_tb;
 
   // SIZES
-  localparam int CASES       = 8;
+  localparam int CASES       = 9;
   localparam int MAX_LINES   = 4096;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_SENT    = 8192;
@@ -16,6 +16,7 @@ module mlsd_tb;
   localparam int CASE_LMS_GAPS = 5;
   localparam int CASE_RESET_TARGET = 6;
   localparam int CASE_RESET_LMS = 7;
+  localparam int CASE_LMS_SCORES = 8;
 
   // LIMITS AND MARGINS
   localparam int LATENCY_LIMIT = 288;
@@ -266,7 +267,8 @@ module mlsd_tb;
       CASE_PRESET:   return "preset";
       CASE_LMS_GAPS: return "lms_gaps";
       CASE_RESET_TARGET: return "reset_target";
-      default:       return "reset_lms";
+      CASE_RESET_LMS: return "reset_lms";
+      default:       return "lms_scores";
     endcase
   endfunction
 
@@ -400,7 +402,7 @@ module mlsd_tb;
     logic [63:0] data;
     logic        ignored; // the port must ignore it, so the framer model skips it
     logic        known;   // beat of a source window
-    logic [2:0]  source;
+    logic [3:0]  source;
     logic [15:0] window;
     logic [3:0]  beat;
   } beat_t;
@@ -449,7 +451,7 @@ module mlsd_tb;
     beat_t beat;
     beat = line_beat(source, window_line[source][window] + index);
     beat.known = 1'b1;
-    beat.source = 3'(source);
+    beat.source = 4'(source);
     beat.window = 16'(window);
     beat.beat = 4'(index);
     return beat;
@@ -511,7 +513,7 @@ module mlsd_tb;
       beat = line_beat(source, line);
       if (window < window_count[source] && line >= window_line[source][window] && line < window_line[source][window] + 8) begin
         beat.known = 1'b1;
-        beat.source = 3'(source);
+        beat.source = 4'(source);
         beat.window = 16'(window);
         beat.beat = 4'(line - window_line[source][window]);
         if (line == window_line[source][window] + 7) window++;
@@ -1721,6 +1723,16 @@ module mlsd_tb;
     run_case(CASE_LMS_GAPS, "lms_gaps");
     $display("CHECK R4 %0d windows with LMS adapting at alpha index 1, single windows 12 to 14 cycles apart across each commit, bit-exact; TARGET %h ALPHA_EST %0d",
              window_count[CASE_LMS_GAPS], meta[CASE_LMS_GAPS][3], meta[CASE_LMS_GAPS][4]);
+
+    // preset choice from scores of whole beats, again from the reset state
+    load_case(CASE_LMS_SCORES);
+    write_level(32'h0);
+    write_ctrl(32'h0000_20FF);
+    wait_settled();
+    check_target(fixed_target(32'h0000_20FF, 32'h0), ALPHA_RESET, "LMS state forced before lms_scores");
+    run_case(CASE_LMS_SCORES, "lms_scores");
+    $display("CHECK R4 %0d windows whose first beats set each preset's score, the choice moving 2, 3, 2, 1 block by block, bit-exact; TARGET %h ALPHA_EST %0d",
+             window_count[CASE_LMS_SCORES], meta[CASE_LMS_SCORES][3], meta[CASE_LMS_SCORES][4]);
   endtask
 
   // TEST: LMS LOCK
