@@ -25,9 +25,10 @@ LMS_REPLACEMENTS = [
         "    logic signed [9:0] difference;\n    logic [3:0][8:0] distance_row;\n",
     ),
     (
-        "    logic [1:0] symbol;\n\n    if (best_load) begin\n      for (int p = 0; p < 4; p++) begin\n",
+        "    logic [1:0] symbol;\n\n    if (best_load) begin\n      best_rail_q <= rail_q;\n"
+        "      for (int p = 0; p < 4; p++) begin\n",
         "    logic [1:0] symbol;\n    logic [3:0][8:0] distance_row;\n\n    if (best_load) begin\n"
-        "      for (int p = 0; p < 4; p++) begin\n        distance_row = distance_q[p];\n",
+        "      best_rail_q <= rail_q;\n      for (int p = 0; p < 4; p++) begin\n        distance_row = distance_q[p];\n",
     ),
 ]
 
@@ -63,6 +64,8 @@ def main():
         text = replace_blocks(text, LMS_REPLACEMENTS, name)
         # the remaining reads of one row: distance_q[p][X] -> distance_row[X]
         text = re.sub(r"distance_q\[p\]\[([^\]]+)\]", r"distance_row[\1]", text)
+        # a part select after a variable index: |d[8:3] is d >> 3 being nonzero
+        text = replace_blocks(text, [("|distance_row[symbol][8:3]", "|(distance_row[symbol] >> 3)")], name)
         left = re.findall(r"distance_q\[[^\]]+\]\[", text)
     elif name.endswith("mlsd_engine.sv"):
         text = replace_blocks(text, ENGINE_REPLACEMENTS, name)
