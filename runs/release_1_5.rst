@@ -60,3 +60,78 @@ when its inputs change.
   registers with another next state (synthesis recoded ``first_previous_q`` and ``first_sign_q``
   one-hot), and ALPHA_EST's constant low bits were not listed. The status outputs now leave from
   flops, the two registers keep their encoding, and the constant bits are listed.
+
+Partition results
+-----------------
+
+Both partitions were laid out in the build folder from ``3aabdfb`` (the engine partition's tree
+stage and everything after it again from ``70ac50b``). Their sign-off runs: the engine partition's
+before the ``lms`` run gained its ``lms_scores`` part (``8ebdee2``), the distributor's at
+``8ebdee2``.
+
+::
+
+    SIGNOFF PASS mlsd_engine_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mlsd_distributor (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - engine partition, 1.5 (1.3)
+     - distributor, 1.5 (1.3)
+     - source
+   * - setup slack, func, SS
+     - +15.1 ps (+11.9)
+     - +16.9 ps (+7.2)
+     - ``signoff run``
+   * - hold slack, func, FF
+     - +2.0 ps (+3.6)
+     - +10.6 ps (+11.0)
+     - ``signoff run``
+   * - static IR drop
+     - 0.28% (0.32%)
+     - 0.19% (0.20%)
+     - ``signoff run``
+   * - power, workload (estimate)
+     - 20.8 mW (26.6): clock 1.39, sequential 3.19, combinational 5.24, SRAMs 11.02
+     - 17.2 mW (16.8)
+     - ``signoff run``
+   * - mutants, all and control
+     - 96.7% and 95%
+     - 96.7% and 95%
+     - ``signoff run``
+   * - coverage, lines and branches
+     - 100% and 99.4%
+     - 99.0% and 99.0%
+     - ``signoff run``
+   * - utilization, start to end
+     - 55.3% to 57.4% (55.4% to 57.8%)
+     - 54.4% to 57.2% (55.1% to 57.8%)
+     - ``scripts/physical/utilization.sh``
+   * - clock tree at SS, mean insertion and skew
+     - 374.0 ps, 50.7 ps (345.8, 33.3)
+     - 238.5 ps, 46.5 ps (232.7, 50.0)
+     - ``scripts/physical/clock_tree.py``
+   * - SLVT share
+     - 28.2% (28.8%)
+     - 20.4% (24.1%)
+     - ``scripts/check_slvt.sh``
+
+The engine partition's power fell with the release 1.4 changes. Its tree is later and wider than
+release 1.3's. Release 1.4's second build attempt (``ac15dd9``), with the same register gates and
+clusters but extracted without via resistances and with the SRAM clock pins on the leaves, read
+372.8 ps and 40.1 ps; which of the two changes adds the 10 ps of skew was not measured. Port buffers, scan shift (8 chains of 6,281 flops, 4 chains of 1,677) and the floorplan
+check pass at both partitions.
+
+Not run on release 1.5
+----------------------
+
+The top was routed with no violation by the time of this record, and its timing repair, finish
+stage and sign-off run had not ended. The top's own checks (flat timing, power ratio, sensor
+timing and supply, scan shift, spare cells, hand-off views, the drc markers on SRAM pins) and the
+release runs at every level have not run on release 1.5. The metal revision of release 1.3
+(``eco/revision_1``) runs at ``430df3b`` and was not tried on this layout. The top's sensor check
+was run on a trial placement of the top (release 1.5's partitions before the engine partition's
+tree change): it passes, and it fails on the case that narrows the obstructions by 0.14 um.

@@ -5,36 +5,36 @@ mlsd_distributor,bench_latency_cycles,195
 mlsd_distributor,bench_load_end_ns,4828.8
 mlsd_distributor,bench_load_start_ns,3105
 mlsd_distributor,bench_symbols_per_cycle,8
-mlsd_distributor,cell_area_um2,1420.73
-mlsd_distributor,core_area_um2,4592.96
-mlsd_distributor,die_area_um2,4930.2
+mlsd_distributor,cell_area_um2,1697.83
+mlsd_distributor,core_area_um2,5112.07
+mlsd_distributor,die_area_um2,5476.68
 mlsd_distributor,excepted_endpoints,8
 mlsd_distributor,exceptions,4
-mlsd_distributor,hold_slack_ns,0.011047
+mlsd_distributor,hold_slack_ns,0.010573
 mlsd_distributor,period_ns,1
-mlsd_distributor,power_mw,16.7589
-mlsd_distributor,setup_slack_ns,0.0072
-mlsd_distributor,synth_cells,9217
-mlsd_distributor,timed_endpoints,6356
-mlsd_distributor,wire_length_um,52567
+mlsd_distributor,power_mw,17.2208
+mlsd_distributor,setup_slack_ns,0.016872
+mlsd_distributor,synth_cells,11371
+mlsd_distributor,timed_endpoints,7322
+mlsd_distributor,wire_length_um,65326.7
 mlsd_engine_partition,bench_idle_end_ns,2589.3
 mlsd_engine_partition,bench_idle_start_ns,389.3
 mlsd_engine_partition,bench_latency_cycles,195
 mlsd_engine_partition,bench_load_end_ns,4828.8
 mlsd_engine_partition,bench_load_start_ns,3105
 mlsd_engine_partition,bench_symbols_per_cycle,8
-mlsd_engine_partition,cell_area_um2,7418.93
+mlsd_engine_partition,cell_area_um2,7369.07
 mlsd_engine_partition,core_area_um2,12979.3
 mlsd_engine_partition,die_area_um2,13526.9
 mlsd_engine_partition,excepted_endpoints,16
 mlsd_engine_partition,exceptions,4
-mlsd_engine_partition,hold_slack_ns,0.003614
+mlsd_engine_partition,hold_slack_ns,0.00204
 mlsd_engine_partition,period_ns,1
-mlsd_engine_partition,power_mw,26.5625
-mlsd_engine_partition,setup_slack_ns,0.011918
-mlsd_engine_partition,synth_cells,51998
-mlsd_engine_partition,timed_endpoints,25328
-mlsd_engine_partition,wire_length_um,272934
+mlsd_engine_partition,power_mw,20.8396
+mlsd_engine_partition,setup_slack_ns,0.015125
+mlsd_engine_partition,synth_cells,51804
+mlsd_engine_partition,timed_endpoints,25344
+mlsd_engine_partition,wire_length_um,272053
 mlsd_top,bench_idle_end_ns,2589.3
 mlsd_top,bench_idle_start_ns,389.3
 mlsd_top,bench_latency_cycles,195

@@ -12,66 +12,86 @@ The picture is release 1.3's final top: the four engine partitions, the distribu
 reorder buffer's SRAMs (east) in blue, the top's cells by threshold voltage, its spare clusters in
 magenta and the metal revision's tie cells in cyan.
 
-The design is **not signed off**. Release 1.3 is made (`runs/release_1_3.rst`): every level carries
-spare cells for metal-only fixes, the top has a read-only metal revision field (`REVISION.METAL`,
-0 in this release) whose bits come from tie cells, and the metal-only procedure was tried on a copy
-of the final top as metal revision 1 (`runs/metal_revision_1.rst`). The release build is one
-`make -j3 signoff` invocation in an empty folder of a clean clone of `430df3b`, the third attempt.
-The first (`6bc497d`) was stopped on a fault of the partitions' bench settings, and the second
-(`6d10381`) ran to its end with the top's clk skew at 159.1 ps against 150 and a fault in the spare
-check's bad input. Both partitions read SIGNOFF PASS in their sign-off runs and in their release
-runs. The top's run is open on the drc 'tool:' row alone. The top's release run fails drc alone, since a release run takes no pending row, and every own check passes. Release 1.2 stays recorded at `9b7eb6f` (`runs/release_1_2.rst`),
-release 1.1 at `24d3e3c` and release 1.0 at `1b4bc36`. The figures below name the build they come
-from. Figures that rest on the SRAM abstracts (fakeram: estimated timing and power, no layout) are
-estimates.
-
-Release 1.4, which takes power out of release 1.3 (`runs/power_breakdown.rst`, `runs/release_1_4.rst`),
-is not made yet. Its changes are in: the engines' root gates and the top's datapath gate close when
-no window is in flight, six register gates in each engine clock the registers that hold a window's
-data, and the engine partition's tree has larger clusters. Its second build attempt (`ac15dd9`)
-gave an engine partition of 20.8 mW against 26.6 mW, with setup +18.5 ps and hold +4.2 ps, and
-failed that partition's equivalence check on eight spare flops clocked by register gates, which
-`05f08ba` fixes. The table below is still release 1.3's.
+The design is **not signed off**. Release 1.5 (`runs/release_1_5.rst`) mends four faults that
+simulation of the top found in the RTL (EP = 1, the first window after a core reset, the LMS
+locking on a wrong target, `STATUS[15:8]`) and two in the layout flow (the sensor's M1 to M4
+obstruction, the finish stage's extraction without via resistances), and carries release 1.4's
+power changes, which had no release build of their own (`runs/release_1_4.rst`). Its build folder
+follows the commits of this release, and a stage is redone when its inputs change. Both partitions
+are laid out and signed off: the engine partition reads SIGNOFF PASS, and the distributor reads
+SIGNOFF OPEN on its die-area goal alone, which stands in `signoff/pending` because the mended LMS
+needs a taller box. The top is not laid out at this writing, so its sign-off and the own checks
+that read it have not run on release 1.5. Release 1.3 stays recorded at `430df3b`
+(`runs/release_1_3.rst`), release 1.2 at `9b7eb6f`, release 1.1 at `24d3e3c` and release 1.0 at
+`1b4bc36`. The figures below name the build they come from. Figures that rest on the SRAM
+abstracts (fakeram: estimated timing and power, no layout) are estimates.
 
 ## Targets and results
 
-"1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `430df3b`); "1.2" is release 1.2's
-build (`runs/release_1_2.rst`, last step at `daa1823`).
+"1.5" is release 1.5's build so far (`runs/release_1_5.rst`, partitions laid out from `3aabdfb`, the
+distributor's sign-off run at `8ebdee2`); "1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `430df3b`).
 
-| target | limit | release 1.3 | release 1.2 | source |
+| target | limit | release 1.5 | release 1.3 | source |
 | --- | --- | --- | --- | --- |
 | throughput | 8 symbols/cycle | 8.000 | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
-| latency | at most 288 cycles | 195 | 195 | bench, `FIGURE latency_cycles` |
-| bench runs | all pass | all ten on RTL and gate level at every level, `REVISION` read as 0 | all ten | `signoff run` bench and gatesim |
-| directed mutants | every one caught | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | the same | `make start-mutants`, `make reorder-mutants` |
-| engine partition, sign-off | SIGNOFF PASS | PASS: setup +11.9 ps SS, hold +3.6 ps FF, IR 0.32%, 26.6 mW (estimates) | PASS: +21.0 ps, +5.0 ps FF, 26.5 mW | `signoff run` |
-| distributor, sign-off | SIGNOFF PASS | PASS: setup +7.2 ps SS, hold +11.0 ps FF, IR 0.20%, 16.8 mW (estimates) | PASS: +10.2 ps, +11.4 ps, 16.7 mW | `signoff run` |
-| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row only (2,487 markers); setup +23.0 ps SS, hold +11.4 ps FF, IR 1.10%, 141.0 mW (estimates) | OPEN on the same row; +25.1 ps, +10.0 ps, 140.5 mW | `signoff run` |
-| release runs (`signoff run --release`) | SIGNOFF PASS | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row's markers) | distributor PASS, engine partition PASS; top FAIL on drc alone | `runs/release_1_3.rst` |
-| spare cells | 1 to 2% of instances, a cluster within reach of every register | PASS: 39, 8 and 15 clusters (1.18%, 1.20% and 1.43% of the instances), farthest register 15.5, 20.9 and 14.2 um (reach 20, 28 and 24 um) | none | `scripts/spares/list.tcl` |
-| metal-only change (revision 1) | `[frozen]` and every other item | OPEN on the drc 'tool:' row alone: frozen PASS (0 base-layer changes, 1 net rerouted), gatesim reads revision 1 | not tried | `runs/metal_revision_1.rst` |
-| die | 2:1, partitions at 54% | 419.84 x 209.92 um (88,133 um2, goal 88,140) | the same | `doc/floorplan.rst` |
-| flat timing across the levels | setup and hold met | PASS: func setup +12.4 ps SS, hold +9.0 ps FF | PASS: +16.9 ps, +8.0 ps | `scripts/flat_timing/` |
-| idle power | at most 15% of load | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | PASS: 4.2% | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.796 ns, hold 15.4 ps | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| SLVT share | at most 35% | 28.8% engine partition, 24.1% distributor, 5.5% top | 28.8%, 24.0%, 5.9% | `scripts/check_slvt.sh` |
-| partition utilization, spares counted | start 54% (1.5 points), final at most 58% of the box | engine partition 55.4% to 57.8%, distributor 55.1% to 57.8% | 54.7% to 57.1%, 54.7% to 57.5% (no spares) | `scripts/physical/utilization.sh` |
-| partition ports | one buffer at each data and control pin | PASS: 97 inputs and 38 outputs (engine partition), 108 and 187 (distributor) | PASS | `scripts/port_buffers/` |
-| scan shift | every chain delivers | PASS: 8, 4 and 40 chains (28,814 flops at the top, spare flops included) | PASS: 28,456 flops at the top | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps, clk skew 132.9 ps, levels within 25.9 ps, all PASS | PASS | `scripts/physical/clock_tree.py` |
-| drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | PASS: 2,487 of 2,487 | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
-| four-state run | no unknown control output, `REVISION` known | PASS | PASS | `scripts/xcheck/` |
-| own checks' bad inputs | each check fails on its case | PASS | PASS | `make own-checks-test` |
+| latency | at most 288 cycles | 195 (EP = 1: 195 in `make bench-ep1`) | 195 | bench, `FIGURE latency_cycles` |
+| bench runs | all pass | all twelve on RTL and gate level in both partitions' runs (the engine partition's before the `lms` run gained its `lms_scores` part); `make bench-ep1` four of four | all ten on RTL and gate level at every level | `signoff run` bench and gatesim |
+| engine partition, sign-off | SIGNOFF PASS | PASS: setup +15.1 ps SS, hold +2.0 ps FF, IR 0.28%, 20.8 mW (estimates) | PASS: setup +11.9 ps SS, hold +3.6 ps FF, IR 0.32%, 26.6 mW (estimates) | `signoff run` |
+| distributor, sign-off | SIGNOFF PASS | OPEN on the die-area goal alone (5,477 against 4,940 um2, `signoff/pending`): setup +16.9 ps SS, hold +10.6 ps FF, IR 0.19%, 17.2 mW (estimates) | PASS: setup +7.2 ps SS, hold +11.0 ps FF, IR 0.20%, 16.8 mW (estimates) | `signoff run` |
+| top, sign-off | SIGNOFF PASS | not run: the top is not laid out | OPEN on the drc 'tool:' row only (2,487 markers); setup +23.0 ps SS, hold +11.4 ps FF, IR 1.10%, 141.0 mW (estimates) | `signoff run` |
+| release runs (`signoff run --release`) | SIGNOFF PASS | not run | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row's markers) | `runs/release_1_3.rst` |
+| mutants | 85% of 30, 70% of 20 in control | engine partition 96.7% and 95% (survivors 25 and 98), distributor 96.7% and 95% (survivors 27 and 93) | PASS | `signoff run` mutants |
+| directed mutants | every one caught | forward start 20 of 20 (CI) | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | `make start-mutants`, `make reorder-mutants` |
+| die | 2:1, partitions at 54% | 419.84 x 209.92 um (88,133 um2, goal 88,140); distributor box 44.00 x 124.47 um | 419.84 x 209.92 um | `doc/floorplan.rst` |
+| SLVT share | at most 35% | 28.2% engine partition, 20.4% distributor; top not run | 28.8%, 24.1%, 5.5% top | `scripts/check_slvt.sh` |
+| partition utilization, spares counted | start 54% (1.5 points), final at most 58% of the box | engine partition 55.3% to 57.4%, distributor 54.4% to 57.2% | engine partition 55.4% to 57.8%, distributor 55.1% to 57.8% | `scripts/physical/utilization.sh` |
+| partition ports | one buffer at each data and control pin | PASS at both partitions | PASS | `scripts/port_buffers/` |
+| scan shift | every chain delivers | PASS: 8 chains (6,281 flops) and 4 chains (1,677 flops) in the partitions; top not run | PASS: 8, 4 and 40 chains (28,814 flops at the top) | `scripts/scan_shift/` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 374.0 ps, skew 50.7 ps; distributor 238.5 ps, skew 46.5 ps; top not run | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps, clk skew 132.9 ps | `scripts/physical/clock_tree.py` |
+| floorplan checks | the plan at every level | PASS at both partitions; the top's sensor check fails on obstructions 0.14 um short of the halo (`make check-floorplan-top-test`, on a trial placement of the top) | engine partition only | `scripts/check_floorplan.tcl` |
+| flat timing across the levels | setup and hold met | not run: the top is not laid out | PASS: func setup +12.4 ps SS, hold +9.0 ps FF | `scripts/flat_timing/` |
+| idle power | at most 15% of load | not run: the top is not laid out | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | `scripts/power_ratio/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | not run: the top is not laid out | PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| spare cells | 1 to 2% of instances, a cluster within reach of every register | not run | PASS: 39, 8 and 15 clusters | `scripts/spares/list.tcl` |
+| metal-only change (revision 1) | `[frozen]` and every other item | not tried on release 1.5 | OPEN on the drc 'tool:' row alone | `runs/metal_revision_1.rst` |
+| drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | not run: the top is not laid out | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
+| four-state run | no unknown control output, `REVISION` known | PASS (72 LLR beats) | PASS | `scripts/xcheck/` |
+| own checks' bad inputs | each check fails on its case | not run as a whole; the top's sensor check fails on its case | PASS | `make own-checks-test` |
 
 ## Open items
 
+- Release 1.5's top is not laid out at this writing, so the top's sign-off, the flat timing, the
+  power ratio and the other own checks of the top have not run on release 1.5. The table's top
+  figures are release 1.3's.
+- Mutant survivors of release 1.5's draws, with no better test yet: in the engine partition,
+  survivor 25 (a constant bit in the order test of the stored forward metrics'
+  decoding, `rtl/mlsd_engine.sv` line 39) and survivor 98 (below); in the distributor, survivor 27
+  (bit 5 of the best distance stuck at 0 in the LMS large-error test, which the `lms_scores` stimulus
+  catches when applied by hand but not in the sign-off draw) and survivor 93 (the load of
+  `LEVEL_OFFSET` into the offsets while the LMS is off).
+- The engine partition's sign-off run was made before the `lms` run gained its `lms_scores` part
+  (`8ebdee2`); its layout and its other inputs are the same at the last commit.
+- The distributor's die-area goal (4,940 um2, the box at the RTL freeze) is an open row in
+  `signoff/pending`: the mended LMS needs a box of 5,477 um2 to start at 54%.
+- The LMS finds the target from its reset values on lines whose offsets lie within about 10 LSB of
+  each other. At alpha 1, offsets that shift alternate levels half a spacing apart, such as
+  (-12, 9, 11, 10), and lines with an outer pair far past a rail need a start from an estimate
+  (design review R32 and R33). No bench run covers such a start.
+- The checks of the release 1.5 mends have these limits: `reset_target` assumes that resets
+  released at one apb_clk phase open the port in the same cycle, the false busy of
+  `STATUS[15:8]` showed at only one of the ten clock phases that `enable` sweeps, the windows of
+  the new runs bypass the bench's framer model (neighbour, latency and `STATUS.IDLE` checks), and
+  `lms_lock` accepts offsets within 3 LSB. The EP = 1 bench covers the LMS only at its reset
+  target, and no EP = 1 run covers partial windows, disabled engines, the alarm or resets.
 - The top's tree stage moves a far register to the register root by a wire estimate (0.83 ps/um)
   that the long-wire repair's fast buffers beat, and then gives any register that comes out more
   than 15 ps ahead of the fifth percentile a buffer beside its clock pin. In the release build this
   took the datapath gate's enable flop from 580.9 to 611.1 ps at SS, and the top's clk skew from
   159.1 to 132.9 ps (limit 150). The top's setup fell from +29.6 to +23.0 ps on the same status
   path, and its hold rose from +8.7 to +11.4 ps.
-- Metal revision 1's sign-off run is open on the top's drc 'tool:' row alone. Its first run, on
+- Metal revision 1 (`eco/revision_1`, `make signoff-metal-eco`, `make metal-eco-test`) was made
+  and run on release 1.3's final top at `430df3b` and is outside the build and CI. Its sign-off run
+  is open on the top's drc 'tool:' row alone. Its first run, on
   the second release 1.3 build, failed record for want of a row; the run on the third build wrote
   the rows with `--record`. `[frozen]` reports cells_removed 1 with every base layer unchanged:
   the low tie cell of bit 0 stays placed with its one pin open, and the check counts only cells
@@ -108,8 +128,7 @@ build (`runs/release_1_2.rst`, last step at `daa1823`).
   the RTL's assertions: a grant reset to engine 0 and a holding set that forgets a waiting beat are
   equivalent at the ports, and a grant to the highest full register changes only the write order
   of two beats of one cycle, which the specification leaves free.
-- EP = 1's forward start is elaborated, not simulated, since the bench runs at EP = 2 (design
-  review R17). The directed mutants do not reach its start-row counter.
+- The directed mutants of the forward start do not reach EP = 1's start-row counter.
 - Mutant survivor of the release 1.1 engine partition's draw: the load enable of the warm-up
   recursion's sample register stuck at 1 (survivor 98). Outside a run the register's value reaches
   no loaded stage, so we hold it to be equivalent; no test can catch it.
