@@ -160,7 +160,7 @@ OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus Verilog and Py
 | `make bench-ep1` | the top at `ENGINES_PER_PARTITION` = 1 in its own testbench (`tb/mlsd_tb_ep1.sv`): single windows, a full-rate burst, and `LEVEL_OFFSET` changes under load, each run bit-exact against the reference model |
 | `make place-LEVEL` | synthesis, floorplan, scan, power grid and global placement of one level |
 | `make cts-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (scan shift, SLVT, utilization, partition port buffers and the views' port drive, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, spare cells, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions first), then the own checks (floorplan, scan shift, SLVT, utilization, partition port buffers and the views' port drive, clock tree, flat timing, sensor timing, power ratio, sensor supply, four-state simulation, bump feed points, the top's drc markers on SRAM pins, spare cells, hand-off views); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff`, `make handoff-check` | the hand-off views under `build/handoff/` and their read-back check, with each level's list of spare cells |
 | `make spares-LEVEL`, `make spares-image-LEVEL` | the spare cell check and list of a level, and its final layout with the spares marked, in `runs/` |
 | `make signoff-metal-eco`, `make metal-eco-test` | metal revision 1 of the top, a metal-only change on a copy of the final top, and its sign-off; the same change with one cell resized, which `[frozen]` must refuse |
