@@ -135,15 +135,21 @@ $(call input_hash,$(1),cts,$(BUILD)/$(1)/placed.odb flow/$(1).tcl flow/cts.tcl $
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 
+# Where a second step follows a stage (the top's timing repair, the partitions' layouts placed in its
+# GDS), the stage's database is dated back to 1970 until that step ends, so that a run stopped in
+# between does the stage again.
 $(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb flow/$(1).tcl flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(4) $(if $(4),flow/extract.tcl))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
 	$(call stage,$(1),flow/route.tcl,route)
+	$(if $(4),touch -d @0 $$@)
 	$(if $(4),$(call stage,$(1),$(4),$(basename $(notdir $(4)))))
 
 $(call input_hash,$(1),finish,$(BUILD)/$(1)/routed.odb flow/$(1).tcl flow/finish.tcl $(BACKEND_SCRIPTS) $(wildcard flow/repair_constraints_$(1).tcl) constraints/$(1)_func.sdc $(2) $(3) $(if $(3),flow/gds_single_cells.py))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$(call stage,$(1),flow/finish.tcl,finish)
+	$(if $(3),touch -d @0 $$@)
 	$(if $(3),$(PYTHON_EXE) flow/gds_single_cells.py $(BUILD)/$(1)/final.gds $(CELL_GDS) $(3))
+	$(if $(3),touch $$@)
 
 # The finish stage writes these beside its database.
 $(addprefix $(BUILD)/$(1)/final.,spef v def gds): $(BUILD)/$(1)/final.odb ;
