@@ -10,9 +10,11 @@ The flow scripts in ``flow/`` build this floorplan from the synthesized netlists
 Partition sizes
 ---------------
 
-The first synthesis gave the engine partition about twice the planned size, so we sized the boxes
-from the netlists at the planned 54% utilization. Utilization counts standard cells and macros
-over the partition's box, after the scan swap (an SDFHx1 is 0.0729 um2 larger than a DFFHQNx1).
+The engine partition synthesizes to about twice its planned size, so we size the boxes from the
+netlists at the planned 54% utilization. Utilization counts standard cells and macros over the
+partition's box, after the scan swap (an SDFHx1 is 0.0729 um2 larger than a DFFHQNx1). The cell
+figures are those of the synthesis that each box is sized from, at ``b7e462c`` for the engine
+partition and ``df70d44`` for the distributor, and of the top's second synthesis in the runs table.
 
 ================== ======== ========== ========== ========== ==============
 level              cells    cells um2  macros um2 box um     utilization
@@ -27,35 +29,33 @@ top                9,303    1,278      646        419.84 x   channels only
 
 The flow then adds cells, and the utilization check (``scripts/physical/utilization.sh``) holds each
 partition from its start to its routed layout, both over the box. The start, read after the scan
-swap, may stand within 1.5 points of 54%, since the taps and the SRAMs' LEF outlines (larger than
-their Liberty areas) add about a point: the distributor starts at 55.0% and the engine partition
-at 54.5%. The routed bound is 58%. In the distributor the flow added about 3 points: 0.6 in
-placement repair, 0.7 for the clock tree, 0.2 for input port buffers and tie cells, 0.1 for setup
-repair and 1.2 for hold repair, which stands at the SRAM write pins (the SRAM view asks 50 ps of
-hold), at the input ports (every port minimum is 0 ps) and on scan shift paths. Clocking the
-distributor's SRAMs one buffer ahead of their leaf took its hold buffers at the tree stage from
-727 to 489. In release 1.1 that buffer is a BUFx4f, not a BUFx12: with the BUFx12 the SRAMs'
-clock pins came 26 ps ahead of the earliest flop and the distributor's skew over all registers
-was 62.3 ps at SS against 60 ps; with the BUFx4f it was 48.7 ps in the release 1.1 build
-(``flow/cts_mlsd_distributor.tcl``).
+swap, may stand within 1.5 points of 54%, since the taps, the spare cells and the SRAMs' LEF
+outlines (larger than their Liberty areas) come on top of the synthesized cells. The routed bound
+is 58%. The flow adds cells in placement repair, for the clock tree, for the input port buffers
+and tie cells, and in setup and hold repair. Hold repair stands at the SRAM write pins (the SRAM
+view asks 50 ps of hold), at the input ports (every port minimum is 0 ps) and on scan shift paths.
+In release 1.3's build at ``430df3b`` the engine partition ran from 55.4% at the start to 57.8%
+routed.
 
-These are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
+The distributor's SRAMs are clocked one stage ahead of the leaf nearest them, each from a buffer
+of its own beside its clock pin. From the leaf they would be clocked after their write registers,
+and their hold would take many buffers at the write pins. The buffer is a BUFx4f
+(``flow/cts_mlsd_distributor.tcl``), because a BUFx12 clocks the SRAMs far enough ahead of the
+flops to take the skew over all registers past the 60 ps limit. In release 1.1's build the
+distributor's skew at SS was 48.7 ps.
+
+The sizes are estimates that rest on the SRAM abstracts. The engine partition's box keeps the top at
 2:1 with 44 um side columns: with channels of 12 um between the engine copies, 10 um to the side
-columns and 5 um margins top and bottom, the die is ``W = 2w + 12 + 2*10 + 2*44 + margins`` wide
-and ``H = 2h + 12 + 10`` tall. ``W = 2H`` leaves side margins of ``(4h + 44 - 2w - 120) / 2``, so
-w can be at most ``2h - 38``.
+columns and 5 um margins top and bottom, the die is ``W = 2w + 12 + 2*10 + 2*44 + margins`` wide and
+``H = 2h + 12 + 10`` tall. ``W = 2H`` leaves side margins of ``(4h + 44 - 2w - 120) / 2``, so w can
+be at most ``2h - 38``.
 
-Release 1.0 had h = 91.8 um and w = 136.08 um (H = 205.6 um, W = 411.2 um). Release 1.1's forward
-start adds about 400 flops an engine (a row slot, the start row and the warm-up levels), and the
-synthesized partition grew from 47,478 cells and 6,017 um2 to 52,002 cells and 6,551 um2 with 6,205
-flops. In the old box it would start at about 59%, outside the 1.5 points, so the box was derived
-anew: 6,551 um2 of cells, 452 um2 for the scan swap and 301 um2 of SRAMs need 13,526 um2 at 54%.
-With h = 93.96 um (348 rows) and w = 143.964 um (2,666 sites) the box is 13,527 um2, the die is
-H = 209.92 um and W = 419.84 um (88,133 um2), and the side margins are 5.96 um. The distributor keeps its
-44 um width and is only as tall as 54% needs, centered on the horizontal channel. The LMS unit's
-four offset sets took it from 9,371 cells (1,175 um2) to 11,278 (1,386 um2) and its box from
-112.05 to 124.47 um (461 rows). The box is 5,477 um2 against the sign-off goal of 4,940 um2, which
-was set at 112.05 um, so the goal is an open item in ``signoff/pending``.
+The engine partition's 6,551 um2 of cells, 452 um2 for the scan swap and 301 um2 of SRAMs need
+13,526 um2 at 54%. With h = 93.96 um (348 rows) and w = 143.964 um (2,666 sites) the box is
+13,527 um2, the die is H = 209.92 um and W = 419.84 um (88,133 um2), and the side margins are
+5.96 um. The distributor keeps the 44 um width of its column and is only as tall as 54% needs,
+124.47 um (461 rows), centered on the horizontal channel. Its box is 5,477 um2 against the
+sign-off goal of 4,940 um2, which stands as an open item in ``signoff/pending``.
 
 Placement
 ---------
@@ -65,7 +65,7 @@ Placement
   Every signal pin is on the south edge of its own frame, M5 on every sixth track. The field
   starts 14 um short of the south-east corner and runs westward: clock, feed, results, control,
   scan. The corner itself is kept free because the top's nets that pass the sensor climb to M6
-  there (runs/top_crossing.rst).
+  there (run record, Top routing at the sensor crossing).
 - Copies: NW R0, SW MX, NE MY, SE R180. The south edge then faces the horizontal channel and the
   south-east corner faces the die center in all four.
 - Distributor: the two 256x64 SRAMs (MY, pins east) stand against its west edge above and below the
@@ -75,9 +75,9 @@ Placement
   height in the vertical channel. Rows are cut 2 um around it, which keeps its halo free of cells,
   and an M1 to M4 obstruction covers sensor and halo. M6 stays open over it for the crossing.
   Beside the halo, on both sides, the channel's rows end 6 um further out, so that the nets that
-  pass the sensor climb to M6 in strips free of cells. The top's M6 straps, which ran across the
-  sensor and took about 24 of the crossing's 187 tracks, and its M5 straps in those strips are
-  cut out of the crossing; the M7 straps pass over it.
+  pass the sensor climb to M6 in strips free of cells. The top's M5 and M6 straps stop at the
+  crossing, since the M6 straps across the sensor would take about 24 of its 187 tracks. The M7
+  straps pass over it.
 - Reorder column: the two 128x64 two-port SRAMs stack about the center line with pins facing west,
   8 um from the east edge, where the LLR output flops sit. Rows stop 2 um from them.
 - Top pins: samples west at the channel's height, LLRs east, APB on the north edge and the clock
@@ -86,9 +86,9 @@ Placement
   meets it only on M5 over the halo. The east copies' scan pins (``scan_in[31:16]``,
   ``scan_out[31:16]``) stand at the east side channel instead, so that their chains reach the east
   half of the horizontal channel without crossing the die center.
-- Vertical channel: no rows within 90 um of the sensor's halo, that is, none at all. Repair put
-  repeaters of the feeds and results there, and their nets returned to the horizontal channel
-  through the halo's side strips, where M6 is the only way east or west.
+- Vertical channel: no rows within 90 um of the sensor's halo, that is, none at all. Repeaters of
+  the feeds and results placed there would send their nets back to the horizontal channel through
+  the halo's side strips, where M6 is the only way east or west.
 
 Channels between the partitions are 11.98 um (vertical), 12.0 um (horizontal) and 10.03 um to the
 side columns.
@@ -125,7 +125,7 @@ from there to the reorder column (x = 358 um) without repeater flops.
 Port buffers
 ------------
 
-From release 1.2 every data and control port of a partition meets exactly one buffer at its pin.
+Every data and control port of a partition meets exactly one buffer at its pin.
 An input loads one BUFx2 and nothing else, and an output is driven by one BUFx4f and loads nothing
 else. The flow inserts them ahead of the clock tree and keeps repair from sizing, merging or
 removing them, so that each view gives the top a known drive and a pin load of one small buffer.
@@ -135,17 +135,12 @@ it. ``scripts/port_buffers/check.tcl`` holds every routed partition to this, and
 ``scripts/port_buffers/view_ports.py`` reads the drive and the pin loads from the views
 (integration notes, Partition ports).
 
-In release 1.1 repair had left 30 of the engine partition's 38 outputs driven by INVx1 cells that
-also fed logic inside, so the view gave them up to 14 fF of pin load and 14 ps/fF of transition
-at SS, and the top buffered them once more after routing. The distributor had 183 outputs out of
-187 either driven by an INVx1 or loading logic inside.
-
 Spare cells
 -----------
 
-From release 1.3 every level carries spare cells for metal-only fixes. They are grouped in
-clusters of 17 cells, a mix taken from the cells that this design's own logic is built of (XNOR2,
-AO21, NAND2, NOR2 and inverters lead the engine partition's netlist):
+Every level carries spare cells for metal-only fixes. They are grouped in clusters of 17 cells, a
+mix taken from the cells that this design's own logic is built of (XNOR2, AO21, NAND2, NOR2 and
+inverters lead the engine partition's netlist):
 
 ============ ===== ==================================================================
 cell         count use in a fix
@@ -234,12 +229,13 @@ mesh whose straps cover a fraction f of each of M8 and M9 per rail has a sheet r
 is ``I * Rs / (2 pi) * (ln(R / r) - 1/2)``. With 1.6 um straps at 8 um per rail (f = 0.2,
 Rs = 2 ohm) this is 2.7 mV, 0.38%, which leaves about 1.1% for M7, the via stacks and the
 partition pins within the top's 1.5%. A stock mesh (0.4 um at 20 um, f = 0.02) would drop about
-27 mV, 3.8%. The figure is an estimate until signoff's ir check runs on the routed top.
+27 mV, 3.8%. The figure is an estimate, and signoff's ir check on the routed top gives the measured
+drops (integration notes, Power and bumps).
 
 Sensor supply. VDD_SENSOR has its own M8 and M9 straps over the sensor, on the mesh's tracks, and
 meets the sensor's M7 pins through V7. The mesh's M9 straps are placed so that one VDD_SENSOR and
-VSS pair (5.6 um) lies centered on the 8 um sensor, since a fixed offset from the core left no
-room for the pair when the die grew. The VDD mesh stops 1 um short of the sensor. The sensor
-grid's VSS strap lies on a mesh VSS track and is joined to the mesh on M8 on both sides. At 2 mA
-through about 1 ohm of M9 and M8 between the feed points above the sensor and its pins, the
-sensor rail drops about 2 mV (0.3%).
+VSS pair (5.6 um) lies centered on the 8 um sensor, since a fixed offset from the core leaves no
+room for the pair on this die. The VDD mesh stops 1 um short of the sensor. The sensor grid's VSS
+strap lies on a mesh VSS track and is joined to the mesh on M8 on both sides. At 2 mA through about
+1 ohm of M9 and M8 between the feed points above the sensor and its pins, the sensor rail drops
+about 2 mV (0.3%).

@@ -1,14 +1,13 @@
 Arkose-MLSD integration notes
 =============================
 
-``mlsd_top`` is a hard block in ASAP7, 419.84 x 209.92 um in the release 1.1 and 1.2 builds. It
-takes eight equalized samples a cycle on its west edge at 1.0 GHz and returns two LLRs for each of
-them on its east edge, with an APB3 slave on its north edge. Inside it stand four copies of the
-engine partition, the distributor, the reorder buffer and another team's temperature and voltage
-sensor ``tv_sensor``, which sits at the die center on its own supply ``VDD_SENSOR``. These notes
-give the chip team what it needs to place, supply, clock, reset, test and time the block. What the
-ports and registers do is in the interface specification, and the processing behind them in the
-specification.
+``mlsd_top`` is a hard block in ASAP7, 419.84 x 209.92 um. It takes eight equalized samples a cycle
+on its west edge at 1.0 GHz and returns two LLRs for each of them on its east edge, with an APB3
+slave on its north edge. Inside it stand four copies of the engine partition, the distributor, the
+reorder buffer and another team's temperature and voltage sensor ``tv_sensor``, which sits at the
+die center on its own supply ``VDD_SENSOR``. These notes give the chip team what it needs to place,
+supply, clock, reset, test and time the block. What the ports and registers do is in the interface
+specification, and the processing behind them in the specification.
 
 The design is not signed off. In release 1.2's build both partitions pass their sign-off runs and
 their release runs. The top's run is open on one drc rule alone, which stands as a fault of the
@@ -45,11 +44,10 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle with its origin at the south-west corner, and the core sits 1.08 um
-inside it. Release 1.1 widened the engine partition's box to 143.964 x 93.96 um, which took the die
-from 411.2 x 205.6 um to 419.84 x 209.92 um (Arkose-MLSD floorplan, Partition sizes). Signal pins
-are 0.024 um wide and 0.24 um deep, one on every fourth routing track (0.192 um). They follow the
-order of the table, by name and with bit 0 first within a bus, from the south on the west and east
-edges and from the west on the north and south edges.
+inside it. Its size follows from the engine partition's box of 143.964 x 93.96 um (Arkose-MLSD
+floorplan, Partition sizes). Signal pins are 0.024 um wide and 0.24 um deep, one on every fourth
+routing track (0.192 um). They follow the order of the table, by name and with bit 0 first within a
+bus, from the south on the west and east edges and from the west on the north and south edges.
 
 ============================================= ======= ===== ==============================
 pins                                          edge    layer position along the edge
@@ -75,9 +73,8 @@ pins                                          edge    layer position along the e
 Signals route on M1 to M7 inside the outline, and M8 and M9 carry the power mesh. The LEF abstract
 blocks M1 to M8 over the whole outline, since the M8 power straps are not pins, and leaves M9 to
 the supply pins. The chip must route no signal across the block. The pin positions are set by
-``flow/floorplan_top.tcl``. Those in the table are the positions that it gives on the release 1.1
-build's die with that build's engine partition, computed from the script with the same inputs as
-the build's floorplan stage and not read back from its layout.
+``flow/floorplan_top.tcl``. Those in the table are computed from the script for this die and the
+engine partition's box, not read back from a layout.
 
 Clocks
 ------
@@ -147,16 +144,16 @@ capture register may take, counted from the same edge. Every minimum is 0, so th
 its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see
 4 fF in the block's own timing.
 
-- Use the Liberty views to time the chip in functional mode. From release 1.2 their setup and
-  hold arcs carry the block's own 5% on-chip variation, data late against clock early for setup
-  and the reverse for hold, since the timer writes the model without derates and
-  ``flow/view_derate.tcl`` moves each check table by what the derates change in its port's worst
-  check. Their delay arcs carry none, so the chip's own derates apply to them as to any cell.
-  Each output has one arc from ``clk``, the latest of its paths, so a hold check at the chip that
-  captures an output reads it late. At FF the distributor's ``status_windows_issued[7]`` comes 10 ps
-  earlier on its earliest path than its view gives, and the block's own repair reads every
-  partition's arcs 10% early instead of 5% for this reason. A chip register that captures the
-  block's outputs should keep similar hold margin beyond what the views give.
+- Use the Liberty views to time the chip in functional mode. Their setup and hold arcs carry the
+  block's own 5% on-chip variation, data late against clock early for setup and the reverse for
+  hold, since the timer writes the model without derates and ``flow/view_derate.tcl`` moves each
+  check table by what the derates change in its port's worst check. Their delay arcs carry none, so
+  the chip's own derates apply to them as to any cell. Each output has one arc from ``clk``, the
+  latest of its paths, so a hold check at the chip that captures an output reads it late. At FF the
+  distributor's ``status_windows_issued[7]`` comes 10 ps earlier on its earliest path than its view
+  gives, and the block's own repair reads every partition's arcs 10% early instead of 5% for this
+  reason. A chip register that captures the block's outputs should keep similar hold margin beyond
+  what the views give.
 - The budgets assume that the chip's registers at the other end see the clock edge when the
   block's port registers do. The block's own tree takes about 0.6 ns at SS from ``clk`` to its
   registers (the hand-off SDCs give the mean arrival that the budgets count from), so the chip's
@@ -168,19 +165,19 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
 - Where the chip's paths to the sample, LLR or APB pins need more than the budgets above, the block
   must be timed again with the chip's figures, because its own paths were closed against them.
 - For flat timing across the levels, read the three netlists and their SPEFs with the top's SDC,
-  with every port budget counted from the register that the top's own timing takes as its mean
-  clock arrival (the hand-off SDC's ``-reference_pin``). Over every level's registers the mean
-  comes about 19 ps earlier at FF, which moves the budgets. This check (``scripts/flat_timing``)
-  passed on release 1.2's build in both modes, with at least 16.9 ps of setup slack at SS and
-  8.0 ps of hold slack at FF.
+  with every port budget counted from the register that the top's own timing takes as its mean clock
+  arrival (the hand-off SDC's ``-reference_pin``). The mean over every level's registers comes
+  earlier (by about 19 ps at FF in release 1.2's build), which moves the budgets. This check
+  (``scripts/flat_timing``) passed on release 1.2's build in both modes, with at least 16.9 ps of
+  setup slack at SS and 8.0 ps of hold slack at FF.
 
 Partition ports
 ---------------
 
-From release 1.2 every data and control port of both partitions meets one buffer at its pin
-(Arkose-MLSD floorplan, Port buffers). In release 1.2's build the buffers stand within 8.6 um
-(engine partition) and 9.4 um (distributor) of their pins, and ``scripts/port_buffers/check.tcl``
-passes on both routed partitions. The views give the top the drive and pin loads below, read by
+Every data and control port of both partitions meets one buffer at its pin (Arkose-MLSD floorplan,
+Port buffers). In release 1.2's build the buffers stand within 8.6 um (engine partition) and 9.4 um
+(distributor) of their pins, and ``scripts/port_buffers/check.tcl`` passes on both routed
+partitions. The views give the top the drive and pin loads below, read by
 ``scripts/port_buffers/view_ports.py``. The drive is the slope of the clock-to-output transition
 between the two largest loads of the table, the worst over all outputs.
 
@@ -196,22 +193,10 @@ between the two largest loads of the table, the worst over all outputs.
      - largest input pin load
    * - engine partition
      - SS
-     - release 1.1
-     - 14.10 ps/fF (``result_llr[19]``)
-     - 14.02 fF (``result_llr[2]``)
-     - 2.55 fF (``scan_en``)
-   * - engine partition
-     - SS
      - release 1.2
      - 3.58 ps/fF (``status_busy[1]``)
      - 0.44 fF (``result_valid[0]``)
      - 2.46 fF (``scan_en``)
-   * - engine partition
-     - FF
-     - release 1.1
-     - 5.90 ps/fF
-     - 14.02 fF
-     - 2.97 fF
    * - engine partition
      - FF
      - release 1.2
@@ -220,22 +205,10 @@ between the two largest loads of the table, the worst over all outputs.
      - 2.88 fF
    * - distributor
      - SS
-     - release 1.1
-     - 14.10 ps/fF (``feed_data[48]``)
-     - 8.55 fF (``scan_out[0]``)
-     - 1.94 fF (``sample_data[1]``)
-   * - distributor
-     - SS
      - release 1.2
      - 3.58 ps/fF (``status_target[11]``)
      - 0.54 fF (``feed_engine[1]``)
      - 2.28 fF (``sample_data[4]``)
-   * - distributor
-     - FF
-     - release 1.1
-     - 5.90 ps/fF
-     - 8.55 fF
-     - 2.01 fF
    * - distributor
      - FF
      - release 1.2
@@ -243,8 +216,7 @@ between the two largest loads of the table, the worst over all outputs.
      - 0.54 fF
      - 2.35 fF
 
-In release 1.1 the worst outputs were INVx1 cells that also drove logic inside the partition. The
-input pin loads are the BUFx2 and up to about 9 um of wire to it, so they did not shrink.
+The input pin loads are the BUFx2 and up to about 9 um of wire to it.
 
 Resets
 ------
@@ -336,25 +308,26 @@ level shifters.
 
 - Mesh. M8 and M9 straps of 1.6 um at 8 um per rail pair over the whole die, M7 straps that meet
   the partitions' M6 supply pins, and M5 and M6 straps in the channels (``flow/pdn_top.tcl``).
-- Bumps. In the release 1.1 build the feed points (``signoff/mlsd_top.power.toml``) form an 11 x 5
-  array at 38.2 x 42.0 um with VDD and VSS alternating and its first site (VDD) at the south-west,
-  28 sites of VDD and 26 of VSS. Each bump feeds the M9 straps of its net under a 16 um pad. The
-  chip's bump map must keep these sites and nets, or the IR analysis must be run again with its own.
-- ``VDD_SENSOR``. The middle site of the array, over the sensor at the die center (209.92, 104.96 um
-  in the release 1.1 build), carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps
-  reach the sensor's M7 pins, and the VDD mesh stops 1 um short of them. The sensor draws 2 mA
-  (1.4 mW in the power analysis).
+- Bumps. The feed points (``signoff/mlsd_top.power.toml``) form an 11 x 5 array at 38.2 x 42.0 um
+  with VDD and VSS alternating and its first site (VDD) at the south-west, 28 sites of VDD and 26 of
+  VSS. Each bump feeds the M9 straps of its net under a 16 um pad. The chip's bump map must keep
+  these sites and nets, or the IR analysis must be run again with its own.
+- ``VDD_SENSOR``. The middle site of the array, over the sensor at the die center
+  (209.92, 104.96 um), carries ``VDD_SENSOR`` from its own bump. Its own M8 and M9 straps reach the
+  sensor's M7 pins, and the VDD mesh stops 1 um short of them. The sensor draws 2 mA (1.4 mW in the
+  power analysis).
 - Separation. ``VDD_SENSOR`` must stay a separate net through LVS at the chip. The own check
   ``scripts/sensor_supply`` holds its shapes apart from VDD and VSS on the routed top, and the
   top's LVS passes in its sign-off run (both in release 1.1's build).
 
-The static IR limit of 2% per rail is shared between the levels, since their drops add: 1.5% at
-the top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal
-supplies at its own supply pins, the partitions at their M6 pins and the top at the feed points
-under its bump pads (``signoff/mlsd_top.power.toml``, compared with the list that the power grid
-stage writes). The figures are from signoff's ``ir`` check in release 1.1's sign-off runs (release
-1.2's runs read the same worst drop of each level: 1.09%, 0.32% and 0.21%), and they are estimates because the SRAM power is the figure given for analysis (1.5 mW per 64x28,
-4 mW per 256x64, 3 mW per 128x64 two-port) at the abstracts' pins.
+The static IR limit of 2% per rail is shared between the levels, since their drops add: 1.5% at the
+top (10.5 mV at 0.7 V) and 0.5% inside each partition. Each level was analysed with ideal supplies
+at its own supply pins, the partitions at their M6 pins and the top at the feed points under its
+bump pads (``signoff/mlsd_top.power.toml``, compared with the list that the power grid stage
+writes). The figures are from signoff's ``ir`` check in release 1.1's sign-off runs (release 1.2's
+runs read the same worst drop of each level: 1.09%, 0.32% and 0.21%), and they are estimates because
+the SRAM power is the figure given for analysis (1.5 mW per 64x28, 4 mW per 256x64, 3 mW per 128x64
+two-port) at the abstracts' pins.
 
 =================== ========== ========== ========== =============
 level               share      VDD        VSS        VDD_SENSOR
@@ -372,11 +345,10 @@ Sensor macro
 ------------
 
 ``tv_sensor`` stands upright (R0) at the die center, where the package thermal model puts the hot
-spot. In the release 1.1 build it covers x 205.92 to 213.92 um and y 98.96 to 110.96 um. It is
-clocked by ``apb_clk``. A 2 um halo around it holds no cells, and an M1 to M4 obstruction over the
-sensor and its halo keeps signal routing off those layers. M6 stays open over it for the nets that
-pass the die center. If the chip's thermal model moves the hot spot, the sensor cannot follow
-without a new floorplan of the top.
+spot. It covers x 205.92 to 213.92 um and y 98.96 to 110.96 um. It is clocked by ``apb_clk``. A 2 um
+halo around it holds no cells, and an M1 to M4 obstruction over the sensor and its halo keeps signal
+routing off those layers. M6 stays open over it for the nets that pass the die center. If the chip's
+thermal model moves the hot spot, the sensor cannot follow without a new floorplan of the top.
 
 We wrote the sensor's LEF and Liberty views ourselves, from the figures of the requirement and not
 from a layout, and the block was built and timed against them. The sensor team's own views must
@@ -412,13 +384,10 @@ The sensor figures rest on our own views in the same way, until the sensor team'
 What was run
 ------------
 
-The outline, pin positions, bump sites and sensor placement are those of the release 1.1 build,
-read from its floorplan log and its bump feed points, and the pin positions were computed from the
-flow's pin placement with its die size. Release 1.2 changed none of the floorplan's inputs, and
-its power grid stage wrote the same feed points, as did release 1.3's. The scan chains come from
-release 1.3's build, and the timing, clock, sensor and partition port figures from release 1.2's
-build, from the sign-off runs of the three levels and the project's own checks on the routed
-layouts (Release 1.2, Results), and the IR table from
-release 1.1's runs, as it says. The hand-off views themselves have not been read into a
-chip-level flow, no chip-level IR analysis with a real bump map has been run, and no silicon
-exists.
+The outline, pin positions and sensor placement are computed from the flow's floorplan scripts. The
+bump sites are the committed feed points, which the power grid stage wrote unchanged in the builds
+of releases 1.1 to 1.3. The scan chains come from release 1.3's build, and the timing, clock, sensor
+and partition port figures from release 1.2's build, from the sign-off runs of the three levels and
+the project's own checks on the routed layouts (Release 1.2, Results), and the IR table from
+release 1.1's runs, as it says. The hand-off views themselves have not been read into a chip-level
+flow, no chip-level IR analysis with a real bump map has been run, and no silicon exists.

@@ -55,7 +55,7 @@ The last window of a burst, and the window before a dropped window, is processed
 samples. Every other window uses the first 16 samples of its successor. Likewise the first window of
 a burst, the window after a dropped or partial window and the first window after a core reset start
 their forward recursion from equal metrics, and every other window starts it from the last 16
-samples of its predecessor (from release 1.1).
+samples of its predecessor.
 
 The sample port accepts beats only from the second clk cycle after the first configuration copy
 following a core reset has landed in the core, so that the first beat meets the copied configuration.
@@ -91,7 +91,7 @@ address name              access fields (reset value)
 0x020   ``SENSOR_CTRL``   RW     0 ``ENABLE`` (0), 3:1 ``SELECT`` (0), 4 ``START``: write 1 to start a
                                  conversion, reads 0
 0x024   ``SENSOR_DATA``   RO     9:0 ``CODE``, 16 ``DONE``, 17 ``ALARM`` as last sampled from the sensor (0)
-0x028   ``REVISION``      RO     3:0 ``METAL``: metal revision of the layout (0 in release 1.3)
+0x028   ``REVISION``      RO     3:0 ``METAL``: metal revision of the layout (0 in the released layout)
 ======= ================= ====== ===========================================================================
 
 ``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. A write to ``CTRL`` or

@@ -25,11 +25,11 @@ EP is one value for a whole build, a constant of ``mlsd_pkg`` that the define
 value and their netlists take no parameter, so the top, the distributor and the engine partition
 all read it from the package and none of them can be given another.
 
-The first synthesis corrected the planned sizes. With two engines the engine partition is about
-48,000 cells (24,000 an engine: three branch-metric units, three recursions, the max-log unit and
-the SRAM pipelines), the distributor about 11,300 (7,500 of them in the LMS unit, which keeps four
-offset sets) and the top's own logic about 9,200, about 213,000 in all. The partition boxes and the die are sized from these figures in
-``doc/floorplan.rst``.
+The synthesized sizes replace the plan's estimates. With two engines the engine partition is about
+52,000 cells (about 26,000 an engine: three branch-metric units, three recursions, the forward
+start, the max-log unit and the SRAM pipelines), the distributor about 11,300 (7,500 of them in the
+LMS unit, which keeps four offset sets) and the top's own logic about 9,300, about 229,000 in all.
+The partition boxes and the die are sized from these figures (floorplan, Partition sizes).
 
 EP = 1 elaborates and gives half the throughput. Its forward start follows the rules below in rows
 of 16 samples, and its own bench (``make bench-ep1``) runs it against the reference model. EP = 3
@@ -140,9 +140,8 @@ Backward recursion and max-log
     T spreads by at most 189 over a step, under half of 512, so the sums are compared and
     subtracted modulo 512 without error.
 
-Release 1.0 started every window's forward recursion from equal metrics, which left the first
-symbols of every window with weaker LLRs (design review R13). The forward start above replaces it
-from release 1.1.
+The forward start keeps the first symbols of a window from the weaker LLRs that a start from equal
+metrics gives them (design review R13).
 
 Each step spreads the four metrics of V by at most 63, as for A, so ``A(0)`` spreads by at most 63
 and its stored word is exact. The start samples are the predecessor's, the levels the window's own:
@@ -398,10 +397,10 @@ Register clock gates
     in the cycles when the engine's root gate is open and any register behind it loads, and each
     register keeps its own load. The gates take the partition's clock beside the root gate, with
     ``scan_en`` as their test enable, so that each gated group has a tree of the same depth as the
-    engine's. Gated behind the root gate, at the leaves of the engine's tree, the groups took a
-    gate and a tree more, and the tree's balance delayed every other register by as much: 455 ps
-    of mean insertion delay at SS at the tree stage, against 368 ps in release 1.3 and the limit of
-    400 ps.
+    engine's. Gated behind the root gate, at the leaves of the engine's tree, the groups would
+    take a gate and a tree more, and the tree's balance would delay every other register by as
+    much. In release 1.4's trials on the engine partition that gave 455 ps of mean insertion delay
+    at SS at the tree stage, against the limit of 400 ps.
 
     ================================ ========== ==================================================
     registers behind the gate        flops      gate enable
@@ -451,9 +450,9 @@ that samples the beat at the sample port to the edge that samples its LLR beat a
 the same latency as the window's first sample. The first beat enters the input register one cycle
 after arrival, the eighth seven cycles later, and the fourth row is written one or two cycles after
 that. The slot follows within 16 cycles, the first beat reaches the engine 3 cycles later, and the
-engine's latency to its last result (symbol 0) follows. From release 1.1 the forward recursion waits
-17 cycles more for the first row read (row 3) and row 0 to arrive and for the forward start to
-run, so the latency grows by 17 cycles. The reorder write waits at most one cycle,
+engine's latency to its last result (symbol 0) follows. The forward recursion also waits 17 cycles
+for the first row read (row 3) and row 0 to arrive and for the forward start to run, which adds 17
+cycles to the latency. The reorder write waits at most one cycle,
 the window is read once complete, and the output register adds one. The bench measures the largest
 latency and prints it as ``FIGURE latency_cycles``. The limit is 288 cycles.
 
@@ -568,31 +567,27 @@ delivers at most 45 ps at every partition clock pin.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``0bcd51b``, whose last change declared the distributor's
-``distance_q`` packed, so that synthesis keeps its registers' names (signoff's rtl check had paired
-49 of them wrongly). Every level was routed to GDS from this RTL; the engine partition's and the
-top's netlists were unchanged by that change. A row-wise form of the two blocks that index
-``distance_q`` in the RTL was tried for the four-state Icarus run, which cannot compile two
-variable indices into a packed array; signoff's design check rejects such tool switches, so it
-was taken out again, and the four-state run now reads a copy of that one file rewritten the same
-way by ``scripts/xcheck/icarus_rows.py``. Line and branch coverage is at least 90% at every level
-and runs in CI. A later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, named in its commit message.
+The RTL is frozen at commit ``0bcd51b``, in which the distributor's ``distance_q`` is declared
+packed so that synthesis keeps its registers' names for signoff's rtl check. Line and branch
+coverage is at least 90% at every level and runs in CI. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit message.
 
-The freeze opened once after release 1.0, for the forward start of release 1.1 alone, with design
-review R13 as its reason. It covers the scheduler's read order, the engine partition's start-row
-decode and the engine's start buffer, row slots, warm-up levels and shared warm-up recursion, and
-it closed again with the change's last RTL commit. The engine's row buffer is indexed by slot and
-sample, two variable indices into a packed array, so the four-state run reads a copy of
-``rtl/mlsd_engine.sv`` rewritten by the same script as the LMS.
+The freeze has been opened for three changes, each alone and closed again with its last commit:
 
-It opened a second time for release 1.2, for the reorder buffer's registered write grant alone
-(Reorder buffer), with the top's worst setup path of release 1.1 as its reason: ``hold_full[0]``
-to ``write_data`` in the reorder buffer, 13.4 ps short on the extracted routed top before its
-timing repair (design review, Release 1.2). It closed again with that change's commit.
+- The forward start, with design review R13 as its reason. It covers the scheduler's read order,
+  the engine partition's start-row decode and the engine's start buffer, row slots, warm-up levels
+  and shared warm-up recursion.
+- The reorder buffer's registered write grant (Reorder buffer). Its reason is the top's worst setup
+  path in release 1.1's build, ``hold_full[0]`` to ``write_data`` in the reorder buffer, 13.4 ps
+  short on the extracted routed top before its timing repair (design review, Release 1.2).
+- The metal revision field (interface, Registers), because a block with no revision field cannot
+  tell its metal revisions apart. The field's value is the package constant ``METAL_REVISION``,
+  and ``mlsd_revision`` drives each bit from a tie cell of the kit with the opposite tie cell
+  beside it. A metal-only change that flips a bit carries a patch of that constant and of the
+  testbench's expected value, so that the RTL, the bench and the layout agree.
 
-It opened a third time for release 1.3, for the metal revision field alone (interface, Registers),
-because a block with no revision field cannot tell its metal revisions apart. The field's value is
-the package constant ``METAL_REVISION``, and ``mlsd_revision`` drives each bit from a tie cell of
-the kit with the opposite tie cell beside it. A metal-only change that flips a bit carries a patch of
-that constant and of the testbench's expected value, so that the RTL, the bench and the layout agree.
+The four-state Icarus run cannot compile two variable indices into a packed array, which the LMS
+uses for ``distance_q`` and the engine for its row buffer (slot and sample). It reads copies of
+``rtl/mlsd_lms.sv`` and ``rtl/mlsd_engine.sv`` with one-row accesses, rewritten by
+``scripts/xcheck/icarus_rows.py``. A form for Icarus in the RTL itself would need a tool switch,
+which signoff's design check rejects.
