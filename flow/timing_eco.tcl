@@ -128,6 +128,51 @@ foreach master {mlsd_engine_partition mlsd_distributor} {
 }
 puts "partition outputs buffered: $index"
 
+# EARLY REGISTERS
+# The tree stage delays a register that its placement estimate shows well ahead of the others, but
+# the routed tree can still leave one early: in release 1.5's build the datapath gate's enable flop
+# came out at 637.4 ps at SS against 660.4 ps for the next register and 792.4 ps for the latest,
+# 154.9 ps of clk skew against the specification's 150. Where one of the top's own registers on
+# clk is more than clock_skew_target ahead of the latest and more than clock_early_limit ahead of
+# the fifth percentile, it gets a buffer beside its clock pin. The second bound keeps the step to
+# stragglers, since a buffer on each of the gated registers would move the whole cluster. The new
+# net is routed below, and the hold repair that follows sees the later capture.
+if {[info exists clock_early_limit]} {
+  set clock_skew_target 135
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    if {$clock ne "clk"} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock] && [dict exists $corners slow]} {
+        lappend arrivals [list [expr {[dict get $corners slow] * 1e12}] $iterm]
+      }
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {min($latest - $clock_skew_target,
+                       [lindex $arrivals [expr {[llength $arrivals] / 20}] 0] - $clock_early_limit)}]
+  set early_index 0
+  foreach item $arrivals {
+    lassign $item arrival iterm
+    if {$arrival >= $floor} {
+      break
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [list $pin_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_routed_early_[incr early_index]
+    puts [format "early register %s: %.1f ps against a floor of %.1f ps, buffer %d beside it" \
+      $pin_name $arrival $floor $early_index]
+  }
+  puts [format "early registers buffered: %d (earliest %.1f ps, latest %.1f ps, floor %.1f ps)" \
+    $early_index [lindex $arrivals 0 0] $latest $floor]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
