@@ -2,7 +2,7 @@
 module mlsd_tb;
 
   // SIZES
-  localparam int CASES       = 9;
+  localparam int CASES       = 10;
   localparam int MAX_LINES   = 4096;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_SENT    = 8192;
@@ -17,6 +17,7 @@ module mlsd_tb;
   localparam int CASE_RESET_TARGET = 6;
   localparam int CASE_RESET_LMS = 7;
   localparam int CASE_LMS_SCORES = 8;
+  localparam int CASE_LMS_FIXED = 9;
 
   // LIMITS AND MARGINS
   localparam int LATENCY_LIMIT = 288;
@@ -268,7 +269,8 @@ module mlsd_tb;
       CASE_LMS_GAPS: return "lms_gaps";
       CASE_RESET_TARGET: return "reset_target";
       CASE_RESET_LMS: return "reset_lms";
-      default:       return "lms_scores";
+      CASE_LMS_SCORES: return "lms_scores";
+      default:       return "lms_fixed";
     endcase
   endfunction
 
@@ -1733,6 +1735,16 @@ module mlsd_tb;
     run_case(CASE_LMS_SCORES, "lms_scores");
     $display("CHECK R4 %0d windows whose first beats set each preset's score, the choice moving 2, 3, 2, 1 block by block, bit-exact; TARGET %h ALPHA_EST %0d",
              window_count[CASE_LMS_SCORES], meta[CASE_LMS_SCORES][3], meta[CASE_LMS_SCORES][4]);
+
+    // preset 0's own offsets at alpha index 0 fixed, and a block of low rails, again from the reset state
+    load_case(CASE_LMS_FIXED);
+    write_level(32'h0);
+    write_ctrl(32'h0000_20FF);
+    wait_settled();
+    check_target(fixed_target(32'h0000_20FF, 32'h0), ALPHA_RESET, "LMS state forced before lms_fixed");
+    run_case(CASE_LMS_FIXED, "lms_fixed");
+    $display("CHECK R4 %0d windows at alpha index 0 fixed with preset 0's offsets adapting, after a block of low-rail first beats that ties every score; TARGET %h ALPHA_EST %0d",
+             window_count[CASE_LMS_FIXED], meta[CASE_LMS_FIXED][3], meta[CASE_LMS_FIXED][4]);
   endtask
 
   // TEST: LMS LOCK
