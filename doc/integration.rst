@@ -9,10 +9,10 @@ die center on its own supply ``VDD_SENSOR``. These notes give the chip team what
 supply, clock, reset, test and time the block. What the ports and registers do is in the interface
 specification, and the processing behind them in the specification.
 
-The design is not signed off. In release 1.2's build both partitions pass their sign-off runs and
-their release runs. The top's run is open on one drc rule alone, which stands as a fault of the
-sign-off tool (the SRAM pins inside the partitions, which its drc does not draw). Flat timing
-across the levels passes. The README's table of targets and its open items give the status, and
+The design is not signed off. In release 1.5's build the engine partition passes its sign-off run,
+and the distributor's run is open on its die-area goal alone. The top's run is open on one drc
+rule, which stands as a fault of the sign-off tool (the SRAM pins inside the partitions, which its
+drc does not draw), and on the distributor's open verdict. Flat timing across the levels passes. The README's table of targets and its open items give the status, and
 each figure there names its run.
 
 Hand-off views
@@ -98,13 +98,13 @@ hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF wit
 and nets.
 
 The clock-tree check (``scripts/physical/clock_tree.py``) measured these insertion delays, the
-latest from the clock pin to a register, on release 1.2's routed top:
+latest from the clock pin to a register, on release 1.5's routed top:
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     739 ps     543 ps     431 ps
-``apb_clk`` 243 ps     180 ps     145 ps
+``clk``     792 ps     589 ps     472 ps
+``apb_clk`` 240 ps     178 ps     143 ps
 =========== ========== ========== ==========
 
 Timing model and constraints
@@ -168,8 +168,8 @@ its inputs until the mean arrival. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` 
   with every port budget counted from the register that the top's own timing takes as its mean clock
   arrival (the hand-off SDC's ``-reference_pin``). The mean over every level's registers comes
   earlier (by about 19 ps at FF in release 1.2's build), which moves the budgets. This check
-  (``scripts/flat_timing``) passed on release 1.2's build in both modes, with at least 16.9 ps of
-  setup slack at SS and 8.0 ps of hold slack at FF.
+  (``scripts/flat_timing``) passed on release 1.5's build in both modes, with at least 16.9 ps of
+  setup slack at SS and 4.0 ps of hold slack at FF.
 
 Partition ports
 ---------------
@@ -365,8 +365,8 @@ agree with the following, or the sensor interface must be timed again (``make se
 - Inputs with 200 ps of setup and 60 ps of hold at every corner, 0.6 fF each, and 0.8 fF on ``clk``.
 
 ``make sensor-views`` holds the three Liberty views to these figures. Against them the interface
-passed at every corner and mode on release 1.2's routed top, with at least 8.796 ns of setup
-slack and 15.4 ps of hold slack (``scripts/sensor_timing``).
+passed at every corner and mode on release 1.5's routed top, with at least 8.808 ns of setup
+slack and 11.3 ps of hold slack (``scripts/sensor_timing``).
 
 Estimates
 ---------
@@ -386,8 +386,8 @@ What was run
 
 The outline, pin positions and sensor placement are computed from the flow's floorplan scripts. The
 bump sites are the committed feed points, which the power grid stage wrote unchanged in the builds
-of releases 1.1 to 1.3. The scan chains come from release 1.3's build, and the timing, clock, sensor
-and partition port figures from release 1.2's build, from the sign-off runs of the three levels and
-the project's own checks on the routed layouts (Release 1.2, Results), and the IR table from
-release 1.1's runs, as it says. The hand-off views themselves have not been read into a chip-level
+of releases 1.1 to 1.5. The scan chains come from release 1.3's build, the clock, flat timing and
+sensor figures from release 1.5's build (the sign-off runs of the three levels and the project's own
+checks on the routed layouts), the partition port figures from release 1.2's build, and the IR
+table from release 1.1's runs, as it says. The hand-off views themselves have not been read into a chip-level
 flow, no chip-level IR analysis with a real bump map has been run, and no silicon exists.

@@ -65,9 +65,9 @@ Partition results
 -----------------
 
 Both partitions were laid out in the build folder from ``3aabdfb`` (the engine partition's tree
-stage and everything after it again from ``70ac50b``). Their sign-off runs: the engine partition's
-before the ``lms`` run gained its ``lms_scores`` part (``8ebdee2``), the distributor's at
-``8ebdee2``.
+stage and everything after it again from ``70ac50b``). Their sign-off runs were made again at
+``b1da638``, the bench's last change, on the same layouts, and wrote the same figures to
+``runs/signoff.csv``.
 
 ::
 
@@ -99,8 +99,8 @@ before the ``lms`` run gained its ``lms_scores`` part (``8ebdee2``), the distrib
      - 17.2 mW (16.8)
      - ``signoff run``
    * - mutants, all and control
-     - 96.7% and 95%
-     - 96.7% and 95%
+     - 96.7% and 95% (survivors 25 and 98, both equivalent, below)
+     - 100% and 100%
      - ``signoff run``
    * - coverage, lines and branches
      - 100% and 99.4%
@@ -122,16 +122,149 @@ before the ``lms`` run gained its ``lms_scores`` part (``8ebdee2``), the distrib
 The engine partition's power fell with the release 1.4 changes. Its tree is later and wider than
 release 1.3's. Release 1.4's second build attempt (``ac15dd9``), with the same register gates and
 clusters but extracted without via resistances and with the SRAM clock pins on the leaves, read
-372.8 ps and 40.1 ps; which of the two changes adds the 10 ps of skew was not measured. Port buffers, scan shift (8 chains of 6,281 flops, 4 chains of 1,677) and the floorplan
-check pass at both partitions.
+372.8 ps and 40.1 ps; which of the two changes adds the 10 ps of skew was not measured. Port buffers, scan shift (8
+chains of 6,281 flops, 4 chains of 1,677) and the floorplan check pass at both partitions.
 
-Not run on release 1.5
-----------------------
+Mutants
+-------
 
-The top was routed with no violation by the time of this record, and its timing repair, finish
-stage and sign-off run had not ended. The top's own checks (flat timing, power ratio, sensor
-timing and supply, scan shift, spare cells, hand-off views, the drc markers on SRAM pins) and the
-release runs at every level have not run on release 1.5. The metal revision of release 1.3
-(``eco/revision_1``) runs at ``430df3b`` and was not tried on this layout. The top's sensor check
-was run on a trial placement of the top (release 1.5's partitions before the engine partition's
-tree change): it passes, and it fails on the case that narrows the obstructions by 0.14 um.
+The ``lms`` run gained two parts in this release, each generated from the reference model:
+``lms_scores`` (``8ebdee2``) and ``lms_fixed`` (``0456b0a``, 96 windows at alpha index 0 fixed,
+the first 64 with first beats on the low rail so that every preset's score ties). With them the
+distributor's draw has no survivor. The others stand as follows.
+
+- Engine partition, survivor 25: the constant 1 of ``p < int'(lowest)`` in the decoding of the
+  stored forward metrics becomes 0. The test is reached only where ``lowest`` is not ``p``, and
+  for ``lowest`` 0, 2 and 3 both forms agree, so the mutant is equivalent. A run of the mutants
+  check at ``-j 2`` proved it; the sign-off run at ``-j 3``, on a loaded machine, did not decide
+  it within the proof's time and counts it a survivor.
+- Engine partition, survivor 98: the warm-up sample register loads in every cycle instead of
+  while the warm-up runs. Its value reaches the warm-up recursion only in cycles whose samples
+  were loaded while the warm-up ran, so no output can differ. The proof did not decide it.
+- Top, survivors 94 and 111: the resets of ``backward_valid`` and ``warmup_done`` in the engine
+  control. Both registers shift in terms that are reset, and a core reset is at least 16 cycles
+  long (interface, Resets) with the engine's clock gate held open, so they are empty six and two
+  edges into any legal reset. In a scratch copy of the bench whose reset length was a plusarg,
+  the ``reset_phases`` run gave the same result with and without either mutant at 16, 6, 5 and
+  4 cycles, failed the same way at 3 and 2, and failed without any mutant at 1. No test within
+  the interface can catch them.
+
+Top
+---
+
+The top was routed at ``a9c6ac4``. Its timing repair on the routed database was stopped with
+the session that began it, and ``make`` then took the unrepaired routed database on to the
+finish stage, since the database was newer than its stage's hash. That run was stopped by hand,
+and the repair was run again by its own command on the same database. The Makefile now dates a
+stage's database back until its second step ends (``af6e1b7``).
+
+The clock-tree check of that top then read 154.9 ps of clk skew at SS against 150: the datapath
+gate's enable flop at 637.4 ps, the next register at 660.4 ps and the latest at 792.4 ps. The tree
+stage's step for early registers had not moved it, since the placement estimate showed it within
+15 ps of the fifth percentile. The timing repair on the routed database now gives a buffer to a
+register of the top's own clk tree that is more than 135 ps ahead of the latest and 15 ps ahead
+of the fifth percentile, in its own extraction (``7d88bfd``). The route stage ran again from the
+same tree database. The repair buffered the enable flop alone (632.0 ps against a floor of 635.3 ps
+in its extraction), along with six slew buffers and one hold buffer, and rerouted the top with no
+violation. The enable flop now reads 666.3 ps and the skew 131.7 ps.
+
+The top's sign-off run at ``b1da638``::
+
+    SIGNOFF OPEN mlsd_top (not signed off): 27 passed; open: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+drc is open on the 'tool:' row alone (2,487 M4.W.3 markers on the M4 supply pins of the SRAMs
+inside the partitions, the same count as in releases 1.1 to 1.3), and levels on the
+distributor's open verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - item
+     - result
+     - limit
+   * - setup, func, SS
+     - +51.9 ps (``u_engine_partition_3/status_busy[0]`` to ``u_status_sender.status_data[99]``)
+     - 0
+   * - hold, func, FF
+     - +11.3 ps (``u_sensor_interface.sensor_start`` to ``u_sensor/start``)
+     - 0
+   * - static IR drop
+     - VDD 0.77%, VSS 0.86%, VDD_SENSOR 0.17%
+     - 1.5%
+   * - power, workload (estimate)
+     - 116.9 mW
+     - 
+   * - cells synthesized
+     - 9,360
+     - 
+   * - mutants, all and control
+     - 30 of 30 and 18 of 20 caught (survivors 94 and 111, above)
+     - 26 and 14
+   * - clock tree at SS
+     - clk mean 680.5 ps, skew 131.7 ps (660.4 to 792.1 ps); apb_clk skew 7.4 ps; levels
+       within 7.8 ps; partition clock pins at most 29.1 ps of slew
+     - 700 ps; 150, 100, 50 and 45 ps
+   * - SLVT share
+     - 3.8% (448 of 11,713 cells)
+     - at most 35%
+   * - scan shift
+     - PASS: 40 chains, 29,051 flops, 223 to 786 shifts
+     - every chain
+   * - spare cells
+     - PASS: 14 clusters, 238 cells, farthest register 14.7 um
+     - reach 24 um
+   * - floorplan check
+     - PASS, utilization 70.4%, sensor obstructions over the halo on M1 to M4
+     - the plan
+   * - flat timing across the levels
+     - PASS in both modes: func setup +16.9 ps SS, hold +4.0 ps FF (inside engine copy 1,
+       ``cost_msb_zero[1]`` to ``beat_side[6]``)
+     - setup and hold met
+   * - sensor interface and supply
+     - PASS: setup 8.808 ns, hold 11.3 ps; VDD_SENSOR apart from VDD and VSS, IR 0.17%
+     - ``signoff`` views
+   * - idle power
+     - PASS: 6.2% (idle 6.72 mW against full load 107.7 mW; estimate)
+     - at most 15%
+   * - drc markers on the partitions' SRAM pins
+     - PASS: 2,487 of 2,487
+     - every marker
+   * - hand-off views, bump feed points, four-state run
+     - PASS each (every view of the three levels read back; the power grid stage's feed points equal
+       ``signoff/mlsd_top.power.toml``; 72 LLR beats)
+     - 
+
+``make power-breakdown`` reads the same full-load window: 107.7 mW of standard cells and 61.8 mW
+that the SRAMs' Liberty views give. An engine partition takes 34.8 mW (combinational 13.2, SRAMs
+11.3, registers and their clock pins 7.5, tree 2.8), the distributor 10.8 mW and the top's own cells
+19.5 mW, of which 11.0 mW are its SRAMs (``build/power_breakdown/breakdown.txt``).
+
+The own checks' tests (``make own-checks-test``, ``check-floorplan-top-test`` and the test of each
+check of the top) each failed on their bad input, as they must. The partitions' own checks ran on
+the same layouts in the session before the top's build. The own checks of the top ran one by one
+while the release runs went on, not as one ``make signoff``.
+
+Release runs
+------------
+
+After the sign-off runs, ``signoff run --release`` ran once on each level in the same build folder
+at ``b1da638``, each with ``--out`` to a folder of its own::
+
+    SIGNOFF PASS mlsd_engine_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_distributor (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_top (not signed off): 28 passed; failed: drc, levels; not applicable: frozen, antenna, rebuilt, faults
+
+A release run takes no pending row, so the distributor's fails on its die-area goal and the top's
+on the same 2,487 M4.W.3 markers and on the distributor's open verdict. Every other item passed at
+each level, record among them.
+
+What was not run or not met
+---------------------------
+
+- The top's drc stays on its 'tool:' row, and the distributor's die-area goal on its pending row.
+- The metal revision of release 1.3 (``eco/revision_1``) runs at ``430df3b`` and was not tried on
+  this layout.
+- Mutant survivors 25, 98, 94 and 111 are equivalent by reasoning, and no test catches them.
+- No clean ``make signoff`` from an empty folder was run on this release. The build folder followed
+  the commits, and each stage was redone where its inputs changed.

@@ -41,19 +41,19 @@ mlsd_top,bench_latency_cycles,195
 mlsd_top,bench_load_end_ns,4828.8
 mlsd_top,bench_load_start_ns,3105
 mlsd_top,bench_symbols_per_cycle,8
-mlsd_top,cell_area_um2,1766.34
+mlsd_top,cell_area_um2,1790.86
 mlsd_top,core_area_um2,86713.8
 mlsd_top,die_area_um2,88132.8
 mlsd_top,excepted_endpoints,692
 mlsd_top,exceptions,16
-mlsd_top,hold_slack_ns,0.011415
+mlsd_top,hold_slack_ns,0.011263
 mlsd_top,max_delays_ns,1
 mlsd_top,period_ns,1
-mlsd_top,power_mw,141.036
-mlsd_top,setup_slack_ns,0.022985
-mlsd_top,synth_cells,9339
-mlsd_top,timed_endpoints,10404
-mlsd_top,wire_length_um,140581
+mlsd_top,power_mw,116.91
+mlsd_top,setup_slack_ns,0.051878
+mlsd_top,synth_cells,9360
+mlsd_top,timed_endpoints,10388
+mlsd_top,wire_length_um,143620
 mlsd_top_revision_1,bench_idle_end_ns,2589.3
 mlsd_top_revision_1,bench_idle_start_ns,389.3
 mlsd_top_revision_1,bench_latency_cycles,195

@@ -8,7 +8,7 @@ hardened partitions: `mlsd_distributor` and `mlsd_engine_partition`, which is pl
 
 ![final top with its spare cells](runs/mlsd_top_spares.png)
 
-The picture is release 1.3's final top: the four engine partitions, the distributor (west) and the
+The picture is release 1.5's final top: the four engine partitions, the distributor (west) and the
 reorder buffer's SRAMs (east) in blue, the top's cells by threshold voltage, its spare clusters in
 magenta and the metal revision's tie cells in cyan.
 
@@ -16,63 +16,66 @@ The design is **not signed off**. Release 1.5 (`runs/release_1_5.rst`) mends fou
 simulation of the top found in the RTL (EP = 1, the first window after a core reset, the LMS
 locking on a wrong target, `STATUS[15:8]`) and two in the layout flow (the sensor's M1 to M4
 obstruction, the finish stage's extraction without via resistances), and carries release 1.4's
-power changes, which had no release build of their own (`runs/release_1_4.rst`). Its build folder
-follows the commits of this release, and a stage is redone when its inputs change. Both partitions
-are laid out and signed off: the engine partition reads SIGNOFF PASS, and the distributor reads
-SIGNOFF OPEN on its die-area goal alone, which stands in `signoff/pending` because the mended LMS
-needs a taller box. The top is not laid out at this writing, so its sign-off and the own checks
-that read it have not run on release 1.5. Release 1.3 stays recorded at `430df3b`
-(`runs/release_1_3.rst`), release 1.2 at `9b7eb6f`, release 1.1 at `24d3e3c` and release 1.0 at
-`1b4bc36`. The figures below name the build they come from. Figures that rest on the SRAM
-abstracts (fakeram: estimated timing and power, no layout) are estimates.
+power changes, which had no release build of their own (`runs/release_1_4.rst`). Every level is
+laid out in one build folder that followed the commits of this release, a stage being redone when
+its inputs changed. The engine partition reads SIGNOFF PASS. The distributor reads SIGNOFF OPEN on
+its die-area goal alone, which stands in `signoff/pending` because the mended LMS needs a taller
+box. The top reads SIGNOFF OPEN on the drc 'tool:' row and on the distributor's open verdict, and
+every own check passes. Release 1.3 stays recorded at `430df3b` (`runs/release_1_3.rst`),
+release 1.2 at `9b7eb6f`, release 1.1 at `24d3e3c` and release 1.0 at `1b4bc36`. The figures
+below name the build they come from. Figures that rest on the SRAM abstracts (fakeram: estimated
+timing and power, no layout) are estimates.
 
 ## Targets and results
 
-"1.5" is release 1.5's build so far (`runs/release_1_5.rst`, partitions laid out from `3aabdfb`, the
-distributor's sign-off run at `8ebdee2`); "1.3" is release 1.3's build (`runs/release_1_3.rst`, built at `430df3b`).
+"1.5" is release 1.5's build (`runs/release_1_5.rst`: partitions laid out from `3aabdfb`, the top
+from `7d88bfd`, every sign-off run at `b1da638`); "1.3" is release 1.3's build
+(`runs/release_1_3.rst`, built at `430df3b`).
 
 | target | limit | release 1.5 | release 1.3 | source |
 | --- | --- | --- | --- | --- |
 | throughput | 8 symbols/cycle | 8.000 | 8.000 | bench `workload`, `FIGURE symbols_per_cycle` |
 | latency | at most 288 cycles | 195 (EP = 1: 195 in `make bench-ep1`) | 195 | bench, `FIGURE latency_cycles` |
-| bench runs | all pass | all twelve on RTL and gate level in both partitions' runs (the engine partition's before the `lms` run gained its `lms_scores` part); `make bench-ep1` four of four | all ten on RTL and gate level at every level | `signoff run` bench and gatesim |
+| bench runs | all pass | all on RTL and gate level at every level (ten runs in each partition's configuration, twelve in the top's); `make bench-ep1` four of four | all ten on RTL and gate level at every level | `signoff run` bench and gatesim |
 | engine partition, sign-off | SIGNOFF PASS | PASS: setup +15.1 ps SS, hold +2.0 ps FF, IR 0.28%, 20.8 mW (estimates) | PASS: setup +11.9 ps SS, hold +3.6 ps FF, IR 0.32%, 26.6 mW (estimates) | `signoff run` |
 | distributor, sign-off | SIGNOFF PASS | OPEN on the die-area goal alone (5,477 against 4,940 um2, `signoff/pending`): setup +16.9 ps SS, hold +10.6 ps FF, IR 0.19%, 17.2 mW (estimates) | PASS: setup +7.2 ps SS, hold +11.0 ps FF, IR 0.20%, 16.8 mW (estimates) | `signoff run` |
-| top, sign-off | SIGNOFF PASS | not run: the top is not laid out | OPEN on the drc 'tool:' row only (2,487 markers); setup +23.0 ps SS, hold +11.4 ps FF, IR 1.10%, 141.0 mW (estimates) | `signoff run` |
-| release runs (`signoff run --release`) | SIGNOFF PASS | not run | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row's markers) | `runs/release_1_3.rst` |
-| mutants | 85% of 30, 70% of 20 in control | engine partition 96.7% and 95% (survivors 25 and 98), distributor 96.7% and 95% (survivors 27 and 93) | PASS | `signoff run` mutants |
-| directed mutants | every one caught | forward start 20 of 20 (CI) | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | `make start-mutants`, `make reorder-mutants` |
+| top, sign-off | SIGNOFF PASS | OPEN on the drc 'tool:' row (2,487 markers) and on the distributor's verdict (levels): setup +51.9 ps SS, hold +11.3 ps FF, IR 0.86%, 116.9 mW (estimates) | OPEN on the drc 'tool:' row only (2,487 markers); setup +23.0 ps SS, hold +11.4 ps FF, IR 1.10%, 141.0 mW (estimates) | `signoff run` |
+| release runs (`signoff run --release`) | SIGNOFF PASS | engine partition PASS; distributor FAIL on the die-area goal alone; top FAIL on drc (the 'tool:' row's markers) and levels (the distributor's verdict) alone | distributor PASS, engine partition PASS; top FAIL on drc alone (the 'tool:' row's markers) | `runs/release_1_5.rst`, `runs/release_1_3.rst` |
+| mutants | 85% of 30, 70% of 20 in control | engine partition 96.7% and 95% (survivors 25 and 98), distributor 100% and 100%, top 100% and 90% (survivors 94 and 111); every survivor equivalent by reasoning | PASS | `signoff run` mutants |
+| directed mutants | every one caught | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | forward start 20 of 20, reorder write arbitration 10 of 10 (CI) | `make start-mutants`, `make reorder-mutants` |
 | die | 2:1, partitions at 54% | 419.84 x 209.92 um (88,133 um2, goal 88,140); distributor box 44.00 x 124.47 um | 419.84 x 209.92 um | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 28.2% engine partition, 20.4% distributor; top not run | 28.8%, 24.1%, 5.5% top | `scripts/check_slvt.sh` |
+| SLVT share | at most 35% | 28.2% engine partition, 20.4% distributor, 3.8% top | 28.8%, 24.1%, 5.5% top | `scripts/check_slvt.sh` |
 | partition utilization, spares counted | start 54% (1.5 points), final at most 58% of the box | engine partition 55.3% to 57.4%, distributor 54.4% to 57.2% | engine partition 55.4% to 57.8%, distributor 55.1% to 57.8% | `scripts/physical/utilization.sh` |
 | partition ports | one buffer at each data and control pin | PASS at both partitions | PASS | `scripts/port_buffers/` |
-| scan shift | every chain delivers | PASS: 8 chains (6,281 flops) and 4 chains (1,677 flops) in the partitions; top not run | PASS: 8, 4 and 40 chains (28,814 flops at the top) | `scripts/scan_shift/` |
-| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 374.0 ps, skew 50.7 ps; distributor 238.5 ps, skew 46.5 ps; top not run | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps, clk skew 132.9 ps | `scripts/physical/clock_tree.py` |
-| floorplan checks | the plan at every level | PASS at both partitions; the top's sensor check fails on obstructions 0.14 um short of the halo (`make check-floorplan-top-test`, on a trial placement of the top) | engine partition only | `scripts/check_floorplan.tcl` |
-| flat timing across the levels | setup and hold met | not run: the top is not laid out | PASS: func setup +12.4 ps SS, hold +9.0 ps FF | `scripts/flat_timing/` |
-| idle power | at most 15% of load | not run: the top is not laid out | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | `scripts/power_ratio/` |
-| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | not run: the top is not laid out | PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
-| spare cells | 1 to 2% of instances, a cluster within reach of every register | not run | PASS: 39, 8 and 15 clusters | `scripts/spares/list.tcl` |
+| scan shift | every chain delivers | PASS: 8 chains (6,281 flops), 4 chains (1,677 flops) and the top's 40 chains (29,051 flops) | PASS: 8, 4 and 40 chains (28,814 flops at the top) | `scripts/scan_shift/` |
+| clock trees, SS | insertion 400, 300 and 700 ps; skew 60, 60 and 150 ps | engine partition 374.0 ps, skew 50.7 ps; distributor 238.5 ps, skew 46.5 ps; top 680.5 ps, clk skew 131.7 ps | engine partition 345.8 ps, skew 33.3 ps; distributor 232.7 ps, skew 50.0 ps; top 657.2 ps, clk skew 132.9 ps | `scripts/physical/clock_tree.py` |
+| floorplan checks | the plan at every level | PASS at every level, the sensor's obstructions covering its halo on M1 to M4; the top's check fails on obstructions 0.14 um short of the halo (`make check-floorplan-top-test`) | engine partition only | `scripts/check_floorplan.tcl` |
+| flat timing across the levels | setup and hold met | PASS: func setup +16.9 ps SS, hold +4.0 ps FF (inside engine copy 1) | PASS: func setup +12.4 ps SS, hold +9.0 ps FF | `scripts/flat_timing/` |
+| idle power | at most 15% of load | PASS: 6.2% (idle 6.72 mW, full load 107.7 mW; estimate) | PASS: 4.3% (idle 5.66 mW, full load 132.6 mW; estimate) | `scripts/power_ratio/` |
+| sensor interface and supply | 150 to 600 ps, 200/60 ps; apart from VDD | PASS: setup 8.808 ns, hold 11.3 ps; VDD_SENSOR apart, IR 0.17% | PASS: setup 8.799 ns, hold 19.0 ps; VDD_SENSOR apart, IR 0.17% | `scripts/sensor_timing/`, `scripts/sensor_supply/` |
+| spare cells | 1 to 2% of instances, a cluster within reach of every register | PASS: 39, 10 and 14 clusters (663, 170 and 238 cells) | PASS: 39, 8 and 15 clusters | `scripts/spares/list.tcl` |
+| hand-off views | every view of the three levels read back | PASS | PASS | `make handoff-check` |
 | metal-only change (revision 1) | `[frozen]` and every other item | not tried on release 1.5 | OPEN on the drc 'tool:' row alone | `runs/metal_revision_1.rst` |
-| drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | not run: the top is not laid out | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
+| drc markers on the partitions' SRAM pins | every M4.W.3 marker on an SRAM supply pin | PASS: 2,487 of 2,487 | PASS: 2,487 of 2,487 | `scripts/physical/drc_sram_markers.py` |
 | four-state run | no unknown control output, `REVISION` known | PASS (72 LLR beats) | PASS | `scripts/xcheck/` |
-| own checks' bad inputs | each check fails on its case | not run as a whole; the top's sensor check fails on its case | PASS | `make own-checks-test` |
+| own checks' bad inputs | each check fails on its case | PASS (`make own-checks-test`, `check-floorplan-top-test` and the tests of the top's own checks) | PASS | `make own-checks-test` |
 
 ## Open items
 
-- Release 1.5's top is not laid out at this writing, so the top's sign-off, the flat timing, the
-  power ratio and the other own checks of the top have not run on release 1.5. The table's top
-  figures are release 1.3's.
-- Mutant survivors of release 1.5's draws, with no better test yet: in the engine partition,
-  survivor 25 (a constant bit in the order test of the stored forward metrics'
-  decoding, `rtl/mlsd_engine.sv` line 39) and survivor 98 (below); in the distributor, survivor 27
-  (bit 5 of the best distance stuck at 0 in the LMS large-error test, which the `lms_scores` stimulus
-  catches when applied by hand but not in the sign-off draw) and survivor 93 (the load of
-  `LEVEL_OFFSET` into the offsets while the LMS is off).
-- The engine partition's sign-off run was made before the `lms` run gained its `lms_scores` part
-  (`8ebdee2`); its layout and its other inputs are the same at the last commit.
+- The top reads SIGNOFF OPEN on two checks. Its drc stands on the 'tool:' row in
+  `signoff/pending`: 2,487 M4.W.3 markers on the M4 supply pins of the SRAMs inside the hardened
+  partitions, which the top's run does not draw, while each partition's own run passes drc;
+  `scripts/physical/drc_sram_markers.py` stands in and passes. Its levels check reads the
+  distributor's OPEN verdict.
 - The distributor's die-area goal (4,940 um2, the box at the RTL freeze) is an open row in
   `signoff/pending`: the mended LMS needs a box of 5,477 um2 to start at 54%.
+- Mutant survivors with no test that catches them, each equivalent by the reasoning in
+  `runs/release_1_5.rst` (Mutants): in the engine partition's draw, survivor 25 (a constant in the
+  order test of the stored forward metrics' decoding, which a run of the mutants check at `-j 2`
+  proved equivalent and the loaded sign-off run left undecided) and survivor 98 (the load enable
+  of the warm-up recursion's sample register); in the top's draw, survivors 94 and 111 (the resets
+  of `backward_valid` and `warmup_done`, which differ only under core resets shorter than the
+  interface's 16 cycles). The distributor's draw has none.
 - The LMS finds the target from its reset values on lines whose offsets lie within about 10 LSB of
   each other. At alpha 1, offsets that shift alternate levels half a spacing apart, such as
   (-12, 9, 11, 10), and lines with an outer pair far past a rail need a start from an estimate
@@ -82,71 +85,55 @@ distributor's sign-off run at `8ebdee2`); "1.3" is release 1.3's build (`runs/re
   `STATUS[15:8]` showed at only one of the ten clock phases that `enable` sweeps, the windows of
   the new runs bypass the bench's framer model (neighbour, latency and `STATUS.IDLE` checks), and
   `lms_lock` accepts offsets within 3 LSB. The EP = 1 bench covers the LMS only at its reset
-  target, and no EP = 1 run covers partial windows, disabled engines, the alarm or resets.
-- The top's tree stage moves a far register to the register root by a wire estimate (0.83 ps/um)
-  that the long-wire repair's fast buffers beat, and then gives any register that comes out more
-  than 15 ps ahead of the fifth percentile a buffer beside its clock pin. In the release build this
-  took the datapath gate's enable flop from 580.9 to 611.1 ps at SS, and the top's clk skew from
-  159.1 to 132.9 ps (limit 150). The top's setup fell from +29.6 to +23.0 ps on the same status
-  path, and its hold rose from +8.7 to +11.4 ps.
+  target, and no EP = 1 run covers partial windows, disabled engines, the alarm or resets. In
+  `lms_fixed`, a stuck bit of the best distance shows only in the final `ALPHA_EST` read, and a
+  wrong load of another preset's offsets shows only through a large drift; the large-error test
+  for previous symbols 1 and 2 has no stimulus of its own.
+- The top's clock tree is trimmed twice for early registers: the tree stage buffers a register
+  more than 15 ps ahead of the fifth percentile by its placement estimate, and the timing repair
+  on the routed database one more than 135 ps behind the latest and 15 ps ahead of the fifth
+  percentile by extraction. In release 1.5's build the second step alone acted, on the datapath
+  gate's enable flop, and took the clk skew from 154.9 to 131.7 ps at SS (limit 150). Both steps
+  read the arrivals of their own stage, which differ from the final extraction by about 10 ps.
 - Metal revision 1 (`eco/revision_1`, `make signoff-metal-eco`, `make metal-eco-test`) was made
-  and run on release 1.3's final top at `430df3b` and is outside the build and CI. Its sign-off run
-  is open on the top's drc 'tool:' row alone. Its first run, on
-  the second release 1.3 build, failed record for want of a row; the run on the third build wrote
-  the rows with `--record`. `[frozen]` reports cells_removed 1 with every base layer unchanged:
-  the low tie cell of bit 0 stays placed with its one pin open, and the check counts only cells
-  with a connected signal pin (`runs/metal_revision_1.rst`).
-- The first release 1.3 attempt (`6bc497d`) was stopped: the partitions' own design files gave the
-  registers run no `+metal_revision`, so the distributor's bench, gatesim, coverage and mutants
-  failed. The second (`6d10381`) missed the top's clk skew and failed own-checks-test on the spare
-  check's bad input. The third began from an empty folder at `430df3b`.
-- Setup slack at the partitions' output ports fell with the spares: the engine partition from
-  +21.0 to +11.9 ps (`result_llr[17]`), the distributor from +10.2 to +7.2 ps (`status_target[11]`).
-  The start utilization of the engine partition is 55.4%, 0.1 point inside its band, and the
-  distributor ends at 57.8% against 58%.
-- The top's timing repair runs pin access again before its incremental global route (release 1.2,
-  DRT-1231). A trial of the metal-only stage showed that this drops every wire of the level, which
-  is why the repair reroutes the whole top. The metal-only stage leaves it out and holds the
-  untouched wires as obstructions instead.
-- The top's drc: M4.W.3 markers on the M4 supply pins of the SRAMs inside the partitions, which the
-  top's run does not draw. It stands in `signoff/pending` as a fault of the sign-off tool;
-  `scripts/physical/drc_sram_markers.py` stands in and passes.
+  and run on release 1.3's final top at `430df3b`, is outside the build and CI, and was not tried
+  on release 1.5. Its sign-off run is open on the top's drc 'tool:' row alone. `[frozen]` reports
+  cells_removed 1 with every base layer unchanged: the low tie cell of bit 0 stays placed with its
+  one pin open, and the check counts only cells with a connected signal pin
+  (`runs/metal_revision_1.rst`).
+- The top's timing repair finds pin access again before its incremental global route, since
+  without it detailed routing stopped on a flop pin without access points (DRT-1231) far from
+  every changed cell; the cause inside the router was not found. This drops every wire of the
+  level, so the repair reroutes the whole top (45 to 60 minutes at 10 threads on a loaded machine
+  in release 1.5's build). The metal-only stage leaves it out and holds the untouched wires as
+  obstructions instead.
 - One margin stays in the top's repair (`flow/repair_constraints_mlsd_top.tcl`): the partitions'
   clock-to-output arcs are read 10% early instead of 5%. A view holds only each output's latest
   path, and at FF the distributor's `status_windows_issued[7]` comes 196.8 ps after its clock pin
   in the view and 186.9 ps on its earliest path in the partition's own timing (both without
-  derates). In release 1.1 the status paths met hold by 8.5 ps in the top's sign-off and by 0.1 ps
-  flat.
+  derates).
 - The views' derates are a shift of each port's check tables by what the derates change in its
   worst check, one figure for every slew of the table. Their clock-to-output arcs carry no derate,
   and the top derates them by 5% like any cell, which undercounts an output fed straight from an
   SRAM (10%).
 - The partitions' input port buffers stand up to 9.4 um from their pins, since about a hundred
   pins share a short stretch of edge, and the wire to them makes the largest input pin load
-  2.88 fF (engine partition, FF).
+  2.88 fF (engine partition, FF, release 1.2's build).
 - Three of the ten directed mutants of the reorder buffer's write arbitration are caught only by
   the RTL's assertions: a grant reset to engine 0 and a holding set that forgets a waiting beat are
   equivalent at the ports, and a grant to the highest full register changes only the write order
   of two beats of one cycle, which the specification leaves free.
 - The directed mutants of the forward start do not reach EP = 1's start-row counter.
-- Mutant survivor of the release 1.1 engine partition's draw: the load enable of the warm-up
-  recursion's sample register stuck at 1 (survivor 98). Outside a run the register's value reaches
-  no loaded stage, so we hold it to be equivalent; no test can catch it.
-- The top's timing repair on the routed database reroutes the whole top in detailed routing's first
-  iteration (about 20 minutes at 10 threads). Its partition output step still found one net in
-  release 1.2's build, `u_engine_partition_1/scan_out[3]` at 308.4 ps of slew at its loads, which
-  the port's BUFx4f drives over the longest scan wire of the top, so the step stays. In the same
-  build its detailed routing stopped twice on a flop pin without access points (DRT-1231) far
-  from every changed cell, until pin access was found again ahead of the incremental global route;
-  the cause inside the router was not found.
 - The top's own scan chains turn at the die center: 2 crossings each of the three clk chains, out
-  from and back to their pins at the west side channel (16 crossings in all in release 1.0).
+  from and back to their pins at the west side channel.
 - The level balance of the top's tree counts the top's registers 33 ps earlier than its placement
   estimate, an offset measured on one build (`runs/top_clock_tree.rst`).
 - The four-state Icarus run reads rewritten copies of `rtl/mlsd_lms.sv` and `rtl/mlsd_engine.sv`
   (one-row accesses), since Icarus 13 cannot compile two variable indices into a packed array.
-- Mutant survivors of release 1.0: the resets of `backward_valid` and `warmup_done` and one
-  equivalent reset value (`runs/bench_mutants.rst`).
+- Comments in `flow/cts.tcl`, `flow/cts_mlsd_distributor.tcl`, `flow/repair_constraints_mlsd_top.tcl`
+  and `flow/timing_eco.tcl` still give the builds of earlier releases as the reason for a step.
+  They were not rewritten, since each file is an input of a layout stage and a change would redo
+  that stage at every level that reads it.
 
 ## Using the repository
 
