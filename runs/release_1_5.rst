@@ -154,7 +154,7 @@ Top
 
 The top was routed at ``a9c6ac4``. Its timing repair on the routed database was stopped with
 the session that began it, and ``make`` then took the unrepaired routed database on to the
-finish stage, since the database was newer than its stage's hash. That run was stopped by hand,
+finish stage, since the database was newer than its stage's hash. That run was stopped,
 and the repair was run again by its own command on the same database. The Makefile now dates a
 stage's database back until its second step ends (``af6e1b7``).
 
