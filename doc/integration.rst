@@ -91,8 +91,9 @@ shift         10 ns         as above                  both clocks in scan shift
 
 ``clk`` and ``apb_clk`` are asynchronous, and the chip needs no frequency or phase relation between
 them. Either clock may stop outside a reset. The crossings then wait, and a snapshot is as old as
-the stop. With apb_clk slower than 25 MHz, hold ``rst_n`` for at least two apb_clk cycles. Every path between them passes a toggle handshake or the alarm synchronizer (specification,
-Clocks, resets and modes). The SDCs bound each such path to one core period with
+the stop. With apb_clk slower than 50 MHz, hold ``rst_n`` for at least 8 apb_clk cycles. Every
+path between them passes a toggle handshake or the alarm synchronizer (specification, Clocks,
+resets and modes). The SDCs bound each such path to one core period with
 ``set_max_delay -ignore_clock_latency`` and check no hold on it. The periods and uncertainties
 hold at SS, 0.63 V and 100 C, and sign-off times both modes at SS, TT and FF with 5% OCV on cells
 and nets.

@@ -95,13 +95,14 @@ address name              access fields (reset value)
 ======= ================= ====== ===========================================================================
 
 ``CTRL`` and ``LEVEL_OFFSET`` form the configuration copied into the core. A write to ``CTRL`` or
-``LEVEL_OFFSET`` lands in the core at most 5 apb_clk and 8 clk cycles after it completes, and windows
-whose first beat is on the sample port from the second clk cycle after that take it. ``TARGET``, ``ALPHA_EST``,
-``WINDOWS``, ``DROPS``, ``STATUS.IDLE`` and ``STATUS[15:8]`` are a status snapshot copied from the core,
-at most 80 clk cycles old. A new snapshot is taken as soon as the last one is acknowledged, about
-every 40 clk cycles, and lands 30 to 50 clk cycles after it is taken, so a register shows a change
-in the core no sooner than 30 clk cycles after it. A snapshot is copied whole in one apb_clk cycle, so one read never
-mixes two snapshots, and two reads can.
+``LEVEL_OFFSET`` lands in the core at most 5 apb_clk and 8 clk cycles after it completes, and
+windows whose first beat is on the sample port from the second clk cycle after that take it. The LMS
+unit takes a new ``LMS_ENABLE`` one clk cycle earlier, from the first cycle after the landing.
+``TARGET``, ``ALPHA_EST``, ``WINDOWS``, ``DROPS``, ``STATUS.IDLE`` and ``STATUS[15:8]`` are a status
+snapshot copied from the core, at most 80 clk cycles old. A new snapshot is taken as soon as the
+last one is acknowledged, about every 40 clk cycles, and lands 30 to 50 clk cycles after it is
+taken, so a register shows a change in the core no sooner than 30 clk cycles after it. A snapshot is
+copied whole in one apb_clk cycle, so one read never mixes two snapshots, and two reads can.
 
 ``REVISION.METAL`` is fixed by the layout and has no reset. Each bit is driven by its own tie cell,
 with a tie cell of the other value placed beside it, so a metal-only change flips a bit by moving one

@@ -289,10 +289,10 @@ level 3 in on an alpha-1 line. The early gains let the offsets settle in about 1
 EP = 2 and about 2,000 at EP = 1, where a beat holds half the samples, and the unit steps then hold
 them within one LSB of the line's.
 
-From the reset values the unit finds the preset and the offsets of lines whose offsets lie within
-about 10 LSB of each other in sign and size, as the model's self-test and the bench's ``lms_lock``
-run show. Two kinds of line defeat a start from the reset values and need a start from an estimate
-(``LEVEL_OFFSET`` and ``ALPHA_PRESET`` written with ``LMS_ENABLE`` low, then ``LMS_ENABLE`` raised):
+From the reset values the unit finds the preset and the offsets of lines whose offsets differ by at
+most 10 LSB, as the model's self-test and the bench's ``lms_lock`` run show. Two kinds of line
+defeat a start from the reset values and need a start from an estimate (``LEVEL_OFFSET`` and
+``ALPHA_PRESET`` written with ``LMS_ENABLE`` low, then ``LMS_ENABLE`` raised):
 
 - At alpha 1, offsets that shift alternate levels by about half a level spacing in opposite
   directions, such as (-12, 9, 11, 10): a relabelled level set then fits every sample but those of

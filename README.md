@@ -76,10 +76,10 @@ from `7d88bfd`, every sign-off run at `b1da638`); "1.3" is release 1.3's build
   of the warm-up recursion's sample register); in the top's draw, survivors 94 and 111 (the resets
   of `backward_valid` and `warmup_done`, which differ only under core resets shorter than the
   interface's 16 cycles). The distributor's draw has none.
-- The LMS finds the target from its reset values on lines whose offsets lie within about 10 LSB of
-  each other. At alpha 1, offsets that shift alternate levels half a spacing apart, such as
-  (-12, 9, 11, 10), and lines with an outer pair far past a rail need a start from an estimate
-  (design review R32 and R33). No bench run covers such a start.
+- The LMS finds the target from its reset values on lines whose offsets differ by at most 10 LSB. At
+  alpha 1, offsets that shift alternate levels half a spacing apart, such as (-12, 9, 11, 10), and
+  lines with an outer pair far past a rail need a start from an estimate (design review R32 and R33).
+  No bench run covers such a start.
 - The checks of the release 1.5 mends have these limits: `reset_target` assumes that resets
   released at one apb_clk phase open the port in the same cycle, the false busy of
   `STATUS[15:8]` showed at only one of the ten clock phases that `enable` sweeps, the windows of
