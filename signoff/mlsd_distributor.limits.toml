@@ -24,7 +24,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Box at RTL freeze: 44.0 x 112.05 um, 54% utilization at the start
+# Box with release 1.5's LMS (four offset sets): 44.0 x 124.47 um, 54% utilization at the start
 [[goal]]
 figure = "die_area_um2"
-max = 4940
+max = 5480
