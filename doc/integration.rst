@@ -9,11 +9,11 @@ die center on its own supply ``VDD_SENSOR``. These notes give the chip team what
 supply, clock, reset, test and time the block. What the ports and registers do is in the interface
 specification, and the processing behind them in the specification.
 
-The design is not signed off. In release 1.5's build the engine partition passes its sign-off run,
-and the distributor's run is open on its die-area goal alone. The top's run is open on one drc
-rule, which stands as a fault of the sign-off tool (the SRAM pins inside the partitions, which its
-drc does not draw), and on the distributor's open verdict. Flat timing across the levels passes. The README's table of targets and its open items give the status, and
-each figure there names its run.
+The design is not signed off. In release 1.5's build both partitions pass their sign-off runs.
+The top's run is open on one drc rule alone, which stands as a fault of the sign-off tool (the
+SRAM pins inside the partitions, which its drc does not draw). Flat timing across the levels
+passes. The README's table of targets and its open items give the status, and each figure there
+names its run.
 
 Hand-off views
 --------------

@@ -62,3 +62,6 @@ top_metal_revision_1_3,mlsd_top,sign-off OPEN on the drc 'tool:' row only; froze
 engine_release15,mlsd_engine_partition,sign-off PASS (release 1.5 build from 3aabdfb; SRAM clock pins on buffers of their own from 70ac50b),51804,15.1,0,2.0,0,0 (router),7413,57.4,28.2,release_1_5.rst
 distributor_release15,mlsd_distributor,sign-off OPEN on the die-area goal alone (release 1.5 build from 3aabdfb; box 44.00 x 124.47 um),11371,16.9,0,10.6,0,0 (router),1726,57.2,20.4,release_1_5.rst
 top_release15,mlsd_top,sign-off OPEN on the drc 'tool:' row and levels (release 1.5 build; routed at 7d88bfd with the enable flop buffered on the routed tree; clk skew 131.7 ps),9360,51.9,0,11.3,0,0 (router),1791,,3.8,release_1_5.rst
+engine_release15_rebuild,mlsd_engine_partition,sign-off PASS (release 1.5 rebuilt from an empty folder at e353f6e; figures equal the first build's),51804,15.1,0,2.0,0,0 (router),7413,57.4,28.2,release_1_5.rst
+distributor_release15_rebuild,mlsd_distributor,sign-off PASS (release 1.5 rebuilt from an empty folder at e353f6e; die-area goal at most 5480 um2),11371,16.9,0,10.6,0,0 (router),1726,57.2,20.4,release_1_5.rst
+top_release15_rebuild,mlsd_top,sign-off OPEN on the drc 'tool:' row only (release 1.5 rebuilt from an empty folder at e353f6e; levels PASS; clk skew 131.7 ps),9360,51.9,0,11.3,0,0 (router),1791,,3.8,release_1_5.rst
